@@ -1,0 +1,126 @@
+// Victim record arbiter for one slice row
+
+module pre_top_victim_arbiter
+  import pre_pkg::*;
+#(
+  parameter logic [SLICE_BITS-1:0] FIRST_SLICE = '0
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  // victim links of the four slices of the row
+  input  logic [3:0]                           slice_valid,
+  input  logic [3:0][LOCAL_FRAME_BITS-1:0]     slice_frame,
+  input  logic [3:0][SET_BITS-1:0]             slice_set,
+  input  logic [3:0][DTAG_BITS-1:0]            slice_tag,
+  input  logic [3:0]                           slice_displaced,
+  input  logic [3:0][SET_BITS-1:0]             slice_old_set,
+  input  logic [3:0][DTAG_BITS-1:0]            slice_old_tag,
+  output logic [3:0]                           slice_taken,
+
+  // victim link at the east edge
+  output logic                                 victim_valid,
+  input  logic                                 victim_ready,
+  output logic [VICTIM_BITS-1:0]               victim_record
+);
+
+  typedef struct packed {
+    logic [SET_BITS-1:0]     old_set;
+    logic [DTAG_BITS-1:0]    old_tag;
+    logic                    displaced;
+    logic [SEGMENT_BITS-1:0] segment;
+    logic [FRAME_BITS-1:0]   frame;
+  } record_t;
+
+  logic [3:0]              grant;
+  logic [1:0]              winner;
+  logic [SLICE_BITS-1:0]   slice_number;
+  logic [LOCAL_FRAME_BITS-1:0] frame;
+  logic [SET_BITS-1:0]     set;
+  logic [DTAG_BITS-1:0]    tag;
+  logic                    displaced;
+  logic [SET_BITS-1:0]     old_set;
+  logic [DTAG_BITS-1:0]    old_tag;
+  record_t                 incoming;
+  record_t                 out_q;
+  record_t                 skid_q;
+  logic                    out_valid_q;
+  logic                    skid_valid_q;
+  logic                    load;
+  logic                    out_free;
+
+  // arbitrate while the skid entry is free
+  pre_top_round_robin #(
+    .WIDTH(4)
+  ) u_arbiter (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .request(slice_valid),
+    .enable (!skid_valid_q),
+    .grant  (grant)
+  );
+
+  assign slice_taken = grant;
+  assign load = |grant;
+
+  // select the winner's fields
+  always_comb begin
+    winner = '0;
+    frame = '0;
+    set = '0;
+    tag = '0;
+    displaced = 1'b0;
+    old_set = '0;
+    old_tag = '0;
+    for (int n = 0; n < 4; n++) begin
+      if (grant[n]) begin
+        winner = winner | 2'(n);
+        frame = frame | slice_frame[n];
+        set = set | slice_set[n];
+        tag = tag | slice_tag[n];
+        displaced = displaced | slice_displaced[n];
+        old_set = old_set | slice_old_set[n];
+        old_tag = old_tag | slice_old_tag[n];
+      end
+    end
+  end
+
+  // build the record: global frame and the incoming segment number
+  assign slice_number = FIRST_SLICE | SLICE_BITS'(winner);
+
+  always_comb begin
+    incoming.frame = {slice_number, frame};
+    incoming.segment = {tag, {set, slice_number} ^ tag_mix(tag)};
+    incoming.displaced = displaced;
+    incoming.old_tag = old_tag;
+    incoming.old_set = old_set;
+  end
+
+  // register the record at the east edge, with a skid entry
+  assign out_free = !out_valid_q || victim_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else if (out_free) begin
+      out_valid_q <= skid_valid_q || load;
+      skid_valid_q <= 1'b0;
+    end else if (load) begin
+      skid_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      out_q <= skid_valid_q ? skid_q : incoming;
+    end
+    if (!out_free && load) begin
+      skid_q <= incoming;
+    end
+  end
+
+  assign victim_valid = out_valid_q;
+  assign victim_record = out_q;
+
+endmodule
