@@ -32,7 +32,6 @@ package pre_pkg;
 
   // node word: {2'b0, prev, next, set, way}
   localparam int NODE_WORD_BITS = 32;
-  localparam logic [NODE_BITS-1:0] NODE_NONE = '1;
 
   // victim record
   localparam int VICTIM_BITS = 48;
