@@ -1,0 +1,791 @@
+// In-order decision stage
+
+module pre_slice_decide
+  import pre_pkg::*;
+  import pre_slice_pkg::*;
+#(
+  parameter int SEQ_DEPTH = 8
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // request at L3
+  input  logic                          l3_valid,
+  input  logic [6:0]                    l3_set,
+  input  logic [8:0]                    l3_tag,
+  input  logic                          l3_port,
+  input  logic [11:0]                   l3_host_tag,
+  input  way_t [7:0]                    l3_word,
+  input  logic                          l3_hit_any,
+  input  logic [2:0]                    l3_hit_way,
+  input  logic                          l3_hit_pending,
+  input  logic                          l3_invalid_any,
+  input  logic [2:0]                    l3_invalid_way,
+  input  logic                          l3_ghost_any,
+  input  logic [2:0]                    l3_ghost_way,
+  input  logic [7:0]                    l3_free_t1,
+  input  logic [7:0]                    l3_free_t2,
+  output logic                          retire,
+
+  // target adaptation
+  input  logic [9:0]                    p_up,
+  input  logic [9:0]                    p_down,
+  input  logic                          named_miss,
+  input  logic                          named_b1,
+  input  logic                          named_b2,
+  output logic                          p_load,
+  output logic [9:0]                    p_value,
+  output logic [9:0]                    t1_count,
+  output logic [9:0]                    t2_count,
+  output logic [9:0]                    b1_count,
+  output logic [9:0]                    b2_count,
+
+  // list-update sequencer
+  input  logic                          seq_empty,
+  input  logic                          push_only,
+  input  logic [3:0]                    push_lists,
+  input  logic                          tails_steady,
+  input  logic [$clog2(SEQ_DEPTH+1)-1:0] seq_free,
+  input  ptr_t [3:0]                    tail,
+  input  node_t [3:0]                   tail_word,
+  input  logic [3:0]                    tail_valid,
+  input  logic [9:0]                    free_top,
+  output micro_t [MICRO_SLOTS-1:0]      micro,
+
+  // victim walk
+  input  logic                          tail_pending_t1,
+  input  logic                          tail_pending_t2,
+  input  logic                          walk_busy,
+  input  logic                          walk_done,
+  input  logic [1:0]                    walk_list,
+  input  logic [9:0]                    walk_node,
+  input  node_t                         walk_word,
+  output logic                          walk_start,
+  output logic [1:0]                    walk_first,
+  output logic                          walk_second,
+  output logic                          walk_clear,
+
+  // pending-fill table
+  input  logic [5:0]                    pend_count,
+  input  logic [5:0]                    pend_limit,
+  output logic                          alloc_valid,
+  output logic [8:0]                    alloc_frame,
+
+  // directory updates
+  input  logic                          dir_room_one,
+  input  logic                          dir_room_three,
+  output dir_update_t [2:0]             update,
+  input  logic [3:0]                    report_valid,
+  input  logic [3:0][1:0]               report_slot,
+  input  logic [3:0][8:0]               report_tag,
+
+  // response
+  output logic                          rsp_valid,
+  input  logic                          rsp_ready,
+  output logic                          rsp_port,
+  output logic [11:0]                   rsp_host_tag,
+  output logic [8:0]                    rsp_frame,
+  output logic                          rsp_hit,
+
+  // victim record
+  output logic                          vic_valid,
+  input  logic                          vic_ready,
+  output logic [8:0]                    vic_frame,
+  output logic [6:0]                    vic_set,
+  output logic [8:0]                    vic_tag,
+  output logic                          vic_displaced,
+  output logic [6:0]                    vic_old_set,
+  output logic [8:0]                    vic_old_tag,
+
+  // events
+  output logic                          ev_hit,
+  output logic                          ev_pending_hit,
+  output logic                          ev_miss,
+  output logic                          ev_ghost_hit,
+  output logic                          ev_eviction,
+  output logic                          ev_wait,
+
+  output logic                          idle
+);
+
+  // a list longer than every push that can be queued on it, plus two
+  localparam int LONG_LIST = SEQ_DEPTH + 2;
+
+  typedef enum logic [2:0] {
+    SOURCE_NONE = 3'd0,
+    SOURCE_LRU_B1 = 3'd1,
+    SOURCE_LRU_B2 = 3'd2,
+    SOURCE_FREE = 3'd3,
+    SOURCE_NEW = 3'd4
+  } source_t;
+
+  typedef struct packed {
+    logic        port;
+    logic [11:0] host_tag;
+    logic [8:0]  frame;
+    logic        hit;
+  } response_t;
+
+  typedef struct packed {
+    logic [8:0] frame;
+    logic [6:0] set;
+    logic [8:0] tag;
+    logic       displaced;
+    logic [6:0] old_set;
+    logic [8:0] old_tag;
+  } record_t;
+
+  // policy state
+  logic [9:0]  w_count;
+  logic [10:0] g_count;
+  logic [9:0]  free_count;
+  logic [2:0]  recent;
+  logic        seq_empty_q;
+
+  // registered count comparisons
+  logic        l1_ge512;
+  logic        l1_ge513;
+  logic        total_ge1024;
+  logic        total_ge1025;
+  logic        b1_ge1;
+  logic        b1_ge2;
+  logic        free_ge1;
+
+  // response and victim queues
+  response_t [1:0] rsp_entry;
+  logic [1:0]      rsp_count;
+  logic            rsp_read;
+  logic            rsp_write;
+  record_t [3:0]   vic_entry;
+  logic [3:0]      vic_entry_valid;
+  logic [3:0]      vic_entry_ready;
+  logic [1:0]      vic_head;
+  logic [1:0]      vic_tail;
+  logic            vic_write;
+  logic            vic_read;
+
+  // decision signals
+  // selected ways, of which each use needs only some fields
+  /* verilator lint_off UNUSEDSIGNAL */
+  way_t            hit_word;
+  way_t            drop_word;
+  way_t            evict_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic            is_resident_hit;
+  logic            is_ghost_hit;
+  logic            warm;
+  logic            set_full_resident;
+  logic            drop_ghost;
+  logic            drop_b1;
+  logic            drop_b2;
+  logic [2:0]      new_way;
+  logic [2:0]      evict_way;
+  logic [1:0]      evict_list;
+  logic            cond_l1;
+  logic            b1_left;
+  logic            over;
+  logic            free_left;
+  source_t         source;
+  logic            class_resident;
+  logic            class_ghost;
+  logic            class_setev;
+  logic            class_warm;
+  logic            class_full;
+  logic            rule_t1;
+  logic [1:0]      list_named;
+  logic [1:0]      list_other;
+  logic [9:0]      count_named;
+  logic [9:0]      count_other;
+  logic            pending_named;
+  logic            pending_other;
+  logic            fast_named;
+  logic            fast_other;
+  logic            fast;
+  logic [1:0]      fast_list;
+  logic [1:0]      victim_list;
+  logic [9:0]      victim_node;
+  node_t           victim_word;
+  logic            victim_ok;
+  logic [1:0]      ghost_list;
+  logic            has_ghost;
+  logic [9:0]      ghost_node;
+  logic            ghost_ok;
+  logic            table_ok;
+  logic            cool;
+  logic            settled;
+  logic            flowing;
+  logic [3:0]      long_lists;
+  logic            rsp_room;
+  logic            vic_room;
+  logic            fire;
+  logic            needs_entry;
+  response_t       response;
+  record_t         record;
+  logic            record_ready;
+  logic            alloc_need;
+  dir_update_t [2:0] update_next;
+  micro_t [MICRO_SLOTS-1:0] micro_next;
+  logic [9:0]      t1_next;
+  logic [9:0]      t2_next;
+  logic [9:0]      b1_next;
+  logic [9:0]      b2_next;
+  logic [9:0]      free_next;
+  logic signed [2:0] delta_t1;
+  logic signed [2:0] delta_t2;
+  logic signed [2:0] delta_b1;
+  logic signed [2:0] delta_b2;
+  logic signed [2:0] delta_free;
+  logic              fired_delta;
+  logic signed [2:0] delta_t1_q;
+  logic signed [2:0] delta_t2_q;
+  logic signed [2:0] delta_b1_q;
+  logic signed [2:0] delta_b2_q;
+  logic signed [2:0] delta_free_q;
+
+  // counts of one list, indexed by list code
+  function automatic logic [9:0] count_of(input logic [1:0] list, input logic [9:0] c0, input logic [9:0] c1,
+                                          input logic [9:0] c2, input logic [9:0] c3);
+    case (list)
+      LIST_T1: return c0;
+      LIST_T2: return c1;
+      LIST_B1: return c2;
+      default: return c3;
+    endcase
+  endfunction
+
+  // lowest set bit
+  function automatic logic [2:0] first_way(input logic [7:0] vector);
+    logic [2:0] position;
+    position = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (vector[i]) begin
+        position = 3'(i);
+      end
+    end
+    return position;
+  endfunction
+
+  function automatic micro_t make_micro(input micro_kind_t kind, input logic [9:0] node, input logic [1:0] list,
+                                        input logic [9:0] location, input logic fetch, input node_t word);
+    micro_t result;
+    result.valid = 1'b1;
+    result.kind = kind;
+    result.node = node;
+    result.list = list;
+    result.location = location;
+    result.fetch = fetch;
+    result.word = word;
+    return result;
+  endfunction
+
+  // classify the request at L3
+  always_comb begin
+    hit_word = l3_word[l3_hit_way];
+    is_resident_hit = l3_hit_any & ~hit_word.list[1];
+    is_ghost_hit = l3_hit_any & hit_word.list[1];
+    warm = ~w_count[9];
+    set_full_resident = ~l3_invalid_any & ~l3_ghost_any;
+    drop_ghost = ~l3_invalid_any & l3_ghost_any;
+    new_way = l3_invalid_any ? l3_invalid_way : l3_ghost_way;
+    drop_word = l3_word[l3_ghost_way];
+    drop_b1 = drop_ghost & (drop_word.list == LIST_B1);
+    drop_b2 = drop_ghost & (drop_word.list == LIST_B2);
+
+    // ghost node source of a full miss, counted after the set's own ghost drop
+    cond_l1 = drop_b1 ? l1_ge513 : l1_ge512;
+    b1_left = drop_b1 ? b1_ge2 : b1_ge1;
+    over = drop_ghost ? total_ge1025 : total_ge1024;
+    free_left = drop_ghost | free_ge1;
+    if (cond_l1 && b1_left) begin
+      source = SOURCE_LRU_B1;
+    end else if (cond_l1) begin
+      source = SOURCE_NONE;
+    end else if (over) begin
+      source = SOURCE_LRU_B2;
+    end else if (free_left) begin
+      source = SOURCE_FREE;
+    end else begin
+      source = SOURCE_NEW;
+    end
+
+    // The set's own ghost is never the LRU entry dropped as well: |T1| + |B1| stays at most 512, so
+    // dropping from B1 leaves the B1 rule false, and the B2 rule needs all 1024 ways valid, which a
+    // set with a ghost to drop contradicts.
+
+    class_resident = l3_valid & is_resident_hit;
+    class_ghost = l3_valid & is_ghost_hit;
+    class_setev = l3_valid & ~l3_hit_any & set_full_resident;
+    class_warm = l3_valid & ~l3_hit_any & ~set_full_resident & warm;
+    class_full = l3_valid & ~l3_hit_any & ~set_full_resident & ~warm;
+  end
+
+  // victim by REPLACE: tail of the named list, else the other list, else walk
+  always_comb begin
+    if (class_ghost) begin
+      rule_t1 = (hit_word.list == LIST_B1) ? named_b1 : named_b2;
+    end else begin
+      rule_t1 = named_miss;
+    end
+    list_named = rule_t1 ? LIST_T1 : LIST_T2;
+    list_other = rule_t1 ? LIST_T2 : LIST_T1;
+    count_named = rule_t1 ? t1_count : t2_count;
+    count_other = rule_t1 ? t2_count : t1_count;
+    pending_named = rule_t1 ? tail_pending_t1 : tail_pending_t2;
+    pending_other = rule_t1 ? tail_pending_t2 : tail_pending_t1;
+    fast_named = (count_named != 10'd0) & ~pending_named;
+    fast_other = (count_named == 10'd0) & (count_other != 10'd0) & ~pending_other;
+    fast = fast_named | fast_other;
+    fast_list = fast_named ? list_named : list_other;
+
+    if (fast) begin
+      victim_list = fast_list;
+      victim_node = tail[fast_list].id;
+      victim_word = tail_word[fast_list];
+      victim_ok = tail_valid[fast_list];
+    end else begin
+      victim_list = walk_list;
+      victim_node = walk_node;
+      victim_word = walk_word;
+      victim_ok = walk_done;
+    end
+    ghost_list = (victim_list == LIST_T1) ? LIST_B1 : LIST_B2;
+  end
+
+  // ghost node for the displaced segment
+  always_comb begin
+    has_ghost = 1'b1;
+    ghost_ok = 1'b1;
+    ghost_node = hit_word.node;
+    if (class_full) begin
+      case (source)
+        SOURCE_LRU_B1: begin
+          ghost_node = tail[LIST_B1].id;
+          ghost_ok = tail_valid[LIST_B1];
+        end
+        SOURCE_LRU_B2: begin
+          ghost_node = tail[LIST_B2].id;
+          ghost_ok = tail_valid[LIST_B2];
+        end
+        SOURCE_FREE: begin
+          ghost_node = drop_ghost ? drop_word.node : free_top;
+        end
+        SOURCE_NEW: begin
+          ghost_node = g_count[9:0];
+        end
+        default: begin
+          has_ghost = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // set eviction picks the lowest non-pending way of the named list, else of the other
+  always_comb begin
+    if (named_miss) begin
+      evict_way = (l3_free_t1 != 8'd0) ? first_way(l3_free_t1) : first_way(l3_free_t2);
+    end else begin
+      evict_way = (l3_free_t2 != 8'd0) ? first_way(l3_free_t2) : first_way(l3_free_t1);
+    end
+    evict_word = l3_word[evict_way];
+    evict_list = evict_word.list;
+  end
+
+  // conditions for each class
+  always_comb begin
+    table_ok = pend_count < pend_limit;
+    cool = ~recent[0];
+    settled = (recent == 3'd0) & seq_empty & seq_empty_q;
+    // a miss may also go ahead while only head pushes remain queued onto lists that keep at least two
+    // other entries, as these move no tail and no free-stack entry
+    flowing = (recent == 3'd0) & push_only & tails_steady & ((push_lists & ~long_lists) == 4'd0)
+            & (int'(seq_free) >= MICRO_SLOTS);
+    rsp_room = rsp_count != 2'd2;
+    vic_room = ~vic_entry_valid[vic_tail];
+    needs_entry = class_ghost | class_full | class_warm | class_setev;
+
+    fire = 1'b0;
+    if (class_resident) begin
+      fire = cool & rsp_room & (int'(seq_free) >= 2) & (hit_word.list == LIST_T2 || dir_room_one);
+    end else if (class_warm) begin
+      fire = cool & rsp_room & vic_room & table_ok & (int'(seq_free) >= 3) & dir_room_one;
+    end else if (class_setev) begin
+      fire = (recent == 3'd0) & rsp_room & vic_room & table_ok & ((l3_free_t1 | l3_free_t2) != 8'd0)
+           & (int'(seq_free) >= 2) & dir_room_one;
+    end else if (class_full) begin
+      fire = flowing & rsp_room & vic_room & table_ok & victim_ok & ghost_ok & dir_room_three;
+    end else if (class_ghost) begin
+      fire = flowing & rsp_room & vic_room & table_ok & victim_ok & dir_room_three;
+    end
+
+    // start a walk when only the victim is missing
+    walk_start = (class_full | class_ghost) & ~fast & ~walk_busy & ~walk_done & settled & table_ok
+               & tail_valid[LIST_T1] & tail_valid[LIST_T2];
+    walk_first = (count_named != 10'd0) ? list_named : list_other;
+    walk_second = (count_named != 10'd0) & (count_other != 10'd0);
+    walk_clear = fire;
+  end
+
+  assign retire = fire;
+  assign alloc_valid = fire & alloc_need;
+
+  // outputs of the decision
+  always_comb begin
+    automatic int slot;
+    slot = 0;
+
+    response = '{port: l3_port, host_tag: l3_host_tag, frame: victim_node[8:0], hit: 1'b0};
+    record = '{frame: victim_node[8:0], set: l3_set, tag: l3_tag, displaced: 1'b1,
+               old_set: victim_word.set, old_tag: 9'd0};
+    record_ready = 1'b0;
+    update_next = '0;
+    micro_next = '0;
+    alloc_need = 1'b0;
+    alloc_frame = victim_node[8:0];
+    p_load = 1'b0;
+    p_value = (hit_word.list == LIST_B1) ? p_up : p_down;
+    delta_t1 = '0;
+    delta_t2 = '0;
+    delta_b1 = '0;
+    delta_b2 = '0;
+    delta_free = '0;
+
+    if (class_resident) begin
+      response.frame = hit_word.node[8:0];
+      response.hit = ~l3_hit_pending;
+      if (hit_word.list == LIST_T1) begin
+        update_next[0] = '{valid: 1'b1, set: l3_set, way: l3_hit_way, keep_tag: 1'b0,
+                           word: '{valid: 1'b1, list: LIST_T2, tag: hit_word.tag, node: hit_word.node},
+                           report: 1'b0, slot: 2'd0};
+        delta_t1 = delta_t1 - 3'sd1;
+        delta_t2 = delta_t2 + 3'sd1;
+      end
+      micro_next[0] = make_micro(MICRO_UNLINK, hit_word.node, hit_word.list, 10'd0, 1'b1, '0);
+      micro_next[1] = make_micro(MICRO_PUSH, hit_word.node, LIST_T2, {l3_set, l3_hit_way}, 1'b0, '0);
+    end
+
+    if (class_ghost) begin
+      p_load = fire;
+      alloc_need = 1'b1;
+      update_next[0] = '{valid: 1'b1, set: l3_set, way: l3_hit_way, keep_tag: 1'b0,
+                         word: '{valid: 1'b1, list: LIST_T2, tag: l3_tag, node: victim_node},
+                         report: 1'b0, slot: 2'd0};
+      update_next[1] = '{valid: 1'b1, set: victim_word.set, way: victim_word.way, keep_tag: 1'b1,
+                         word: '{valid: 1'b1, list: ghost_list, tag: 9'd0, node: hit_word.node},
+                         report: 1'b1, slot: vic_tail};
+      if (hit_word.list == LIST_B1) begin
+        delta_b1 = delta_b1 - 3'sd1;
+      end else begin
+        delta_b2 = delta_b2 - 3'sd1;
+      end
+      if (victim_list == LIST_T1) begin
+        delta_t1 = delta_t1 - 3'sd1;
+        delta_b1 = delta_b1 + 3'sd1;
+      end else begin
+        delta_t2 = delta_t2 - 3'sd1;
+        delta_b2 = delta_b2 + 3'sd1;
+      end
+      delta_t2 = delta_t2 + 3'sd1;
+      // unlink the victim first: its word is given, so the tail it exposes is read at once
+      micro_next[0] = make_micro(MICRO_UNLINK, victim_node, victim_list, 10'd0, 1'b0, victim_word);
+      micro_next[1] = make_micro(MICRO_UNLINK, hit_word.node, hit_word.list, 10'd0, 1'b1, '0);
+      micro_next[2] = make_micro(MICRO_PUSH, hit_word.node, ghost_list, {victim_word.set, victim_word.way},
+                                 1'b0, '0);
+      micro_next[3] = make_micro(MICRO_PUSH, victim_node, LIST_T2, {l3_set, l3_hit_way}, 1'b0, '0);
+    end
+
+    if (class_warm) begin
+      response.frame = w_count[8:0];
+      record = '{frame: w_count[8:0], set: l3_set, tag: l3_tag, displaced: 1'b0, old_set: 7'd0, old_tag: 9'd0};
+      record_ready = 1'b1;
+      alloc_need = 1'b1;
+      alloc_frame = w_count[8:0];
+      update_next[0] = '{valid: 1'b1, set: l3_set, way: new_way, keep_tag: 1'b0,
+                         word: '{valid: 1'b1, list: LIST_T1, tag: l3_tag, node: w_count},
+                         report: 1'b0, slot: 2'd0};
+      delta_t1 = delta_t1 + 3'sd1;
+
+      // no ghost exists before the first eviction, but a set ghost would be freed as in a full miss
+      if (drop_ghost) begin
+        if (drop_b1) begin
+          delta_b1 = delta_b1 - 3'sd1;
+        end else begin
+          delta_b2 = delta_b2 - 3'sd1;
+        end
+        delta_free = delta_free + 3'sd1;
+        micro_next[slot] = make_micro(MICRO_UNLINK, drop_word.node, drop_word.list, 10'd0, 1'b1, '0);
+        slot = slot + 1;
+        micro_next[slot] = make_micro(MICRO_FREE_PUSH, drop_word.node, 2'd0, 10'd0, 1'b0, '0);
+        slot = slot + 1;
+      end
+      micro_next[slot] = make_micro(MICRO_PUSH, w_count, LIST_T1, {l3_set, new_way}, 1'b0, '0);
+    end
+
+    if (class_setev) begin
+      response.frame = evict_word.node[8:0];
+      record = '{frame: evict_word.node[8:0], set: l3_set, tag: l3_tag, displaced: 1'b1, old_set: l3_set,
+                 old_tag: evict_word.tag};
+      record_ready = 1'b1;
+      alloc_need = 1'b1;
+      alloc_frame = evict_word.node[8:0];
+      update_next[0] = '{valid: 1'b1, set: l3_set, way: evict_way, keep_tag: 1'b0,
+                         word: '{valid: 1'b1, list: LIST_T1, tag: l3_tag, node: evict_word.node},
+                         report: 1'b0, slot: 2'd0};
+      if (evict_list != LIST_T1) begin
+        delta_t2 = delta_t2 - 3'sd1;
+        delta_t1 = delta_t1 + 3'sd1;
+      end
+      micro_next[0] = make_micro(MICRO_UNLINK, evict_word.node, evict_list, 10'd0, 1'b1, '0);
+      micro_next[1] = make_micro(MICRO_PUSH, evict_word.node, LIST_T1, {l3_set, evict_way}, 1'b0, '0);
+    end
+
+    if (class_full) begin
+      alloc_need = 1'b1;
+      update_next[0] = '{valid: 1'b1, set: l3_set, way: new_way, keep_tag: 1'b0,
+                         word: '{valid: 1'b1, list: LIST_T1, tag: l3_tag, node: victim_node},
+                         report: 1'b0, slot: 2'd0};
+      update_next[1] = '{valid: 1'b1, set: victim_word.set, way: victim_word.way, keep_tag: 1'b1,
+                         word: '{valid: has_ghost, list: has_ghost ? ghost_list : 2'd0, tag: 9'd0,
+                                 node: has_ghost ? ghost_node : 10'd0},
+                         report: 1'b1, slot: vic_tail};
+
+      // unlink the given tails first, so the tails they expose are read at once
+      micro_next[slot] = make_micro(MICRO_UNLINK, victim_node, victim_list, 10'd0, 1'b0, victim_word);
+      slot = slot + 1;
+      if (victim_list == LIST_T1) begin
+        delta_t1 = delta_t1 - 3'sd1;
+      end else begin
+        delta_t2 = delta_t2 - 3'sd1;
+      end
+
+      // ghost node from a list tail, the free stack or the counter
+      case (source)
+        SOURCE_LRU_B1: begin
+          delta_b1 = delta_b1 - 3'sd1;
+          update_next[2] = '{valid: 1'b1, set: tail_word[LIST_B1].set, way: tail_word[LIST_B1].way,
+                             keep_tag: 1'b0, word: '0, report: 1'b0, slot: 2'd0};
+          micro_next[slot] = make_micro(MICRO_UNLINK, tail[LIST_B1].id, LIST_B1, 10'd0, 1'b0,
+                                        tail_word[LIST_B1]);
+          slot = slot + 1;
+        end
+        SOURCE_LRU_B2: begin
+          delta_b2 = delta_b2 - 3'sd1;
+          update_next[2] = '{valid: 1'b1, set: tail_word[LIST_B2].set, way: tail_word[LIST_B2].way,
+                             keep_tag: 1'b0, word: '0, report: 1'b0, slot: 2'd0};
+          micro_next[slot] = make_micro(MICRO_UNLINK, tail[LIST_B2].id, LIST_B2, 10'd0, 1'b0,
+                                        tail_word[LIST_B2]);
+          slot = slot + 1;
+        end
+        SOURCE_FREE: begin
+          if (!drop_ghost) begin
+            delta_free = delta_free - 3'sd1;
+            micro_next[slot] = make_micro(MICRO_FREE_POP, free_top, 2'd0, 10'd0, 1'b0, '0);
+            slot = slot + 1;
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      // the set's own ghost leaves its list and goes to the free stack, unless it is the ghost node
+      if (drop_b1) begin
+        delta_b1 = delta_b1 - 3'sd1;
+      end
+      if (drop_b2) begin
+        delta_b2 = delta_b2 - 3'sd1;
+      end
+      if (drop_ghost) begin
+        micro_next[slot] = make_micro(MICRO_UNLINK, drop_word.node, drop_word.list, 10'd0, 1'b1, '0);
+        slot = slot + 1;
+        if (source != SOURCE_FREE) begin
+          delta_free = delta_free + 3'sd1;
+          micro_next[slot] = make_micro(MICRO_FREE_PUSH, drop_word.node, 2'd0, 10'd0, 1'b0, '0);
+          slot = slot + 1;
+        end
+      end
+
+      // the ghost takes the victim's way, the new segment takes its frame
+      if (has_ghost) begin
+        if (ghost_list == LIST_B1) begin
+          delta_b1 = delta_b1 + 3'sd1;
+        end else begin
+          delta_b2 = delta_b2 + 3'sd1;
+        end
+        micro_next[slot] = make_micro(MICRO_PUSH, ghost_node, ghost_list, {victim_word.set, victim_word.way},
+                                      1'b0, '0);
+        slot = slot + 1;
+      end
+      delta_t1 = delta_t1 + 3'sd1;
+      micro_next[slot] = make_micro(MICRO_PUSH, victim_node, LIST_T1, {l3_set, new_way}, 1'b0, '0);
+    end
+  
+    // each count changes by a small delta, added once
+    t1_next = t1_count + 10'(delta_t1_q);
+    t2_next = t2_count + 10'(delta_t2_q);
+    b1_next = b1_count + 10'(delta_b1_q);
+    b2_next = b2_count + 10'(delta_b2_q);
+    free_next = free_count + 10'(delta_free_q);
+  end
+
+  // policy state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fired_delta <= 1'b0;
+      delta_t1_q <= '0;
+      delta_t2_q <= '0;
+      delta_b1_q <= '0;
+      delta_b2_q <= '0;
+      delta_free_q <= '0;
+      t1_count <= '0;
+      t2_count <= '0;
+      b1_count <= '0;
+      b2_count <= '0;
+      w_count <= '0;
+      g_count <= 11'd512;
+      free_count <= '0;
+      recent <= '0;
+      seq_empty_q <= 1'b0;
+      update <= '0;
+      micro <= '0;
+    end else begin
+      recent <= {recent[1:0], fire};
+      seq_empty_q <= seq_empty;
+      update <= fire ? update_next : '0;
+      micro <= fire ? micro_next : '0;
+      // apply the count changes one cycle after the decision; no decision reads them earlier
+      fired_delta <= fire;
+      delta_t1_q <= delta_t1;
+      delta_t2_q <= delta_t2;
+      delta_b1_q <= delta_b1;
+      delta_b2_q <= delta_b2;
+      delta_free_q <= delta_free;
+      if (fired_delta) begin
+        t1_count <= t1_next;
+        t2_count <= t2_next;
+        b1_count <= b1_next;
+        b2_count <= b2_next;
+        free_count <= free_next;
+      end
+      if (fire) begin
+        if (class_warm) begin
+          w_count <= w_count + 10'd1;
+        end
+        if (class_full && source == SOURCE_NEW) begin
+          g_count <= g_count + 11'd1;
+        end
+      end
+    end
+  end
+
+  // registered comparisons for the ghost source
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l1_ge512 <= 1'b0;
+      l1_ge513 <= 1'b0;
+      total_ge1024 <= 1'b0;
+      total_ge1025 <= 1'b0;
+      b1_ge1 <= 1'b0;
+      long_lists <= '0;
+      b1_ge2 <= 1'b0;
+      free_ge1 <= 1'b0;
+    end else begin
+      l1_ge512 <= ({1'b0, t1_count} + {1'b0, b1_count}) >= 11'd512;
+      l1_ge513 <= ({1'b0, t1_count} + {1'b0, b1_count}) >= 11'd513;
+      total_ge1024 <= ({2'b0, t1_count} + {2'b0, t2_count} + {2'b0, b1_count} + {2'b0, b2_count}) >= 12'd1024;
+      total_ge1025 <= ({2'b0, t1_count} + {2'b0, t2_count} + {2'b0, b1_count} + {2'b0, b2_count}) >= 12'd1025;
+      long_lists <= {int'(b2_count) >= LONG_LIST, int'(b1_count) >= LONG_LIST, int'(t2_count) >= LONG_LIST,
+                     int'(t1_count) >= LONG_LIST};
+      b1_ge1 <= b1_count >= 10'd1;
+      b1_ge2 <= b1_count >= 10'd2;
+      free_ge1 <= free_count >= 10'd1;
+    end
+  end
+
+  // response queue
+  assign rsp_write = fire;
+  assign rsp_read = rsp_valid & rsp_ready;
+  assign rsp_valid = rsp_count != 2'd0;
+  assign rsp_port = rsp_entry[0].port;
+  assign rsp_host_tag = rsp_entry[0].host_tag;
+  assign rsp_frame = rsp_entry[0].frame;
+  assign rsp_hit = rsp_entry[0].hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_entry <= '0;
+      rsp_count <= '0;
+    end else begin
+      if (rsp_read) begin
+        rsp_entry[0] <= rsp_entry[1];
+      end
+      if (rsp_write) begin
+        if (rsp_count == 2'd0 || (rsp_count == 2'd1 && rsp_read)) begin
+          rsp_entry[0] <= response;
+        end else begin
+          rsp_entry[1] <= response;
+        end
+      end
+      rsp_count <= rsp_count + 2'(rsp_write) - 2'(rsp_read);
+    end
+  end
+
+  // victim records leave in decision order once the old tag is known
+  assign vic_write = fire & (class_ghost | class_full | class_warm | class_setev);
+  assign vic_valid = vic_entry_valid[vic_head] & vic_entry_ready[vic_head];
+  assign vic_read = vic_valid & vic_ready;
+  assign vic_frame = vic_entry[vic_head].frame;
+  assign vic_set = vic_entry[vic_head].set;
+  assign vic_tag = vic_entry[vic_head].tag;
+  assign vic_displaced = vic_entry[vic_head].displaced;
+  assign vic_old_set = vic_entry[vic_head].old_set;
+  assign vic_old_tag = vic_entry[vic_head].old_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vic_entry <= '0;
+      vic_entry_valid <= '0;
+      vic_entry_ready <= '0;
+      vic_head <= '0;
+      vic_tail <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (report_valid[k]) begin
+          vic_entry[report_slot[k]].old_tag <= report_tag[k];
+          vic_entry_ready[report_slot[k]] <= 1'b1;
+        end
+      end
+      if (vic_read) begin
+        vic_entry_valid[vic_head] <= 1'b0;
+        vic_entry_ready[vic_head] <= 1'b0;
+        vic_head <= vic_head + 2'd1;
+      end
+      if (vic_write) begin
+        vic_entry[vic_tail] <= record;
+        vic_entry_valid[vic_tail] <= 1'b1;
+        vic_entry_ready[vic_tail] <= record_ready;
+        vic_tail <= vic_tail + 2'd1;
+      end
+    end
+  end
+
+  // events, registered
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_hit <= 1'b0;
+      ev_pending_hit <= 1'b0;
+      ev_miss <= 1'b0;
+      ev_ghost_hit <= 1'b0;
+      ev_eviction <= 1'b0;
+      ev_wait <= 1'b0;
+    end else begin
+      ev_hit <= fire & class_resident & ~l3_hit_pending;
+      ev_pending_hit <= fire & class_resident & l3_hit_pending;
+      ev_miss <= fire & (class_full | class_warm | class_setev);
+      ev_ghost_hit <= fire & class_ghost;
+      ev_eviction <= fire & (class_full | class_ghost | class_setev);
+      ev_wait <= needs_entry & ~table_ok;
+    end
+  end
+
+  assign idle = (rsp_count == 2'd0) & (vic_entry_valid == 4'd0) & (update == '0) & (micro == '0);
+
+endmodule

@@ -1,0 +1,177 @@
+// Slice types
+
+package pre_slice_pkg;
+
+  import pre_pkg::PENDING_FILLS;
+
+  // directory way, held in the low 22 bits of a 32-bit way slot
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] list;
+    logic [8:0] tag;
+    logic [9:0] node;
+  } way_t;
+
+  // list pointer; a separate empty flag is needed because node 1023 is a real ghost node
+  typedef struct packed {
+    logic       none;
+    logic [9:0] id;
+  } ptr_t;
+
+  // node word as stored in a node bank
+  typedef struct packed {
+    ptr_t       prev;
+    ptr_t       next;
+    logic [6:0] set;
+    logic [2:0] way;
+  } node_t;
+
+  // directory way update
+  typedef struct packed {
+    logic       valid;
+    logic [6:0] set;
+    logic [2:0] way;
+    logic       keep_tag;
+    way_t       word;
+    logic       report;
+    logic [1:0] slot;
+  } dir_update_t;
+
+  // node field update
+  typedef struct packed {
+    logic       valid;
+    logic [9:0] node;
+    logic       write_prev;
+    logic       write_next;
+    logic       write_location;
+    ptr_t       prev;
+    ptr_t       next;
+    logic [9:0] location;
+  } node_update_t;
+
+  // list micro-operations
+  typedef enum logic [1:0] {
+    MICRO_UNLINK = 2'd0,
+    MICRO_PUSH = 2'd1,
+    MICRO_FREE_PUSH = 2'd2,
+    MICRO_FREE_POP = 2'd3
+  } micro_kind_t;
+
+  typedef struct packed {
+    logic        valid;
+    micro_kind_t kind;
+    logic [9:0]  node;
+    logic [1:0]  list;
+    logic [9:0]  location;
+    logic        fetch;
+    node_t       word;
+  } micro_t;
+
+  localparam ptr_t PTR_NONE = '{none: 1'b1, id: 10'd0};
+  localparam int MICRO_SLOTS = 6;
+
+  // apply one field update to a node word when it names that node
+  function automatic node_t apply_update(input node_t word, input logic [9:0] node,
+                                         input node_update_t update);
+    node_t result;
+    result = word;
+    if (update.valid && update.node == node) begin
+      if (update.write_prev) begin
+        result.prev = update.prev;
+      end
+      if (update.write_next) begin
+        result.next = update.next;
+      end
+      if (update.write_location) begin
+        {result.set, result.way} = update.location;
+      end
+    end
+    return result;
+  endfunction
+
+  // a queued node update with a younger one for the same node folded in
+  function automatic node_update_t merge_update(input node_update_t older, input node_update_t younger);
+    node_update_t result;
+    result = older;
+    if (younger.write_prev) begin
+      result.write_prev = 1'b1;
+      result.prev = younger.prev;
+    end
+    if (younger.write_next) begin
+      result.write_next = 1'b1;
+      result.next = younger.next;
+    end
+    if (younger.write_location) begin
+      result.write_location = 1'b1;
+      result.location = younger.location;
+    end
+    return result;
+  endfunction
+
+  // apply one directory update to a way of a set; the report fields do not touch the way
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic way_t apply_way(input way_t word, input logic [6:0] set, input logic [2:0] way,
+                                     input dir_update_t update);
+    way_t result;
+    result = word;
+    if (update.valid && update.set == set && update.way == way) begin
+      result.valid = update.word.valid;
+      result.list = update.word.list;
+      result.node = update.word.node;
+      if (!update.keep_tag) begin
+        result.tag = update.word.tag;
+      end
+    end
+    return result;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // apply the updates of one decision, which name distinct ways, with a one-hot select
+  function automatic way_t patch_way(input way_t word, input logic [6:0] set, input logic [2:0] way,
+                                     input dir_update_t [2:0] update);
+    way_t result;
+    logic [2:0] match;
+    result = word;
+    for (int d = 0; d < 3; d++) begin
+      match[d] = update[d].valid && update[d].set == set && update[d].way == way;
+    end
+    if (match != 3'd0) begin
+      result = '0;
+      for (int d = 0; d < 3; d++) begin
+        if (match[d]) begin
+          result.valid = result.valid | update[d].word.valid;
+          result.list = result.list | update[d].word.list;
+          result.node = result.node | update[d].word.node;
+          result.tag = result.tag | (update[d].keep_tag ? word.tag : update[d].word.tag);
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // position of the leading one, 0 for 0
+  function automatic logic [3:0] leading_one(input logic [9:0] value);
+    logic [3:0] position;
+    position = 4'd0;
+    for (int i = 0; i < 10; i++) begin
+      if (value[i]) begin
+        position = 4'(i);
+      end
+    end
+    return position;
+  endfunction
+
+  // resident node held in the pending table
+  function automatic logic is_pending(input logic [9:0] node, input logic [PENDING_FILLS-1:0] entry_valid,
+                                      input logic [PENDING_FILLS-1:0][8:0] entry_frame);
+    logic found;
+    found = 1'b0;
+    for (int i = 0; i < PENDING_FILLS; i++) begin
+      if (entry_valid[i] && entry_frame[i] == node[8:0]) begin
+        found = 1'b1;
+      end
+    end
+    return found & ~node[9];
+  endfunction
+
+endpackage
