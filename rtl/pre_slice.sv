@@ -4,8 +4,8 @@ module pre_slice
   import pre_pkg::*;
   import pre_slice_pkg::*;
 #(
-  parameter int DIR_QUEUE_DEPTH = 4,
-  parameter int NODE_QUEUE_DEPTH = 4,
+  parameter int DIR_QUEUE_DEPTH = 6,
+  parameter int NODE_QUEUE_DEPTH = 8,
   parameter int MICRO_QUEUE_DEPTH = 8
 ) (
   input  logic                    clk_core,
@@ -133,6 +133,8 @@ module pre_slice
   logic [2:0]                    l3_invalid_way;
   logic                          l3_ghost_any;
   logic [2:0]                    l3_ghost_way;
+  way_t                          l3_hit_word;
+  way_t                          l3_ghost_word;
   logic [7:0]                    l3_free_t1;
   logic [7:0]                    l3_free_t2;
 
@@ -256,6 +258,8 @@ module pre_slice
     .l3_invalid_way(l3_invalid_way),
     .l3_ghost_any  (l3_ghost_any),
     .l3_ghost_way  (l3_ghost_way),
+    .l3_hit_word   (l3_hit_word),
+    .l3_ghost_word (l3_ghost_word),
     .l3_free_t1    (l3_free_t1),
     .l3_free_t2    (l3_free_t2),
     .empty         (lookup_empty)
@@ -305,6 +309,8 @@ module pre_slice
     .l3_invalid_way (l3_invalid_way),
     .l3_ghost_any   (l3_ghost_any),
     .l3_ghost_way   (l3_ghost_way),
+    .l3_hit_word    (l3_hit_word),
+    .l3_ghost_word  (l3_ghost_word),
     .l3_free_t1     (l3_free_t1),
     .l3_free_t2     (l3_free_t2),
     .retire         (retire),

@@ -23,6 +23,8 @@ module pre_slice_decide
   input  logic [2:0]                    l3_invalid_way,
   input  logic                          l3_ghost_any,
   input  logic [2:0]                    l3_ghost_way,
+  input  way_t                          l3_hit_word,
+  input  way_t                          l3_ghost_word,
   input  logic [7:0]                    l3_free_t1,
   input  logic [7:0]                    l3_free_t2,
   output logic                          retire,
@@ -143,6 +145,8 @@ module pre_slice_decide
   logic        seq_empty_q;
 
   // registered count comparisons
+  logic [10:0] l1_sum;
+  logic [10:0] l2_sum;
   logic        l1_ge512;
   logic        l1_ge513;
   logic        total_ge1024;
@@ -194,8 +198,10 @@ module pre_slice_decide
   logic            rule_t1;
   logic [1:0]      list_named;
   logic [1:0]      list_other;
-  logic [9:0]      count_named;
-  logic [9:0]      count_other;
+  logic            any_named;
+  logic            any_other;
+  logic            t1_any;
+  logic            t2_any;
   logic            pending_named;
   logic            pending_other;
   logic            fast_named;
@@ -280,14 +286,14 @@ module pre_slice_decide
 
   // classify the request at L3
   always_comb begin
-    hit_word = l3_word[l3_hit_way];
+    hit_word = l3_hit_word;
     is_resident_hit = l3_hit_any & ~hit_word.list[1];
     is_ghost_hit = l3_hit_any & hit_word.list[1];
-    warm = ~w_count[9];
+    warm = int'(w_count) < RESIDENT_NODES;
     set_full_resident = ~l3_invalid_any & ~l3_ghost_any;
     drop_ghost = ~l3_invalid_any & l3_ghost_any;
     new_way = l3_invalid_any ? l3_invalid_way : l3_ghost_way;
-    drop_word = l3_word[l3_ghost_way];
+    drop_word = l3_ghost_word;
     drop_b1 = drop_ghost & (drop_word.list == LIST_B1);
     drop_b2 = drop_ghost & (drop_word.list == LIST_B2);
 
@@ -328,12 +334,12 @@ module pre_slice_decide
     end
     list_named = rule_t1 ? LIST_T1 : LIST_T2;
     list_other = rule_t1 ? LIST_T2 : LIST_T1;
-    count_named = rule_t1 ? t1_count : t2_count;
-    count_other = rule_t1 ? t2_count : t1_count;
+    any_named = rule_t1 ? t1_any : t2_any;
+    any_other = rule_t1 ? t2_any : t1_any;
     pending_named = rule_t1 ? tail_pending_t1 : tail_pending_t2;
     pending_other = rule_t1 ? tail_pending_t2 : tail_pending_t1;
-    fast_named = (count_named != 10'd0) & ~pending_named;
-    fast_other = (count_named == 10'd0) & (count_other != 10'd0) & ~pending_other;
+    fast_named = any_named & ~pending_named;
+    fast_other = ~any_named & any_other & ~pending_other;
     fast = fast_named | fast_other;
     fast_list = fast_named ? list_named : list_other;
 
@@ -420,8 +426,8 @@ module pre_slice_decide
     // start a walk when only the victim is missing
     walk_start = (class_full | class_ghost) & ~fast & ~walk_busy & ~walk_done & settled & table_ok
                & tail_valid[LIST_T1] & tail_valid[LIST_T2];
-    walk_first = (count_named != 10'd0) ? list_named : list_other;
-    walk_second = (count_named != 10'd0) & (count_other != 10'd0);
+    walk_first = any_named ? list_named : list_other;
+    walk_second = any_named & any_other;
     walk_clear = fire;
   end
 
@@ -640,7 +646,7 @@ module pre_slice_decide
       b1_count <= '0;
       b2_count <= '0;
       w_count <= '0;
-      g_count <= 11'd512;
+      g_count <= 11'(RESIDENT_NODES);
       free_count <= '0;
       recent <= '0;
       seq_empty_q <= 1'b0;
@@ -676,22 +682,30 @@ module pre_slice_decide
     end
   end
 
-  // registered comparisons for the ghost source
+  // registered comparisons for the ghost source, two steps behind the counts, within the quiet cycles
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      l1_sum <= '0;
+      l2_sum <= '0;
       l1_ge512 <= 1'b0;
       l1_ge513 <= 1'b0;
       total_ge1024 <= 1'b0;
       total_ge1025 <= 1'b0;
       b1_ge1 <= 1'b0;
       long_lists <= '0;
+      t1_any <= 1'b0;
+      t2_any <= 1'b0;
       b1_ge2 <= 1'b0;
       free_ge1 <= 1'b0;
     end else begin
-      l1_ge512 <= ({1'b0, t1_count} + {1'b0, b1_count}) >= 11'd512;
-      l1_ge513 <= ({1'b0, t1_count} + {1'b0, b1_count}) >= 11'd513;
-      total_ge1024 <= ({2'b0, t1_count} + {2'b0, t2_count} + {2'b0, b1_count} + {2'b0, b2_count}) >= 12'd1024;
-      total_ge1025 <= ({2'b0, t1_count} + {2'b0, t2_count} + {2'b0, b1_count} + {2'b0, b2_count}) >= 12'd1025;
+      l1_sum <= {1'b0, t1_count} + {1'b0, b1_count};
+      l2_sum <= {1'b0, t2_count} + {1'b0, b2_count};
+      l1_ge512 <= l1_sum >= 11'd512;
+      l1_ge513 <= l1_sum >= 11'd513;
+      total_ge1024 <= ({1'b0, l1_sum} + {1'b0, l2_sum}) >= 12'(RESIDENT_NODES + GHOST_NODES);
+      total_ge1025 <= ({1'b0, l1_sum} + {1'b0, l2_sum}) >= 12'(RESIDENT_NODES + GHOST_NODES + 1);
+      t1_any <= t1_count != 10'd0;
+      t2_any <= t2_count != 10'd0;
       long_lists <= {int'(b2_count) >= LONG_LIST, int'(b1_count) >= LONG_LIST, int'(t2_count) >= LONG_LIST,
                      int'(t1_count) >= LONG_LIST};
       b1_ge1 <= b1_count >= 10'd1;

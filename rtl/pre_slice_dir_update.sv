@@ -1,6 +1,7 @@
 // Directory update queues
 
 module pre_slice_dir_update
+  import pre_pkg::*;
   import pre_slice_pkg::*;
 #(
   parameter int DEPTH = 4
@@ -54,7 +55,7 @@ module pre_slice_dir_update
   dir_update_t                  head;
   logic [8:0]                   old_tag;
   way_t                         new_way;
-  logic [31:0]                  new_slot;
+  logic [DIR_WAY_BITS-1:0]      new_slot;
 
   // merge queued and just-decided updates for the lookup set; the youngest matching entry wins, found
   // with a one-hot select rather than a chain
@@ -118,7 +119,7 @@ module pre_slice_dir_update
       if (head.keep_tag) begin
         new_way.tag = old_tag;
       end
-      new_slot = {10'd0, new_way};
+      new_slot = DIR_WAY_BITS'(new_way);
 
       sram_enable[k] = 1'b0;
       sram_write[k] = 1'b0;

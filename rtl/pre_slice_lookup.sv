@@ -46,6 +46,8 @@ module pre_slice_lookup
   output logic [2:0]                    l3_invalid_way,
   output logic                          l3_ghost_any,
   output logic [2:0]                    l3_ghost_way,
+  output way_t                          l3_hit_word,
+  output way_t                          l3_ghost_word,
   output logic [7:0]                    l3_free_t1,
   output logic [7:0]                    l3_free_t2,
 
@@ -80,9 +82,10 @@ module pre_slice_lookup
   logic [7:0]  hit_vector;
   logic [7:0]  pending_vector;
   logic [2:0]  update_tag_equal;
-  logic [2:0]  update_pending;
   logic        source_hit;
   logic        source_pending;
+  way_t        hit_select;
+  way_t        ghost_select;
 
   // take a request when the first stage is free or issuing
   assign lookup_issue = l1_valid & ~sample_valid & (~l2_valid | ~l3_valid);
@@ -124,7 +127,7 @@ module pre_slice_lookup
 
   // merge the read with in-flight words and the last decision
   always_comb begin
-    for (int w = 0; w < 8; w++) begin
+    for (int w = 0; w < WAYS; w++) begin
       read_word[w] = w[0] ? way_t'(sram_rdata[w/2][53:32]) : way_t'(sram_rdata[w/2][21:0]);
       if (sample_word_hit[w]) begin
         read_word[w].valid = sample_word[w].valid;
@@ -140,7 +143,7 @@ module pre_slice_lookup
 
   // keep words waiting in L2 current
   always_comb begin
-    for (int w = 0; w < 8; w++) begin
+    for (int w = 0; w < WAYS; w++) begin
       l2_next_word[w] = patch_way(l2_word[w], l2.set, 3'(w), update);
     end
   end
@@ -168,6 +171,22 @@ module pre_slice_lookup
     end
   end
 
+  // words of the hit way and of the lowest ghost way, picked one-hot
+  always_comb begin
+    hit_select = '0;
+    ghost_select = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      logic lower_ghost;
+      lower_ghost = 1'b0;
+      for (int v = 0; v < w; v++) begin
+        lower_ghost = lower_ghost | (l3_next_word[v].valid & l3_next_word[v].list[1]);
+      end
+      hit_select = hit_select | (hit_vector[w] ? l3_next_word[w] : '0);
+      ghost_select = ghost_select | ((l3_next_word[w].valid & l3_next_word[w].list[1] & ~lower_ghost)
+                                     ? l3_next_word[w] : '0);
+    end
+  end
+
   // re-evaluate L3 every cycle, so updates and retired fills are always seen; the tag compare and the
   // pending match run on the held words and on the three updates side by side, then one is selected
   always_comb begin
@@ -175,9 +194,8 @@ module pre_slice_lookup
     l3_source_word = advance ? l2_word : l3_word;
     for (int d = 0; d < 3; d++) begin
       update_tag_equal[d] = update[d].word.tag == l3_source.tag;
-      update_pending[d] = is_pending(update[d].word.node, entry_valid, entry_frame);
     end
-    for (int w = 0; w < 8; w++) begin
+    for (int w = 0; w < WAYS; w++) begin
       l3_next_word[w] = patch_way(l3_source_word[w], l3_source.set, 3'(w), update);
       source_hit = l3_source_word[w].valid && l3_source_word[w].tag == l3_source.tag;
       source_pending = is_pending(l3_source_word[w].node, entry_valid, entry_frame);
@@ -187,7 +205,9 @@ module pre_slice_lookup
         if (update[d].valid && update[d].set == l3_source.set && update[d].way == 3'(w)) begin
           hit_vector[w] = update[d].word.valid
                         & (update[d].keep_tag ? (l3_source_word[w].tag == l3_source.tag) : update_tag_equal[d]);
-          pending_vector[w] = update_pending[d];
+          // a way keeping its node keeps its state; a new resident node was just allocated, and a
+          // ghost or invalid way has no pending state
+          pending_vector[w] = (update[d].word.node == l3_source_word[w].node) ? source_pending : 1'b1;
         end
       end
     end
@@ -200,6 +220,8 @@ module pre_slice_lookup
       l3_word <= '0;
       l3_hit_any <= 1'b0;
       l3_hit_way <= '0;
+      l3_hit_word <= '0;
+      l3_ghost_word <= '0;
       l3_hit_pending <= 1'b0;
       l3_invalid_any <= 1'b0;
       l3_invalid_way <= '0;
@@ -218,7 +240,7 @@ module pre_slice_lookup
       l3_hit_way <= '0;
       l3_invalid_way <= '0;
       l3_ghost_way <= '0;
-      for (int w = 7; w >= 0; w--) begin
+      for (int w = WAYS - 1; w >= 0; w--) begin
         if (hit_vector[w]) begin
           l3_hit_way <= 3'(w);
         end
@@ -231,7 +253,9 @@ module pre_slice_lookup
           l3_ghost_way <= 3'(w);
         end
       end
-      for (int w = 0; w < 8; w++) begin
+      l3_hit_word <= hit_select;
+      l3_ghost_word <= ghost_select;
+      for (int w = 0; w < WAYS; w++) begin
         l3_free_t1[w] <= l3_next_word[w].valid && l3_next_word[w].list == LIST_T1 && !pending_vector[w];
         l3_free_t2[w] <= l3_next_word[w].valid && l3_next_word[w].list == LIST_T2 && !pending_vector[w];
       end

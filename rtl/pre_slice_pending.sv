@@ -36,6 +36,7 @@ module pre_slice_pending
   logic                          frame_enable;
   logic                          frame_clk;
   logic [5:0]                    retire_count;
+  logic                          allocated;
 
   // register the fills
   always_ff @(posedge clk) begin
@@ -77,14 +78,16 @@ module pre_slice_pending
     end
   end
 
-  // update valid bits and count
+  // update valid bits at once, the count a cycle later; no decision reads it in the cycle after one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      allocated <= 1'b0;
       count <= '0;
     end else begin
       entry_valid <= (entry_valid & ~retire) | alloc_select;
-      count <= count + 6'(alloc_valid) - retire_count;
+      allocated <= alloc_valid;
+      count <= count + 6'(allocated) - retire_count;
     end
   end
 

@@ -3,27 +3,29 @@
 package pre_slice_pkg;
 
   import pre_pkg::PENDING_FILLS;
+  import pre_pkg::NODE_BITS;
+  import pre_pkg::WAY_BITS;
 
   // directory way, held in the low 22 bits of a 32-bit way slot
   typedef struct packed {
     logic       valid;
     logic [1:0] list;
     logic [8:0] tag;
-    logic [9:0] node;
+    logic [NODE_BITS-1:0] node;
   } way_t;
 
   // list pointer; a separate empty flag is needed because node 1023 is a real ghost node
   typedef struct packed {
-    logic       none;
-    logic [9:0] id;
+    logic                 none;
+    logic [NODE_BITS-1:0] id;
   } ptr_t;
 
   // node word as stored in a node bank
   typedef struct packed {
-    ptr_t       prev;
-    ptr_t       next;
-    logic [6:0] set;
-    logic [2:0] way;
+    ptr_t                prev;
+    ptr_t                next;
+    logic [6:0]          set;
+    logic [WAY_BITS-1:0] way;
   } node_t;
 
   // directory way update
@@ -89,7 +91,9 @@ package pre_slice_pkg;
     return result;
   endfunction
 
-  // a queued node update with a younger one for the same node folded in
+  // a queued node update with a younger one for the same node folded in; the younger one's valid flag
+  // and node are those of the older one
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic node_update_t merge_update(input node_update_t older, input node_update_t younger);
     node_update_t result;
     result = older;
@@ -107,26 +111,11 @@ package pre_slice_pkg;
     end
     return result;
   endfunction
-
-  // apply one directory update to a way of a set; the report fields do not touch the way
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic way_t apply_way(input way_t word, input logic [6:0] set, input logic [2:0] way,
-                                     input dir_update_t update);
-    way_t result;
-    result = word;
-    if (update.valid && update.set == set && update.way == way) begin
-      result.valid = update.word.valid;
-      result.list = update.word.list;
-      result.node = update.word.node;
-      if (!update.keep_tag) begin
-        result.tag = update.word.tag;
-      end
-    end
-    return result;
-  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // apply the updates of one decision, which name distinct ways, with a one-hot select
+  // apply the updates of one decision, which name distinct ways, with a one-hot select; the report
+  // fields do not touch the way
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic way_t patch_way(input way_t word, input logic [6:0] set, input logic [2:0] way,
                                      input dir_update_t [2:0] update);
     way_t result;
@@ -148,6 +137,7 @@ package pre_slice_pkg;
     end
     return result;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // position of the leading one, 0 for 0
   function automatic logic [3:0] leading_one(input logic [9:0] value);

@@ -1,10 +1,11 @@
 // List-update sequencer
 
 module pre_slice_sequencer
+  import pre_pkg::*;
   import pre_slice_pkg::*;
 #(
   parameter int DEPTH = 8,
-  parameter int BANK_DEPTH = 4
+  parameter int BANK_DEPTH = 8
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -39,10 +40,10 @@ module pre_slice_sequencer
   output logic                          drained
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int BANK_COUNT_BITS = $clog2(BANK_DEPTH + 1);
-  localparam int INDEX_BITS = (POINTER_BITS > 2) ? POINTER_BITS : 2;
+  localparam int INDEX_BITS = 2;
+  localparam int QUEUE_POINTER_BITS = $clog2(BANK_DEPTH);
 
   // state of a register copy of a node word
   typedef enum logic [1:0] {
@@ -64,8 +65,6 @@ module pre_slice_sequencer
   logic [DEPTH-1:0]                 slot_valid;
   logic [DEPTH-1:0]                 slot_word_valid;
   logic [DEPTH-1:0]                 slot_reading;
-  logic [POINTER_BITS-1:0]          read_pointer;
-  logic [POINTER_BITS-1:0]          write_pointer;
   logic [COUNT_BITS-1:0]            count;
 
   // list ends and the free stack
@@ -97,11 +96,20 @@ module pre_slice_sequencer
   // the valid and fetch flags of the executing entry are not needed
   /* verilator lint_off UNUSEDSIGNAL */
   micro_t                           current;
+  logic [9:0]                       current_head;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                             execute;
   logic                             bank_room;
   node_update_t                     update0;
   node_update_t                     update1;
+  node_update_t [1:0]               staged;
+  node_update_t                     queued_match;
+  node_update_t [3:0][BANK_DEPTH-1:0] queue_next;
+  logic [3:0][BANK_COUNT_BITS-1:0]  queue_count_next;
+  logic [3:0][QUEUE_POINTER_BITS-1:0] queue_read;
+  logic [3:0][QUEUE_POINTER_BITS-1:0] queue_write;
+  logic [3:0][QUEUE_POINTER_BITS-1:0] queue_write_next;
+  node_update_t [3:0]               queue_head;
   ptr_t [3:0]                       head_next;
   ptr_t [3:0]                       tail_next;
   node_t [3:0]                      tail_word_exec;
@@ -123,6 +131,7 @@ module pre_slice_sequencer
   logic [3:0]                       issue;
   client_t [3:0]                    issue_client;
   logic [3:0][INDEX_BITS-1:0]       issue_index;
+  logic [3:0][DEPTH-1:0]            issue_slot;
   logic [3:0][9:0]                  issue_node;
   logic [3:0]                       pop;
   logic [3:0]                       start_rmw;
@@ -131,20 +140,44 @@ module pre_slice_sequencer
   logic                             early_tail;
   logic [9:0]                       early_node;
   logic [3:0]                       early_issue;
-  logic [DEPTH-1:0][POINTER_BITS-1:0] push_offset;
   logic [DEPTH-1:0]                 push_slot;
   micro_t [DEPTH-1:0]               push_micro;
 
-  assign current = slot[read_pointer];
+  assign current = slot[0];
+  assign current_head = head[current.list].id;
+
+  // Apply this cycle's updates to a held word. The node compares run against the operation's own
+  // fields, beside the execute decision, so they do not wait for the updates to be formed.
+  function automatic node_t snoop(input node_t word, input logic [9:0] node);
+    node_t result;
+    logic  hit0;
+    logic  hit1;
+    hit0 = update0.valid && ((current.kind == MICRO_UNLINK) ? (node == current.word.prev.id) : (node == current.node));
+    hit1 = update1.valid && ((current.kind == MICRO_UNLINK) ? (node == current.word.next.id) : (node == current_head));
+    result = word;
+    if (hit0) begin
+      result = apply_update(word, update0.node, update0);
+    end
+    if (hit1) begin
+      result = apply_update(word, update1.node, update1);
+    end
+    return result;
+  endfunction
   assign free_top_id = free_top.id;
   assign empty = (count == '0);
   assign free_slots = COUNT_BITS'(DEPTH) - count;
 
-  // a micro-operation may add two entries to any bank
+  // a micro-operation may add two entries to any bank, behind the two staged ones
   always_comb begin
     bank_room = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      if (int'(queue_count[b]) > BANK_DEPTH - 2) begin
+      automatic int waiting = int'(queue_count[b]);
+      for (int u = 0; u < 2; u++) begin
+        if (staged[u].valid && staged[u].node[1:0] == 2'(b)) begin
+          waiting = waiting + 1;
+        end
+      end
+      if (waiting > BANK_DEPTH - 2) begin
         bank_room = 1'b0;
       end
     end
@@ -153,9 +186,9 @@ module pre_slice_sequencer
   // execute the oldest micro-operation
   always_comb begin
     execute = 1'b0;
-    if (slot_valid[read_pointer] && bank_room) begin
+    if (slot_valid[0] && bank_room) begin
       case (current.kind)
-        MICRO_UNLINK: execute = slot_word_valid[read_pointer];
+        MICRO_UNLINK: execute = slot_word_valid[0];
         MICRO_FREE_POP: execute = (free_state == COPY_VALID);
         default: execute = 1'b1;
       endcase
@@ -254,6 +287,7 @@ module pre_slice_sequencer
       issue[b] = 1'b0;
       issue_client[b] = CLIENT_SLOT;
       issue_index[b] = '0;
+      issue_slot[b] = '0;
       issue_node[b] = '0;
       if (!rmw[b]) begin
         for (int j = DEPTH - 1; j >= 0; j--) begin
@@ -261,7 +295,8 @@ module pre_slice_sequencer
               && slot[j].node[1:0] == 2'(b)) begin
             issue[b] = 1'b1;
             issue_client[b] = CLIENT_SLOT;
-            issue_index[b] = INDEX_BITS'(j);
+            issue_index[b] = '0;
+            issue_slot[b] = DEPTH'(1) << j;
             issue_node[b] = slot[j].node;
           end
         end
@@ -299,11 +334,14 @@ module pre_slice_sequencer
   // read words arriving this cycle, with queued and just-made updates applied
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      fetched[b] = node_t'(bank_rdata[b]);
+      // a bank queue holds at most one entry per node, so one select finds it
+      queued_match = '0;
       for (int i = 0; i < BANK_DEPTH; i++) begin
-        fetched[b] = apply_update(fetched[b], fetch_node[b], queue[b][i]);
+        queued_match |= (queue[b][i].valid && queue[b][i].node == fetch_node[b]) ? queue[b][i] : '0;
       end
-      fetched[b] = apply_update(apply_update(fetched[b], fetch_node[b], update0), fetch_node[b], update1);
+      fetched[b] = apply_update(node_t'(bank_rdata[b]), fetch_node[b], queued_match);
+      fetched[b] = apply_update(apply_update(fetched[b], fetch_node[b], staged[0]), fetch_node[b], staged[1]);
+      fetched[b] = snoop(fetched[b], fetch_node[b]);
     end
   end
 
@@ -312,8 +350,8 @@ module pre_slice_sequencer
     for (int b = 0; b < 4; b++) begin
       bank_enable[b] = 1'b0;
       bank_write[b] = 1'b0;
-      bank_addr[b] = queue[b][0].node[9:2];
-      bank_wdata[b] = 32'(apply_update(node_t'(bank_rdata[b]), queue[b][0].node, queue[b][0]));
+      bank_addr[b] = queue_head[b].node[9:2];
+      bank_wdata[b] = NODE_WORD_BITS'(apply_update(node_t'(bank_rdata[b]), queue_head[b].node, queue_head[b]));
       pop[b] = 1'b0;
       start_rmw[b] = 1'b0;
       if (rmw[b]) begin
@@ -323,12 +361,12 @@ module pre_slice_sequencer
       end else if (issue[b]) begin
         bank_enable[b] = 1'b1;
         bank_addr[b] = issue_node[b][9:2];
-      end else if (queue[b][0].valid) begin
+      end else if (queue_head[b].valid) begin
         bank_enable[b] = 1'b1;
-        if (queue[b][0].write_prev && queue[b][0].write_next && queue[b][0].write_location) begin
+        if (queue_head[b].write_prev && queue_head[b].write_next && queue_head[b].write_location) begin
           bank_write[b] = 1'b1;
-          bank_wdata[b] = 32'(node_t'{prev: queue[b][0].prev, next: queue[b][0].next,
-                                      set: queue[b][0].location[9:3], way: queue[b][0].location[2:0]});
+          bank_wdata[b] = NODE_WORD_BITS'(node_t'{prev: queue_head[b].prev, next: queue_head[b].next,
+                                      set: queue_head[b].location[9:3], way: queue_head[b].location[2:0]});
           pop[b] = 1'b1;
         end else begin
           start_rmw[b] = 1'b1;
@@ -354,17 +392,17 @@ module pre_slice_sequencer
     // keep every register copy of a node word current
     for (int x = 0; x < 4; x++) begin
       if (!tail_touched[x] && tail_state[x] == COPY_VALID && !tail[x].none) begin
-        tail_word_next[x] = apply_update(apply_update(tail_word[x], tail[x].id, update0), tail[x].id, update1);
+        tail_word_next[x] = snoop(tail_word[x], tail[x].id);
       end
     end
     for (int x = 0; x < 4; x++) begin
       if (!head_touched[x] && head_known[x] && !head[x].none) begin
-        head_word_next[x] = apply_update(apply_update(head_word[x], head[x].id, update0), head[x].id, update1);
+        head_word_next[x] = snoop(head_word[x], head[x].id);
       end
     end
     for (int j = 0; j < DEPTH; j++) begin
       if (slot_word_valid[j]) begin
-        slot_next[j].word = apply_update(apply_update(slot[j].word, slot[j].node, update0), slot[j].node, update1);
+        slot_next[j].word = snoop(slot[j].word, slot[j].node);
       end
     end
 
@@ -419,30 +457,34 @@ module pre_slice_sequencer
       walk_pending_next = 1'b1;
     end
 
-    // words and read marks of queued operations, decoded per slot
+    // Words and read marks of queued operations. A word read for one entry serves every entry still
+    // waiting for the same node, since all held copies of a node are kept current.
     for (int j = 0; j < DEPTH; j++) begin
       for (int b = 0; b < 4; b++) begin
-        if (fetch_valid[b] && fetch_client[b] == CLIENT_SLOT && int'(fetch_index[b]) == j) begin
+        if (fetch_valid[b] && fetch_client[b] == CLIENT_SLOT && slot_valid[j] && slot[j].fetch
+            && !slot_word_valid[j] && slot[j].node == fetch_node[b]) begin
           slot_next[j].word = fetched[b];
           slot_word_valid_next[j] = 1'b1;
           slot_reading_next[j] = 1'b0;
         end
-        if (issue[b] && issue_client[b] == CLIENT_SLOT && int'(issue_index[b]) == j) begin
+        if (issue[b] && issue_client[b] == CLIENT_SLOT && issue_slot[b] == DEPTH'(1) << j) begin
           slot_reading_next[j] = 1'b1;
         end
       end
     end
   end
 
-  // append new micro-operations behind the last one; words given by a decision need no update here,
-  // because such decisions wait for an empty sequencer
+  // The queue shifts towards slot 0, which holds the operation to execute, so no pointer selects it.
+  // New micro-operations land behind the last one; words given by a decision need no update here,
+  // because such decisions leave no queued operation that could change them.
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
-      push_offset[j] = POINTER_BITS'(j) - write_pointer;
-      push_slot[j] = (int'(push_offset[j]) < int'(push_count));
+      automatic int base = int'(count) - int'(execute);
+      automatic int offset = j - base;
+      push_slot[j] = (offset >= 0) && (offset < int'(push_count));
       push_micro[j] = '0;
       for (int k = 0; k < MICRO_SLOTS; k++) begin
-        if (int'(push_offset[j]) == k) begin
+        if (offset == k) begin
           push_micro[j] = micro[k];
         end
       end
@@ -456,8 +498,6 @@ module pre_slice_sequencer
       slot_valid <= '0;
       slot_word_valid <= '0;
       slot_reading <= '0;
-      read_pointer <= '0;
-      write_pointer <= '0;
       count <= '0;
       head <= {4{PTR_NONE}};
       head_word <= '0;
@@ -473,25 +513,23 @@ module pre_slice_sequencer
       tail_moved <= 1'b1;
     end else begin
       for (int j = 0; j < DEPTH; j++) begin
+        automatic int from = execute ? j + 1 : j;
         if (push_slot[j]) begin
           slot[j] <= push_micro[j];
           slot_valid[j] <= 1'b1;
           slot_word_valid[j] <= ~push_micro[j].fetch;
           slot_reading[j] <= 1'b0;
+        end else if (from < DEPTH) begin
+          slot[j] <= slot_next[from];
+          slot_valid[j] <= slot_valid[from];
+          slot_word_valid[j] <= slot_word_valid_next[from];
+          slot_reading[j] <= slot_reading_next[from];
         end else begin
-          slot[j] <= slot_next[j];
-          slot_word_valid[j] <= slot_word_valid_next[j];
-          slot_reading[j] <= slot_reading_next[j];
-          if (execute && read_pointer == POINTER_BITS'(j)) begin
-            slot_valid[j] <= 1'b0;
-            slot_word_valid[j] <= 1'b0;
-            slot_reading[j] <= 1'b0;
-          end
+          slot[j] <= '0;
+          slot_valid[j] <= 1'b0;
+          slot_word_valid[j] <= 1'b0;
+          slot_reading[j] <= 1'b0;
         end
-      end
-      write_pointer <= write_pointer + POINTER_BITS'(push_count);
-      if (execute) begin
-        read_pointer <= read_pointer + 1'b1;
       end
       count <= count + push_count - COUNT_BITS'(execute);
 
@@ -519,56 +557,84 @@ module pre_slice_sequencer
     end
   end
 
-  // bank queues and reads in flight
+  // bank queues and reads in flight; new updates wait one cycle in a staging register so that the
+  // queue merge starts from flops, and reads apply the staged updates meanwhile
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      staged <= '0;
       queue <= '0;
       queue_count <= '0;
+      queue_read <= '0;
+      queue_write <= '0;
       rmw <= '0;
       fetch_valid <= '0;
       fetch_client <= {4{CLIENT_SLOT}};
       fetch_index <= '0;
       fetch_node <= '0;
     end else begin
+      staged[0] <= update0;
+      staged[1] <= update1;
       for (int b = 0; b < 4; b++) begin
-        automatic node_update_t [BANK_DEPTH-1:0] next_queue;
-        automatic int fill;
-
         rmw[b] <= start_rmw[b];
         fetch_valid[b] <= issue[b];
         fetch_client[b] <= issue_client[b];
         fetch_index[b] <= issue_index[b];
         fetch_node[b] <= issue_node[b];
-
-        next_queue = queue[b];
-        fill = int'(queue_count[b]);
-        if (pop[b]) begin
-          for (int i = 0; i < BANK_DEPTH - 1; i++) begin
-            next_queue[i] = queue[b][i+1];
-          end
-          next_queue[BANK_DEPTH-1] = '0;
-          fill = fill - 1;
-        end
-        // fold an update into a queued one for the same node, else append it
-        for (int u = 0; u < 2; u++) begin
-          automatic node_update_t incoming = (u == 0) ? update0 : update1;
-          automatic logic merged = 1'b0;
-          if (incoming.valid && incoming.node[1:0] == 2'(b)) begin
-            for (int i = 0; i < BANK_DEPTH; i++) begin
-              if (!merged && i < fill && next_queue[i].node == incoming.node) begin
-                merged = 1'b1;
-                next_queue[i] = merge_update(next_queue[i], incoming);
-              end
-            end
-            if (!merged && fill < BANK_DEPTH) begin
-              next_queue[fill] = incoming;
-              fill = fill + 1;
-            end
-          end
-        end
-        queue[b] <= next_queue;
-        queue_count[b] <= BANK_COUNT_BITS'(fill);
       end
+      queue <= queue_next;
+      queue_count <= queue_count_next;
+      queue_write <= queue_write_next;
+      for (int b = 0; b < 4; b++) begin
+        if (pop[b]) begin
+          queue_read[b] <= queue_read[b] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // Each bank queue is a ring: a write moves the read pointer and entries stay where they are. Fold
+  // each staged update into the queued entry for its node, else append it. Every push folds, so a
+  // queue holds at most one entry per node and needs no age order; the entry written this cycle
+  // takes no fold.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0]                 mine;
+      logic [1:0][BANK_DEPTH-1:0] match;
+      logic [1:0]                 append;
+      logic [QUEUE_POINTER_BITS-1:0] second;
+
+      queue_head[b] = queue[b][queue_read[b]];
+      for (int u = 0; u < 2; u++) begin
+        mine[u] = staged[u].valid && staged[u].node[1:0] == 2'(b);
+        for (int i = 0; i < BANK_DEPTH; i++) begin
+          match[u][i] = mine[u] && queue[b][i].valid && queue[b][i].node == staged[u].node
+                      && !(pop[b] && queue_read[b] == QUEUE_POINTER_BITS'(i));
+        end
+        append[u] = mine[u] && (match[u] == '0);
+      end
+      second = queue_write[b] + QUEUE_POINTER_BITS'(append[0]);
+
+      for (int i = 0; i < BANK_DEPTH; i++) begin
+        queue_next[b][i] = queue[b][i];
+        if (pop[b] && queue_read[b] == QUEUE_POINTER_BITS'(i)) begin
+          queue_next[b][i].valid = 1'b0;
+        end
+        if (match[0][i]) begin
+          queue_next[b][i] = merge_update(queue_next[b][i], staged[0]);
+        end
+        if (match[1][i]) begin
+          queue_next[b][i] = merge_update(queue_next[b][i], staged[1]);
+        end
+        if (append[0] && queue_write[b] == QUEUE_POINTER_BITS'(i)) begin
+          queue_next[b][i] = staged[0];
+        end
+        if (append[1] && second == QUEUE_POINTER_BITS'(i)) begin
+          queue_next[b][i] = staged[1];
+        end
+      end
+      queue_write_next[b] = second + QUEUE_POINTER_BITS'(append[1]);
+      queue_count_next[b] = queue_count[b] - BANK_COUNT_BITS'(pop[b]) + BANK_COUNT_BITS'(append[0])
+                          + BANK_COUNT_BITS'(append[1]);
     end
   end
 
@@ -597,7 +663,7 @@ module pre_slice_sequencer
 
   // nothing queued, read or waiting for a word
   always_comb begin
-    drained = empty & ~walk_pending & (free_state == COPY_VALID);
+    drained = empty & ~walk_pending & (free_state == COPY_VALID) & ~staged[0].valid & ~staged[1].valid;
     for (int b = 0; b < 4; b++) begin
       if (queue_count[b] != '0 || rmw[b] || fetch_valid[b]) begin
         drained = 1'b0;
