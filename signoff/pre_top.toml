@@ -1,6 +1,9 @@
 include = "signoff/pre_top.limits.toml"
 design = "designs/pre_top.json"
 
+[vars]
+slice = "build/pre_slice"
+
 [files]
 synth = "build/pre_top/1_synth.v"
 odb = "build/pre_top/final.odb"
@@ -9,9 +12,9 @@ gds = "build/pre_top/final.gds"
 # hardened slice, placed eight times
 [[macro]]
 name = "pre_slice"
-lef = "build/pre_slice/views/pre_slice.lef"
-gds = "build/pre_slice/final.gds"
-lib = { slow = "build/pre_slice/views/pre_slice_SS.lib", fast = "build/pre_slice/views/pre_slice_FF.lib", typical = "build/pre_slice/views/pre_slice_TT.lib" }
+lef = "$slice/views/pre_slice.lef"
+gds = "$slice/final.gds"
+lib = { slow = "$slice/views/pre_slice_SS.lib", fast = "$slice/views/pre_slice_FF.lib", typical = "$slice/views/pre_slice_TT.lib" }
 
 # memories inside the slice
 [[macro]]

@@ -1,0 +1,143 @@
+# Piautos-PRE implementation flow
+
+LEVEL ?= pre_slice
+LEVELS := pre_slice pre_top
+BUILD_ROOT ?= build
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 6
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+export FLOW_HOME BUILD_ROOT THREADS
+
+# RTL of each level; the top reads the slice as a black box from its views
+RTL_COMMON := rtl/pre_pkg.sv rtl/pre_sync.sv rtl/pre_clock_gate.sv
+RTL_pre_slice ?= $(RTL_COMMON) rtl/pre_sram_dir.sv rtl/pre_sram_node.sv $(sort $(wildcard rtl/pre_slice*.sv))
+RTL_pre_top ?= $(RTL_COMMON) $(sort $(wildcard rtl/pre_top*.sv))
+MODES := func shift bist
+
+OUT := $(BUILD_ROOT)/$(LEVEL)
+SLICE_VIEWS := $(BUILD_ROOT)/pre_slice/views
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/pre_slice.lef $(foreach corner,SS FF TT,$(SLICE_VIEWS)/pre_slice_$(corner).lib)
+
+.PHONY: all synth floorplan pdn place timing views image check-floorplan check-floorplan-cases ci-flow clean FORCE
+.DELETE_ON_ERROR:
+
+all:
+	$(MAKE) place image check-floorplan LEVEL=pre_slice
+	$(MAKE) place image check-floorplan LEVEL=pre_top
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+pdn: $(OUT)/3_pdn.odb
+place: $(OUT)/4_place.odb timing
+timing: $(foreach mode,$(MODES),$(OUT)/reports/place_timing_$(mode).txt)
+views: $(SLICE_VIEW_FILES)
+image: $(OUT)/reports/$(LEVEL)_place.png
+
+# Stamp rule: rewrite a stage's stamp only when the hash of its inputs changes, so that a fresh checkout
+# with new file dates reruns nothing.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Stage command with its log and run time
+define run_stage
+	@mkdir -p $(BUILD_ROOT)/$(1)/logs $(BUILD_ROOT)/$(1)/reports
+	@echo "flow: $(1) $(2)"
+	@start=$$(date +%s); \
+	LEVEL=$(1) OUT_DIR=$(BUILD_ROOT)/$(1) $(3) || exit 1; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD_ROOT)/$(1)/logs/times.txt
+endef
+
+define LEVEL_RULES
+$(BUILD_ROOT)/$(1)/stamps/synth.sha: $(RTL_$(1)) flow/synth.tcl flow/settings/$(1).tcl $(if $(filter pre_top,$(1)),$(SLICE_VIEWS)/pre_slice_SS.lib) FORCE
+	$$(stamp)
+
+$(BUILD_ROOT)/$(1)/1_synth.v: $(BUILD_ROOT)/$(1)/stamps/synth.sha
+	$$(call run_stage,$(1),synth,RTL_FILES="$(RTL_$(1))" $(YOSYS) -q -l $(BUILD_ROOT)/$(1)/logs/1_synth.log -c flow/synth.tcl)
+
+$(BUILD_ROOT)/$(1)/stamps/floorplan.sha: $(BUILD_ROOT)/$(1)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/platform.tcl flow/checks.tcl flow/settings/$(1).tcl $(wildcard flow/constraints/$(1).*.sdc) $(if $(filter pre_top,$(1)),$(SLICE_VIEW_FILES)) FORCE
+	$$(stamp)
+
+$(BUILD_ROOT)/$(1)/2_floorplan.odb: $(BUILD_ROOT)/$(1)/stamps/floorplan.sha
+	$$(call run_stage,$(1),floorplan,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/2_floorplan.log flow/floorplan.tcl)
+
+$(BUILD_ROOT)/$(1)/stamps/pdn.sha: $(BUILD_ROOT)/$(1)/2_floorplan.odb flow/pdn.tcl flow/platform.tcl flow/checks.tcl flow/settings/$(1).tcl FORCE
+	$$(stamp)
+
+$(BUILD_ROOT)/$(1)/3_pdn.odb: $(BUILD_ROOT)/$(1)/stamps/pdn.sha
+	$$(call run_stage,$(1),pdn,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/3_pdn.log flow/pdn.tcl)
+
+$(BUILD_ROOT)/$(1)/stamps/place.sha: $(BUILD_ROOT)/$(1)/3_pdn.odb flow/place.tcl flow/platform.tcl flow/checks.tcl flow/settings/$(1).tcl $(wildcard flow/constraints/$(1).*.sdc) FORCE
+	$$(stamp)
+
+$(BUILD_ROOT)/$(1)/3_global.odb: $(BUILD_ROOT)/$(1)/stamps/place.sha
+	$$(call run_stage,$(1),global,PLACE_UNTIL=global $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/3_global.log flow/place.tcl)
+
+$(BUILD_ROOT)/$(1)/4_place.odb: $(BUILD_ROOT)/$(1)/stamps/place.sha
+	$$(call run_stage,$(1),place,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/4_place.log flow/place.tcl)
+
+$(BUILD_ROOT)/$(1)/reports/place_timing_%.txt: $(BUILD_ROOT)/$(1)/4_place.odb flow/report_timing.tcl
+	$$(call run_stage,$(1),timing_$$*,MODE=$$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/timing_$$*.log flow/report_timing.tcl)
+
+$(BUILD_ROOT)/$(1)/reports/$(1)_place.png: $(BUILD_ROOT)/$(1)/4_place.odb flow/layout_image.tcl
+	$$(call run_stage,$(1),image,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -log $(BUILD_ROOT)/$(1)/logs/image.log flow/layout_image.tcl)
+endef
+$(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
+
+# Abstract and timing views of the placed slice, one session a corner
+$(SLICE_VIEWS)/pre_slice.lef: $(BUILD_ROOT)/pre_slice/4_place.odb flow/views.tcl
+	$(call run_stage,pre_slice,views_lef,VIEW=lef $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/pre_slice/logs/views_lef.log flow/views.tcl)
+
+$(SLICE_VIEWS)/pre_slice_%.lib: $(BUILD_ROOT)/pre_slice/4_place.odb flow/views.tcl
+	$(call run_stage,pre_slice,views_$*,VIEW=$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/pre_slice/logs/views_$*.log flow/views.tcl)
+
+# Floorplan and scan targets of the placed level
+check-floorplan: $(OUT)/4_place.odb
+	LEVEL=$(LEVEL) OUT_DIR=$(OUT)/ SETTINGS=flow/settings/$(LEVEL).tcl $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# The check must fail on each bad input under tests/cases
+check-floorplan-cases: $(BUILD_ROOT)/pre_slice/4_place.odb
+	@for case in tests/cases/pre_slice.*.tcl; do \
+	  if LEVEL=pre_slice OUT_DIR=$(BUILD_ROOT)/pre_slice SETTINGS=$$case $(OPENROAD) -exit -no_init \
+	    -log $(BUILD_ROOT)/pre_slice/logs/check_$$(basename $$case .tcl).log scripts/check_floorplan.tcl > /dev/null; then \
+	    echo "check_floorplan: $$case passed but must fail"; exit 1; \
+	  else \
+	    echo "check_floorplan: $$case fails as it must"; \
+	  fi; \
+	done
+
+# CI: the slice through global placement, stopping on an unconstrained endpoint, an SDC constraint that matches
+# nothing, an illegal macro or an open supply pin
+ci-flow:
+	$(MAKE) BUILD_ROOT=build/ci LEVEL=pre_slice build/ci/pre_slice/3_global.odb
+
+clean:
+	rm -rf $(OUT)
+
+# Continuous integration: the README's test command
+SIGNOFF ?= signoff
+CI_OUT := build/signoff-ci
+.PHONY: ci ci-bench ci-early ci-checks
+
+ci: ci-bench ci-flow ci-early ci-checks
+
+ci-bench:
+	$(SIGNOFF) run signoff/pre_slice.toml --only lock,design,bench --out $(CI_OUT)/pre_slice -j 8
+	$(SIGNOFF) run signoff/pre_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/pre_top -j 8
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/pre_slice.toml --early build/ci/pre_slice/3_global.odb --out $(CI_OUT)/pre_slice.early -j 8
+	$(MAKE) BUILD_ROOT=build/ci views
+	$(MAKE) BUILD_ROOT=build/ci LEVEL=pre_top build/ci/pre_top/1_synth.v
+	$(SIGNOFF) run signoff/pre_top.toml --early build/ci/pre_top/1_synth.v -D slice=build/ci/pre_slice --out $(CI_OUT)/pre_top.early -j 8
+
+ci-checks: ci-flow
+	$(MAKE) BUILD_ROOT=build/ci LEVEL=pre_slice check-floorplan check-floorplan-cases
+	scripts/check_reset_x.sh build/ci/checks/reset_x
+	! scripts/check_reset_x.sh build/ci/checks/reset_x_bad tests/cases/reset_x_unreset_skid.patch > build/ci/checks/reset_x_bad.log 2>&1
+	@echo "check_reset_x: tests/cases/reset_x_unreset_skid.patch fails as it must"
