@@ -1,0 +1,6 @@
+# Slice constraints, scan shift mode
+
+set core_period 10000
+set test_mode_value 1
+set scan_en_value 1
+source flow/constraints/pre_slice.common.sdc
