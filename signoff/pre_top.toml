@@ -44,3 +44,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis; the RTL declares the ports and ties scan_out low"
+
+# test ports: tester budgets, a third of the core period at speed
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.3333]
+output_ns = [0.0, 0.3333]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 0.3333]
+output_ns = [0.0, 0.3333]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.3333]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# functional ports during scan shift, when the functional budgets of the specification do not apply
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
