@@ -347,12 +347,12 @@ The pending-fill entries move the slice size most, at about 280 cells an entry (
 ``PENDING_FILLS`` is 16, and 8 to 32 are accepted.
 A slice at one evicting miss every 4 cycles needs its fills back within ``4 x PENDING_FILLS`` cycles (64 cycles at 16 entries), or the table limits the miss rate.
 
-The first synthesis (run p1 in the runs table) gave a slice of 45,938 logic cells without buffers and 4,283 flops, nearly twice the plan.
+The first placement (run r1 in the runs table) gave a slice of 58,033 logic cells without buffers and 5,526 flops, well over twice the plan.
 The difference lies in the forwarding that keeps the slice free of hazards: the lookup patches all eight ways with every queued directory update, and every node read is patched with every in-flight node word.
-At about 280 cells an entry, no setting of ``PENDING_FILLS`` between 8 and 32 brings the slice near 24,000 cells, so the planned slice size is corrected to about 46,000 logic cells, and the slice outline follows from that (16,624 um2 of core at 56% utilisation after placement).
-The top's own logic came to 7,660 cells without buffers, about half of the plan, because its port registers, arbiters and ring node need less than the plan allowed.
-The engine is therefore about 376,000 cells (8 x 46,000 + 8,000), with the 64 SRAMs, and the top is drawn larger than the plan's 444 x 280 um to hold the larger slices.
-``PENDING_FILLS`` stays at 16, the plan's value, because halving it would save about 2,200 cells (5% of the slice) and halve the fills that a slice can have in flight.
+At about 280 cells an entry, no setting of ``PENDING_FILLS`` between 8 and 32 brings the slice near 24,000 cells, so the planned slice size is corrected to about 58,000 logic cells, and the slice outline follows from that (19,610 um2 of core at 54% utilisation after placement).
+The top's own logic came to 7,660 cells without buffers in the same run, about half of the plan, because its port registers, arbiters and ring node need less than the plan allowed.
+The engine is therefore about 472,000 cells (8 x 58,000 + 8,000), with the 64 SRAMs, and the top is drawn larger than the plan's 444 x 280 um to hold the larger slices.
+``PENDING_FILLS`` stays at 16, the plan's value, because halving it would save about 2,200 cells (under 5% of the slice, an estimate from the plan's figure an entry) and halve the fills that a slice can have in flight.
 
 Timing targets
 --------------

@@ -18,33 +18,23 @@ Overflow and DRC count stay empty until global and detailed routing are in the f
      - DRC
      - Cell area (um2)
      - Record
-   * - p1-slice
+   * - r1
      - pre_slice
      - detailed placement
-     - -97.8
-     - -8,192.5
-     - 47.1
-     - not run
-     - not run
-     - 6,829.9
-     - :doc:`2026-12-23-first-placement`
-   * - p2-slice
-     - pre_slice
-     - detailed placement
-     - 2.5
+     - 4.2
      - 0.0
-     - 8.9
+     - 8.6
      - not run
      - not run
-     - 6,471.7
-     - :doc:`2026-12-23-first-placement`
-   * - p2-top
+     - 7,765.8
+     - :doc:`r1-first-placement`
+   * - r1
      - pre_top
      - detailed placement
-     - 3.5
+     - 3.2
      - 0.0
-     - 10.2
+     - 10.0
      - not run
      - not run
-     - 1,681.5 (own cells)
-     - :doc:`2026-12-23-first-placement`
+     - 1,697.0 (own cells)
+     - :doc:`r1-first-placement`
