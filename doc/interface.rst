@@ -672,7 +672,7 @@ Its ``rst_core_n`` is the top's synchronised core reset, active low.
      - Test controls.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8
+     - 12
      - Scan chains (``SLICE_CHAINS``). ``scan_out`` is tied low in the RTL and stitched in the flow.
 
 The slice raises ``rsp_valid`` 4 edges after the edge that takes a request (``req_valid`` and ``req_ready`` both high), without contention.
@@ -809,11 +809,11 @@ The integration rule for fills still holds, because every pending fill was retur
      - Scan shift enable.
    * - ``scan_in``
      - in
-     - 68
+     - 100
      - Scan chain inputs (``SCAN_CHAINS``).
    * - ``scan_out``
      - out
-     - 68
+     - 100
      - Scan chain outputs, tied low in the RTL and stitched in the flow.
 
 Scan test
@@ -821,7 +821,7 @@ Scan test
 
 When ``test_mode`` is 1, the outputs of the reset synchronisers are forced inactive and ``scan_en`` drives the test enable of every clock gate.
 Every chain holds at most 500 flops, all in one clock domain.
-Chain k of slice n is bit ``n*8 + k`` of ``scan_in`` and ``scan_out``, and the top's own chains are bits 64 to 67.
+Chain k of slice n is bit ``n*12 + k`` of ``scan_in`` and ``scan_out``, and the top's own chains are bits 96 to 99.
 In functional operation hold ``test_mode`` and ``scan_en`` at 0.
 
 Pin edges

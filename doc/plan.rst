@@ -315,11 +315,13 @@ Chains hold at most 500 flops, stay within one clock domain, and are stitched by
      - Chains
      - Use
    * - slice
-     - 8
-     - About 3,000 core flops, about 375 a chain, on the slice's south-edge pins.
+     - 12
+     - About 5,500 core flops (5,524 in the first synthesis), about 460 a chain, on the slice's south-edge pins.
+       Eight chains, as first planned, would hold about 690 flops each.
    * - top
      - 4
-     - Bits 64 to 66 for the top's core flops (about 1,000), bit 67 for the ring domain (about 150).
+     - Bits 96 to 99 for the top's own flops, the core domain's (about 1,200) on three chains and the ring domain's
+       (about 150) on one.
 
 Memory BIST runs at core speed from ``bist_en`` or a ring register, and must pass in simulation on the final netlist.
 

@@ -248,17 +248,6 @@ module pre_slice_decide
   logic signed [2:0] delta_b2_q;
   logic signed [2:0] delta_free_q;
 
-  // counts of one list, indexed by list code
-  function automatic logic [9:0] count_of(input logic [1:0] list, input logic [9:0] c0, input logic [9:0] c1,
-                                          input logic [9:0] c2, input logic [9:0] c3);
-    case (list)
-      LIST_T1: return c0;
-      LIST_T2: return c1;
-      LIST_B1: return c2;
-      default: return c3;
-    endcase
-  endfunction
-
   // lowest set bit
   function automatic logic [2:0] first_way(input logic [7:0] vector);
     logic [2:0] position;

@@ -43,7 +43,7 @@ module pre_slice_victim
     WALK_DONE = 2'd3
   } walk_t;
 
-  walk_t state;
+  (* fsm_encoding = "none" *) walk_t state;
   logic  second;
   logic  current_pending;
 

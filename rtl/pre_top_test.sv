@@ -92,8 +92,13 @@ module pre_top_test
   assign ring_sees_core_reset = !(core_in_ring_n || test_mode);
 
   // retime the slice resets at the slice columns
-  always_ff @(posedge clk_core) begin
-    slice_reset_q <= {SLICES{core_rst_n}};
+  // Each copy is kept, since synthesis would otherwise merge the eight equal registers into one that drives
+  // every slice across the die.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice_reset
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      slice_reset_q[slice] <= core_rst_n;
+    end
   end
 
   assign slice_rst_n = slice_reset_q | {SLICES{test_mode}};
