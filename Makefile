@@ -21,7 +21,15 @@ OUT := $(BUILD_ROOT)/$(LEVEL)
 SLICE_VIEWS := $(BUILD_ROOT)/pre_slice/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/pre_slice.lef $(foreach corner,SS FF TT,$(SLICE_VIEWS)/pre_slice_$(corner).lib)
 
-.PHONY: all synth floorplan pdn place timing views image check-floorplan check-floorplan-cases ci-flow clean FORCE
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_pre_slice := $(KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+GDS_CELLS_pre_slice := $(KIT_GDS)
+GDS_LEFS_pre_top := $(KIT_LEFS) $(abspath $(SLICE_VIEWS)/pre_slice.lef)
+GDS_CELLS_pre_top := $(KIT_GDS) $(abspath $(BUILD_ROOT)/pre_slice/final.gds)
+
+.PHONY: all synth floorplan pdn place timing views image scan cts groute route final gds final-timing final-image
+.PHONY: check-floorplan check-floorplan-cases ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all:
@@ -34,6 +42,14 @@ pdn: $(OUT)/3_pdn.odb
 place: $(OUT)/4_place.odb timing
 timing: $(foreach mode,$(MODES),$(OUT)/reports/place_timing_$(mode).txt)
 views: $(SLICE_VIEW_FILES)
+scan: $(OUT)/5_1_scan.odb
+cts: $(OUT)/5_2_cts.odb
+groute: $(OUT)/6_1_groute.odb
+route: $(OUT)/6_2_route.odb
+final: $(OUT)/final.odb final-timing final-image
+gds: $(OUT)/final.gds
+final-timing: $(foreach mode,$(MODES),$(OUT)/reports/final_timing_$(mode).txt)
+final-image: $(OUT)/reports/$(LEVEL)_final.png
 image: $(OUT)/reports/$(LEVEL)_place.png
 
 # Stamp rule: rewrite a stage's stamp only when the hash of its inputs changes, so that a fresh checkout
@@ -81,6 +97,45 @@ $(BUILD_ROOT)/$(1)/3_global.odb: $(BUILD_ROOT)/$(1)/stamps/place.sha
 $(BUILD_ROOT)/$(1)/4_place.odb: $(BUILD_ROOT)/$(1)/stamps/place.sha
 	$$(call run_stage,$(1),place,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/4_place.log flow/place.tcl)
 
+$(BUILD_ROOT)/$(1)/stamps/scan.sha: $(BUILD_ROOT)/$(1)/4_place.odb flow/scan_stitch.tcl flow/platform.tcl flow/settings/$(1).tcl flow/settings/$(1).route.tcl FORCE
+	$$(stamp)
+
+$(BUILD_ROOT)/$(1)/5_1_scan.odb: $(BUILD_ROOT)/$(1)/stamps/scan.sha
+	$$(call run_stage,$(1),scan,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/5_1_scan.log flow/scan_stitch.tcl)
+
+$(BUILD_ROOT)/$(1)/stamps/cts.sha: $(BUILD_ROOT)/$(1)/5_1_scan.odb flow/cts.tcl flow/platform.tcl flow/checks.tcl flow/settings/$(1).tcl flow/settings/$(1).route.tcl $(wildcard flow/constraints/$(1).*.sdc) FORCE
+	$$(stamp)
+
+$(BUILD_ROOT)/$(1)/5_2_cts.odb: $(BUILD_ROOT)/$(1)/stamps/cts.sha
+	$$(call run_stage,$(1),cts,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/5_2_cts.log flow/cts.tcl)
+
+$(BUILD_ROOT)/$(1)/stamps/groute.sha: $(BUILD_ROOT)/$(1)/5_2_cts.odb flow/global_route.tcl flow/platform.tcl flow/checks.tcl flow/settings/$(1).tcl flow/settings/$(1).route.tcl $(wildcard flow/constraints/$(1).*.sdc) FORCE
+	$$(stamp)
+
+$(BUILD_ROOT)/$(1)/6_1_groute.odb: $(BUILD_ROOT)/$(1)/stamps/groute.sha
+	$$(call run_stage,$(1),groute,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/6_1_groute.log flow/global_route.tcl)
+
+$(BUILD_ROOT)/$(1)/stamps/route.sha: $(BUILD_ROOT)/$(1)/6_1_groute.odb flow/detail_route.tcl flow/platform.tcl flow/checks.tcl flow/settings/$(1).tcl flow/settings/$(1).route.tcl FORCE
+	$$(stamp)
+
+$(BUILD_ROOT)/$(1)/6_2_route.odb: $(BUILD_ROOT)/$(1)/stamps/route.sha
+	$$(call run_stage,$(1),route,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/6_2_route.log flow/detail_route.tcl)
+
+$(BUILD_ROOT)/$(1)/stamps/final.sha: $(BUILD_ROOT)/$(1)/6_2_route.odb flow/finish.tcl flow/platform.tcl flow/checks.tcl FORCE
+	$$(stamp)
+
+$(BUILD_ROOT)/$(1)/final.odb: $(BUILD_ROOT)/$(1)/stamps/final.sha
+	$$(call run_stage,$(1),final,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/final.log flow/finish.tcl)
+
+$(BUILD_ROOT)/$(1)/final.gds: $(BUILD_ROOT)/$(1)/final.odb flow/gds.sh $(if $(filter pre_top,$(1)),$(BUILD_ROOT)/pre_slice/final.gds $(SLICE_VIEWS)/pre_slice.lef)
+	$$(call run_stage,$(1),gds,flow/gds.sh $(1) $(BUILD_ROOT)/$(1) $(GDS_LEFS_$(1)) -- $(GDS_CELLS_$(1)) > $(BUILD_ROOT)/$(1)/logs/gds.log)
+
+$(BUILD_ROOT)/$(1)/reports/final_timing_%.txt: $(BUILD_ROOT)/$(1)/final.odb flow/report_timing.tcl
+	$$(call run_stage,$(1),final_timing_$$*,STAGE=final MODE=$$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/final_timing_$$*.log flow/report_timing.tcl)
+
+$(BUILD_ROOT)/$(1)/reports/$(1)_final.png: $(BUILD_ROOT)/$(1)/final.odb flow/layout_image.tcl
+	$$(call run_stage,$(1),final_image,STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -log $(BUILD_ROOT)/$(1)/logs/final_image.log flow/layout_image.tcl)
+
 $(BUILD_ROOT)/$(1)/reports/place_timing_%.txt: $(BUILD_ROOT)/$(1)/4_place.odb flow/report_timing.tcl
 	$$(call run_stage,$(1),timing_$$*,MODE=$$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/timing_$$*.log flow/report_timing.tcl)
 
@@ -89,21 +144,23 @@ $(BUILD_ROOT)/$(1)/reports/$(1)_place.png: $(BUILD_ROOT)/$(1)/4_place.odb flow/l
 endef
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 
-# Abstract and timing views of the placed slice, one session a corner
-$(SLICE_VIEWS)/pre_slice.lef: $(BUILD_ROOT)/pre_slice/4_place.odb flow/views.tcl
-	$(call run_stage,pre_slice,views_lef,VIEW=lef $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/pre_slice/logs/views_lef.log flow/views.tcl)
+# Abstract and timing views of the routed slice, one session a corner
+SLICE_VIEW_DB ?= final.odb
+$(SLICE_VIEWS)/pre_slice.lef: $(BUILD_ROOT)/pre_slice/$(SLICE_VIEW_DB) flow/views.tcl
+	$(call run_stage,pre_slice,views_lef,VIEW=lef VIEW_DB=$(SLICE_VIEW_DB) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/pre_slice/logs/views_lef.log flow/views.tcl)
 
-$(SLICE_VIEWS)/pre_slice_%.lib: $(BUILD_ROOT)/pre_slice/4_place.odb flow/views.tcl
-	$(call run_stage,pre_slice,views_$*,VIEW=$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/pre_slice/logs/views_$*.log flow/views.tcl)
+$(SLICE_VIEWS)/pre_slice_%.lib: $(BUILD_ROOT)/pre_slice/$(SLICE_VIEW_DB) flow/views.tcl
+	$(call run_stage,pre_slice,views_$*,VIEW=$* VIEW_DB=$(SLICE_VIEW_DB) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/pre_slice/logs/views_$*.log flow/views.tcl)
 
-# Floorplan and scan targets of the placed level
-check-floorplan: $(OUT)/4_place.odb
-	LEVEL=$(LEVEL) OUT_DIR=$(OUT)/ SETTINGS=flow/settings/$(LEVEL).tcl $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+# Floorplan and scan targets of the placed level; PLACED=3_global.odb checks the CI's global placement
+PLACED ?= 4_place.odb
+check-floorplan: $(OUT)/$(PLACED)
+	LEVEL=$(LEVEL) OUT_DIR=$(OUT) SETTINGS=flow/settings/$(LEVEL).tcl PLACED=$(PLACED) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 # The check must fail on each bad input under tests/cases
-check-floorplan-cases: $(BUILD_ROOT)/pre_slice/4_place.odb
+check-floorplan-cases: $(BUILD_ROOT)/pre_slice/$(PLACED)
 	@for case in tests/cases/pre_slice.*.tcl; do \
-	  if LEVEL=pre_slice OUT_DIR=$(BUILD_ROOT)/pre_slice SETTINGS=$$case $(OPENROAD) -exit -no_init \
+	  if LEVEL=pre_slice OUT_DIR=$(BUILD_ROOT)/pre_slice SETTINGS=$$case PLACED=$(PLACED) $(OPENROAD) -exit -no_init \
 	    -log $(BUILD_ROOT)/pre_slice/logs/check_$$(basename $$case .tcl).log scripts/check_floorplan.tcl > /dev/null; then \
 	    echo "check_floorplan: $$case passed but must fail"; exit 1; \
 	  else \
@@ -132,12 +189,12 @@ ci-bench:
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/pre_slice.toml --early build/ci/pre_slice/3_global.odb --out $(CI_OUT)/pre_slice.early -j 8
-	$(MAKE) BUILD_ROOT=build/ci views
-	$(MAKE) BUILD_ROOT=build/ci LEVEL=pre_top build/ci/pre_top/1_synth.v
+	$(MAKE) BUILD_ROOT=build/ci SLICE_VIEW_DB=3_global.odb views
+	$(MAKE) BUILD_ROOT=build/ci SLICE_VIEW_DB=3_global.odb LEVEL=pre_top build/ci/pre_top/1_synth.v
 	$(SIGNOFF) run signoff/pre_top.toml --early build/ci/pre_top/1_synth.v -D slice=build/ci/pre_slice --out $(CI_OUT)/pre_top.early -j 8
 
 ci-checks: ci-flow
-	$(MAKE) BUILD_ROOT=build/ci LEVEL=pre_slice check-floorplan check-floorplan-cases
+	$(MAKE) BUILD_ROOT=build/ci LEVEL=pre_slice PLACED=3_global.odb check-floorplan check-floorplan-cases
 	scripts/check_reset_x.sh build/ci/checks/reset_x
 	! scripts/check_reset_x.sh build/ci/checks/reset_x_bad tests/cases/reset_x_unreset_skid.patch > build/ci/checks/reset_x_bad.log 2>&1
 	@echo "check_reset_x: tests/cases/reset_x_unreset_skid.patch fails as it must"

@@ -16,14 +16,18 @@ remove_buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 check_constrained $out/reports/place_constrained.txt $unstitched_endpoints
 
-# Global placement, timing driven
-global_placement -timing_driven -routability_driven -density $place_density
-estimate_parasitics -placement
-report_worst_slack -max
+# Global placement, timing driven. The CI run stops here and leaves out the timing-driven passes, which take
+# most of its time and change none of its checks. It legalises the result, since global placement lets a few
+# cells overhang the keep-out.
 if {[info exists ::env(PLACE_UNTIL)] && $::env(PLACE_UNTIL) eq "global"} {
+  global_placement -routability_driven -density $place_density
+  detailed_placement
   write_db $out/3_global.odb
   exit
 }
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+report_worst_slack -max
 
 # Repair slew, capacitance and fanout without SLVT, then legalise
 set_dont_use *_ASAP7_75t_SL

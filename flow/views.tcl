@@ -1,4 +1,4 @@
-# Abstract and timing views of the placed slice
+# Abstract and timing views of the slice
 
 source flow/platform.tcl
 
@@ -6,10 +6,13 @@ set view $::env(VIEW)
 set views $out/views
 file mkdir $views
 
+# The routed slice gives the hand-off views; CI writes them from its global placement
+set source [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "final.odb"}]
+
 if {$view eq "lef"} {
 
   # Abstract with pins, supply straps and blocked layers
-  read_db $out/4_place.odb
+  read_db $out/$source
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
 } else {
@@ -18,11 +21,18 @@ if {$view eq "lef"} {
   # clock port would be counted into every arc
   set corner [dict get {SS slow FF fast TT typical} $view]
   read_timing_views [list $corner]
-  read_db $out/4_place.odb
+  read_db $out/$source
   set ::ports_undriven 1
-  read_sdc flow/constraints/$level.func.sdc
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
+  if {$source eq "final.odb"} {
+    set ::clock_tree_built 1
+    read_sdc flow/constraints/$level.func.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $out/final.spef
+  } else {
+    read_sdc flow/constraints/$level.func.sdc
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
 
   # Drop the supply pins that the model lists as inputs; the abstract carries them as supply pins

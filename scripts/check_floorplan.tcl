@@ -1,7 +1,8 @@
 # Floorplan and scan targets of a placed level
 #
 # Run from the project root:
-#   LEVEL=pre_slice OUT_DIR=build/pre_slice [SETTINGS=file] openroad -exit -no_init scripts/check_floorplan.tcl
+#   LEVEL=pre_slice OUT_DIR=build/pre_slice [SETTINGS=file] [PLACED=4_place.odb] openroad -exit -no_init \
+#     scripts/check_floorplan.tcl
 
 set level $::env(LEVEL)
 set out $::env(OUT_DIR)
@@ -77,14 +78,15 @@ if {$level eq "pre_slice"} {
   puts [format "check_floorplan: floorplan utilisation %.1f%%" $utilisation]
 }
 
-# Placed database
+# Placed database, legalised or after global placement
+set placed_file $out/[expr {[info exists ::env(PLACED)] ? $::env(PLACED) : "4_place.odb"}]
 set placed [odb::dbDatabase_create]
-odb::read_db $placed $out/4_place.odb
+odb::read_db $placed $placed_file
 set block [[$placed getChip] getBlock]
 set tech [$placed getTech]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
-puts "check_floorplan: [llength [$block getInsts]] instances in $out/4_place.odb"
+puts "check_floorplan: [llength [$block getInsts]] instances in $placed_file"
 
 # Keep-out boxes: the slice's north-east corner, at the top each slice's outer corner
 set keep [expr {round($keepout_target_um * $dbu)}]

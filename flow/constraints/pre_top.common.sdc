@@ -18,8 +18,10 @@ set_timing_derate -late -net_delay 1.05
 
 # Hold the test controls of this mode. Functional and BIST modes run with scan off, shift mode with the scan
 # enable high, the reset synchronisers forced inactive and the clock gates open.
-set_case_analysis $test_mode_value [get_ports test_mode]
-set_case_analysis $scan_en_value [get_ports scan_en]
+if {![info exists test_controls_free]} {
+  set_case_analysis $test_mode_value [get_ports test_mode]
+  set_case_analysis $scan_en_value [get_ports scan_en]
+}
 
 # port loads and drivers
 set_load 5 [all_outputs]

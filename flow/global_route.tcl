@@ -1,0 +1,48 @@
+# Global routing
+
+source flow/platform.tcl
+source flow/settings/$level.route.tcl
+source flow/checks.tcl
+
+read_timing_views {slow fast}
+read_db $out/5_2_cts.odb
+set ::clock_tree_built 1
+read_sdc flow/constraints/$level.flow.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set_flow_dont_use
+set_dont_use *_ASAP7_75t_SL
+set_routing_layers -signal M2-$max_signal_layer -clock $clock_layers
+
+# Route with reduced capacity on the crowded lower layers
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on global-route parasitics, then reroute what moved
+global_route -start_incremental
+repair_design
+unset_dont_use *_ASAP7_75t_SL
+set_flow_dont_use
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+set_dont_use *_ASAP7_75t_SL
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+check_placement -verbose
+global_connect
+check_supplies $block
+
+# Report and write
+estimate_parasitics -global_routing
+report_utilisation $block $out/reports/groute_area.txt
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $out/6_1_groute.odb

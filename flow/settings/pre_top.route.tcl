@@ -1,0 +1,19 @@
+# Top flow settings after placement
+
+# scan: the top's own chains on the last scan ports; the others go straight to the slices
+set scan_chain_first 96
+set scan_chain_count 4
+set max_chain_flops 500
+
+# clock tree: LVT buffers
+set clock_layers M2-M7
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter_um 30
+set cts_extra_args {}
+
+# routing: capacity left on each layer for global routing, router iterations, filler cells
+set route_adjustments {M2-M3 0.4 M4-M7 0.2}
+set route_iterations 64
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
