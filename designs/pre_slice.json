@@ -38,6 +38,7 @@
       "rtl/pre_top_distribute.sv",
       "rtl/pre_top_fill.sv",
       "rtl/pre_top_host_port.sv",
+      "rtl/pre_top_link_buffer.sv",
       "rtl/pre_top_merge.sv",
       "rtl/pre_top_ring_core.sv",
       "rtl/pre_top_ring_node.sv",

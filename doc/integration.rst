@@ -115,8 +115,8 @@ Scan
 
 ``test_mode`` must be a static 1 for scan test and 0 otherwise.
 In test mode the reset synchronisers are forced inactive, and ``scan_en`` opens every clock gate.
-``scan_in`` and ``scan_out`` carry 100 chains of at most 500 flops each, every chain in one clock domain.
-Chain k of slice n is bit ``n*12 + k``, and bits 96 to 99 are the top's own chains.
+``scan_in`` and ``scan_out`` carry 104 chains of at most 500 flops each, every chain in one clock domain.
+Chain k of slice n is bit ``n*12 + k``, and bits 96 to 103 are the top's own chains.
 The RTL ties ``scan_out`` low, and the flow stitches the chains, so scan patterns come from the stitched netlist.
 
 Droop-monitor keep-out

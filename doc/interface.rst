@@ -126,7 +126,7 @@ Every accepted request gets exactly one response on the port that accepted it.
 Responses of one port return in request order among the requests to one slice, but may return out of order across slices, so keep tags unique among the outstanding requests of a port if you need to match them.
 
 Without contention a response is valid 8 core cycles after its request is accepted (the specification's limit is 9).
-Counting the accept edge as edge 0, the request reaches its slice's distribution register at edge 1, the slice takes it at edge 2, the slice answers at edge 6, the merge register holds it at edge 7 and the host output register at edge 8.
+Counting the accept edge as edge 0, the request reaches its slice's distribution register at edge 1, the slice takes it at edge 2, the slice answers at edge 6, the response buffer at the slice column holds it at edge 7 and the host output register at edge 8.
 A slice sustains one hit every 2 cycles and one miss, eviction included, every 4 cycles.
 These rates are goals that the testbench measures.
 
@@ -213,7 +213,7 @@ Either link may carry a fill for any frame.
      - 12
      - Global frame whose data has arrived in DRAM.
 
-The top registers a fill at the east edge at edge a, carries it one stage along the spine to every slice at edge a+1, and the owning slice (``frame[11:9]``) takes it at edge a+2 and retires its pending entry at edge a+3.
+The top registers a fill at the east edge at edge a and carries it along the spine to a buffer at the column of the owning slice (``frame[11:9]``) at edge a+1, and the slice takes it at edge a+2 and retires its pending entry at edge a+3.
 Each link accepts one fill a cycle.
 Both links may carry fills for the same slice in the same cycle, and the slice takes both.
 Because ready must not depend on the frame, ``fillF_ready`` is low while any slice is in reset, initialisation, or BIST after its drain, and high otherwise.
@@ -617,11 +617,11 @@ Its ``rst_core_n`` is the top's synchronised core reset, active low.
    * - ``fill0_valid``, ``fill0_ready``, ``fill0_frame``
      - in, out, in
      - 1, 1, 9
-     - Fill from link 0's spine register.
+     - Fill from link 0's buffer at the slice column.
    * - ``fill1_valid``, ``fill1_ready``, ``fill1_frame``
      - in, out, in
      - 1, 1, 9
-     - Fill from link 1's spine register.
+     - Fill from link 1's buffer at the slice column.
    * - ``reg_valid``
      - in
      - 1
@@ -809,11 +809,11 @@ The integration rule for fills still holds, because every pending fill was retur
      - Scan shift enable.
    * - ``scan_in``
      - in
-     - 100
+     - 104
      - Scan chain inputs (``SCAN_CHAINS``).
    * - ``scan_out``
      - out
-     - 100
+     - 104
      - Scan chain outputs, tied low in the RTL and stitched in the flow.
 
 Scan test
@@ -821,7 +821,7 @@ Scan test
 
 When ``test_mode`` is 1, the outputs of the reset synchronisers are forced inactive and ``scan_en`` drives the test enable of every clock gate.
 Every chain holds at most 500 flops, all in one clock domain.
-Chain k of slice n is bit ``n*12 + k`` of ``scan_in`` and ``scan_out``, and the top's own chains are bits 96 to 99.
+Chain k of slice n is bit ``n*12 + k`` of ``scan_in`` and ``scan_out``, and the top's own chains are bits 96 to 103.
 In functional operation hold ``test_mode`` and ``scan_en`` at 0.
 
 Pin edges

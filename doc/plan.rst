@@ -76,11 +76,11 @@ Units
    * - request distribution
      - Per slice, a round-robin between the two ports and one register stage at the slice column.
    * - response merge
-     - Per port, a round-robin among eight slices, one stage back to the west edge, and the host output register.
+     - A two-entry link buffer at each slice column, whose ready to the slice comes straight from a register, then per port a round-robin among the eight buffer heads into the host output register at the west edge.
    * - victim arbiters (2)
-     - Link 0 serves the north row and link 1 the south row. Each is a round-robin among four slices, registered at the east edge, and builds the 48-bit record.
+     - Link 0 serves the north row and link 1 the south row. A two-entry link buffer at each slice column takes the slice's record, and each arbiter is a round-robin among four buffer heads, registered at the east edge, that builds the 48-bit record.
    * - fill broadcast (2)
-     - Each link is registered at the east edge and carried one stage along the spine to the owning slice.
+     - Each link is registered at the east edge and carried one stage along the spine into a two-entry buffer at the owning slice's column. Each slice's fill ready is registered at its column.
    * - ring node and crossing
      - The ``clk_ring`` packet logic and the toggle handshake to the core register bus.
    * - test control
@@ -120,8 +120,8 @@ The lookup latency is counted from the edge that accepts a request at a host por
      - L4 and slice response register
      - Classification and decision.
    * - 7
-     - merge register at the west edge
-     - Round-robin among eight slices and the spine wire back.
+     - response link buffer at the slice column
+     - The slice's response enters the buffer, whose ready to the slice is a register output.
    * - 8
      - host output register
      - Output stage.
@@ -319,9 +319,9 @@ Chains hold at most 500 flops, stay within one clock domain, and are stitched by
      - About 5,500 core flops (5,524 in the first synthesis), about 460 a chain, on the slice's south-edge pins.
        Eight chains, as first planned, would hold about 690 flops each.
    * - top
-     - 4
-     - Bits 96 to 99 for the top's own flops, the core domain's (about 1,200) on three chains and the ring domain's
-       (about 150) on one.
+     - 8
+     - Bits 96 to 103 for the top's own flops, the core domain's (about 2,600, half of them in the link buffers at
+       the slice columns) on seven chains and the ring domain's (about 120) on one.
 
 Memory BIST runs at core speed from ``bist_en`` or a ring register, and must pass in simulation on the final netlist.
 
@@ -407,7 +407,9 @@ A victim output leaves 1,111 - 610 - 35 = 466 ps from clock to pin, so the victi
 A slice pin meets one of the top's spine registers one stage away.
 A top register gives about 60 ps from clock to output at SS and the longest spine wire about 230 ps, so an input driven straight from a spine register arrives at 300 ps.
 Ready and fill inputs pass about 150 ps of arbiter or decode logic after the register and arrive at 450 ps.
-A slice output crosses the same wire, about 150 ps of merge or arbiter logic and 20 ps of setup, so the top takes 400 ps of each output path.
+A slice output crosses the same wire, about 150 ps of logic and 20 ps of setup, so the top takes 400 ps of each output path.
+The first top placement broke this split, because the merge and victim arbiters formed each slice's ready from the other slices' valid outputs in the same cycle (run r2).
+Every response and victim link now ends in a two-entry buffer at the slice column, whose ready is a register output, and each fill ready is registered at its column, so no path runs from a slice output through top logic into a slice input.
 These budgets are estimates until the top is placed, and the slice constraints hold them.
 
 Every path between ``clk_ring`` and ``clk_core`` passes a toggle synchroniser or holds data stable while a request is open, and is bounded by a maximum delay of one core period.

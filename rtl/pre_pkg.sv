@@ -49,7 +49,7 @@ package pre_pkg;
 
   // scan chains
   localparam int SLICE_CHAINS = 12;
-  localparam int TOP_CHAINS = 4;
+  localparam int TOP_CHAINS = 8;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // segment to {set, slice} mix

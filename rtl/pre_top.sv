@@ -98,6 +98,14 @@ module pre_top
   logic [SLICES-1:0][HOST_TAG_BITS-1:0] rsp_host_tag;
   logic [SLICES-1:0][LOCAL_FRAME_BITS-1:0] rsp_frame;
   logic [SLICES-1:0]                    rsp_hit;
+
+  // response buffer heads
+  logic [SLICES-1:0]                    rsp_head_valid;
+  logic [SLICES-1:0]                    rsp_head_port;
+  logic [SLICES-1:0][HOST_TAG_BITS-1:0] rsp_head_host_tag;
+  logic [SLICES-1:0][LOCAL_FRAME_BITS-1:0] rsp_head_frame;
+  logic [SLICES-1:0]                    rsp_head_hit;
+  logic [SLICES-1:0]                    rsp_head_taken;
   logic [1:0][SLICES-1:0]               merge_taken;
 
   // slice victim links
@@ -110,10 +118,20 @@ module pre_top
   logic [SLICES-1:0][SET_BITS-1:0]      vic_old_set;
   logic [SLICES-1:0][DTAG_BITS-1:0]     vic_old_tag;
 
-  // fill spine registers
+  // victim buffer heads
+  logic [SLICES-1:0]                    vic_head_valid;
+  logic [SLICES-1:0][LOCAL_FRAME_BITS-1:0] vic_head_frame;
+  logic [SLICES-1:0][SET_BITS-1:0]      vic_head_set;
+  logic [SLICES-1:0][DTAG_BITS-1:0]     vic_head_tag;
+  logic [SLICES-1:0]                    vic_head_displaced;
+  logic [SLICES-1:0][SET_BITS-1:0]      vic_head_old_set;
+  logic [SLICES-1:0][DTAG_BITS-1:0]     vic_head_old_tag;
+  logic [SLICES-1:0]                    vic_head_taken;
+
+  // fill column buffers
   logic [1:0][SLICES-1:0]               fill_slice_valid;
   logic [1:0][SLICES-1:0]               fill_slice_ready;
-  logic [1:0][LOCAL_FRAME_BITS-1:0]     fill_slice_frame;
+  logic [1:0][SLICES-1:0][LOCAL_FRAME_BITS-1:0] fill_slice_frame;
 
   // register bus, BIST and ring crossing
   logic [SLICES-1:0]                    reg_valid;
@@ -228,17 +246,47 @@ module pre_top
 
   assign request_path_empty = (&host_empty) && (&distribute_empty);
 
+  // response and victim buffers at each slice column
+  for (genvar n = 0; n < SLICES; n++) begin : g_link
+    pre_top_link_buffer #(
+      .WIDTH(2 + HOST_TAG_BITS + LOCAL_FRAME_BITS)
+    ) u_response (
+      .clk      (clk_core),
+      .rst_n    (core_rst_n),
+      .in_valid (rsp_valid[n]),
+      .in_ready (rsp_ready[n]),
+      .in_data  ({rsp_port[n], rsp_host_tag[n], rsp_frame[n], rsp_hit[n]}),
+      .out_valid(rsp_head_valid[n]),
+      .out_data ({rsp_head_port[n], rsp_head_host_tag[n], rsp_head_frame[n], rsp_head_hit[n]}),
+      .pop      (rsp_head_taken[n])
+    );
+
+    pre_top_link_buffer #(
+      .WIDTH(1 + LOCAL_FRAME_BITS + 2 * (SET_BITS + DTAG_BITS))
+    ) u_victim (
+      .clk      (clk_core),
+      .rst_n    (core_rst_n),
+      .in_valid (vic_valid[n]),
+      .in_ready (vic_ready[n]),
+      .in_data  ({vic_frame[n], vic_set[n], vic_tag[n], vic_displaced[n], vic_old_set[n], vic_old_tag[n]}),
+      .out_valid(vic_head_valid[n]),
+      .out_data ({vic_head_frame[n], vic_head_set[n], vic_head_tag[n], vic_head_displaced[n], vic_head_old_set[n],
+                  vic_head_old_tag[n]}),
+      .pop      (vic_head_taken[n])
+    );
+  end
+
   // response merge towards the west edge
   pre_top_merge #(
     .PORT(1'b0)
   ) u_merge0 (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
-    .slice_valid   (rsp_valid),
-    .slice_port    (rsp_port),
-    .slice_host_tag(rsp_host_tag),
-    .slice_frame   (rsp_frame),
-    .slice_hit     (rsp_hit),
+    .slice_valid   (rsp_head_valid),
+    .slice_port    (rsp_head_port),
+    .slice_host_tag(rsp_head_host_tag),
+    .slice_frame   (rsp_head_frame),
+    .slice_hit     (rsp_head_hit),
     .slice_taken   (merge_taken[0]),
     .rsp_valid     (host0_rsp_valid),
     .rsp_ready     (host0_rsp_ready),
@@ -252,11 +300,11 @@ module pre_top
   ) u_merge1 (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
-    .slice_valid   (rsp_valid),
-    .slice_port    (rsp_port),
-    .slice_host_tag(rsp_host_tag),
-    .slice_frame   (rsp_frame),
-    .slice_hit     (rsp_hit),
+    .slice_valid   (rsp_head_valid),
+    .slice_port    (rsp_head_port),
+    .slice_host_tag(rsp_head_host_tag),
+    .slice_frame   (rsp_head_frame),
+    .slice_hit     (rsp_head_hit),
     .slice_taken   (merge_taken[1]),
     .rsp_valid     (host1_rsp_valid),
     .rsp_ready     (host1_rsp_ready),
@@ -265,7 +313,7 @@ module pre_top
     .rsp_hit       (host1_rsp_hit)
   );
 
-  assign rsp_ready = merge_taken[0] | merge_taken[1];
+  assign rsp_head_taken = merge_taken[0] | merge_taken[1];
 
   // victim arbiters at the east edge, one per slice row
   pre_top_victim_arbiter #(
@@ -273,14 +321,14 @@ module pre_top
   ) u_victim0 (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
-    .slice_valid    (vic_valid[3:0]),
-    .slice_frame    (vic_frame[3:0]),
-    .slice_set      (vic_set[3:0]),
-    .slice_tag      (vic_tag[3:0]),
-    .slice_displaced(vic_displaced[3:0]),
-    .slice_old_set  (vic_old_set[3:0]),
-    .slice_old_tag  (vic_old_tag[3:0]),
-    .slice_taken    (vic_ready[3:0]),
+    .slice_valid    (vic_head_valid[3:0]),
+    .slice_frame    (vic_head_frame[3:0]),
+    .slice_set      (vic_head_set[3:0]),
+    .slice_tag      (vic_head_tag[3:0]),
+    .slice_displaced(vic_head_displaced[3:0]),
+    .slice_old_set  (vic_head_old_set[3:0]),
+    .slice_old_tag  (vic_head_old_tag[3:0]),
+    .slice_taken    (vic_head_taken[3:0]),
     .victim_valid   (victim0_valid),
     .victim_ready   (victim0_ready),
     .victim_record  (victim0_record)
@@ -291,20 +339,20 @@ module pre_top
   ) u_victim1 (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
-    .slice_valid    (vic_valid[7:4]),
-    .slice_frame    (vic_frame[7:4]),
-    .slice_set      (vic_set[7:4]),
-    .slice_tag      (vic_tag[7:4]),
-    .slice_displaced(vic_displaced[7:4]),
-    .slice_old_set  (vic_old_set[7:4]),
-    .slice_old_tag  (vic_old_tag[7:4]),
-    .slice_taken    (vic_ready[7:4]),
+    .slice_valid    (vic_head_valid[7:4]),
+    .slice_frame    (vic_head_frame[7:4]),
+    .slice_set      (vic_head_set[7:4]),
+    .slice_tag      (vic_head_tag[7:4]),
+    .slice_displaced(vic_head_displaced[7:4]),
+    .slice_old_set  (vic_head_old_set[7:4]),
+    .slice_old_tag  (vic_head_old_tag[7:4]),
+    .slice_taken    (vic_head_taken[7:4]),
     .victim_valid   (victim1_valid),
     .victim_ready   (victim1_ready),
     .victim_record  (victim1_record)
   );
 
-  // fill links from the east edge along the spine
+  // fill links from the east edge to buffers at each slice column
   pre_top_fill u_fill0 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
@@ -397,10 +445,10 @@ module pre_top
     .vic_old_tag  (vic_old_tag[0]),
     .fill0_valid  (fill_slice_valid[0][0]),
     .fill0_ready  (fill_slice_ready[0][0]),
-    .fill0_frame  (fill_slice_frame[0]),
+    .fill0_frame  (fill_slice_frame[0][0]),
     .fill1_valid  (fill_slice_valid[1][0]),
     .fill1_ready  (fill_slice_ready[1][0]),
-    .fill1_frame  (fill_slice_frame[1]),
+    .fill1_frame  (fill_slice_frame[1][0]),
     .reg_valid    (reg_valid[0]),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -443,10 +491,10 @@ module pre_top
     .vic_old_tag  (vic_old_tag[1]),
     .fill0_valid  (fill_slice_valid[0][1]),
     .fill0_ready  (fill_slice_ready[0][1]),
-    .fill0_frame  (fill_slice_frame[0]),
+    .fill0_frame  (fill_slice_frame[0][1]),
     .fill1_valid  (fill_slice_valid[1][1]),
     .fill1_ready  (fill_slice_ready[1][1]),
-    .fill1_frame  (fill_slice_frame[1]),
+    .fill1_frame  (fill_slice_frame[1][1]),
     .reg_valid    (reg_valid[1]),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -489,10 +537,10 @@ module pre_top
     .vic_old_tag  (vic_old_tag[2]),
     .fill0_valid  (fill_slice_valid[0][2]),
     .fill0_ready  (fill_slice_ready[0][2]),
-    .fill0_frame  (fill_slice_frame[0]),
+    .fill0_frame  (fill_slice_frame[0][2]),
     .fill1_valid  (fill_slice_valid[1][2]),
     .fill1_ready  (fill_slice_ready[1][2]),
-    .fill1_frame  (fill_slice_frame[1]),
+    .fill1_frame  (fill_slice_frame[1][2]),
     .reg_valid    (reg_valid[2]),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -535,10 +583,10 @@ module pre_top
     .vic_old_tag  (vic_old_tag[3]),
     .fill0_valid  (fill_slice_valid[0][3]),
     .fill0_ready  (fill_slice_ready[0][3]),
-    .fill0_frame  (fill_slice_frame[0]),
+    .fill0_frame  (fill_slice_frame[0][3]),
     .fill1_valid  (fill_slice_valid[1][3]),
     .fill1_ready  (fill_slice_ready[1][3]),
-    .fill1_frame  (fill_slice_frame[1]),
+    .fill1_frame  (fill_slice_frame[1][3]),
     .reg_valid    (reg_valid[3]),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -581,10 +629,10 @@ module pre_top
     .vic_old_tag  (vic_old_tag[4]),
     .fill0_valid  (fill_slice_valid[0][4]),
     .fill0_ready  (fill_slice_ready[0][4]),
-    .fill0_frame  (fill_slice_frame[0]),
+    .fill0_frame  (fill_slice_frame[0][4]),
     .fill1_valid  (fill_slice_valid[1][4]),
     .fill1_ready  (fill_slice_ready[1][4]),
-    .fill1_frame  (fill_slice_frame[1]),
+    .fill1_frame  (fill_slice_frame[1][4]),
     .reg_valid    (reg_valid[4]),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -627,10 +675,10 @@ module pre_top
     .vic_old_tag  (vic_old_tag[5]),
     .fill0_valid  (fill_slice_valid[0][5]),
     .fill0_ready  (fill_slice_ready[0][5]),
-    .fill0_frame  (fill_slice_frame[0]),
+    .fill0_frame  (fill_slice_frame[0][5]),
     .fill1_valid  (fill_slice_valid[1][5]),
     .fill1_ready  (fill_slice_ready[1][5]),
-    .fill1_frame  (fill_slice_frame[1]),
+    .fill1_frame  (fill_slice_frame[1][5]),
     .reg_valid    (reg_valid[5]),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -673,10 +721,10 @@ module pre_top
     .vic_old_tag  (vic_old_tag[6]),
     .fill0_valid  (fill_slice_valid[0][6]),
     .fill0_ready  (fill_slice_ready[0][6]),
-    .fill0_frame  (fill_slice_frame[0]),
+    .fill0_frame  (fill_slice_frame[0][6]),
     .fill1_valid  (fill_slice_valid[1][6]),
     .fill1_ready  (fill_slice_ready[1][6]),
-    .fill1_frame  (fill_slice_frame[1]),
+    .fill1_frame  (fill_slice_frame[1][6]),
     .reg_valid    (reg_valid[6]),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -719,10 +767,10 @@ module pre_top
     .vic_old_tag  (vic_old_tag[7]),
     .fill0_valid  (fill_slice_valid[0][7]),
     .fill0_ready  (fill_slice_ready[0][7]),
-    .fill0_frame  (fill_slice_frame[0]),
+    .fill0_frame  (fill_slice_frame[0][7]),
     .fill1_valid  (fill_slice_valid[1][7]),
     .fill1_ready  (fill_slice_ready[1][7]),
-    .fill1_frame  (fill_slice_frame[1]),
+    .fill1_frame  (fill_slice_frame[1][7]),
     .reg_valid    (reg_valid[7]),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),

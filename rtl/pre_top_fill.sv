@@ -3,61 +3,43 @@
 module pre_top_fill
   import pre_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        rst_n,
+  input  logic                                    clk,
+  input  logic                                    rst_n,
 
   // fill link at the east edge
-  input  logic                        fill_valid,
-  output logic                        fill_ready,
-  input  logic [FRAME_BITS-1:0]       fill_frame,
+  input  logic                                    fill_valid,
+  output logic                                    fill_ready,
+  input  logic [FRAME_BITS-1:0]                   fill_frame,
 
-  // spine register towards the slices
-  output logic [SLICES-1:0]           slice_valid,
-  input  logic [SLICES-1:0]           slice_ready,
-  output logic [LOCAL_FRAME_BITS-1:0] slice_frame
+  // column buffers towards the slices
+  output logic [SLICES-1:0]                       slice_valid,
+  input  logic [SLICES-1:0]                       slice_ready,
+  output logic [SLICES-1:0][LOCAL_FRAME_BITS-1:0] slice_frame
 );
 
-  logic [FRAME_BITS-1:0]       edge_q;
-  logic [FRAME_BITS-1:0]       skid_q;
-  logic                        edge_valid_q;
-  logic                        skid_valid_q;
-  logic                        all_ready_q;
-  logic                        accept;
-  logic                        edge_free;
-  logic                        spine_valid_q;
-  logic [SLICES-1:0]           spine_owner_q;
-  logic [LOCAL_FRAME_BITS-1:0] spine_frame_q;
-  logic                        spine_taken;
-  logic                        spine_free;
-  logic                        edge_pop;
-  logic [SLICES-1:0]           edge_owner;
+  logic [FRAME_BITS-1:0] edge_q;
+  logic [FRAME_BITS-1:0] skid_q;
+  logic                  edge_valid_q;
+  logic                  skid_valid_q;
+  logic [SLICES-1:0]     slice_ready_q;
+  logic                  accept;
+  logic                  edge_free;
+  logic                  edge_pop;
+  logic [SLICES-1:0]     edge_owner;
+  logic [SLICES-1:0]     column_valid;
+  logic [SLICES-1:0]     column_ready;
 
-  // register every slice's fill ready, so fill_ready never depends on the frame
+  // register each slice's fill ready at its column, so fill_ready never depends on the frame
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      all_ready_q <= 1'b0;
+      slice_ready_q <= '0;
     end else begin
-      all_ready_q <= &slice_ready;
+      slice_ready_q <= slice_ready;
     end
   end
 
-  assign fill_ready = !skid_valid_q && all_ready_q;
+  assign fill_ready = !skid_valid_q && (&slice_ready_q);
   assign accept = fill_valid && fill_ready;
-
-  // hold the spine register until the owning slice takes it
-  assign slice_valid = spine_owner_q & {SLICES{spine_valid_q}};
-  assign slice_frame = spine_frame_q;
-  assign spine_taken = |(slice_valid & slice_ready);
-  assign spine_free = !spine_valid_q || spine_taken;
-  assign edge_pop = edge_valid_q && spine_free;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spine_valid_q <= 1'b0;
-    end else if (spine_free) begin
-      spine_valid_q <= edge_valid_q;
-    end
-  end
 
   // decode the owning slice
   always_comb begin
@@ -65,11 +47,23 @@ module pre_top_fill
     edge_owner[edge_q[FRAME_BITS-1:LOCAL_FRAME_BITS]] = 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (spine_free) begin
-      spine_owner_q <= edge_owner;
-      spine_frame_q <= edge_q[LOCAL_FRAME_BITS-1:0];
-    end
+  // hand the fill to the owning slice's column buffer, whose ready is a register
+  assign column_valid = edge_owner & {SLICES{edge_valid_q}};
+  assign edge_pop = edge_valid_q && |(edge_owner & column_ready);
+
+  for (genvar n = 0; n < SLICES; n++) begin : g_column
+    pre_top_link_buffer #(
+      .WIDTH(LOCAL_FRAME_BITS)
+    ) u_column (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .in_valid (column_valid[n]),
+      .in_ready (column_ready[n]),
+      .in_data  (edge_q[LOCAL_FRAME_BITS-1:0]),
+      .out_valid(slice_valid[n]),
+      .out_data (slice_frame[n]),
+      .pop      (slice_valid[n] && slice_ready[n])
+    );
   end
 
   // register the fill at the east edge, with a skid entry

@@ -8,7 +8,7 @@ module pre_top_merge
   input  logic                                 clk,
   input  logic                                 rst_n,
 
-  // slice response links
+  // heads of the slices' response buffers
   input  logic [SLICES-1:0]                    slice_valid,
   input  logic [SLICES-1:0]                    slice_port,
   input  logic [SLICES-1:0][HOST_TAG_BITS-1:0] slice_host_tag,
@@ -34,20 +34,15 @@ module pre_top_merge
   logic [SLICES-1:0]    grant;
   logic [SLICE_BITS-1:0] winner;
   response_t            selected;
-  response_t            merge_q;
-  logic                 merge_valid_q;
-  logic                 merge_free;
-  logic                 merge_pop;
   response_t            out_q;
   response_t            skid_q;
   logic                 out_valid_q;
   logic                 skid_valid_q;
+  logic                 load;
   logic                 out_free;
 
-  // arbitrate among the slices that answer this port
+  // arbitrate among the buffer heads that answer this port while the skid entry is free
   assign request = slice_valid & (PORT ? slice_port : ~slice_port);
-  assign merge_pop = merge_valid_q && !skid_valid_q;
-  assign merge_free = !merge_valid_q || merge_pop;
 
   pre_top_round_robin #(
     .WIDTH(SLICES)
@@ -55,11 +50,12 @@ module pre_top_merge
     .clk    (clk),
     .rst_n  (rst_n),
     .request(request),
-    .enable (merge_free),
+    .enable (!skid_valid_q),
     .grant  (grant)
   );
 
   assign slice_taken = grant;
+  assign load = |grant;
 
   // select the winner and add its slice number to the frame
   always_comb begin
@@ -76,22 +72,7 @@ module pre_top_merge
     selected.frame[FRAME_BITS-1:LOCAL_FRAME_BITS] = winner;
   end
 
-  // hold the winner in the merge register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      merge_valid_q <= 1'b0;
-    end else if (merge_free) begin
-      merge_valid_q <= |grant;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (merge_free) begin
-      merge_q <= selected;
-    end
-  end
-
-  // drive the host from an output register with a skid entry, so the merge never waits on rsp_ready
+  // drive the host from an output register with a skid entry, so the arbiter never waits on rsp_ready
   assign out_free = !out_valid_q || rsp_ready;
 
   always_ff @(posedge clk) begin
@@ -99,19 +80,19 @@ module pre_top_merge
       out_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else if (out_free) begin
-      out_valid_q <= skid_valid_q || merge_pop;
+      out_valid_q <= skid_valid_q || load;
       skid_valid_q <= 1'b0;
-    end else if (merge_pop) begin
+    end else if (load) begin
       skid_valid_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (out_free) begin
-      out_q <= skid_valid_q ? skid_q : merge_q;
+      out_q <= skid_valid_q ? skid_q : selected;
     end
-    if (!out_free && merge_pop) begin
-      skid_q <= merge_q;
+    if (!out_free && load) begin
+      skid_q <= selected;
     end
   end
 

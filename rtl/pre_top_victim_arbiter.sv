@@ -8,7 +8,7 @@ module pre_top_victim_arbiter
   input  logic                                 clk,
   input  logic                                 rst_n,
 
-  // victim links of the four slices of the row
+  // heads of the victim buffers of the four slices of the row
   input  logic [3:0]                           slice_valid,
   input  logic [3:0][LOCAL_FRAME_BITS-1:0]     slice_frame,
   input  logic [3:0][SET_BITS-1:0]             slice_set,
@@ -49,7 +49,7 @@ module pre_top_victim_arbiter
   logic                    load;
   logic                    out_free;
 
-  // arbitrate while the skid entry is free
+  // arbitrate among the buffer heads while the skid entry is free
   pre_top_round_robin #(
     .WIDTH(4)
   ) u_arbiter (
