@@ -103,7 +103,7 @@ $(BUILD_ROOT)/$(1)/stamps/scan.sha: $(BUILD_ROOT)/$(1)/4_place.odb flow/scan_sti
 $(BUILD_ROOT)/$(1)/5_1_scan.odb: $(BUILD_ROOT)/$(1)/stamps/scan.sha
 	$$(call run_stage,$(1),scan,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/5_1_scan.log flow/scan_stitch.tcl)
 
-$(BUILD_ROOT)/$(1)/stamps/cts.sha: $(BUILD_ROOT)/$(1)/5_1_scan.odb flow/cts.tcl flow/platform.tcl flow/checks.tcl flow/settings/$(1).tcl flow/settings/$(1).route.tcl $(wildcard flow/constraints/$(1).*.sdc) FORCE
+$(BUILD_ROOT)/$(1)/stamps/cts.sha: $(BUILD_ROOT)/$(1)/5_1_scan.odb flow/cts.tcl flow/clock_trunk.tcl flow/platform.tcl flow/checks.tcl flow/settings/$(1).tcl flow/settings/$(1).route.tcl $(wildcard flow/constraints/$(1).*.sdc) $(if $(filter pre_top,$(1)),$(BUILD_ROOT)/pre_slice/reports/clock_latency.txt) FORCE
 	$$(stamp)
 
 $(BUILD_ROOT)/$(1)/5_2_cts.odb: $(BUILD_ROOT)/$(1)/stamps/cts.sha
@@ -144,6 +144,12 @@ $(BUILD_ROOT)/$(1)/reports/$(1)_place.png: $(BUILD_ROOT)/$(1)/4_place.odb flow/l
 endef
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 
+# The slice's mean register clock arrival, which the top's tree meets
+$(BUILD_ROOT)/pre_slice/reports/clock_latency.txt: $(BUILD_ROOT)/pre_slice/final.odb flow/clock_latency.tcl
+	$(call run_stage,pre_slice,latency_slow,CORNER=slow $(OPENROAD) -exit -no_init -log $(BUILD_ROOT)/pre_slice/logs/latency_slow.log flow/clock_latency.tcl)
+	$(call run_stage,pre_slice,latency_fast,CORNER=fast $(OPENROAD) -exit -no_init -log $(BUILD_ROOT)/pre_slice/logs/latency_fast.log flow/clock_latency.tcl)
+	cat $(BUILD_ROOT)/pre_slice/reports/clock_latency_slow.txt $(BUILD_ROOT)/pre_slice/reports/clock_latency_fast.txt > $@
+
 # Abstract and timing views of the routed slice, one session a corner
 SLICE_VIEW_DB ?= final.odb
 $(SLICE_VIEWS)/pre_slice.lef: $(BUILD_ROOT)/pre_slice/$(SLICE_VIEW_DB) flow/views.tcl
@@ -178,6 +184,7 @@ clean:
 
 # Continuous integration: the README's test command
 SIGNOFF ?= signoff
+SIGNOFF_OUT ?= build/signoff
 CI_OUT := build/signoff-ci
 .PHONY: ci ci-bench ci-early ci-checks
 
@@ -198,3 +205,54 @@ ci-checks: ci-flow
 	scripts/check_reset_x.sh build/ci/checks/reset_x
 	! scripts/check_reset_x.sh build/ci/checks/reset_x_bad tests/cases/reset_x_unreset_skid.patch > build/ci/checks/reset_x_bad.log 2>&1
 	@echo "check_reset_x: tests/cases/reset_x_unreset_skid.patch fails as it must"
+
+# Own checks of what sign-off does not measure
+.PHONY: check-chains check-chains-cases scan-sim scan-sim-cases power-sources combined-ir combined-ir-cases
+
+check-chains: $(OUT)/final.odb
+	LEVEL=$(LEVEL) OUT_DIR=$(OUT) $(OPENROAD) -exit -no_init scripts/check_chains.tcl
+
+scan-sim: check-chains $(OUT)/final.odb
+	scripts/scan_shift_sim.sh $(LEVEL) $(OUT)/scan_sim
+
+# The chain check and the shift simulation must fail on a netlist with two chains crossed
+CHAIN_CASE := $(OUT)/cases/scan_chains_swapped
+check-chains-cases: $(OUT)/final.odb
+	LEVEL=$(LEVEL) OUT_DIR=$(OUT) CASE_OUT=$(CHAIN_CASE) $(OPENROAD) -exit -no_init tests/cases/scan_chains_swapped.tcl
+	! LEVEL=$(LEVEL) OUT_DIR=$(OUT) DB=$(CHAIN_CASE)/swapped.odb REPORT=$(CHAIN_CASE)/chain_check.txt \
+	  $(OPENROAD) -exit -no_init scripts/check_chains.tcl > $(CHAIN_CASE)/check.log
+	@echo "check_chains: tests/cases/scan_chains_swapped.tcl fails as it must"
+
+scan-sim-cases: check-chains check-chains-cases
+	! NETLIST=$(CHAIN_CASE)/swapped.v scripts/scan_shift_sim.sh $(LEVEL) $(CHAIN_CASE)/sim > $(CHAIN_CASE)/sim.log 2>&1
+	@echo "scan_shift_sim: tests/cases/scan_chains_swapped.tcl fails as it must"
+
+# Supply feed points of the IR checks, written into the sign-off configurations' included files
+power-sources: $(BUILD_ROOT)/pre_top/3_pdn.odb $(BUILD_ROOT)/pre_slice/final.odb
+	LEVEL=pre_top OUT=signoff/pre_top.sources.toml $(OPENROAD) -exit -no_init scripts/power_sources.tcl
+	LEVEL=pre_slice OUT=signoff/pre_slice.sources.toml $(OPENROAD) -exit -no_init scripts/power_sources.tcl
+
+# The sum of both levels' drops, from the sign-off reports
+combined-ir:
+	python3 scripts/combined_ir.py $(SIGNOFF_OUT)/pre_slice/report.json $(SIGNOFF_OUT)/pre_top/report.json
+
+combined-ir-cases:
+	! python3 scripts/combined_ir.py tests/cases/combined_ir.over.slice.json tests/cases/combined_ir.over.top.json
+	! python3 scripts/combined_ir.py tests/cases/combined_ir.missing.slice.json tests/cases/combined_ir.missing.top.json
+	@echo "combined_ir: both bad report pairs fail as they must"
+
+# Full rebuild to GDS, sign-off of both levels and the own checks; failures are the next work
+.PHONY: signoff
+signoff:
+	$(MAKE) LEVEL=pre_slice final gds
+	$(MAKE) views
+	$(MAKE) LEVEL=pre_top final gds
+	$(MAKE) power-sources
+	@status=0; \
+	$(SIGNOFF) run signoff/pre_slice.toml --out $(SIGNOFF_OUT)/pre_slice -j 8 || status=1; \
+	$(SIGNOFF) run signoff/pre_top.toml --out $(SIGNOFF_OUT)/pre_top -j 8 || status=1; \
+	for level in pre_slice pre_top; do \
+	  $(MAKE) LEVEL=$$level check-chains scan-sim area-vt || status=1; \
+	done; \
+	$(MAKE) flat-timing clock-skew combined-ir || status=1; \
+	exit $$status

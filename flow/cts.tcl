@@ -38,10 +38,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# At the top, an own trunk feeds the slices through an H-tree and the registers through a tap, and the tree
+# builder works below the tap and on the ring clock only
+set cts_nets {}
+if {$clock_trunk} {
+  source flow/clock_trunk.tcl
+  set tap_net [build_clock_trunk $block]
+  set cts_nets [list -clk_nets [list [$tap_net getName] [[[$block findBTerm clk_ring] getNet] getName]]]
+}
+
 # Build the tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter_um \
-  -repair_clock_nets {*}$cts_extra_args
+  -repair_clock_nets {*}$cts_nets {*}$cts_extra_args
 
 # Hang each SRAM clock pin on the nearest leaf net of the tree that it came from
 proc leaf_nets {root} {
@@ -104,6 +113,16 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/$level.flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Meet the slices' insertion delay, written by the slice's final stage
+if {$clock_trunk} {
+  set file [open $build_root/pre_slice/reports/clock_latency.txt]
+  set slice_latency [dict get [read $file] slow]
+  close $file
+  balance_clock_trunk $block $slice_latency
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -11,17 +11,20 @@ if {![grt::have_routes]} {
   error "route: the database holds no global routes"
 }
 
+# Fill the empty sites of the rows ahead of routing, so that the router sees the finished rows; every flavour
+# needs its own fillers
+filler_placement $filler_cells
+global_connect
+check_supplies $block
+
 # Route. The seed is fixed so that a rerun at the same thread count gives the same wires.
 detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/logs/maze.log \
   -droute_end_iter $route_iterations -or_seed 1 -verbose 1
 
-# Fill the empty sites of the rows
-filler_placement $filler_cells
-global_connect
-check_supplies $block
-check_antennas -report_file $out/reports/antennas.txt
-
 # Report and write
-set markers [llength [lsearch -all [split [read [open $out/reports/route_drc.rpt]] \n] "*violation type*"]]
-puts "route: $markers router markers left"
 write_db $out/6_2_route.odb
+check_antennas -report_file $out/reports/antennas.txt
+set file [open $out/reports/route_drc.rpt]
+set markers [llength [lsearch -all [split [read $file] \n] "*violation type*"]]
+close $file
+puts "route: $markers router markers left"

@@ -22,6 +22,7 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/$level.flow.sdc
 set_propagated_clock [all_clocks]
 report_utilisation $block $out/reports/final_area.txt
+
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -36,5 +36,34 @@ close $file
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -format full_clock_expanded \
   >> $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $report
-check_constrained $out/reports/${stage}_constrained_$mode.txt [expr {$stage eq "final" ? {} : $unstitched_endpoints}]
+# OpenSTA passes no clock edge through a clock gate whose enable is held by case analysis, so in shift mode the
+# registers behind the gates stay untimed here; the sign-off command times them
+set untimed [expr {$stage eq "final" ? {} : $unstitched_endpoints}]
+if {$mode eq "shift"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend untimed [$inst getName]/*
+        break
+      }
+      set input [$driver findITerm A]
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+  }
+}
+check_constrained $out/reports/${stage}_constrained_$mode.txt $untimed
 puts [exec head -2 $report]

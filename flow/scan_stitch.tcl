@@ -132,8 +132,16 @@ foreach root [lsort [dict keys $domains]] {
     set order [strip_order [lmap point [lrange $points $first $last] {lindex $point 0}]]
 
     # Keep a synchroniser's first stage off the chain's end, where it would drive the scan output
-    if {[string match *stage1* [[lindex $order end] getName]]} {
-      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    set last [llength $order]
+    while {$last > 0 && [string match *stage1* [[lindex $order [expr {$last - 1}]] getName]]} {
+      incr last -1
+    }
+    if {$last == 0} {
+      error "scan: chain $chain_index holds only synchroniser first stages"
+    }
+    if {$last < [llength $order]} {
+      set tail [lindex $order [expr {$last - 1}]]
+      set order [concat [lreplace $order [expr {$last - 1}] [expr {$last - 1}]] [list $tail]]
     }
     lappend chain_lists [list $root $order]
     incr chain_index

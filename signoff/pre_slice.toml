@@ -1,4 +1,4 @@
-include = "signoff/pre_slice.limits.toml"
+include = ["signoff/pre_slice.limits.toml", "signoff/pre_slice.sources.toml"]
 design = "designs/pre_slice.json"
 
 [files]

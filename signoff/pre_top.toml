@@ -1,4 +1,4 @@
-include = "signoff/pre_top.limits.toml"
+include = ["signoff/pre_top.limits.toml", "signoff/pre_top.sources.toml"]
 design = "designs/pre_top.json"
 
 [vars]

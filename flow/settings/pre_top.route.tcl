@@ -2,7 +2,7 @@
 
 # scan: the top's own chains on the last scan ports; the others go straight to the slices
 set scan_chain_first 96
-set scan_chain_count 4
+set scan_chain_count 8
 set max_chain_flops 500
 
 # clock tree: LVT buffers
@@ -16,4 +16,16 @@ set cts_extra_args {}
 # routing: capacity left on each layer for global routing, router iterations, filler cells
 set route_adjustments {M2-M3 0.4 M4-M7 0.2}
 set route_iterations 64
-set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set filler_cells {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+# clock trunk: H-tree to the slices and a tap for the registers, balanced with delay buffers to 10 ps
+set clock_trunk 1
+set trunk_master BUFx16f_ASAP7_75t_L
+set trunk_delay_master BUFx4_ASAP7_75t_L
+set trunk_delay_limit 16
+set trunk_balance_ps 10
