@@ -256,3 +256,31 @@ signoff:
 	done; \
 	$(MAKE) flat-timing clock-skew combined-ir || status=1; \
 	exit $$status
+
+# Flat timing of the engine, one corner a session, and clock skew at both levels and through the hierarchy
+.PHONY: flat-timing clock-skew area-vt flat-timing-cases clock-skew-cases area-vt-cases
+flat-timing: $(BUILD_ROOT)/pre_top/final.odb $(BUILD_ROOT)/pre_slice/final.odb
+	CORNER=SS sta -no_splash -exit scripts/flat_timing.tcl
+	CORNER=FF sta -no_splash -exit scripts/flat_timing.tcl
+
+clock-skew: $(BUILD_ROOT)/pre_top/final.odb $(BUILD_ROOT)/pre_slice/final.odb
+	$(OPENROAD) -exit -no_init scripts/clock_skew.tcl
+
+area-vt: $(OUT)/final.odb
+	LEVEL=$(LEVEL) $(OPENROAD) -exit -no_init scripts/check_area_vt.tcl
+
+flat-timing-cases: $(BUILD_ROOT)/pre_top/final.odb
+	@mkdir -p $(BUILD_ROOT)/cases
+	! TOP_SPEF=tests/cases/flat_timing.top_one_net.spef CORNER=SS MODE=func REPORT_DIR=$(BUILD_ROOT)/cases/flat_timing \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(BUILD_ROOT)/cases/flat_timing.log 2>&1
+	@echo "flat_timing: tests/cases/flat_timing.top_one_net.spef fails as it must"
+
+clock-skew-cases: $(BUILD_ROOT)/pre_slice/final.odb
+	! SCOPE=slice CORNER=SS EXTRA_SDC=tests/cases/clock_skew.late_sram_clock.sdc $(OPENROAD) -exit -no_init scripts/clock_skew.tcl
+	@echo "clock_skew: tests/cases/clock_skew.late_sram_clock.sdc fails as it must"
+
+area-vt-cases: $(OUT)/final.odb
+	@mkdir -p $(BUILD_ROOT)/cases
+	SOURCE_DB=$(OUT)/final.odb BAD_DB=$(BUILD_ROOT)/cases/$(LEVEL)_slvt.odb $(OPENROAD) -exit -no_init tests/cases/check_area_vt.slvt_swap.tcl
+	! LEVEL=$(LEVEL) DB=$(abspath $(BUILD_ROOT)/cases/$(LEVEL)_slvt.odb) $(OPENROAD) -exit -no_init scripts/check_area_vt.tcl
+	@echo "check_area_vt: tests/cases/check_area_vt.slvt_swap.tcl fails as it must"
