@@ -58,6 +58,24 @@ if {$mode eq "shift"} {
       set master [[$driver getMaster] getName]
       if {[string match ICG* $master]} {
         lappend untimed [$inst getName]/*
+
+        # The next scan flop's data pin has no launch either
+        set pending [list [[$inst findITerm QN] getNet]]
+        while {[llength $pending]} {
+          set next [lindex $pending 0]
+          set pending [lrange $pending 1 end]
+          if {$next eq "NULL"} {
+            continue
+          }
+          foreach load [$next getITerms] {
+            set load_master [[[$load getInst] getMaster] getName]
+            if {[string match SDF* $load_master] && [[$load getMTerm] getName] eq "SI"} {
+              lappend untimed [[$load getInst] getName]/SI
+            } elseif {[regexp {^(BUF|HB)} $load_master] && [$load isInputSignal]} {
+              lappend pending [[[$load getInst] findITerm Y] getNet]
+            }
+          }
+        }
         break
       }
       set input [$driver findITerm A]

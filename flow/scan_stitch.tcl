@@ -188,12 +188,17 @@ foreach chain $chain_lists {
   }
   set old_net [$target getNet]
   if {$output_buffer eq ""} {
+
+    # Replace the tie cell with a port buffer at the pin, which placement left out on a constant output
     set tie [$target getInst]
     odb::dbInst_destroy $tie
     incr removed
-    set bterm [$block findBTerm "scan_out\[$port\]"]
-    $bterm connect $previous
-    odb::dbNet_destroy $out_net
+    set box [[$block findBTerm "scan_out\[$port\]"] getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$port"]
+    $buffer setLocation [$box xMin] [$box yMax]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
   } else {
     $target disconnect
     $target connect $previous
