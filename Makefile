@@ -191,8 +191,8 @@ CI_OUT := build/signoff-ci
 ci: ci-bench ci-flow ci-early ci-checks
 
 ci-bench:
-	$(SIGNOFF) run signoff/pre_slice.toml --only lock,design,bench --out $(CI_OUT)/pre_slice -j 8
-	$(SIGNOFF) run signoff/pre_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/pre_top -j 8
+	$(SIGNOFF) run signoff/pre_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/pre_slice -j 8
+	$(SIGNOFF) run signoff/pre_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pre_top -j 8
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/pre_slice.toml --early build/ci/pre_slice/3_global.odb --out $(CI_OUT)/pre_slice.early -j 8
