@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow on the full design.
-Timing is at placement with ideal clocks, setup at SS and hold at FF, in the functional mode, with the specification's uncertainty and 5% derates.
-Overflow and DRC count stay empty until global and detailed routing are in the flow.
+Timing is setup at SS and hold at FF in the functional mode, with the specification's uncertainty and 5% derates: at placement with ideal clocks in r1, with the built trees and extracted parasitics in r2.
+Overflow is global routing's, and DRC is the detailed router's marker count.
 
 .. list-table::
    :header-rows: 1
@@ -38,3 +38,23 @@ Overflow and DRC count stay empty until global and detailed routing are in the f
      - not run
      - 1,697.0 (own cells)
      - :doc:`r1-first-placement`
+   * - r2
+     - pre_slice
+     - GDS, full sign-off
+     - -19.5
+     - -435.6
+     - 3.7
+     - 0
+     - 0
+     - 7,972.8
+     - :doc:`r2-first-route`
+   * - r2
+     - pre_top
+     - GDS
+     - -192.5
+     - -21,716.8
+     - -13.2
+     - 0
+     - 0
+     - 2,823.1 (own cells)
+     - :doc:`r2-first-route`
