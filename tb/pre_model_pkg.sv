@@ -150,6 +150,7 @@ package pre_model_pkg;
     bit [8:0]  frame;
     bit        hit;
     int        depends[$];
+    bit [18:0] dropped[$];
     pre_victim victim;
     pre_request original;
     pre_request alternative[2];
@@ -628,10 +629,12 @@ package pre_model_pkg;
       if (count[T1] + count[B1] >= RESIDENT_NODES) begin
         if (count[B1] > 0) begin
           ghost = tail[B1];
+          request.dropped.push_back(node_segment(ghost));
           drop_ghost(ghost);
         end
       end else if (count[T1] + count[T2] + count[B1] + count[B2] >= NODES) begin
         ghost = tail[B2];
+        request.dropped.push_back(node_segment(ghost));
         drop_ghost(ghost);
       end else if (free_stack.size() > 0) begin
         ghost = free_stack.pop_back();
@@ -662,6 +665,7 @@ package pre_model_pkg;
     function bit decide(pre_request request);
       int way_index;
       request.depends.delete();
+      request.dropped.delete();
       way_index = find_way(request);
       if (way_index != NONE && directory[request.set][way_index].list <= T2) begin
         return resident_hit(request, way_index);

@@ -218,6 +218,7 @@ module pre_tb;
   bit [7:0]   gen_slices [2];
   int         gen_slice_next [2];
   int         gen_fresh_counter [SLICES];
+  int         spare_tag [SLICES][SETS];
   int         gen_set_span;
   int         gen_percent_hit;
   int         gen_percent_ghost;
@@ -238,6 +239,8 @@ module pre_tb;
 
   // direct fills reuse due as a flag: 1 = meant as a stray fill
   fill_item_t fill_pool [$];
+  bit         stray_stream;
+  int         stray_slice;
   fill_item_t fill_direct [$];
   bit         fill_auto;
   bit         fill_hold;
@@ -269,6 +272,8 @@ module pre_tb;
   realtime ring_reset_assert_time;
 
   // measurements
+  int     share_slice;
+  int     share_ports [$];
   bit     probe_active;
   int     probe_port;
   longint probe_accept;
@@ -550,7 +555,15 @@ module pre_tb;
       if (!rst_core_n) begin
         fill_present_valid[link] = 1'b0;
       end
-      if (!fill_present_valid[link] && rst_core_n && fill_links[link]) begin
+      if (!fill_present_valid[link] && rst_core_n && link == 1 && stray_stream) begin
+        // five strays and a gap in every six cycles: the slice drains in a gap, and the run of fills after
+        // it is in flight when its fill ready drops
+        if (cycle % 6 != 5) begin
+          fill_present_frame[link] = {stray_slice[2:0], 9'(500 + rand_range(0, 11))};
+          fill_present_stray[link] = 1'b1;
+          fill_present_valid[link] = 1'b1;
+        end
+      end else if (!fill_present_valid[link] && rst_core_n && fill_links[link]) begin
         if (fill_direct.size() > 0) begin
           fill_present_frame[link] = fill_direct[0].frame;
           fill_present_stray[link] = fill_direct[0].due != 0;
@@ -608,6 +621,9 @@ module pre_tb;
     outstanding.delete(request_key(request.port, request.host_tag));
     unanswered[request.slice]--;
     last_progress = cycle;
+    if (request.slice == share_slice) begin
+      share_ports.push_back(request.port);
+    end
     if (record_edges) begin
       response_edges[request.slice].push_back(cycle);
     end
@@ -910,6 +926,7 @@ module pre_tb;
           order_queue[port][slice][index].frame = view.frame;
           order_queue[port][slice][index].hit = view.hit;
           order_queue[port][slice][index].depends = view.depends;
+          order_queue[port][slice][index].dropped = view.dropped;
           order_queue[port][slice][index].victim = view.victim;
         end
       end
@@ -1517,6 +1534,24 @@ module pre_tb;
     end
   endtask
 
+  // STRAY_FILLS of every slice, counted on through BIST
+  task automatic check_stray_counts();
+    bit [15:0] value;
+    bit [15:0] low;
+    bit [15:0] high;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      reg_read(slice_register(slice, 14), value);
+      models[slice].register_value(14, low, high);
+      if (counter_offset_valid[slice] && (value < low || value > high)) begin
+        low = low + counter_offset_low[slice][14];
+        high = high + counter_offset_high[slice][14];
+      end
+      if (value < low || value > high) begin
+        fail($sformatf("slice %0d STRAY_FILLS: expected %0d, read %0d", slice, low, value));
+      end
+    end
+  endtask
+
   // three slices, since every slice is the same RTL
   task automatic check_some_registers(int first);
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -1774,7 +1809,7 @@ module pre_tb;
   endtask
 
   // move every T1 entry of a slice to T2 with one hit each
-  task automatic promote_all(int slice, int port);
+  task automatic send_promotions(int slice, int port);
     int node;
     bit [18:0] segments [$];
     node = models[slice].tail[T1];
@@ -1785,7 +1820,41 @@ module pre_tb;
     foreach (segments[index]) begin
       send_segment(port, segments[index]);
     end
+  endtask
+
+  task automatic promote_all(int slice, int port);
+    send_promotions(slice, port);
     wait_quiet();
+  endtask
+
+  // hits in random order over eight resident nodes of one node bank, in pairs whose numbers differ only in
+  // bit 7, so that one bank queue stays full of updates to nearly equal nodes
+  task automatic bank_loop(int slice, int bank, int port, int passes);
+    bit [18:0] working [$];
+    int node;
+    int pick;
+    bit [31:0] order_state;
+    for (int index = 0; index < 4; index++) begin
+      for (int half = 0; half < 2; half++) begin
+        node = bank + 4 * index + 128 * half;
+        if (models[slice].node_list[node] == T1 || models[slice].node_list[node] == T2) begin
+          working.push_back(models[slice].node_segment(node));
+        end
+      end
+    end
+    expect_true(working.size() == 8, $sformatf("eight resident nodes in bank %0d of slice %0d", bank, slice));
+    foreach (working[index]) begin
+      send_segment(port, working[index]);
+    end
+
+    // random order with repeats, from a generator of the loop's own, so that queued node words keep
+    // getting new values and the order stays the same when other stimulus changes
+    order_state = 32'h2545_f491 ^ (32'(slice) << 8) ^ 32'(bank);
+    for (int step = 0; step < passes * working.size(); step++) begin
+      order_state = order_state * 32'd1664525 + 32'd1013904223;
+      pick = int'(order_state[31:29]) % working.size();
+      send_segment(port, working[pick]);
+    end
   endtask
 
   // sustained workload and the performance figures
@@ -1916,6 +1985,9 @@ module pre_tb;
     bit [15:0] result;
     int status;
     int limit_fields [SLICES];
+    int first_slice;
+    bit [15:0] low;
+    bit [15:0] high;
     realtime launched;
     start_cycle = cycle;
     if (from_ring) begin
@@ -1949,6 +2021,17 @@ module pre_tb;
     if (status != RING_STATUS_NOT_DONE) begin
       fail($sformatf("slice CONFIG write answered status %0d during BIST", status));
     end
+
+    // every slice refuses while the test runs; an access launched before bist_done still meets the
+    // initialisation that follows, which refuses as well
+    first_slice = rand_range(0, SLICES - 1);
+    for (int index = 0; index < SLICES && bist_done !== 1'b1; index++) begin
+      ring_attempt(1'b0, slice_register((first_slice + index) % SLICES, 1), 16'h0000, result, status, launched);
+      if (status != RING_STATUS_NOT_DONE) begin
+        fail($sformatf("slice %0d STATUS read answered status %0d during BIST", (first_slice + index) % SLICES,
+                       status));
+      end
+    end
     if (!from_ring) begin
       bist_en = 1'b0;
     end
@@ -1972,7 +2055,8 @@ module pre_tb;
     if (outstanding.size() != 0 || !victims_idle()) begin
       fail($sformatf("BIST ran with %0d requests unanswered", outstanding.size()));
     end
-    if (pending_total() != 0 || fill_pool.size() != 0 || fill_present_valid[0] || fill_present_valid[1]) begin
+    if (pending_total() != 0 || fill_pool.size() != 0 || (fill_present_valid[0] && !fill_present_stray[0]) ||
+        (fill_present_valid[1] && !fill_present_stray[1])) begin
       fail($sformatf("BIST ran with %0d fills outstanding", pending_total()));
     end
 
@@ -1980,7 +2064,15 @@ module pre_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       limit_fields[slice] = models[slice].limit_field;
       for (int register = 8; register < 16; register++) begin
-        models[slice].register_value(register, counter_offset_low[slice][register], counter_offset_high[slice][register]);
+        models[slice].register_value(register, low, high);
+        // add to the offset of an earlier BIST that no CLEAR has ended
+        if (counter_offset_valid[slice]) begin
+          low = low + counter_offset_low[slice][register];
+          high = (int'(high) + int'(counter_offset_high[slice][register]) > 65535) ? 16'hffff :
+                 high + counter_offset_high[slice][register];
+        end
+        counter_offset_low[slice][register] = low;
+        counter_offset_high[slice][register] = high;
       end
       counter_offset_valid[slice] = 1'b1;
       models[slice] = new(slice);
@@ -2007,18 +2099,23 @@ module pre_tb;
     reg_expect(8'h01, 16'h0002, 16'h000f, "STATUS after BIST");
     check_slice_registers(0);
 
-    // traffic with slow fills, BIST from the ring in the middle
+    // traffic with slow fills, BIST from the ring in the middle. Slice 0 takes no requests but a stream of
+    // stray fills on link 1, so it drains first and drops fill ready with fills still in flight to it.
     set_policy(90, 90, 80, 200);
     fill_random_order = 1'b1;
     for (int slice = 0; slice < SLICES; slice++) begin
       write_config(slice, 16'(10 + slice));
     end
-    start_generator(0, GEN_RANDOM, 8'hff, 1500);
-    start_generator(1, GEN_RANDOM, 8'hff, 1500);
+    start_generator(0, GEN_RANDOM, 8'hfe, 1500);
+    start_generator(1, GEN_RANDOM, 8'hfe, 1500);
     wait_cycles(1000);
     expect_true(pending_total() > 0, "fills outstanding at BIST start");
+    stray_slice = 0;
+    stray_stream = 1'b1;
     run_bist(1'b1, 1'b1);
+    stray_stream = 1'b0;
     wait_quiet();
+    check_stray_counts();
     check_slice_registers(3);
     check_slice_registers(4);
     clear_counters();
@@ -2044,6 +2141,82 @@ module pre_tb;
     wait_quiet();
     reg_expect(8'h01, 16'h0002, 16'h000f, "STATUS after traffic");
     check_some_registers(1);
+  endtask
+
+  // T1 + B1 reaches 512 in every slice, later misses drop B1's tail, and the dropped segments miss again
+  task automatic ghost_drop_case();
+    localparam int CROWDED = 4;
+    pre_request request;
+    pre_request evicting [$];
+    pre_request again [$];
+    bit [18:0] segments [$];
+
+    // the oldest entries fill every way of the first sets, the rest spreads over the other sets
+    for (int set_index = 0; set_index < CROWDED; set_index++) begin
+      for (int way_index = 0; way_index < WAYS; way_index++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          send(slice / 4, spare_request(slice, set_index));
+        end
+      end
+    end
+    for (int index = 0; index < RESIDENT_NODES - CROWDED * WAYS; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        send(slice / 4, spare_request(slice, CROWDED + index % (SETS - CROWDED)));
+      end
+    end
+    wait_quiet();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_true(models[slice].count[T1] == RESIDENT_NODES && models[slice].count[B1] == 0,
+                  $sformatf("slice %0d full with T1 only", slice));
+    end
+
+    // eight hits leave room for eight B1 ghosts, the ways of the oldest set
+    for (int slice = 0; slice < SLICES; slice++) begin
+      segments.delete();
+      for (int index = 0; index < WAYS; index++) begin
+        segments.push_back(models[slice].node_segment(models[slice].list_node(T1, index)));
+      end
+      foreach (segments[index]) begin
+        send_segment(slice / 4, segments[index]);
+      end
+    end
+    wait_quiet();
+    for (int index = 0; index < WAYS; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        send(slice / 4, spare_request(slice, CROWDED + index));
+      end
+    end
+    wait_quiet();
+
+    // one miss at a time, each dropping the ghost at way k of the oldest set while it evicts way k of the
+    // next set, so that both updates meet in one idle directory queue
+    for (int index = 0; index < WAYS; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        request = spare_request(slice, CROWDED + WAYS + index);
+        evicting.push_back(request);
+        send(slice / 4, request);
+      end
+      wait_answered();
+      wait_cycles(10);
+    end
+    wait_quiet();
+
+    // segments whose ghosts were dropped
+    foreach (evicting[index]) begin
+      foreach (evicting[index].dropped[drop]) begin
+        request = segment_request(evicting[index].dropped[drop]);
+        again.push_back(request);
+        send(request.slice / 4, request);
+      end
+    end
+    wait_quiet();
+    expect_true(again.size() == WAYS * SLICES, "eight B1 tails dropped in every slice");
+    foreach (again[index]) begin
+      expect_kind(again[index], KIND_FULL_MISS, "dropped ghost misses");
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      reg_expect(slice_register(slice, 11), models[slice].ghost_hits, 16'hffff, "GHOST_HITS after dropped ghosts");
+    end
   endtask
 
   // register ring
@@ -2094,9 +2267,8 @@ module pre_tb;
     // counters against the model after traffic
     set_policy(90, 90, 4, 80);
     fill_random_order = 1'b1;
-    start_generator(0, GEN_FRESH, 8'h0f, 4 * 560);
-    start_generator(1, GEN_FRESH, 8'hf0, 4 * 560);
-    wait_quiet();
+    ghost_drop_case();
+    $display("cycle %0d: dropped ghosts checked", cycle);
     start_generator(0, GEN_RANDOM, 8'hff, 1500);
     start_generator(1, GEN_RANDOM, 8'hff, 1500);
     wait_quiet();
@@ -2321,6 +2493,8 @@ module pre_tb;
     pre_request ghosts [3];
     bit [18:0] segment;
     fill_slice(slice, 1);
+    bank_loop(slice, 0, 1, 12);
+    wait_quiet();
     promote_all(slice, 1);
     expect_true(models[slice].count[T1] == 0, "every entry in T2");
 
@@ -2425,6 +2599,10 @@ module pre_tb;
     pre_request second;
     pre_request third;
     fill_slice(slice, 0);
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_loop(slice, bank, 0, 12);
+    end
+    wait_quiet();
     promote_all(slice, 0);
     fill_auto = 1'b0;
     first = fresh_request(slice);
@@ -2540,12 +2718,310 @@ module pre_tb;
     check_slice_registers(slice);
   endtask
 
+  // first eviction of a full slice takes the oldest T1 entry; its frame then becomes the T2 tail and is
+  // evicted again once T1 is empty, so both tails are held for a long run of other list changes
+  task automatic directed_oldest_victim(int slice);
+    pre_request request;
+    bit [18:0] others [$];
+    int oldest;
+    int node;
+    fill_slice(slice, 0);
+    oldest = models[slice].tail[T1];
+    request = fresh_request(slice);
+    send(0, request);
+    wait_quiet();
+    expect_true(request.kind == KIND_FULL_MISS && int'(request.frame) == oldest, "oldest T1 entry evicted first");
+
+    // the frame given out again moves to T2, and every other T2 entry moves ahead of it
+    send_segment(0, request.address[39:21]);
+    wait_quiet();
+    node = models[slice].tail[T2];
+    while (node != NONE) begin
+      if (node != oldest) begin
+        others.push_back(models[slice].node_segment(node));
+      end
+      node = models[slice].newer[node];
+    end
+    foreach (others[index]) begin
+      send_segment(0, others[index]);
+    end
+    wait_quiet();
+    promote_all(slice, 0);
+    expect_true(models[slice].tail[T2] == oldest && models[slice].count[T1] == 0, "frame at T2's tail, T1 empty");
+    request = fresh_request(slice);
+    send(0, request);
+    wait_quiet();
+    expect_true(int'(request.frame) == oldest, "T2 tail evicted with T1 empty");
+  endtask
+
+  // T1 emptied, fills held: misses until one walks past two pending entries
+  task automatic directed_walk(int slice, int port, bit with_loops);
+    pre_request request;
+    bit walked;
+    fill_slice(slice, port);
+    if (with_loops) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_loop(slice, bank, port, 12);
+      end
+      wait_quiet();
+    end
+    promote_all(slice, port);
+    fill_auto = 1'b0;
+    walked = 1'b0;
+    for (int index = 0; index < models[slice].pend_limit() && !walked; index++) begin
+      request = fresh_request(slice);
+      send(port, request);
+      wait_answered();
+      walked = request.depends.size() >= 2;
+    end
+    expect_true(walked, $sformatf("walk past two pending entries in slice %0d", slice));
+    return_pending(slice);
+    fill_auto = 1'b1;
+    wait_quiet();
+    if (with_loops) begin
+      evict_t2_loop_nodes(slice, port);
+    end
+  endtask
+
+  // T1 emptied, then miss and hit pairs evict T2 from its tail until no node of the bank loops is left
+  task automatic evict_t2_loop_nodes(int slice, int port);
+    pre_request request;
+    int node;
+    int position;
+    int pairs;
+    promote_all(slice, port);
+    node = models[slice].tail[T2];
+    position = 0;
+    pairs = 0;
+    while (node != NONE) begin
+      position++;
+      if (node < 16 || (node >= 128 && node < 144)) begin
+        pairs = position;
+      end
+      node = models[slice].newer[node];
+    end
+    for (int index = 0; index < pairs; index++) begin
+      request = fresh_request(slice);
+      send(port, request);
+      send(port, segment_request(request.address[39:21]));
+    end
+    wait_quiet();
+  endtask
+
+  function automatic void show_lists(int slice);
+    $display("cycle %0d: slice %0d T1 %0d T2 %0d B1 %0d B2 %0d FREE %0d p %0d W %0d pending %0d", cycle, slice,
+             models[slice].count[T1], models[slice].count[T2], models[slice].count[B1], models[slice].count[B2],
+             models[slice].free_stack.size(), models[slice].target, models[slice].warm, models[slice].pending_count);
+  endfunction
+
+  // miss to a given set, with a tag from the top of the range that the set does not hold
+  function automatic pre_request spare_request(int slice, int set_index);
+    int tag;
+    tag = spare_tag[slice][set_index];
+    while (models[slice].segment_known(7'(set_index), 9'(tag))) begin
+      tag--;
+    end
+    spare_tag[slice][set_index] = tag - 1;
+    return make_request(slice, 7'(set_index), 9'(tag));
+  endfunction
+
+  // next set after a given one with a free way, -1 if none
+  function automatic int set_with_room(int slice, int after);
+    for (int step = 1; step <= SETS; step++) begin
+      if (models[slice].free_ways((after + step) % SETS) > 0) begin
+        return (after + step) % SETS;
+      end
+    end
+    return -1;
+  endfunction
+
+  // free ghost stack: a B2 ghost dropped by its set while |T1| + |B1| = 512 goes on FREE, and the next
+  // miss that needs a ghost node takes it back
+  task automatic directed_free_stack(int slice, int port);
+    pre_request request;
+    bit [18:0] segments [$];
+    int set_index;
+    int batch;
+    int guard;
+    int free_before;
+    int entries [$];
+    pre_request requests [$];
+    bit evicted;
+    fill_slice(slice, port);
+
+    // T1 cut to its 12 oldest entries
+    for (int index = 0; index < RESIDENT_NODES - 12; index++) begin
+      segments.push_back(models[slice].node_segment(models[slice].list_node(T1, index)));
+    end
+    foreach (segments[index]) begin
+      send_segment(port, segments[index]);
+    end
+    wait_quiet();
+
+    // misses into sets with a free way until |T1| + |B1| = 512
+    set_index = 0;
+    guard = 0;
+    while (models[slice].count[T1] + models[slice].count[B1] < RESIDENT_NODES && guard < 40) begin
+      batch = min_int(32, RESIDENT_NODES - models[slice].count[T1] - models[slice].count[B1]);
+      for (int index = 0; index < batch && set_index >= 0; index++) begin
+        set_index = set_with_room(slice, set_index);
+        if (set_index >= 0) begin
+          send(port, spare_request(slice, set_index));
+        end
+      end
+      set_index = max_int(set_index, 0);
+      wait_quiet();
+      guard++;
+    end
+    expect_true(models[slice].count[T1] + models[slice].count[B1] == RESIDENT_NODES, "|T1| + |B1| at 512");
+    show_lists(slice);
+
+    // fills held, so T1 becomes all pending and a miss evicts from T2 into B2
+    fill_auto = 1'b0;
+    guard = 0;
+    while (models[slice].count[B2] == 0 && guard < models[slice].pend_limit()) begin
+      set_index = set_with_room(slice, max_int(set_index, 0));
+      send(port, (set_index >= 0) ? spare_request(slice, set_index) : fresh_request(slice));
+      wait_answered();
+      guard++;
+    end
+    return_pending(slice);
+    fill_auto = 1'b1;
+    wait_quiet();
+    expect_true(models[slice].count[B2] >= 1, "ghost in B2");
+
+    // misses to the B2 ghost's set until its drop pushes the ghost node on FREE
+    set_index = models[slice].node_set[models[slice].head[B2]];
+    guard = 0;
+    while (models[slice].free_stack.size() == 0 && guard < 2 * WAYS) begin
+      send(port, spare_request(slice, set_index));
+      wait_quiet();
+      guard++;
+    end
+    expect_true(models[slice].free_stack.size() == 1, "ghost node pushed on FREE");
+    show_lists(slice);
+
+    // one hit leaves |T1| + |B1| at 511, and the next miss to a set with room pops FREE
+    send_segment(port, models[slice].node_segment(models[slice].list_node(T1, 0)));
+    wait_quiet();
+    free_before = models[slice].free_stack.size();
+    set_index = set_with_room(slice, set_index);
+    expect_true(set_index >= 0, "set with a free way");
+    send(port, spare_request(slice, max_int(set_index, 0)));
+    wait_quiet();
+    expect_true(models[slice].free_stack.size() == free_before - 1, "ghost node popped from FREE");
+    show_lists(slice);
+
+    // a round of misses evicts every entry of T1 once
+    entries.delete();
+    for (int index = 0; index < models[slice].count[T1]; index++) begin
+      entries.push_back(models[slice].list_node(T1, index));
+    end
+    for (int index = 0; index < entries.size() + 2; index++) begin
+      set_index = set_with_room(slice, set_index);
+      request = (set_index >= 0) ? spare_request(slice, set_index) : fresh_request(slice);
+      requests.push_back(request);
+      send(port, request);
+    end
+    wait_quiet();
+    foreach (entries[index]) begin
+      evicted = 1'b0;
+      foreach (requests[other]) begin
+        if (requests[other].victim != null && int'(requests[other].frame) == entries[index]) begin
+          evicted = 1'b1;
+        end
+      end
+      expect_true(evicted, $sformatf("T1 entry %0d evicted after the pop", entries[index]));
+    end
+  endtask
+
+  // B1 hit with lg|B2| - lg|B1| = 7, so p steps by 128
+  task automatic directed_step_up(int slice, int port);
+    pre_request request;
+    int pairs;
+    int expected;
+    expect_true(models[slice].count[B1] >= 1 && models[slice].count[B1] <= 3 &&
+                models[slice].count[T1] <= models[slice].target, "ghost in B1 and misses evicting from T2");
+
+    // miss and hit pairs add one B2 ghost each
+    pairs = (1 << (lg(models[slice].count[B1]) + 7)) - models[slice].count[B2];
+    for (int index = 0; index < pairs; index++) begin
+      request = fresh_request(slice);
+      send(port, request);
+      send(port, segment_request(request.address[39:21]));
+    end
+    wait_quiet();
+    expect_true(lg(models[slice].count[B2]) - lg(models[slice].count[B1]) == 7, "B2 2^7 times the size of B1");
+
+    expected = min_int(RESIDENT_NODES, models[slice].target + 128);
+    request = segment_request(models[slice].node_segment(models[slice].head[B1]));
+    send(port, request);
+    wait_quiet();
+    expect_kind(request, KIND_GHOST_B1, "B1 hit with a step of 128");
+    expect_true(models[slice].target == expected, "p stepped by 128");
+    reg_expect(slice_register(slice, 2), 16'(expected), 16'hffff, "TARGET after a step of 128");
+  endtask
+
+  // both ports stream hits to one segment, and the slice's round robin answers neither port more than twice
+  // in a row while the other waits (two allows for the ports' own register stages)
+  task automatic directed_shared_hits(int slice);
+    localparam int STREAM = 12;
+    pre_request request;
+    bit [18:0] segment;
+    int run;
+    int longest;
+    int left [2];
+    wait_quiet();
+    request = resident_request(slice);
+    if (request == null) begin
+      fail($sformatf("scenario shared hits not reached: slice %0d holds no resident segment", slice));
+      return;
+    end
+    segment = request.address[39:21];
+    share_slice = slice;
+    share_ports.delete();
+    allow_shared = 1'b1;
+    for (int index = 0; index < STREAM; index++) begin
+      send_segment(0, segment);
+      send_segment(1, segment);
+    end
+    wait_answered();
+    allow_shared = 1'b0;
+    share_slice = -1;
+
+    // longest run of one port while the other still had requests
+    left[0] = STREAM;
+    left[1] = STREAM;
+    run = 0;
+    longest = 0;
+    foreach (share_ports[index]) begin
+      if (index > 0 && share_ports[index] == share_ports[index - 1]) begin
+        run++;
+      end else begin
+        run = 1;
+      end
+      left[share_ports[index]]--;
+      if (left[1 - share_ports[index]] > 0 && run > longest) begin
+        longest = run;
+      end
+    end
+    expect_true(share_ports.size() == 2 * STREAM, "shared hits answered");
+    $display("cycle %0d: slice %0d shared hits, longest run of one port %0d", cycle, slice, longest);
+    if (longest > 2) begin
+      fail($sformatf("slice %0d answered %0d requests of one port in a row while the other port waited", slice,
+                     longest));
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_directed();
     start_up();
     set_policy(100, 100, 4, 30);
     directed_first_miss();
     $display("cycle %0d: first miss done", cycle);
     directed_adjacent(2);
+    directed_oldest_victim(2);
+    $display("cycle %0d: oldest victim done", cycle);
     directed_stray(1);
     $display("cycle %0d: stray fills done", cycle);
     for (int variant = 0; variant < 3; variant++) begin
@@ -2554,20 +3030,32 @@ module pre_tb;
     $display("cycle %0d: pairs done", cycle);
     directed_set_eviction(3);
     $display("cycle %0d: set eviction done", cycle);
+    directed_walk(3, 0, 1'b0);
+    $display("cycle %0d: walk on slice 3 done", cycle);
     directed_partner_way(6);
     $display("cycle %0d: partner way done", cycle);
     directed_behind_miss(6);
     directed_adjacent(6);
     $display("cycle %0d: hazards behind a miss done", cycle);
+    directed_walk(6, 0, 1'b1);
+    $display("cycle %0d: walk on slice 6 done", cycle);
     directed_slow_fill(4);
     directed_b2_equal(4);
     $display("cycle %0d: slow fill and B2 equality done", cycle);
+    directed_step_up(4, 0);
+    $display("cycle %0d: step of 128 done", cycle);
     directed_target(7);
     $display("cycle %0d: target cases done", cycle);
+    directed_free_stack(5, 1);
+    $display("cycle %0d: free stack done", cycle);
     directed_t2_loop(5);
     for (int variant = 0; variant < 3; variant++) begin
       directed_pair(5, variant);
     end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      directed_shared_hits(slice);
+    end
+    $display("cycle %0d: shared hits done", cycle);
     check_some_registers(2);
   endtask
 
@@ -2906,6 +3394,12 @@ module pre_tb;
     fill_quiet_only = 1'b0;
     fill_random_order = 1'b0;
     fill_links = 2'b11;
+    stray_stream = 1'b0;
+    foreach (spare_tag[slice, set_index]) begin
+      spare_tag[slice][set_index] = 511;
+    end
+    stray_slice = 0;
+    share_slice = -1;
     foreign_enable = 1'b0;
     foreign_percent = 20;
     ring_state = 0;
