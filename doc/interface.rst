@@ -700,7 +700,7 @@ The table gives the outcome wherever requests, fills, tests and resets can meet 
    * - Case
      - Outcome
    * - Both host ports send a request to one slice in the same cycle
-     - A round-robin arbiter per slice takes them, and the order between them is free. For an exact prediction, a test keeps at most one host port with unanswered requests per slice at a time.
+     - A round-robin arbiter per slice takes them, and the order between them is free. While both ports wait, neither is taken more than twice in a row. For an exact prediction, a test keeps at most one host port with unanswered requests per slice at a time.
    * - Both host ports send a request for one segment in the same cycle
      - The segment belongs to one slice, so the previous case applies. The second request decided sees the first's result, for example the same frame with hit 0 after the first one's miss.
    * - Two requests for one segment follow each other
@@ -776,7 +776,10 @@ Finally the slice reruns the initialisation that follows a reset.
 
 ``bist_done`` rises when every slice has finished, and ``bist_fail`` is the OR of the slices' results.
 Both stay until the next start or reset, and both are core-domain levels.
-After BIST the engine is as after a reset, with empty lists.
+After BIST the lists, directory, pending tables and p are as after a reset, with empty lists.
+The counters, CONFIG and the other configuration registers keep their values through BIST, so clear the counters with CLEAR if a test needs them from zero.
+Because ``fillF_ready`` is low while any slice is in BIST after its drain, a slice that still has fills in flight finishes its drain only after the slices that drained first have finished their test and initialisation.
+With fills in flight at the start, the slices therefore test one after another, and BIST can take several times its idle length (8,096 cycles against 2,573 in the bench's run).
 The integration rule for fills still holds, because every pending fill was returned before the test.
 
 .. list-table:: Test pins
