@@ -118,4 +118,8 @@ Figures
      - 0
      - 0
 
-Not run in r2: the flat timing and the skew through the hierarchy (``make flat-timing clock-skew``), the top's shift simulation and the sum of both levels' IR drops, which needs the top's sign-off run.
+Flat timing (``scripts/flat_timing.tcl``, one corner a session) reads both levels' final netlists and parasitics.
+It gives -305.0 ps of setup at SS in func and bist and -34.7 ps of hold at FF in func, where the top with the slice's timing view showed -13.2 ps, so the view hides about 20 ps of hold across the slice pins.
+The top's sign-off run gives 4.35% of drop on VDD and 4.53% on VSS against its 1.8% share, so with the slice's the sums are 5.16% and 5.38% against 2.4%.
+
+Not run in r2: the skew through the hierarchy (``make clock-skew``) and the top's shift simulation.
