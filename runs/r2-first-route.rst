@@ -122,4 +122,7 @@ Flat timing (``scripts/flat_timing.tcl``, one corner a session) reads both level
 It gives -305.0 ps of setup at SS in func and bist and -34.7 ps of hold at FF in func, where the top with the slice's timing view showed -13.2 ps, so the view hides about 20 ps of hold across the slice pins.
 The top's sign-off run gives 4.35% of drop on VDD and 4.53% on VSS against its 1.8% share, so with the slice's the sums are 5.16% and 5.38% against 2.4%.
 
+The full ``signoff run signoff/pre_top.toml`` gave SIGNOFF FAIL with 20 checks passed, drc, lvs, routing, gatesim, equiv, rtl, bench, coverage and power among them.
+It failed structure, crossings, ir, slack, clocks, electrical, levels (the slice's run failed) and record, each listed in ``signoff/pending``; its mutants item failed only on the two pending rows that the new bench cases made stale, which are removed.
+
 Not run in r2: the skew through the hierarchy (``make clock-skew``) and the top's shift simulation.
