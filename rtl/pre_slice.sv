@@ -69,6 +69,9 @@ module pre_slice
 
   localparam int SEQ_COUNT_BITS = $clog2(MICRO_QUEUE_DEPTH + 1);
 
+  // reset, registered at the pin
+  logic                          core_rst_n;
+
   // reset of the policy state, also after a BIST run
   logic                          state_rst_n;
   logic                          gate_test_enable;
@@ -202,7 +205,13 @@ module pre_slice
   logic [1:0]                    ev_fill;
   logic [1:0]                    ev_stray;
 
-  assign state_rst_n = rst_core_n & ~bist_reinit;
+  // Register the reset at the pin, because it fans out to every register of the slice and would
+  // otherwise take most of the cycle from the top's reset register.
+  always_ff @(posedge clk_core) begin
+    core_rst_n <= rst_core_n;
+  end
+
+  assign state_rst_n = core_rst_n & ~bist_reinit;
   assign gate_test_enable = test_mode & scan_en;
 
   // clear the directory after reset and after BIST
@@ -467,7 +476,7 @@ module pre_slice
 
   pre_slice_bist u_bist (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (core_rst_n),
     .start        (bist_start),
     .drained      (drained),
     .hold_requests(hold_requests),
@@ -491,7 +500,7 @@ module pre_slice
 
   pre_slice_regs u_regs (
     .clk           (clk_core),
-    .rst_n         (rst_core_n),
+    .rst_n         (core_rst_n),
     .reg_valid     (reg_valid),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

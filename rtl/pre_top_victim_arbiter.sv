@@ -42,21 +42,21 @@ module pre_top_victim_arbiter
   logic [SET_BITS-1:0]     old_set;
   logic [DTAG_BITS-1:0]    old_tag;
   record_t                 incoming;
-  record_t                 out_q;
-  record_t                 skid_q;
-  logic                    out_valid_q;
-  logic                    skid_valid_q;
+  record_t [1:0]           entry_q;
+  logic                    write_q;
+  logic                    read_q;
+  logic [1:0]              count_q;
   logic                    load;
-  logic                    out_free;
+  logic                    unload;
 
-  // arbitrate among the buffer heads while the skid entry is free
+  // arbitrate among the buffer heads while an entry is free
   pre_top_round_robin #(
     .WIDTH(4)
   ) u_arbiter (
     .clk    (clk),
     .rst_n  (rst_n),
     .request(slice_valid),
-    .enable (!skid_valid_q),
+    .enable (count_q != 2'd2),
     .grant  (grant)
   );
 
@@ -96,31 +96,33 @@ module pre_top_victim_arbiter
     incoming.old_set = old_set;
   end
 
-  // register the record at the east edge, with a skid entry
-  assign out_free = !out_valid_q || victim_ready;
+  // Register the record at the east edge in two entries with pointers. A record is written only into the
+  // free entry, so victim_ready, which arrives late from the scheduler, steers just the read pointer and count.
+  assign unload = (count_q != 2'd0) && victim_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
-    end else if (out_free) begin
-      out_valid_q <= skid_valid_q || load;
-      skid_valid_q <= 1'b0;
-    end else if (load) begin
-      skid_valid_q <= 1'b1;
+      write_q <= 1'b0;
+      read_q <= 1'b0;
+      count_q <= 2'd0;
+    end else begin
+      if (load) begin
+        write_q <= !write_q;
+      end
+      if (unload) begin
+        read_q <= !read_q;
+      end
+      count_q <= count_q + 2'(load) - 2'(unload);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_q <= skid_valid_q ? skid_q : incoming;
-    end
-    if (!out_free && load) begin
-      skid_q <= incoming;
+    if (load) begin
+      entry_q[write_q] <= incoming;
     end
   end
 
-  assign victim_valid = out_valid_q;
-  assign victim_record = out_q;
+  assign victim_valid = count_q != 2'd0;
+  assign victim_record = entry_q[read_q];
 
 endmodule
