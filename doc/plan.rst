@@ -210,7 +210,9 @@ Signals route up to M7 (vertical, the only layer above the slices), and M8 and M
 
 Every slice must see the same landings of the top's M7 straps on its M6 supply pins, or the slice's IR check would hold for one column and not for another.
 The slice pitch is therefore a whole number of M7 strap pitches, each strap pitch a whole number of M7 tracks (0.064 um), and the pitch also stays on the 0.048 um M5 grid of the slice pins.
-Among the pitches that leave a channel of 4 to 12 um, the widest channel is taken, with the strap pitch nearest 10 um.
+Among the pitches that leave a channel of 4 to 12 um, the widest channel is taken, with the strap pitch nearest 5 um.
+For the routed slice of run r3 (124.848 um wide) that is a pitch of 136.512 um, 27 strap pitches of 5.056 um (79 tracks), with channels of 11.664 um.
+The table gives the outline that the plan derived for the estimated slice, with strap pitches of about 10 um.
 
 .. list-table:: Top outline for the estimated slice
    :header-rows: 1
@@ -295,8 +297,12 @@ The SRAMs alone draw 12.8 mW a slice and 102.4 mW for the engine at their counte
 The logic's share comes from the power-virus run (``test=virus``), in which every slice takes an evicting ghost hit in each four-cycle slot while fills complete.
 
 Supply enters only at VDD and VSS bumps, each rail at 50 um pitch and staggered, about 50 bumps a rail over the die (estimate).
-The top grid is M9 (vertical) and M8 (horizontal) straps under the bump rows and columns, and M7 straps at the strap pitch above (one rail every 9.792 um for the estimated slice) down onto the slices' M6 pins and the spine's grid.
+The top grid is a mesh of M9 (vertical) and M8 (horizontal) straps, 2 um wide with one rail every 10 um, whose straps include those under the bump rows and columns.
+Because the two rails' bumps stand 25 um apart, an odd multiple of the 5 um between straps, every bump lies on straps of its own rail.
+M7 straps of 1.088 um at the strap pitch above (one rail every 5.056 um) go down onto the slices' M6 pins and the spine's grid.
+The plan first had the mesh only under the bumps and M7 at one rail every 10 um. Run r2 dropped 4.35% there, and grid trials on its placement put most of the drop between the M7 landings on the slices, so both were made denser.
 The slice grid is M1 rails with M2 followpins, M5 straps over the SRAMs' M4 supply rails, and M6 straps that form the slice's supply pins.
+Over each SRAM its own M5 straps (0.12 um, one rail every 1.08 um) cross the M4 rails, because at the core pitch of 5.4 um each SRAM drew its several milliwatts through two or three crossings a rail, which gave run r2's worst slice drop (0.81% at the SRAMs).
 The keep-out removes the grid below M5 at the slice's corner next to the node banks, and extra M5 straps along its edges feed the cells around it.
 Feeding the slice's check only where the M7 straps land counts the drop along M6 between the straps.
 

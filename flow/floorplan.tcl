@@ -113,8 +113,9 @@ if {$design eq "pre_slice"} {
   set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
   set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
   set best {}
+  set max_straps [expr {int(ceil(($slice_width + $max_channel_um) / $m7_strap_pitch_min_um))}]
   for {set tracks [expr {int(ceil($m7_strap_pitch_min_um / 0.064))}]} {$tracks * 0.064 <= $m7_strap_pitch_max_um} {incr tracks} {
-    for {set straps 1} {$straps <= 20} {incr straps} {
+    for {set straps 1} {$straps <= $max_straps} {incr straps} {
       set pitch_nm [expr {$straps * $tracks * 64}]
       set channel [expr {$pitch_nm / 1000.0 - $slice_width}]
       if {$pitch_nm % 48 || $channel < $min_channel_um || $channel > $max_channel_um} {

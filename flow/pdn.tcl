@@ -43,10 +43,13 @@ if {$design eq "pre_slice"} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # Join the SRAMs' M4 rails to the M5 straps above them
+  # Cross the SRAMs' M4 rails with closer M5 straps of their own, since each SRAM draws several milliwatts
+  # through its rails and the core pitch leaves two or three crossings a rail
   define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
     -halo [list $halo_um $halo_um $halo_um $halo_um]
+  add_pdn_stripe -grid sram -layer M5 {*}[strap_args $sram_m5_strap]
   add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
 
 } else {
 
@@ -57,15 +60,15 @@ if {$design eq "pre_slice"} {
   add_pdn_stripe -grid core -layer M5 {*}[strap_args $m5_strap]
   add_pdn_stripe -grid core -layer M6 {*}[strap_args $m6_strap]
 
-  # M7 straps onto the slices' M6 pins at the pitch that the floorplan chose, M8 and M9 under the bump rows and
-  # columns
+  # M7 straps onto the slices' M6 pins at the pitch that the floorplan chose, M8 and M9 as a mesh whose straps
+  # include those under the bump rows and columns
   set strap_pitch [expr {[[odb::dbIntProperty_find $block m7_strap_tracks] getValue] * 0.064}]
   add_pdn_stripe -grid core -layer M7 -width $m7_strap_width_um -pitch $strap_pitch \
     -spacing [expr {$strap_pitch / 2 - $m7_strap_width_um}] -offset $m7_strap_offset_um
-  add_pdn_stripe -grid core -layer M8 -width $mesh_width_um -pitch $bump_pitch_um \
-    -spacing [expr {$bump_pitch_um / 2 - $mesh_width_um}] -offset $mesh_offset_um
-  add_pdn_stripe -grid core -layer M9 -width $mesh_width_um -pitch $bump_pitch_um \
-    -spacing [expr {$bump_pitch_um / 2 - $mesh_width_um}] -offset $mesh_offset_um
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width_um -pitch $mesh_pitch_um \
+    -spacing [expr {$mesh_pitch_um / 2 - $mesh_width_um}] -offset $mesh_offset_um
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width_um -pitch $mesh_pitch_um \
+    -spacing [expr {$mesh_pitch_um / 2 - $mesh_width_um}] -offset $mesh_offset_um
 
   # The kit's default via arrays above M6 break the cut spacing rules
   add_pdn_connect -grid core -layers {M1 M2}

@@ -48,6 +48,9 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set keepout_strap_gap_um 0.5
 
+# power grid: M5 straps of the SRAM grid, a rail every 1.08 um across each SRAM's M4 rails
+set sram_m5_strap {width 0.12 spacing 0.42 pitch 1.08 offset 0.3}
+
 # placement: timing repair may also swap critical cells to SLVT, held to a quarter of the cells
 set place_flavours {R L SL}
 set place_density 0.62

@@ -44,16 +44,20 @@ set rail_width_um 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
-# power grid: M7 straps, a rail about every 10 um; the floorplan fixes the pitch with the slice pitch
-set m7_strap_pitch_um 10.0
-set m7_strap_pitch_min_um 9.0
-set m7_strap_pitch_max_um 11.0
-set m7_strap_width_um 0.544
+# power grid: M7 straps, a rail about every 5 um; the floorplan fixes the pitch with the slice pitch. The pitch
+# is half the plan's 10 um, because grid trials on run r2's placement lost most of the drop between landings.
+set m7_strap_pitch_um 5.0
+set m7_strap_pitch_min_um 4.5
+set m7_strap_pitch_max_um 5.5
+set m7_strap_width_um 1.088
 set m7_strap_offset_um 2.0
 
-# power grid: M8 and M9 under the bumps, each rail at 50 um
+# power grid: bumps of each rail at 50 um, and an M8 and M9 mesh of 10 um a rail. A bump's current then
+# spreads over five straps of each layer before it reaches the M7 straps. Bumps of the two rails stand 25 um
+# apart, an odd multiple of the 5 um between straps, so each bump stays on straps of its own rail.
 set bump_pitch_um 50.0
-set mesh_width_um 1.6
+set mesh_pitch_um 10.0
+set mesh_width_um 2.0
 set mesh_offset_um 5.0
 
 # placement: timing repair may also swap critical cells to SLVT, held to a quarter of the cells
