@@ -44,7 +44,18 @@ set cts_nets {}
 if {$clock_trunk} {
   source flow/clock_trunk.tcl
   set tap_net [build_clock_trunk $block]
-  set cts_nets [list -clk_nets [list [$tap_net getName] [[[$block findBTerm clk_ring] getNet] getName]]]
+  set tree_nets [list [$tap_net getName] [[[$block findBTerm clk_ring] getNet] getName]]
+
+  # List the clock gates' outputs too, because a gated net left out of the list gets no tree
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend tree_nets [$gated getName]
+      }
+    }
+  }
+  set cts_nets [list -clk_nets $tree_nets]
 }
 
 # Build the tree

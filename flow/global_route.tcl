@@ -26,7 +26,7 @@ report_worst_slack -min
 
 # Repair on global-route parasitics, then reroute what moved
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 unset_dont_use *_ASAP7_75t_SL
 set_flow_dont_use
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100

@@ -13,6 +13,10 @@ set cts_cluster_size 20
 set cts_cluster_diameter_um 30
 set cts_extra_args {}
 
+# repair: slew and capacitance margins, in percent of the library limits
+set slew_margin_percent 0
+set cap_margin_percent 0
+
 # routing: capacity left on each layer for global routing, router iterations, filler cells
 set route_adjustments {M2-M3 0.4 M4-M6 0.2}
 set route_iterations 64
