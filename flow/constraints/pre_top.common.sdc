@@ -23,6 +23,18 @@ if {![info exists test_controls_free]} {
   set_case_analysis $scan_en_value [get_ports scan_en]
 }
 
+# slice scan pins with scan off
+if {![info exists test_controls_free] && $scan_en_value == 0} {
+  # Drop the checks at the slices' scan_in pins while scan_en is held low. The slice views keep the scan setup
+  # arcs, but inside a slice scan_in reaches only SI pins, and every scan mux passes SI only with SE (buffered
+  # from scan_en) high, so no flop captures it.
+  set_false_path -to [get_pins {u_slice*/scan_in[*]}]
+
+  # Drop the slices' scan_out arcs for the same reason. With scan_en held low the pin only mirrors a functional
+  # flop of the slice, and the tester reads scan_out in shift mode alone.
+  set_false_path -through [get_pins {u_slice*/scan_out[*]}]
+}
+
 # port loads and drivers
 set_load 5 [all_outputs]
 if {![info exists ::ports_undriven]} {
@@ -67,10 +79,29 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 # the core period on each side (3 ns of the 10 ns shift clock), as at the slice pins they feed. The static
 # controls get the same budget.
 set test_budget [expr {0.3 * $core_period}]
-set_input_delay {*}$core -max $test_budget [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in*}]
-set_output_delay {*}$core -max $test_budget [get_ports {scan_out* bist_done bist_fail}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out* bist_done bist_fail}]
+
+# Time chain 103 against clk_ring, since it runs through the ring node's flops. Every other chain is on clk_core.
+set ring_chain 103
+set core_scan_inputs [get_ports {test_mode scan_en}]
+set core_scan_outputs [get_ports {bist_done bist_fail}]
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+  set core_scan_inputs [concat $core_scan_inputs [get_ports "scan_in\[$chain\]"]]
+  set core_scan_outputs [concat $core_scan_outputs [get_ports "scan_out\[$chain\]"]]
+}
+set ring_scan_input [get_ports "scan_in\[$ring_chain\]"]
+set ring_scan_output [get_ports "scan_out\[$ring_chain\]"]
+
+# core test ports
+set_input_delay {*}$core -max $test_budget $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max $test_budget $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+
+# ring scan chain
+set_input_delay {*}$ring -max $test_budget $ring_scan_input
+set_input_delay {*}$ring -min 0 $ring_scan_input
+set_output_delay {*}$ring -max $test_budget $ring_scan_output
+set_output_delay {*}$ring -min 0 $ring_scan_output
 
 # Asynchronous pins. The resets and bist_en reach only the first stage of their two-stage synchronisers, whose
 # second stage settles the sampled value, so a zero delay at the pin serves for both clocks.
