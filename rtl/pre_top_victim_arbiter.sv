@@ -48,6 +48,8 @@ module pre_top_victim_arbiter
   logic [1:0]              count_q;
   logic                    load;
   logic                    unload;
+  logic [1:0]              count_kept;
+  logic [1:0]              count_taken;
 
   // arbitrate among the buffer heads while an entry is free
   pre_top_round_robin #(
@@ -100,6 +102,10 @@ module pre_top_victim_arbiter
   // free entry, so victim_ready, which arrives late from the scheduler, steers just the read pointer and count.
   assign unload = (count_q != 2'd0) && victim_ready;
 
+  // Form both next counts ahead of victim_ready, which then only selects one
+  assign count_kept = count_q + 2'(load);
+  assign count_taken = count_q + 2'(load) - 2'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_q <= 1'b0;
@@ -112,7 +118,7 @@ module pre_top_victim_arbiter
       if (unload) begin
         read_q <= !read_q;
       end
-      count_q <= count_q + 2'(load) - 2'(unload);
+      count_q <= unload ? count_taken : count_kept;
     end
   end
 
