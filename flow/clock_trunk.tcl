@@ -17,7 +17,8 @@ proc trunk_net {block inst name} {
 }
 
 # Build the trunk: a buffer at the clock pin, a balanced H-tree along the spine to every slice clock pin, and a
-# tap beside the H-tree's root that feeds the top's own registers. Returns the tap's net, for the tree builder.
+# tap for the top's registers at each column leaf, next to the slices that the column's registers talk to.
+# Returns the taps' nets, for the tree builder.
 proc build_clock_trunk {block} {
   global trunk_master
   set clock_net [[$block findBTerm clk_core] getNet]
@@ -74,6 +75,8 @@ proc build_clock_trunk {block} {
   set root [trunk_buffer $block $trunk_master clk_trunk_root $centre_x $spine_y]
   [$root findITerm A] connect $pin_net
   set root_net [trunk_net $block $root clk_trunk_root_net]
+  set column_nets {}
+  set ::trunk_slices [dict create]
   foreach half {0 1} {
     set first [lindex $xs [expr {2 * $half}]]
     set second [lindex $xs [expr {2 * $half + 1}]]
@@ -87,46 +90,106 @@ proc build_clock_trunk {block} {
       set leaf_net [trunk_net $block $leaf clk_trunk_column${column}_net]
       foreach iterm [dict get $columns $x] {
         $iterm connect $leaf_net
+        dict lappend ::trunk_slices $column "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend column_nets $leaf_net
+    }
+  }
+
+  # A register tap on each column leaf, below the spine's centre line
+  set tap_nets {}
+  foreach x $xs leaf_net $column_nets {
+    set column [lsearch $xs $x]
+    set tap [trunk_buffer $block $trunk_master clk_trunk_registers$column $x [expr {$spine_y - 3000}]]
+    [$tap findITerm A] connect $leaf_net
+    lappend tap_nets [trunk_net $block $tap clk_core_registers$column]
+  }
+
+  # Hang each register on the tap of the nearest column, and keep the registers that each tap clocks, those
+  # behind clock gates included, for the balancing after the tree is built
+  set ::trunk_registers [dict create]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set column 0
+    foreach column_x $xs {
+      if {abs($x - $column_x) < abs($x - [lindex $xs $column])} {
+        set column [lsearch $xs $column_x]
       }
     }
+    $iterm connect [lindex $tap_nets $column]
+    set sinks [list $inst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      set sinks [lmap load [$gated getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}]
+    }
+    foreach sink $sinks {
+      dict lappend ::trunk_registers $column "[$sink getName]/CLK"
+    }
   }
-
-  # Tap for the top's registers beside the root
-  set tap [trunk_buffer $block $trunk_master clk_trunk_registers $centre_x [expr {$spine_y - 3000}]]
-  [$tap findITerm A] connect $pin_net
-  set tap_net [trunk_net $block $tap clk_core_registers]
-  foreach iterm $loads {
-    $iterm connect $tap_net
+  dict for {column names} $::trunk_registers {
+    puts "clock trunk: column $column tap clocks [llength $names] registers"
   }
-  puts "clock trunk: [llength $loads] register clock pins on the tap, eight slice pins on the H-tree"
-  return $tap_net
+  return $tap_nets
 }
 
-# Delay the side that is early, so that the top's registers meet the slices' registers, whose clock arrives at
-# the slice pin plus the slice's own insertion delay
+# Mean slow arrival at a list of pins
+proc mean_arrival {names} {
+  set sum 0.0
+  foreach name $names {
+    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $names]}]
+}
+
+# Feed pins through one more delay buffer, placed beside the instance that drives them now
+proc delay_clock_pins {block names near name} {
+  global trunk_delay_master
+  set dbu [$block getDefUnits]
+  lassign [[$block findInst $near] getLocation] x y
+  insert_buffer -buffer_cell $trunk_delay_master -load_pins [get_pins $names] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
+# Delay each column's register tap until the column's registers meet the slices' registers, whose clock arrives
+# at the slice pin plus the slice's own insertion delay. Every column aims at the latest slices, so the columns
+# also meet each other. The slice pins are delayed only when a column's registers come out more than twice the
+# tolerance later than that, since a buffer on two slice pins adds about 55 ps in one step.
 proc balance_clock_trunk {block slice_latency_ps} {
-  global trunk_delay_master trunk_delay_limit
-  set pins [get_pins u_slice*/clk_core]
+  global trunk_delay_limit
   for {set step 0} {$step <= $trunk_delay_limit} {incr step} {
-    set registers [mean_clock_arrival clk_core slow]
-    set slice_pins 0.0
-    foreach pin $pins {
-      set slice_pins [expr {$slice_pins + [get_property $pin arrival_max_rise] / [llength $pins]}]
+
+    # Mean arrival of each column's registers and of its slices' registers
+    set late [dict create]
+    dict for {column names} $::trunk_registers {
+      set registers [mean_arrival $names]
+      set slices [expr {[mean_arrival [dict get $::trunk_slices $column]] + $slice_latency_ps}]
+      dict set late $column [list $registers $slices]
+      puts [format "clock trunk: column %d registers %.1f ps, slice registers %.1f ps" $column $registers $slices]
     }
-    set difference [expr {$registers - $slice_pins - $slice_latency_ps}]
-    puts [format "clock trunk: registers %.1f ps, slice pins %.1f ps, slice registers %.1f ps, difference %.1f ps" \
-      $registers $slice_pins [expr {$slice_pins + $slice_latency_ps}] $difference]
-    if {abs($difference) < $::trunk_balance_ps} {
+    set target [tcl::mathfunc::max {*}[lmap pair [dict values $late] {lindex $pair 1}]]
+    set latest [tcl::mathfunc::max {*}[lmap pair [dict values $late] {lindex $pair 0}]]
+
+    # Delay what is early by one buffer
+    set delayed 0
+    dict for {column pair} $late {
+      lassign $pair registers slices
+      if {$latest > $target + 2 * $::trunk_balance_ps && $slices < $latest - $::trunk_balance_ps} {
+        delay_clock_pins $block [dict get $::trunk_slices $column] clk_trunk_column$column \
+          clk_trunk_delay_slices${column}_$step
+        incr delayed
+      } elseif {$registers < $target - $::trunk_balance_ps} {
+        delay_clock_pins $block clk_trunk_registers$column/A clk_trunk_registers$column \
+          clk_trunk_delay_registers${column}_$step
+        incr delayed
+      }
+    }
+    if {!$delayed} {
+      puts [format "clock trunk: balanced at %.1f ps" $target]
       return
     }
-    set side [expr {$difference > 0 ? "clk_trunk_root" : "clk_trunk_registers"}]
-    set inst [$block findInst $side]
-    lassign [$inst getLocation] x y
-    set dbu [$block getDefUnits]
-    insert_buffer -buffer_cell $trunk_delay_master -load_pins [get_pins $side/A] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]] \
-      -buffer_name clk_trunk_delay$step -net_name clk_trunk_delay${step}_net
     estimate_parasitics -placement
   }
-  error "clock trunk: not balanced after $trunk_delay_limit delay buffers"
+  error "clock trunk: not balanced after $trunk_delay_limit delay steps"
 }

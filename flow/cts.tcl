@@ -38,13 +38,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# At the top, an own trunk feeds the slices through an H-tree and the registers through a tap, and the tree
-# builder works below the tap and on the ring clock only
+# At the top, an own trunk feeds the slices through an H-tree and the registers through a tap at each column,
+# and the tree builder works below the taps and on the ring clock only
 set cts_nets {}
 if {$clock_trunk} {
   source flow/clock_trunk.tcl
-  set tap_net [build_clock_trunk $block]
-  set tree_nets [list [$tap_net getName] [[[$block findBTerm clk_ring] getNet] getName]]
+  set tree_nets [lmap net [build_clock_trunk $block] {$net getName}]
+  lappend tree_nets [[[$block findBTerm clk_ring] getNet] getName]
+
+  # Legalise the trunk's buffers and fix them before the tree is built. Legalised after the tree, next to the
+  # tree's own buffers in the full spine, a tap moved 100 um away and left a long unbuffered branch.
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match clk_trunk* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
 
   # List the clock gates' outputs too, because a gated net left out of the list gets no tree
   foreach inst [$block getInsts] {
@@ -118,8 +127,13 @@ foreach entry $sram_clocks {
     [expr {$best_distance / double([$block getDefUnits])}]]
 }
 
-# Legalise the tree and time it with propagated clocks; the port budgets now follow the tree's mean arrival
+# Legalise the tree and time it with propagated clocks; the port budgets now follow the tree's mean arrival. In
+# the top's full spine legalisation can move tree buffers far, so the stretched clock wires are buffered there.
 detailed_placement
+if {$clock_trunk} {
+  repair_clock_nets
+  detailed_placement
+}
 set ::clock_tree_built 1
 read_sdc flow/constraints/$level.flow.sdc
 set_propagated_clock [all_clocks]
