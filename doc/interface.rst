@@ -553,7 +553,7 @@ Its ``rst_core_n`` is the top's synchronised core reset, active low.
    * - ``rst_core_n``
      - in
      - 1
-     - Synchronous reset, active low.
+     - Synchronous reset, active low. The slice registers it once at the pin, so it enters and leaves reset one cycle after the pin changes.
    * - ``req_valid``, ``req_ready``
      - in, out
      - 1

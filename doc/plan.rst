@@ -266,6 +266,8 @@ Clocking
 
 A slice builds its own tree from its south-edge clock pin.
 The top drives the eight slice pins through a balanced H-tree along the spine from the centre, and delays the tree of its own registers to the slices' insertion delay, so that a path from a top register to a slice register sees at most the slice's skew plus the pin mismatch.
+The H-tree's leaf at each slice column also feeds a tap for the top's registers nearest that column, and each tap is delayed until its registers meet the column's slice registers.
+In run r2 a single tap at the centre fed every top register, and its tree spread over the whole spine, which left 84 ps of skew between the port registers at SS (limit 55.6 ps).
 The SRAM clock pins join the register tree, not a separate macro tree.
 Clock gates (``pre_clock_gate`` with test enable) cover wide register groups such as the pending-fill table and the counters, and every gate enable includes the synchronous reset, so that a reset reaches gated registers.
 
