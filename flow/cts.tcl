@@ -72,6 +72,27 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clu
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter_um \
   -repair_clock_nets {*}$cts_nets {*}$cts_extra_args
 
+# Put the root buffer of each register tap's tree beside the tap and fix it there. Left to the legaliser in
+# the full spine, one moved 80 um away and made a whole column's registers 200 ps late.
+if {$clock_trunk} {
+  foreach tap [$block getInsts] {
+    if {![string match clk_trunk_registers* [$tap getName]]} {
+      continue
+    }
+    lassign [$tap getLocation] tap_x tap_y
+    set next_x [expr {$tap_x + [[$tap getMaster] getWidth]}]
+    foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+      set root [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match clkbuf* [$root getName]]} {
+        $root setOrient [$tap getOrient]
+        $root setLocation $next_x $tap_y
+        $root setPlacementStatus FIRM
+        set next_x [expr {$next_x + [[$root getMaster] getWidth]}]
+      }
+    }
+  }
+}
+
 # Hang each SRAM clock pin on the nearest leaf net of the tree that it came from
 proc leaf_nets {root} {
   set leaves {}
