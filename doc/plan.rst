@@ -211,7 +211,7 @@ Signals route up to M7 (vertical, the only layer above the slices), and M8 and M
 Every slice must see the same landings of the top's M7 straps on its M6 supply pins, or the slice's IR check would hold for one column and not for another.
 The slice pitch is therefore a whole number of M7 strap pitches, each strap pitch a whole number of M7 tracks (0.064 um), and the pitch also stays on the 0.048 um M5 grid of the slice pins.
 Among the pitches that leave a channel of 4 to 12 um, the widest channel is taken, with the strap pitch nearest 5 um.
-For the routed slice of run r3 (124.848 um wide) that is a pitch of 136.512 um, 27 strap pitches of 5.056 um (79 tracks), with channels of 11.664 um.
+For the routed slice of run r3 (125.280 um wide) that is a pitch of 136.512 um, 27 strap pitches of 5.056 um (79 tracks), with channels of 11.232 um.
 The table gives the outline that the plan derived for the estimated slice, with strap pitches of about 10 um.
 
 .. list-table:: Top outline for the estimated slice
