@@ -23,6 +23,15 @@ if {![info exists test_controls_free]} {
   set_case_analysis $scan_en_value [get_ports scan_en]
 }
 
+# static test controls in the flow
+if {[info exists test_controls_free]} {
+  # Leave the paths from test_mode and scan_en untimed in the flow. Both are held for a whole test, and the
+  # sign-off modes hold them by case analysis. Once the tree is built their input budget counts from the
+  # registers' mean clock arrival (about 560 ps), so their crossing into clk_ring asked for -365 ps and held up
+  # every repair after the tree.
+  set_false_path -from [get_ports {test_mode scan_en}]
+}
+
 # slice scan pins with scan off
 if {![info exists test_controls_free] && $scan_en_value == 0} {
   # Drop the checks at the slices' scan_in pins while scan_en is held low. The slice views keep the scan setup
