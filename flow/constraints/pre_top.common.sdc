@@ -23,15 +23,6 @@ if {![info exists test_controls_free]} {
   set_case_analysis $scan_en_value [get_ports scan_en]
 }
 
-# static test controls in the flow
-if {[info exists test_controls_free]} {
-  # Leave the paths from test_mode and scan_en untimed in the flow. Both are held for a whole test, and the
-  # sign-off modes hold them by case analysis. Once the tree is built their input budget counts from the
-  # registers' mean clock arrival (about 560 ps), so their crossing into clk_ring asked for -365 ps and held up
-  # every repair after the tree.
-  set_false_path -from [get_ports {test_mode scan_en}]
-}
-
 # slice scan pins with scan off
 if {![info exists test_controls_free] && $scan_en_value == 0} {
   # Drop the checks at the slices' scan_in pins while scan_en is held low. The slice views keep the scan setup
@@ -105,6 +96,15 @@ set_input_delay {*}$core -max $test_budget $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max $test_budget $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
+
+# Time the static test controls from the ideal clock edge in the flow. Both are held for a whole test and by
+# case analysis in every sign-off mode, but once the tree is built a budget counted from the registers' mean
+# clock arrival (about 560 ps) made their crossing into clk_ring ask for -365 ps, which held up every repair
+# after the tree. Their hold is not timed, for the same reason.
+if {[info exists test_controls_free]} {
+  set_input_delay -clock [get_clocks clk_core] -max $test_budget [get_ports {test_mode scan_en}]
+  set_false_path -hold -from [get_ports {test_mode scan_en}]
+}
 
 # ring scan chain
 set_input_delay {*}$ring -max $test_budget $ring_scan_input
