@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow on the full design.
-Timing is setup at SS and hold at FF in the functional mode, with the specification's uncertainty and 5% derates: at placement with ideal clocks in r1, with the built trees and extracted parasitics in r2.
+Timing is setup at SS and hold at FF in the functional mode, with the specification's uncertainty and 5% derates: at placement with ideal clocks in r1, with the built trees and extracted parasitics from r2 on.
 Overflow is global routing's, and DRC is the detailed router's marker count.
+``runs/signoff.csv`` holds the main figures of each level's last full sign-off run, written by ``signoff run --record`` (run r3).
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +59,13 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - 0
      - 2,823.1 (own cells)
      - :doc:`r2-first-route`
+   * - r3
+     - pre_slice
+     - GDS, full sign-off
+     - -10.9
+     - -31.7
+     - 3.2
+     - 0
+     - 0
+     - 7,983.5
+     - :doc:`r3-rtl-freeze`
