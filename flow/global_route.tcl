@@ -24,8 +24,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on global-route parasitics, then reroute what moved
-global_route -start_incremental
+# Repair on global-route parasitics, then reroute what moved, or everything where the incremental router
+# does not converge
+if {$groute_incremental} {
+  global_route -start_incremental
+}
 repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 unset_dont_use *_ASAP7_75t_SL
 set_flow_dont_use
@@ -33,7 +36,11 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+if {$groute_incremental} {
+  global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+} else {
+  global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion_repair.rpt
+}
 check_placement -verbose
 global_connect
 check_supplies $block

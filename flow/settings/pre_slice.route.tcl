@@ -17,6 +17,9 @@ set cts_extra_args {}
 set slew_margin_percent 0
 set cap_margin_percent 0
 
+# Reroute only the nets that repair changed
+set groute_incremental 1
+
 # routing: capacity left on each layer for global routing, router iterations, filler cells
 set route_adjustments {M2-M3 0.4 M4-M6 0.2}
 set route_iterations 64

@@ -18,6 +18,10 @@ set cts_extra_args {}
 set slew_margin_percent 30
 set cap_margin_percent 10
 
+# Route the top again in full after repair. In run r3 the incremental router was still in its maze
+# iterations after 55 minutes, where the whole first global route took 96 s.
+set groute_incremental 0
+
 # routing: capacity left on each layer for global routing, router iterations, filler cells
 set route_adjustments {M2-M3 0.4 M4-M7 0.2}
 set route_iterations 64
