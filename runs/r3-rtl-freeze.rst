@@ -131,7 +131,21 @@ The clock trunk then balanced every column's registers to the slices' registers 
 The global-route stage did not finish.
 Its repairs ended at -171.9 ps of setup, on the slices' scan inputs, which the flow SDC times at the core period, and -43.6 ps of hold at the fill registers, but the incremental global route that follows them was still in the maze router after 55 minutes, where run r2's whole stage took 693 s.
 A second attempt without the 30% slew margin, in a scratch folder, reached the same incremental global route and was also still in the maze router when it was stopped.
-So the slew margin is not the cause. The initial global route of both had no overflow, and the cause of the stall was not found in this session.
-The top's figures therefore remain those of run r2.
+So the slew margin is not the cause.
 
-Not run in r3: the top's detailed routing and sign-off, flat timing, the skew through the hierarchy, the combined IR drop with the new top grid, and the top's shift simulation.
+A third attempt, with the flow SDC of commit 31f8474 from placement on and a full global route after repair in place of the incremental one (commit 102be95), shows what the incremental router was fighting.
+Placement passed its constraint check (+33.6 ps), the tree stage ended at -49.6 ps, and the first global route had no overflow (10.8% of the resources used, 96 s).
+After repair (499 buffers from the slew repair, setup -179.7 ps on the slices' scan inputs, hold -24.3 ps) the full reroute stopped with congestion:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+   	comment: capacity:19 usage:33 overflow:14
+   	bbox = (189.8100, 192.6600) - (190.3800, 193.2300) on Layer -
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The overflow sits in single cells of the spine at column 1 (x about 190 um), among the distribution stage, the response link buffer and a clock leaf of that column, where repair piled its buffers.
+The next step is a look at the congestion map there and a placement density or padding limit in the spine; that was not done in this session.
+The top's figures therefore remain those of run r2, and a clean build of the top now stops at its global-route stage with this error.
+
+Not run in r3: the top's detailed routing and sign-off, an ECO stage (a script was tried on run r2's slice and did not finish a routed result), flat timing, the skew through the hierarchy, the combined IR drop with the new top grid, and the top's shift simulation.
