@@ -97,7 +97,7 @@ $(BUILD_ROOT)/$(1)/3_global.odb: $(BUILD_ROOT)/$(1)/stamps/place.sha
 $(BUILD_ROOT)/$(1)/4_place.odb: $(BUILD_ROOT)/$(1)/stamps/place.sha
 	$$(call run_stage,$(1),place,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/4_place.log flow/place.tcl)
 
-$(BUILD_ROOT)/$(1)/stamps/scan.sha: $(BUILD_ROOT)/$(1)/4_place.odb flow/scan_stitch.tcl flow/platform.tcl flow/settings/$(1).tcl flow/settings/$(1).route.tcl FORCE
+$(BUILD_ROOT)/$(1)/stamps/scan.sha: $(BUILD_ROOT)/$(1)/4_place.odb flow/scan_stitch.tcl flow/scan_enable.tcl flow/platform.tcl flow/settings/$(1).tcl flow/settings/$(1).route.tcl FORCE
 	$$(stamp)
 
 $(BUILD_ROOT)/$(1)/5_1_scan.odb: $(BUILD_ROOT)/$(1)/stamps/scan.sha
@@ -261,6 +261,7 @@ signoff:
 	  $(MAKE) LEVEL=$$level check-chains scan-sim area-vt || status=1; \
 	done; \
 	$(MAKE) flat-timing clock-skew combined-ir || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # Flat timing of the engine, one corner a session, and clock skew at both levels and through the hierarchy
@@ -290,3 +291,71 @@ area-vt-cases: $(OUT)/final.odb
 	SOURCE_DB=$(OUT)/final.odb BAD_DB=$(BUILD_ROOT)/cases/$(LEVEL)_slvt.odb $(OPENROAD) -exit -no_init tests/cases/check_area_vt.slvt_swap.tcl
 	! LEVEL=$(LEVEL) DB=$(abspath $(BUILD_ROOT)/cases/$(LEVEL)_slvt.odb) $(OPENROAD) -exit -no_init scripts/check_area_vt.tcl
 	@echo "check_area_vt: tests/cases/check_area_vt.slvt_swap.tcl fails as it must"
+
+# Abstract and timing views of the routed top, one session a corner, as for the slice
+TOP_VIEWS := $(BUILD_ROOT)/pre_top/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/pre_top.lef $(foreach corner,SS FF TT,$(TOP_VIEWS)/pre_top_$(corner).lib)
+
+$(TOP_VIEWS)/pre_top.lef: $(BUILD_ROOT)/pre_top/final.odb flow/views.tcl
+	$(call run_stage,pre_top,views_lef,VIEW=lef $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/pre_top/logs/views_lef.log flow/views.tcl)
+
+$(TOP_VIEWS)/pre_top_%.lib: $(BUILD_ROOT)/pre_top/final.odb flow/views.tcl $(SLICE_VIEW_FILES)
+	$(call run_stage,pre_top,views_$*,VIEW=$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/pre_top/logs/views_$*.log flow/views.tcl)
+
+# Hand-off set for chip integration: views of both levels, each read back by the tool that uses it, and a manifest.
+# RUN_pre_slice and RUN_pre_top name the runs in the manifest; MIXED_RUNS=1 accepts a top built on another slice.
+.PHONY: handoff handoff-cases ir-maps ir-maps-cases
+HANDOFF := $(BUILD_ROOT)/handoff
+HANDOFF_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF)/$(level).$(mode).sdc))
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_views.tcl flow/handoff_sta.tcl flow/handoff_gds.py
+
+define HANDOFF_SDC_RULE
+$(HANDOFF)/$(1).$(2).sdc: $(BUILD_ROOT)/$(1)/final.odb flow/handoff_sdc.tcl $(wildcard flow/constraints/$(1).*.sdc) $(if $(filter pre_top,$(1)),$(SLICE_VIEW_FILES))
+	$$(call run_stage,$(1),handoff_sdc_$(2),MODE=$(2) HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/handoff_sdc_$(2).log flow/handoff_sdc.tcl)
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call HANDOFF_SDC_RULE,$(level),$(mode)))))
+
+handoff: $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/final.gds) $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES) $(HANDOFF_SDC) $(HANDOFF_SCRIPTS)
+	HANDOFF_DIR=$(HANDOFF) SIGNOFF_OUT=$(SIGNOFF_OUT) RUN_pre_slice="$(RUN_pre_slice)" RUN_pre_top="$(RUN_pre_top)" \
+	  MIXED_RUNS=$(MIXED_RUNS) tclsh flow/handoff.tcl
+
+$(HANDOFF)/MANIFEST.txt:
+	$(MAKE) handoff
+
+# Each read-back must fail on a bad view: a truncated Liberty, an abstract without most pins, parasitics of one net,
+# constraints on a missing port and a truncated GDS
+CASES := $(BUILD_ROOT)/cases/handoff
+handoff-cases: $(HANDOFF)/MANIFEST.txt
+	@mkdir -p $(CASES)
+	! LEVEL=pre_slice HANDOFF_DIR=$(HANDOFF) LIBERTY=tests/cases/handoff.truncated.lib RESULT=$(CASES)/truncated_lib.txt \
+	  $(OPENROAD) -exit -no_init flow/handoff_views.tcl > $(CASES)/truncated_lib.log 2>&1
+	@echo "handoff: tests/cases/handoff.truncated.lib fails as it must: $$(tail -n 1 $(CASES)/truncated_lib.txt)"
+	! LEVEL=pre_slice HANDOFF_DIR=$(HANDOFF) LEF=tests/cases/handoff.two_pins.lef RESULT=$(CASES)/two_pins.txt \
+	  $(OPENROAD) -exit -no_init flow/handoff_views.tcl > $(CASES)/two_pins.log 2>&1
+	@echo "handoff: tests/cases/handoff.two_pins.lef fails as it must: $$(tail -n 1 $(CASES)/two_pins.txt)"
+	! LEVEL=pre_slice CORNER=SS HANDOFF_DIR=$(HANDOFF) SPEF=tests/cases/handoff.one_net.spef RESULT=$(CASES)/one_net.txt \
+	  REPORT=$(CASES)/one_net.rpt sta -no_splash -exit flow/handoff_sta.tcl > $(CASES)/one_net.log 2>&1
+	@echo "handoff: tests/cases/handoff.one_net.spef fails as it must: $$(cat $(CASES)/one_net.txt)"
+	! LEVEL=pre_slice CORNER=SS MODE=shift HANDOFF_DIR=$(HANDOFF) SDC=tests/cases/handoff.missing_port.sdc \
+	  RESULT=$(CASES)/missing_port.txt REPORT=$(CASES)/missing_port.rpt sta -no_splash -exit flow/handoff_sta.tcl \
+	  > $(CASES)/missing_port.log 2>&1
+	@echo "handoff: tests/cases/handoff.missing_port.sdc fails as it must: $$(cat $(CASES)/missing_port.txt)"
+	SOURCE=$(HANDOFF)/pre_slice.gds BAD=$(CASES)/truncated.gds tclsh tests/cases/handoff.truncated_gds.tcl
+	! klayout -b -r flow/handoff_gds.py -rd level=pre_slice -rd gds=$(CASES)/truncated.gds -rd result=$(CASES)/truncated_gds.txt \
+	  > $(CASES)/truncated_gds.log 2>&1
+	@echo "handoff: tests/cases/handoff.truncated_gds.tcl fails as it must: $$(cat $(CASES)/truncated_gds.txt)"
+
+# Maps of each rail's drop from the sign-off IR runs
+ir-maps:
+	python3 scripts/ir_map.py --out $(BUILD_ROOT)/ir_maps $(SIGNOFF_OUT)/pre_slice $(SIGNOFF_OUT)/pre_top
+
+# The maps must fail on a voltage file with a broken row and on a missing one
+IR_CASES := $(BUILD_ROOT)/cases/ir_map
+ir-maps-cases:
+	@mkdir -p $(IR_CASES)
+	! python3 scripts/ir_map.py --out $(IR_CASES) tests/cases/ir_map.broken_row > $(IR_CASES)/broken_row.log
+	grep -q "cannot parse" $(IR_CASES)/broken_row.log
+	@echo "ir_map: tests/cases/ir_map.broken_row fails as it must: $$(tail -n 1 $(IR_CASES)/broken_row.log)"
+	! python3 scripts/ir_map.py --out $(IR_CASES) tests/cases/ir_map.no_vss > $(IR_CASES)/no_vss.log
+	grep -q "missing .*VSS.voltage.csv" $(IR_CASES)/no_vss.log
+	@echo "ir_map: tests/cases/ir_map.no_vss fails as it must: $$(tail -n 1 $(IR_CASES)/no_vss.log)"

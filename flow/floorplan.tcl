@@ -43,13 +43,12 @@ puts [format "floorplan: cell area %.1f um2, macro area %.1f um2" $cell_area $ma
 
 if {$design eq "pre_slice"} {
 
-  # Size the core for the target utilisation, long side north-south
-  set core_area [expr {($cell_area + $macro_area) / $target_utilisation}]
-  set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-  set die_width [snap_up [expr {$core_width + 2 * $core_margin_x}] $die_grid_x]
-  set core_width [expr {$die_width - 2 * $core_margin_x}]
-  set die_height [snap_up [expr {$core_area / $core_width + 2 * $core_margin_y}] $die_grid_y]
+  # Take the outline from the settings and report the utilisation it gives
+  set die_width [snap_up $die_width_um $die_grid_x]
+  set die_height [snap_up $die_height_um $die_grid_y]
   set core [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+  set core_area [expr {($die_width - 2 * $core_margin_x) * ($die_height - 2 * $core_margin_y)}]
+  puts [format "floorplan: utilisation %.1f%% of the fixed core" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
   initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t
   lassign $core core_x0 core_y0 core_x1 core_y1
   puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
@@ -140,10 +139,18 @@ if {$design eq "pre_slice"} {
   odb::dbIntProperty_create $block m7_strap_tracks $tracks
 
   # Two rows of four beside the spine
-  set die_width [expr {4 * $pitch + $channel}]
   set south_y [snap_up $channel $macro_grid_y]
   set north_y [snap_up [expr {$south_y + $slice_height + $spine_um}] $macro_grid_y]
-  set die_height [snap_up [expr {$north_y + $slice_height + $channel}] $die_grid_y]
+
+  # Hold the rows to the outline of the settings
+  set die_width $die_width_um
+  set die_height $die_height_um
+  set rows_width [expr {4 * $pitch + $channel}]
+  set rows_height [snap_up [expr {$north_y + $slice_height + $channel}] $die_grid_y]
+  if {abs($rows_width - $die_width) > 0.001 || abs($rows_height - $die_height) > 0.001} {
+    error [format "slice rows need %.3f x %.3f um, the outline is %.3f x %.3f um" \
+      $rows_width $rows_height $die_width $die_height]
+  }
   set core [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
   initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t
   puts [format "floorplan: die %.3f x %.3f um, spine %.3f um" $die_width $die_height \

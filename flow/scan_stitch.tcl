@@ -230,4 +230,9 @@ foreach iterm [$scan_enable getITerms] {
   }
 }
 
+# Buffer the scan enable from its pin where the level's settings ask for it
+if {[info exists scan_enable_leaf_loads]} {
+  source flow/scan_enable.tcl
+}
+
 write_db $out/5_1_scan.odb

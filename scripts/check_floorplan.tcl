@@ -24,6 +24,8 @@ proc verdict {name ok detail} {
 # Targets of the specification
 set target_utilisation_pct 54.0
 set utilisation_tolerance_pct 3.0
+set aspect_target 1.3
+set aspect_tolerance 0.05
 set keepout_target_um 14.0
 set max_channel_target_um 12.0
 set layer_limit [dict get {pre_slice M6 pre_top M7} $level]
@@ -55,8 +57,9 @@ foreach {edge from to patterns} $pin_groups {
 verdict settings_pin_sides [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong {, }] : "every pin group on its edge"}]
 verdict settings_layer_limit [expr {$max_signal_layer eq $layer_limit}] "signals up to $max_signal_layer, limit $layer_limit"
 if {$level eq "pre_slice"} {
-  verdict settings_utilisation [expr {abs($target_utilisation * 100 - $target_utilisation_pct) < 0.5}] \
-    "target [expr {$target_utilisation * 100}]%"
+  set aspect [expr {$die_height_um / $die_width_um}]
+  verdict settings_outline [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] \
+    [format "%.2f x %.2f um, %.2f:1 north-south" $die_width_um $die_height_um $aspect]
   verdict settings_keepout [expr {$keepout_um == $keepout_target_um}] "$keepout_um um"
 }
 

@@ -30,3 +30,8 @@ workload = "test=virus"
 corner = "SS"
 macro_mw.fakeram7_128x64 = 1.6
 macro_mw.fakeram7_256x32 = 1.6
+
+# slice outline at RTL freeze: 125.28 x 164.16 um, 54% utilisation, 1.3:1 with the long side north-south
+[[goal]]
+figure = "die_area_um2"
+max = 20570

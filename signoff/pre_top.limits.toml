@@ -90,3 +90,8 @@ max = 4.0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 9
+
+# top outline at RTL freeze: 557.28 x 371.52 um, two rows of four slices at a pitch of 136.512 um beside a 20 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 207050

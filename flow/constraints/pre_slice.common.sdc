@@ -17,10 +17,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fak
 
 # Hold the test controls of this mode. Functional and BIST modes run with scan off, shift mode with the scan
 # enable high and the clock gates open.
-if {![info exists test_controls_free]} {
-  set_case_analysis $test_mode_value [get_ports test_mode]
-  set_case_analysis $scan_en_value [get_ports scan_en]
-}
+set_case_analysis $test_mode_value [get_ports test_mode]
+set_case_analysis $scan_en_value [get_ports scan_en]
 
 # port loads and drivers
 set_load 5 [all_outputs]

@@ -18,21 +18,40 @@ set_timing_derate -late -net_delay 1.05
 
 # Hold the test controls of this mode. Functional and BIST modes run with scan off, shift mode with the scan
 # enable high, the reset synchronisers forced inactive and the clock gates open.
-if {![info exists test_controls_free]} {
-  set_case_analysis $test_mode_value [get_ports test_mode]
-  set_case_analysis $scan_en_value [get_ports scan_en]
-}
+set_case_analysis $test_mode_value [get_ports test_mode]
+set_case_analysis $scan_en_value [get_ports scan_en]
 
-# slice scan pins with scan off
-if {![info exists test_controls_free] && $scan_en_value == 0} {
-  # Drop the checks at the slices' scan_in pins while scan_en is held low. The slice views keep the scan setup
-  # arcs, but inside a slice scan_in reaches only SI pins, and every scan mux passes SI only with SE (buffered
-  # from scan_en) high, so no flop captures it.
-  set_false_path -to [get_pins {u_slice*/scan_in[*]}]
+# scan paths with scan off
+if {$scan_en_value == 0} {
+  set slice_scan_inputs [get_pins {u_slice*/scan_in[*]}]
+  set slice_scan_outputs [get_pins {u_slice*/scan_out[*]}]
+  if {[info exists shift_paths_at_shift_period]} {
 
-  # Drop the slices' scan_out arcs for the same reason. With scan_en held low the pin only mirrors a functional
-  # flop of the slice, and the tester reads scan_out in shift mode alone.
-  set_false_path -through [get_pins {u_slice*/scan_out[*]}]
+    # Time the core scan paths in the flow at the shift period, nine core periods (9.999 ns against 10 ns),
+    # with the hold check at the launch edge; chain 103 keeps the ring period. With scan_en low they carry nothing, for the reasons given below, so
+    # only shift mode uses them, and sign-off times them there at 10 ns. Repair then serves that mode alone.
+    set_multicycle_path -setup 9 -from [get_ports scan_in*] -to [get_clocks clk_core]
+    set_multicycle_path -hold 8 -from [get_ports scan_in*] -to [get_clocks clk_core]
+    set_multicycle_path -setup 9 -from [get_clocks clk_core] -to [get_ports scan_out*]
+    set_multicycle_path -hold 8 -from [get_clocks clk_core] -to [get_ports scan_out*]
+    set_multicycle_path -setup 9 -to $slice_scan_inputs
+    set_multicycle_path -hold 8 -to $slice_scan_inputs
+    set_multicycle_path -setup 9 -through $slice_scan_outputs
+    set_multicycle_path -hold 8 -through $slice_scan_outputs
+  } else {
+
+    # Drop the checks at the slices' scan_in pins while scan_en is held low. The slice views keep the scan
+    # setup arcs, but inside a slice scan_in reaches only SI pins, and every scan mux passes SI only with SE
+    # (buffered from scan_en) high, so no flop captures it.
+    set_false_path -to $slice_scan_inputs
+
+    # Drop the slices' scan_out arcs for the same reason. With scan_en held low the pin only mirrors a
+    # functional flop of the slice, and the tester reads scan_out in shift mode alone.
+    set_false_path -through $slice_scan_outputs
+
+    # Drop the checks at the scan_out ports for the same reason. Each only mirrors the last flop of a chain.
+    set_false_path -to [get_ports scan_out*]
+  }
 }
 
 # port loads and drivers
@@ -96,15 +115,6 @@ set_input_delay {*}$core -max $test_budget $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max $test_budget $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-
-# Time the static test controls from the ideal clock edge in the flow. Both are held for a whole test and by
-# case analysis in every sign-off mode, but once the tree is built a budget counted from the registers' mean
-# clock arrival (about 560 ps) made their crossing into clk_ring ask for -365 ps, which held up every repair
-# after the tree. Their hold is not timed, for the same reason.
-if {[info exists test_controls_free]} {
-  set_input_delay -clock [get_clocks clk_core] -max $test_budget [get_ports {test_mode scan_en}]
-  set_false_path -hold -from [get_ports {test_mode scan_en}]
-}
 
 # ring scan chain
 set_input_delay {*}$ring -max $test_budget $ring_scan_input

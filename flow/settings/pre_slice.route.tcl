@@ -5,12 +5,13 @@ set scan_chain_first 0
 set scan_chain_count 12
 set max_chain_flops 500
 
-# clock tree: LVT buffers
+# clock tree: LVT buffers. Leaves of at most 16 sinks within 24 um keep the clock slew under 60 ps at TT with
+# margin; with 20 sinks within 30 um run r3 reached 61.66 ps at six registers of the directory update.
 set clock_layers M2-M6
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_cluster_size 20
-set cts_cluster_diameter_um 30
+set cts_cluster_size 16
+set cts_cluster_diameter_um 24
 set cts_extra_args {}
 
 # repair: slew and capacitance margins, in percent of the library limits
@@ -32,3 +33,9 @@ foreach flavour {R L SL} {
 
 # clock trunk: none in the slice, whose tree starts at its pin
 set clock_trunk 0
+
+# scan enable: a buffered tree from the pin, built with the chains, with at most 24 flops a leaf and 8 buffers a
+# branch. Left to repair, one routed net of 64 flops reached 0.471 ns of slew in run r3 against 0.32 ns.
+set scan_enable_leaf_loads 24
+set scan_enable_branch_loads 8
+set scan_enable_masters {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -10,9 +10,9 @@ set synth_period_ps 1111
 # The kit flow's area script balances deep logic for delay and met the slice's clock where the default did not.
 set abc_script {$::env(FLOW_HOME)/scripts/abc_area.script}
 
-# floorplan: outline
-set target_utilisation 0.54
-set aspect_ratio 1.3
+# floorplan: outline fixed at RTL freeze, run r3's die at 54% utilisation, long side north-south
+set die_width_um 125.28
+set die_height_um 164.16
 set core_margin_x 1.08
 set core_margin_y 2.16
 set die_grid_x 0.432

@@ -5,13 +5,21 @@ set scan_chain_first 96
 set scan_chain_count 8
 set max_chain_flops 500
 
-# clock tree: LVT buffers
-set clock_layers M2-M7
+# clock tree: LVT buffers, routed on M4 to M7. The tree is built and balanced on M5's resistance; left free
+# down to M2, run r4's global route put column 1's branches on the thin layers, and its registers spread from
+# 664 to 838 ps.
+set clock_layers M4-M7
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter_um 30
 set cts_extra_args {}
+
+# scan enable: a buffered tree from the pin, as in the slice. Held constant in every mode, the net is left
+# alone by repair, and in run r4 it reached global routing as one net of 2,715 pins.
+set scan_enable_leaf_loads 24
+set scan_enable_branch_loads 8
+set scan_enable_masters {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # repair: slew and capacitance margins, in percent of the library limits. Run r2's spine nets came out of
 # routing 40% over the slew limit that repair had met on estimated wires.

@@ -10,7 +10,9 @@ set synth_period_ps 1111
 # The kit flow's area script balances deep logic for delay and met the slice's clock where the default did not.
 set abc_script {$::env(FLOW_HOME)/scripts/abc_area.script}
 
-# floorplan: outline from the slice abstract
+# floorplan: outline fixed at RTL freeze, run r3's; the slice rows and channels must fill it exactly
+set die_width_um 557.28
+set die_height_um 371.52
 set min_channel_um 4.0
 set max_channel_um 12.0
 set spine_um 20.0
