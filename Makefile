@@ -198,7 +198,7 @@ ci-implementation:
 
 ci-bench:
 	$(SIGNOFF) run signoff/pre_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/pre_slice -j 8
-	$(SIGNOFF) run signoff/pre_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pre_top -j 8
+	$(SIGNOFF) run signoff/pre_top.toml --only lock,design,bench,coverage,mutants -D slice_model=rtl/pre_slice.sv --out $(CI_OUT)/pre_top -j 8
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/pre_slice.toml --early build/ci/pre_slice/3_global.odb --out $(CI_OUT)/pre_slice.early -j 8
@@ -221,8 +221,10 @@ check-chains: $(OUT)/final.odb
 scan-sim: check-chains $(OUT)/final.odb
 	scripts/scan_shift_sim.sh $(LEVEL) $(OUT)/scan_sim
 
-# The chain check and the shift simulation must fail on a netlist with two chains crossed
+# The chain check and the shift simulation must fail on a netlist with two chains crossed, and at the top also
+# with two slice scan inputs crossed
 CHAIN_CASE := $(OUT)/cases/scan_chains_swapped
+PIN_CASE := $(OUT)/cases/scan_slice_pins_swapped
 check-chains-cases: $(OUT)/final.odb
 	LEVEL=$(LEVEL) OUT_DIR=$(OUT) CASE_OUT=$(CHAIN_CASE) $(OPENROAD) -exit -no_init tests/cases/scan_chains_swapped.tcl
 	! LEVEL=$(LEVEL) OUT_DIR=$(OUT) DB=$(CHAIN_CASE)/swapped.odb REPORT=$(CHAIN_CASE)/chain_check.txt \
@@ -232,6 +234,30 @@ check-chains-cases: $(OUT)/final.odb
 scan-sim-cases: check-chains check-chains-cases
 	! NETLIST=$(CHAIN_CASE)/swapped.v scripts/scan_shift_sim.sh $(LEVEL) $(CHAIN_CASE)/sim > $(CHAIN_CASE)/sim.log 2>&1
 	@echo "scan_shift_sim: tests/cases/scan_chains_swapped.tcl fails as it must"
+ifeq ($(LEVEL),pre_top)
+	OUT_DIR=$(OUT) CASE_OUT=$(PIN_CASE) $(OPENROAD) -exit -no_init tests/cases/scan_slice_pins_swapped.tcl
+	! LEVEL=$(LEVEL) OUT_DIR=$(OUT) DB=$(PIN_CASE)/swapped.odb REPORT=$(PIN_CASE)/chain_check.txt \
+	  $(OPENROAD) -exit -no_init scripts/check_chains.tcl > $(PIN_CASE)/check.log
+	@echo "check_chains: tests/cases/scan_slice_pins_swapped.tcl fails as it must"
+	! NETLIST=$(PIN_CASE)/swapped.v scripts/scan_shift_sim.sh $(LEVEL) $(PIN_CASE)/sim > $(PIN_CASE)/sim.log 2>&1
+	grep -q "^scan_shift_sim: chain 62, .*: FAIL" $(PIN_CASE)/sim.log && grep -q "^scan_shift_sim: chain 63, .*: FAIL" $(PIN_CASE)/sim.log
+	@echo "scan_shift_sim: tests/cases/scan_slice_pins_swapped.tcl fails as it must"
+endif
+
+# Four-state reset check on the final netlists: the slice's under the top's RTL, or both levels' at the top. The
+# check must fail on netlists whose registers lost their reset.
+.PHONY: reset-x reset-x-cases
+RESET_NETLISTS := $(OUT)/final.v $(if $(filter pre_top,$(LEVEL)),$(BUILD_ROOT)/pre_slice/final.v)
+RESET_CASE := $(OUT)/cases/reset_x_lost_reset
+
+reset-x: $(RESET_NETLISTS)
+	DESIGN=$(LEVEL) scripts/check_reset_x.sh $(OUT)/reset_x
+
+reset-x-cases: $(RESET_NETLISTS)
+	@mkdir -p $(OUT)/cases
+	! DESIGN=$(LEVEL) scripts/check_reset_x.sh $(RESET_CASE) tests/cases/reset_x_lost_reset.sed > $(RESET_CASE).log 2>&1
+	grep -q "^RESET X CHECK FAIL" $(RESET_CASE)/reset_x.log
+	@echo "check_reset_x: tests/cases/reset_x_lost_reset.sed fails as it must"
 
 # Supply feed points of the IR checks, written into the sign-off configurations' included files
 power-sources: $(BUILD_ROOT)/pre_top/3_pdn.odb $(BUILD_ROOT)/pre_slice/final.odb
@@ -258,7 +284,7 @@ signoff:
 	$(SIGNOFF) run signoff/pre_slice.toml --out $(SIGNOFF_OUT)/pre_slice -j 8 || status=1; \
 	$(SIGNOFF) run signoff/pre_top.toml --out $(SIGNOFF_OUT)/pre_top -j 8 || status=1; \
 	for level in pre_slice pre_top; do \
-	  $(MAKE) LEVEL=$$level check-chains scan-sim area-vt || status=1; \
+	  $(MAKE) LEVEL=$$level check-chains scan-sim area-vt reset-x || status=1; \
 	done; \
 	$(MAKE) flat-timing clock-skew combined-ir || status=1; \
 	$(MAKE) handoff || status=1; \

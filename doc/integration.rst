@@ -1,7 +1,7 @@
 Piautos-PRE integration notes
 =============================
 
-Piautos-PRE is the page-replacement engine of the memory expander, a block of about 442 x 281 um (estimate) with eight hardened slices under its top level ``pre_top``.
+Piautos-PRE is the page-replacement engine of the memory expander, a block of 557.28 x 371.52 um with eight hardened slices of 125.28 x 164.16 um under its top level ``pre_top``.
 The host's transaction layer sends it requests on the west edge, the flash scheduler takes victim records and returns fills on the east edge, and clocks, resets, the register ring and test pins enter on the south edge.
 These notes give what the chip around the engine must provide and respect.
 Port behaviour is specified in the Piautos-PRE interface guide, and the floorplan and budgets in the Piautos-PRE plan.
@@ -143,7 +143,7 @@ South-row slices are mirrored (MX), so the area lies at the south-east corner of
 
 The area holds no cells and no M1 to M4 shapes, and the slice's M5 and M6 supply straps pass over it.
 The slice grid has extra M5 straps along its edges, so the monitor can take its supply from M5.
-Take the final coordinates from the placed slice and top, since the outline is sized again from the first synthesis.
+The outlines of both levels are fixed, so the keep-out of slice n lies at the slice's placed origin plus (111.28, 150.16) um in its own frame.
 
 Power
 -----
@@ -156,34 +156,34 @@ The 64 SRAMs are counted at 1.6 mW each, 102.4 mW in all, and the logic's power 
 Hand-off views
 --------------
 
+``make handoff`` builds the set below from the routed databases of both levels into ``build/handoff/``, reads each view back with the tool that uses it, and lists every file with its commit and run in ``MANIFEST.txt``.
+Nothing in it is committed, and everything is built from a clean checkout and the installed tools.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 42 36
+   :widths: 26 38 36
 
    * - View
      - File
      - Use
-   * - synthesis netlist
-     - ``build/<level>/1_synth.v``
-     - Equivalence and simulation before layout.
-   * - placed database
-     - ``build/<level>/4_place.odb``
-     - Placement and timing at placement.
-   * - slice abstract
-     - ``build/pre_slice/views/pre_slice.lef``
-     - Placement of the slice in the top.
-   * - slice timing models
-     - ``build/pre_slice/views/pre_slice_SS.lib``, ``_FF.lib``, ``_TT.lib``
-     - Timing of the top with the slice as a black box.
+   * - layout
+     - ``pre_slice.gds``, ``pre_top.gds``
+     - Chip assembly. Filler, decap and tap cells are placed, and no metal fill is drawn. The SRAM cells are empty, since the kit's SRAM abstracts have no layout.
+   * - abstracts
+     - ``pre_slice.lef``, ``pre_top.lef``
+     - Placement of the engine and of the slices in it.
+   * - timing models
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - Timing with the level as a black box, each corner written in a session of its own from the functional constraints without port drivers.
+   * - netlists
+     - with and without physical cells, for each level
+     - Simulation, equivalence and LVS.
+   * - parasitics
+     - one SPEF a level
+     - Timing of the netlists. The kit's extraction rules hold one corner, so the same file serves SS, TT and FF.
    * - constraints
-     - ``flow/constraints/<level>.<mode>.sdc`` for modes ``func``, ``shift`` and ``bist``
-     - Timing of each level in each mode.
-   * - GDS, routed netlist, SPEF
-     - routing and finishing stages
-     - Chip assembly and sign-off. These stages are not yet in the flow.
-
-``make place LEVEL=pre_slice`` and ``make place LEVEL=pre_top`` build the placed levels, and ``make views`` writes the slice's abstract and timing models from the placed slice.
-Everything is built from a clean checkout and the installed tools, and no view is committed.
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``, ``<level>.bist.sdc``
+     - Timing of each level in each mode, as plain SDC.
 
 Pin edges
 ---------

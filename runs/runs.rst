@@ -69,3 +69,23 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - 0
      - 7,983.5
      - :doc:`r3-rtl-freeze`
+   * - r4
+     - pre_slice
+     - global route (detailed route not finished in the run's session)
+     - 0.6
+     - 0.0
+     - 10.0
+     - 0
+     - not run
+     - 8,049.7
+     - :doc:`r4-flow-constraints`
+   * - r4
+     - pre_top
+     - global route, first route before repair (the reroute after repair stopped, GRT-0116)
+     - -217.7
+     - -60,035.6
+     - -93.3
+     - 0 before repair, 5 after
+     - not run
+     - 2,774.6 (own cells, after the tree)
+     - :doc:`r4-flow-constraints`

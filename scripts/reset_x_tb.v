@@ -14,7 +14,7 @@ module reset_x_tb;
   reg  [11:0] host_tag = 12'bx;
   reg  [11:0] fill_frame = 12'bx;
   reg  [15:0] ring_data = 16'bx;
-  reg  [67:0] scan_in = 68'bx;
+  reg  [103:0] scan_in = 104'bx;
 
   wire        host0_req_ready;
   wire        host1_req_ready;
@@ -34,7 +34,7 @@ module reset_x_tb;
   wire        fill1_ready;
   wire        ring_out_valid;
   wire [15:0] ring_out_data;
-  wire [67:0] scan_out;
+  wire [103:0] scan_out;
   wire        bist_done;
   wire        bist_fail;
 
@@ -108,6 +108,10 @@ module reset_x_tb;
     // check every core cycle through initialisation and beyond
     for (cycle = 0; cycle < 600; cycle = cycle + 1) begin
       @(negedge clk_core);
+      if (cycle % 100 == 0) begin
+        $display("cycle %0d of 600", cycle);
+        $fflush;
+      end
       if (cycle >= 8 && ^controls === 1'bx) begin
         if (unknown < 10) begin
           $display("unknown control output %b in cycle %0d after reset", controls, cycle);

@@ -3,18 +3,22 @@ design = "designs/pre_top.json"
 
 [vars]
 slice = "build/pre_slice"
+# Netlist simulation takes the slice's final netlist. Where none is built (the bench in CI), give -D
+# slice_model=rtl/pre_slice.sv, because a model file must exist even for checks that simulate only the RTL.
+slice_model = "$slice/final.v"
 
 [files]
 synth = "build/pre_top/1_synth.v"
 odb = "build/pre_top/final.odb"
 gds = "build/pre_top/final.gds"
 
-# hardened slice, placed eight times
+# hardened slice, placed eight times and simulated as its final netlist
 [[macro]]
 name = "pre_slice"
 lef = "$slice/views/pre_slice.lef"
 gds = "$slice/final.gds"
 lib = { slow = "$slice/views/pre_slice_SS.lib", fast = "$slice/views/pre_slice_FF.lib", typical = "$slice/views/pre_slice_TT.lib" }
+model = ["$slice_model"]
 
 # memories inside the slice
 [[macro]]
