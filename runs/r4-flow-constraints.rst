@@ -51,6 +51,21 @@ The fix is to give the registers outside the spine, in the centre channel and at
 
 The first attempt's reroute after repair stopped with GRT-0116 on 5 cells of the spine at x = 270 um, each over by one track (r3: 14 tracks over at x = 190 um, after repair had also served the slices' scan inputs).
 
+The second attempt passed its reroute after repair, which added 487 buffers for slew and 1,468 hold buffers (hold from -143.1 to +10.0 ps on the first route's parasitics), and wrote its database.
+The reroute itself reports no overflow, but timing on its parasitics fell to -2,158.8 ps (TNS -371,889.5 ps), against -95.9 ps on the placement estimate of the same database.
+The worst path shows why: two nets between the victim link of slice 6 and victim arbiter 1, both changed by repair, take 1,101 and 1,182 ps, which only a detour of about a millimetre explains.
+The router met the spine's capacity by sending such nets far around it, so the spine is still short of tracks once repair has placed its buffers:
+
+.. code-block:: text
+
+     94.2 1098.2 v wire6370/Y (BUFx16f_ASAP7_75t_R)
+   1101.3 2199.5 v place5187/Y (BUFx3_ASAP7_75t_SL)
+    102.5 2302.0 v _15236_/Y (OR2x2_ASAP7_75t_L)
+   1182.0 3483.9 v _15237_/Y (OA21x2_ASAP7_75t_R)
+          -2158.8   slack (VIOLATED)
+
+Detailed routing was not started on it.
+
 Checks on the existing final netlists
 -------------------------------------
 

@@ -81,7 +81,7 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - :doc:`r4-flow-constraints`
    * - r4
      - pre_top
-     - global route, first route before repair (the reroute after repair stopped, GRT-0116)
+     - global route (first route before repair; the reroute after repair stopped with GRT-0116 in the first attempt and detoured nets by about a millimetre in the second)
      - -217.7
      - -60,035.6
      - -93.3
