@@ -26,7 +26,23 @@ Repair after global routing found 3 slew violations (5 buffers) and added 230 ho
    core 19679.5 um2, cell area 8049.7 um2, macros 2849.1 um2, utilisation 55.4%
    cells 65746 (logic without buffers 58530, buffers 7216, flops 5525), RVT 83.6%, LVT 15.9%, SLVT 0.5%
 
-Its detailed routing was still running when this record was written, so the slice has no routed result or sign-off run from r4.
+Detailed routing took 3,253 s and left no router markers and no antenna violations.
+The image shows the routed slice.
+
+.. image:: ../doc/images/pre_slice_route_r4.png
+   :width: 360
+
+The sign-off run of the routed slice (``signoff run signoff/pre_slice.toml``, without ``--record``) gave these items, as far as it had come when this record was written (lock, placement, size, grid, structure, design, equivalence, parasitics, corners, crossings, LVS, macros, constraints, coverage, bench, netlist simulation and DRC passed, and so did every clock item, the clock slew of r3 included; mutants, IR and the rest had not finished):
+
+.. code-block:: text
+
+   OPEN  slack        fail setup/func/SS: -0.01196 ns, u_sequencer.staged[82]_reg/QN to u_sequencer.slot[190]_reg/D;
+                      16 of 11435 endpoints miss, by 0.08314 ns in all
+   OPEN  electrical   fail slew/func/SS: 13 pins over; worst place15477/A 0.3314 ns (at most 0.32)
+
+The scan-enable pins are no longer among the slew misses (r3: 64 pins, worst 0.471 ns); the 13 pins left are on functional nets, at most 11.4 ps over.
+Hold at FF is +5.7 ps. Setup at SS is where r3 left it (-12.0 ps against -10.9 ps), on the sequencer's staging paths that its redesign will replace.
+``scripts/check_area_vt.tcl`` passes (55.4% utilisation, SLVT 0.52% of logic cells), and so does ``scripts/check_chains.tcl``.
 
 Top
 ---
@@ -98,4 +114,4 @@ The maps of run r3's slice IR run put the worst VDD point at a clock buffer next
 .. image:: ../doc/images/pre_slice_VDD_r3.png
    :width: 300
 
-Not run in r4: the top's detailed routing and sign-off, flat timing, the skew through the hierarchy, the combined IR drop, and the shift simulation of the top.
+Not run in r4: the ECO stage, the slice's sign-off with ``--record``, the top's detailed routing and sign-off, flat timing, the skew through the hierarchy, the combined IR drop, and the shift simulation of the top.

@@ -71,12 +71,12 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - :doc:`r3-rtl-freeze`
    * - r4
      - pre_slice
-     - global route (detailed route not finished in the run's session)
-     - 0.6
-     - 0.0
-     - 10.0
+     - GDS, sign-off run (partly read)
+     - -12.0
+     - -83.1
+     - 5.7
      - 0
-     - not run
+     - 0
      - 8,049.7
      - :doc:`r4-flow-constraints`
    * - r4
