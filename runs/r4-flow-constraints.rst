@@ -32,13 +32,45 @@ The image shows the routed slice.
 .. image:: ../doc/images/pre_slice_route_r4.png
    :width: 360
 
-The sign-off run of the routed slice (``signoff run signoff/pre_slice.toml``, without ``--record``) gave these items, as far as it had come when this record was written (lock, placement, size, grid, structure, design, equivalence, parasitics, corners, crossings, LVS, macros, constraints, coverage, bench, netlist simulation and DRC passed, and so did every clock item, the clock slew of r3 included; mutants, IR and the rest had not finished):
+The sign-off run of the routed slice (``signoff run signoff/pre_slice.toml``, without ``--record``) gave SIGNOFF FAIL with 25 checks passed.
+Its only failed check was clocks, whose items all passed but which named the pending row for r3's clock slew, now removed; the open items were mutants, slack and electrical:
 
 .. code-block:: text
 
+   SIGNOFF FAIL pre_slice (not signed off): 25 passed; failed: clocks; open: mutants, slack, electrical
    OPEN  slack        fail setup/func/SS: -0.01196 ns, u_sequencer.staged[82]_reg/QN to u_sequencer.slot[190]_reg/D;
                       16 of 11435 endpoints miss, by 0.08314 ns in all
    OPEN  electrical   fail slew/func/SS: 13 pins over; worst place15477/A 0.3314 ns (at most 0.32)
+   OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+   PASS  ir           2 of 2 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r3
+     - r4
+   * - setup WNS at SS
+     - -10.9 ps (8 endpoints)
+     - -12.0 ps (16 endpoints)
+   * - hold WNS at FF
+     - +3.2 ps
+     - +5.7 ps
+   * - slew misses at SS
+     - 64 scan-enable pins, worst 0.471 ns
+     - 13 functional pins, worst 0.331 ns
+   * - clock slew at TT
+     - 61.66 ps on 6 pins (limit 60)
+     - met
+   * - clock skew, port-register skew
+     - 60.6 ps, 23.8 ps
+     - 67.9 ps, 29.4 ps
+   * - IR drop, worst rail
+     - 0.31%
+     - 0.38%
+   * - power-virus miss interval
+     - 5.742 cycles
+     - 5.742 cycles (same RTL)
 
 The scan-enable pins are no longer among the slew misses (r3: 64 pins, worst 0.471 ns); the 13 pins left are on functional nets, at most 11.4 ps over.
 Hold at FF is +5.7 ps. Setup at SS is where r3 left it (-12.0 ps against -10.9 ps), on the sequencer's staging paths that its redesign will replace.
