@@ -28,7 +28,7 @@ GDS_CELLS_pre_slice := $(KIT_GDS)
 GDS_LEFS_pre_top := $(KIT_LEFS) $(abspath $(SLICE_VIEWS)/pre_slice.lef)
 GDS_CELLS_pre_top := $(KIT_GDS) $(abspath $(BUILD_ROOT)/pre_slice/final.gds)
 
-.PHONY: all synth floorplan pdn place timing views image scan cts groute route final gds final-timing final-image
+.PHONY: all synth floorplan pdn place timing views image scan cts groute route eco final gds final-timing final-image
 .PHONY: check-floorplan check-floorplan-cases ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -46,6 +46,7 @@ scan: $(OUT)/5_1_scan.odb
 cts: $(OUT)/5_2_cts.odb
 groute: $(OUT)/6_1_groute.odb
 route: $(OUT)/6_2_route.odb
+eco: $(OUT)/6_3_eco.odb
 final: $(OUT)/final.odb final-timing final-image
 gds: $(OUT)/final.gds
 final-timing: $(foreach mode,$(MODES),$(OUT)/reports/final_timing_$(mode).txt)
@@ -103,7 +104,7 @@ $(BUILD_ROOT)/$(1)/stamps/scan.sha: $(BUILD_ROOT)/$(1)/4_place.odb flow/scan_sti
 $(BUILD_ROOT)/$(1)/5_1_scan.odb: $(BUILD_ROOT)/$(1)/stamps/scan.sha
 	$$(call run_stage,$(1),scan,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/5_1_scan.log flow/scan_stitch.tcl)
 
-$(BUILD_ROOT)/$(1)/stamps/cts.sha: $(BUILD_ROOT)/$(1)/5_1_scan.odb flow/cts.tcl flow/clock_trunk.tcl flow/platform.tcl flow/checks.tcl flow/settings/$(1).tcl flow/settings/$(1).route.tcl $(wildcard flow/constraints/$(1).*.sdc) $(if $(filter pre_top,$(1)),$(BUILD_ROOT)/pre_slice/reports/clock_latency.txt) FORCE
+$(BUILD_ROOT)/$(1)/stamps/cts.sha: $(BUILD_ROOT)/$(1)/5_1_scan.odb flow/cts.tcl $(if $(filter pre_top,$(1)),flow/clock_trunk.tcl) flow/platform.tcl flow/checks.tcl flow/settings/$(1).tcl flow/settings/$(1).route.tcl $(wildcard flow/constraints/$(1).*.sdc) $(if $(filter pre_top,$(1)),$(BUILD_ROOT)/pre_slice/reports/clock_latency.txt) FORCE
 	$$(stamp)
 
 $(BUILD_ROOT)/$(1)/5_2_cts.odb: $(BUILD_ROOT)/$(1)/stamps/cts.sha
@@ -121,7 +122,15 @@ $(BUILD_ROOT)/$(1)/stamps/route.sha: $(BUILD_ROOT)/$(1)/6_1_groute.odb flow/deta
 $(BUILD_ROOT)/$(1)/6_2_route.odb: $(BUILD_ROOT)/$(1)/stamps/route.sha
 	$$(call run_stage,$(1),route,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/6_2_route.log flow/detail_route.tcl)
 
-$(BUILD_ROOT)/$(1)/stamps/final.sha: $(BUILD_ROOT)/$(1)/6_2_route.odb flow/finish.tcl flow/platform.tcl flow/checks.tcl FORCE
+# ECO: the routed level is extracted in one session and repaired, rerouted and extracted again in the next
+$(BUILD_ROOT)/$(1)/stamps/eco.sha: $(BUILD_ROOT)/$(1)/6_2_route.odb flow/eco.tcl flow/platform.tcl flow/checks.tcl flow/settings/$(1).tcl flow/settings/$(1).route.tcl flow/settings/$(1).eco.tcl $(wildcard flow/constraints/$(1).*.sdc) $(if $(filter pre_top,$(1)),$(SLICE_VIEW_FILES)) FORCE
+	$$(stamp)
+
+$(BUILD_ROOT)/$(1)/6_3_eco.odb: $(BUILD_ROOT)/$(1)/stamps/eco.sha
+	$$(call run_stage,$(1),eco_extract,ECO_STEP=extract $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/6_3_eco_extract.log flow/eco.tcl)
+	$$(call run_stage,$(1),eco,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/6_3_eco.log flow/eco.tcl)
+
+$(BUILD_ROOT)/$(1)/stamps/final.sha: $(BUILD_ROOT)/$(1)/6_3_eco.odb flow/finish.tcl flow/platform.tcl flow/checks.tcl FORCE
 	$$(stamp)
 
 $(BUILD_ROOT)/$(1)/final.odb: $(BUILD_ROOT)/$(1)/stamps/final.sha

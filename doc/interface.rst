@@ -26,7 +26,7 @@ Clocks and resets
    * - ``clk_core``
      - in
      - Core clock, 900 MHz (1.111 ns) in functional and BIST operation, 100 MHz while scan shifts.
-       It is the DDR5-7200 controller clock, which runs at a quarter of the DRAM data rate.
+       It is the DDR5-7200 controller clock, which runs at a quarter of the 3.6 GHz DRAM clock.
    * - ``clk_ring``
      - in
      - Register ring clock, 125 MHz (8 ns), asynchronous to ``clk_core``.

@@ -34,7 +34,7 @@ Levels, clocks and names
    * - sizing parameter
      - ``PENDING_FILLS`` in ``pre_pkg``, 16 planned, 8 to 32 accepted
 
-The core clock is the DDR5-7200 controller clock, a quarter of the DRAM data rate, so the engine runs in step with the memory controller.
+The core clock is the DDR5-7200 controller clock, a quarter of the 3.6 GHz DRAM clock, so the engine runs in step with the memory controller.
 A slice has only ``clk_core``.
 
 Units

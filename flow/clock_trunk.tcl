@@ -105,30 +105,66 @@ proc build_clock_trunk {block} {
     lappend tap_nets [trunk_net $block $tap clk_core_registers$column]
   }
 
-  # Hang each register on the tap of the nearest column, and keep the registers that each tap clocks, those
-  # behind clock gates included, for the balancing after the tree is built
+  # Registers far from the spine, in the channels between the slice columns, get a tap of their own for each
+  # side, fed from the root. On a column's tap, run r4's tree for column 1 first branched at its few registers
+  # 150 um south of the spine, and its spine registers arrived 100 to 280 ps after the column's mean.
+  global trunk_spine_reach_um
+  set reach [expr {$trunk_spine_reach_um * [$block getDefUnits]}]
+  set channel [dict create]
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($y - $spine_y) > $reach} {
+      dict lappend channel [expr {$y < $spine_y ? "south" : "north"}] $iterm
+    }
+  }
+  set channel_nets [dict create]
+  dict for {side iterms} $channel {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $iterms]
+    set tap [trunk_buffer $block $trunk_master clk_trunk_registers_$side [expr {$sum_x / $count}] \
+      [expr {$sum_y / $count}]]
+    [$tap findITerm A] connect $root_net
+    set net [trunk_net $block $tap clk_core_registers_$side]
+    dict set channel_nets $side $net
+    lappend tap_nets $net
+    puts "clock trunk: $count registers on the $side channel tap"
+  }
+
+  # Hang each other register on the tap of the nearest column, and keep the registers that each tap clocks,
+  # those behind clock gates included, for the balancing after the tree is built
   set ::trunk_registers [dict create]
   foreach iterm $loads {
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
-    set column 0
-    foreach column_x $xs {
-      if {abs($x - $column_x) < abs($x - [lindex $xs $column])} {
-        set column [lsearch $xs $column_x]
+    if {abs($y - $spine_y) > $reach} {
+      set group [expr {$y < $spine_y ? "_south" : "_north"}]
+      $iterm connect [dict get $channel_nets [string range $group 1 end]]
+    } else {
+      set group 0
+      foreach column_x $xs {
+        if {abs($x - $column_x) < abs($x - [lindex $xs $group])} {
+          set group [lsearch $xs $column_x]
+        }
       }
+      $iterm connect [lindex $tap_nets $group]
     }
-    $iterm connect [lindex $tap_nets $column]
     set sinks [list $inst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set gated [[$inst findITerm GCLK] getNet]
       set sinks [lmap load [$gated getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}]
     }
     foreach sink $sinks {
-      dict lappend ::trunk_registers $column "[$sink getName]/CLK"
+      dict lappend ::trunk_registers $group "[$sink getName]/CLK"
     }
   }
-  dict for {column names} $::trunk_registers {
-    puts "clock trunk: column $column tap clocks [llength $names] registers"
+  dict for {group names} $::trunk_registers {
+    puts "clock trunk: tap clk_trunk_registers$group clocks [llength $names] registers"
   }
   return $tap_nets
 }
@@ -160,28 +196,33 @@ proc balance_clock_trunk {block slice_latency_ps} {
   global trunk_delay_limit
   for {set step 0} {$step <= $trunk_delay_limit} {incr step} {
 
-    # Mean arrival of each column's registers and of its slices' registers
+    # Mean arrival of each tap's registers, and of the slices' registers on each column
     set late [dict create]
-    dict for {column names} $::trunk_registers {
+    dict for {group names} $::trunk_registers {
       set registers [mean_arrival $names]
-      set slices [expr {[mean_arrival [dict get $::trunk_slices $column]] + $slice_latency_ps}]
-      dict set late $column [list $registers $slices]
-      puts [format "clock trunk: column %d registers %.1f ps, slice registers %.1f ps" $column $registers $slices]
+      set slices ""
+      if {[dict exists $::trunk_slices $group]} {
+        set slices [expr {[mean_arrival [dict get $::trunk_slices $group]] + $slice_latency_ps}]
+        puts [format "clock trunk: column %s registers %.1f ps, slice registers %.1f ps" $group $registers $slices]
+      } else {
+        puts [format "clock trunk: channel tap%s registers %.1f ps" $group $registers]
+      }
+      dict set late $group [list $registers $slices]
     }
-    set target [tcl::mathfunc::max {*}[lmap pair [dict values $late] {lindex $pair 1}]]
+    set target [tcl::mathfunc::max {*}[lmap pair [dict values $late] {expr {[lindex $pair 1] eq "" ? [continue] : [lindex $pair 1]}}]]
     set latest [tcl::mathfunc::max {*}[lmap pair [dict values $late] {lindex $pair 0}]]
 
     # Delay what is early by one buffer
     set delayed 0
-    dict for {column pair} $late {
+    dict for {group pair} $late {
       lassign $pair registers slices
-      if {$latest > $target + 2 * $::trunk_balance_ps && $slices < $latest - $::trunk_balance_ps} {
-        delay_clock_pins $block [dict get $::trunk_slices $column] clk_trunk_column$column \
-          clk_trunk_delay_slices${column}_$step
+      if {$slices ne "" && $latest > $target + 2 * $::trunk_balance_ps && $slices < $latest - $::trunk_balance_ps} {
+        delay_clock_pins $block [dict get $::trunk_slices $group] clk_trunk_column$group \
+          clk_trunk_delay_slices${group}_$step
         incr delayed
       } elseif {$registers < $target - $::trunk_balance_ps} {
-        delay_clock_pins $block clk_trunk_registers$column/A clk_trunk_registers$column \
-          clk_trunk_delay_registers${column}_$step
+        delay_clock_pins $block clk_trunk_registers$group/A clk_trunk_registers$group \
+          clk_trunk_delay_registers${group}_$step
         incr delayed
       }
     }

@@ -4,7 +4,7 @@ source flow/platform.tcl
 source flow/checks.tcl
 
 read_timing_views {slow fast}
-read_db $out/6_2_route.odb
+read_db $out/6_3_eco.odb
 set block [ord::get_db_block]
 
 # Write the database and the DEF ahead of extraction, which drops the router's patches

@@ -46,3 +46,6 @@ set trunk_master BUFx16f_ASAP7_75t_L
 set trunk_delay_master BUFx4_ASAP7_75t_L
 set trunk_delay_limit 16
 set trunk_balance_ps 10
+
+# registers more than this from the spine's centre line hang on a channel tap of their own
+set trunk_spine_reach_um 20

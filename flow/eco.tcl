@@ -1,0 +1,394 @@
+# Timing ECO on the routed database
+
+source flow/platform.tcl
+source flow/settings/$level.route.tcl
+source flow/settings/$level.eco.tcl
+source flow/checks.tcl
+
+set routed_spef $out/objects/6_2_route.spef
+
+# Extract the routed wires in a session of their own. Extraction drops the router's patches from the database
+# in memory, so the repair session must not extract before it writes.
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+  read_db $out/6_2_route.odb
+  file mkdir $out/objects
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $routed_spef
+  puts "eco: routed wires extracted to $routed_spef"
+  exit
+}
+
+# Register clock pins over a slew at TT, as pairs of pin and slew
+proc clock_slews_over {limit} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    utl::redirectStringBegin
+    report_slews -scenes typical $pin
+    set line [utl::redirectStringEnd]
+    if {![regexp {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $line -> rise fall]} {
+      error "eco: unread slew report for [get_full_name $pin]: $line"
+    }
+    set slew [expr {max($rise, $fall)}]
+    if {$slew > $limit} {
+      lappend over [list $pin $slew]
+    }
+  }
+  return $over
+}
+
+# Pins over their slew limit at one corner
+proc slew_misses {corner} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -scenes $corner -violators -max_count 100000
+  set text [utl::redirectStringEnd]
+  return [llength [lsearch -all [split $text \n] "*VIOLATED*"]]
+}
+
+# Nets with a pin over its slew limit at any corner
+proc slew_nets {} {
+  set nets [dict create]
+  foreach corner {slow typical fast} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -scenes $corner -violators -max_count 100000
+    set text [utl::redirectStringEnd]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports $name]
+      }
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# Slack and electrical misses of one stage, printed and returned as report lines
+proc timing_summary {stage} {
+  global eco_clock_slew_ps
+  set clock_over 0
+  set worst_clock 0.0
+  foreach item [clock_slews_over 0] {
+    set slew [lindex $item 1]
+    set worst_clock [expr {max($worst_clock, $slew)}]
+    incr clock_over [expr {$slew > $eco_clock_slew_ps}]
+  }
+  set lines [list \
+    [format "%s: setup WNS %.1f ps TNS %.1f ps at SS, %d endpoints failing" $stage \
+      [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max] \
+      [sta::endpoint_violation_count max]] \
+    [format "%s: hold WNS %.1f ps TNS %.1f ps at FF, %.1f ps at SS, %d endpoints failing" $stage \
+      [sta::worst_slack -scene fast -min] [sta::total_negative_slack -scene fast -min] \
+      [sta::worst_slack -scene slow -min] [sta::endpoint_violation_count min]] \
+    [format "%s: slew misses on %d pins at SS, %d at TT, %d at FF" $stage \
+      [slew_misses slow] [slew_misses typical] [slew_misses fast]] \
+    [format "%s: %d register clock pins over %.0f ps of slew at TT, worst %.1f ps" $stage \
+      $clock_over $eco_clock_slew_ps $worst_clock]]
+  foreach line $lines {
+    puts "eco: $line"
+  }
+  return $lines
+}
+
+# Router markers in a report of detailed_route
+proc router_markers {report} {
+  set file [open $report]
+  set markers [llength [lsearch -all [split [read $file] \n] "*violation type*"]]
+  close $file
+  return $markers
+}
+
+# Master name without its threshold flavour, so that a flavour swap counts as the same footprint
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+
+# Pins of a net as sorted names
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+
+set start [clock seconds]
+
+# Load the routed level in the functional mode at the three corners, on its extracted wires. Scan enable is
+# held low as in sign-off. Left free, as in the earlier stages, it gives the buffered scan enable nets
+# core-speed setup paths that no mode has, and repair spends its moves on them.
+read_timing_views {slow fast typical}
+read_db $out/6_2_route.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set ::clock_tree_built 1
+read_sdc_strict flow/constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $routed_spef
+}
+set_routing_layers -signal M2-$max_signal_layer -clock $clock_layers
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# Record the starting point
+set markers_before [router_markers $out/reports/route_drc.rpt]
+set report_lines [timing_summary before]
+lappend report_lines "before: $markers_before router markers"
+set clock_over [clock_slews_over $eco_clock_slew_ps]
+set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
+  + [slew_misses slow] + [slew_misses typical] + [slew_misses fast] + [llength $clock_over]}]
+set setup_before [sta::worst_slack -scene slow -max]
+set hold_before [sta::worst_slack -scene fast -min]
+if {!$failing && $setup_before >= $eco_setup_margin_ps && $hold_before >= $eco_hold_margin_ps} {
+  write_db $out/6_3_eco.odb
+  set file [open $out/reports/eco_timing.txt w]
+  puts $file [join [concat $report_lines [list "no repair: every endpoint and pin meets its limit"]] \n]
+  close $file
+  puts "eco: nothing to repair, the routed database is written unchanged"
+  exit
+}
+
+# Record cells and net pins ahead of the edits, fillers aside
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $filler_cells} {
+    continue
+  }
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Take out the fillers and restore the global routes
+remove_fillers
+global_route -start_incremental
+
+# Estimate the nets that repair changes from their Steiner trees. The global routes rebuilt from the guides of
+# a routed database miss pins of some nets (the long scan enable nets among them), and repair stops on those
+# with RSZ-0074. Nets that repair leaves alone keep their extracted parasitics.
+est::set_parasitics_src placement
+
+# Repair slew, capacitance and fanout without SLVT cells
+set_flow_dont_use
+set_dont_use *_ASAP7_75t_SL
+repair_design -slew_margin $eco_slew_margin_percent -cap_margin $eco_cap_margin_percent
+
+# Split the loads of each net that still misses its slew limit into groups along the net's longer side, each
+# behind a buffer of its own. Repair judges a net by its Steiner estimate, which puts the long scan enable nets
+# (70 loads over 57 um) under the limit that their extracted wires miss by half. Buffers and nets take different
+# names, because both get the same counter and Verilog gives nets and instances one namespace.
+foreach net [slew_nets] {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list $pin $x $y]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + $eco_split_loads - 1) / $eco_split_loads}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / [llength $group] / $dbu}]
+    set y [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]) / [llength $group] / $dbu}]
+    insert_buffer -buffer_cell $eco_split_buffer -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list $x $y] -buffer_name eco_split -net_name eco_split_net
+  }
+  puts "eco: [get_full_name $net] split into $groups groups of its [llength $loads] loads"
+}
+
+# Repair setup, with SLVT cells allowed
+unset_dont_use *_ASAP7_75t_SL
+set_flow_dont_use
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -verbose
+
+# Upsize the clock buffers whose registers see too slow a clock edge at TT. The tree's repair leaves clock
+# nets alone, so a leaf with an SRAM pin among its loads keeps its slow edge.
+set_dont_use *_ASAP7_75t_SL
+for {set round 0} {$round < [llength $eco_clock_buffers]} {incr round} {
+  set drivers {}
+  foreach item [clock_slews_over $eco_clock_slew_ps] {
+    set net [[sta::sta_to_db_pin [lindex $item 0]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [[$iterm getInst] getName]
+      }
+    }
+  }
+  if {![llength $drivers]} {
+    break
+  }
+  foreach name [lsort -unique $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $eco_clock_buffers $master]
+    if {$index < 0 || $index == [llength $eco_clock_buffers] - 1 || [$inst getPlacementStatus] ne "PLACED"} {
+      puts "eco: clock driver $name ($master, [$inst getPlacementStatus]) is fixed or has no larger size in the list"
+      continue
+    }
+    set larger [lindex $eco_clock_buffers [expr {$index + 1}]]
+    replace_cell $name $larger
+    puts "eco: clock driver $name resized from $master to $larger"
+  }
+}
+
+# Repair hold without SLVT cells and without giving back setup
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -verbose
+
+# Legalise only the new and resized cells. The others are locked, so that their wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+    continue
+  }
+  if {[footprint [lindex [dict get $cells_before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the new, resized and moved cells and the nets whose pins changed. A flavour swap in place keeps its pin
+# shapes, so its nets keep their wires.
+set added 0
+set changed 0
+set swapped 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } else {
+    lassign [dict get $cells_before $name] master_before x y orient
+    if {$master_before eq $master && [list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    if {[footprint $master_before] eq [footprint $master] && [list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+      incr swapped
+      continue
+    }
+    incr changed
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed [llength [lmap name [dict keys $cells_before] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+set edits "$added cells added, $changed resized or moved, $swapped swapped in flavour, $removed removed,\
+  [dict size $touched] nets rerouted"
+puts "eco: $edits"
+
+# Drop the wires of those nets and route them globally again
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+
+# Fill the rows ahead of routing, as the routing stage does, then route
+filler_placement $filler_cells
+global_connect
+check_supplies $block
+
+# Route, and where the router stops on a pin without an access point (DRT-1231), drop that pin's net's wires
+# too and route again. The stop comes on nets that the edits did not touch, next to new cells.
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $out/logs/6_3_eco_route$attempt.log
+  utl::redirectFileBegin $route_log
+  set failed [catch {
+    detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_iterations -or_seed 1 -verbose 1
+  } message]
+  utl::redirectFileEnd
+  set file [open $route_log]
+  set text [read $file]
+  close $file
+  puts -nonewline $text
+  if {!$failed} {
+    break
+  }
+  set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]
+  if {![llength $pins] || $attempt >= $eco_route_attempts} {
+    error "eco: detailed routing failed in attempt $attempt ($message)"
+  }
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $pin"
+    }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: attempt $attempt stopped at $pin, wires of [$net getName] dropped"
+  }
+}
+
+# Write, then count markers, antenna findings and nets left without wires
+write_db $out/6_3_eco.odb
+check_antennas -report_file $out/reports/eco_antennas.txt
+set markers [router_markers $out/reports/eco_drc.rpt]
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+report_utilisation $block $out/reports/eco_area.txt
+
+# Time the result on its own extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/objects/6_3_eco.spef
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $out/objects/6_3_eco.spef
+}
+lappend report_lines {*}[timing_summary after]
+lappend report_lines "after: $markers router markers, [llength $unrouted] nets without wires"
+lappend report_lines "edits: $edits"
+lappend report_lines "run time: [expr {[clock seconds] - $start}] s"
+set file [open $out/reports/eco_timing.txt w]
+puts $file [join $report_lines \n]
+close $file
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $out/reports/eco_timing.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $out/reports/eco_timing.txt
+report_check_types -max_slew -max_capacitance -violators >> $out/reports/eco_timing.txt
+
+# Stop on a database that the router left unclean
+if {$markers || [llength $unrouted]} {
+  error "eco: $markers router markers (see $out/reports/eco_drc.rpt) and [llength $unrouted] nets without wires\
+    ([join [lrange $unrouted 0 9] {, }])"
+}
+puts [format "eco: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, see %s" [sta::worst_slack -scene slow -max] \
+  [sta::worst_slack -scene fast -min] $out/reports/eco_timing.txt]

@@ -1,0 +1,16 @@
+# Top ECO settings
+
+# ECO on the routed top: margins of the last repairs, the clock slew target at TT (sign-off allows 60 ps), the
+# sizes that a slow clock leaf's buffer steps through, and the group size and buffer for splitting a net that still
+# misses its slew limit.
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps 5
+set eco_slew_margin_percent 10
+set eco_cap_margin_percent 10
+set eco_clock_slew_ps 55
+set eco_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set eco_split_loads 12
+set eco_split_buffer BUFx4_ASAP7_75t_R
+
+# detailed routing attempts, each after dropping the wires of a net whose pin the router could not reach
+set eco_route_attempts 4
