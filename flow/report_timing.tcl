@@ -39,6 +39,11 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -f
 # OpenSTA passes no clock edge through a clock gate whose enable is held by case analysis, so in shift mode the
 # registers behind the gates stay untimed here; the sign-off command times them
 set untimed [expr {$stage eq "final" ? {} : $unstitched_endpoints}]
+
+# The top's scan_out ports are false paths outside shift (see the SDC), so they have no check there
+if {$level eq "pre_top" && $mode ne "shift"} {
+  lappend untimed {scan_out\[*}
+}
 if {$mode eq "shift"} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {

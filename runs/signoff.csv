@@ -1,17 +1,17 @@
 name,figure,value
-pre_slice,bench_hit_interval_cycles,2.043
+pre_slice,bench_hit_interval_cycles,2.011
 pre_slice,bench_lookup_latency_cycles,8
-pre_slice,bench_miss_interval_cycles,5.728
-pre_slice,bench_virus_miss_interval_cycles,5.742
-pre_slice,cell_area_um2,7983.48
+pre_slice,bench_miss_interval_cycles,5.629
+pre_slice,bench_virus_miss_interval_cycles,5.693
+pre_slice,cell_area_um2,7968.14
 pre_slice,core_area_um2,19679.5
 pre_slice,die_area_um2,20566
 pre_slice,excepted_endpoints,0
 pre_slice,exceptions,2
-pre_slice,hold_slack_ns,0.00374
+pre_slice,hold_slack_ns,0.008011
 pre_slice,period_ns,1.111
-pre_slice,power_mw,44.158
-pre_slice,setup_slack_ns,-0.010947
+pre_slice,power_mw,44.2576
+pre_slice,setup_slack_ns,0.002967
 pre_slice,synth_cells,64803
 pre_slice,timed_endpoints,34614
-pre_slice,wire_length_um,438195
+pre_slice,wire_length_um,439216
