@@ -290,8 +290,8 @@ signoff:
 	$(MAKE) LEVEL=pre_top final gds
 	$(MAKE) power-sources
 	@status=0; \
-	$(SIGNOFF) run signoff/pre_slice.toml --out $(SIGNOFF_OUT)/pre_slice -j 8 || status=1; \
-	$(SIGNOFF) run signoff/pre_top.toml --out $(SIGNOFF_OUT)/pre_top -j 8 || status=1; \
+	$(SIGNOFF) run signoff/pre_slice.toml --out $(SIGNOFF_OUT)/pre_slice -j 8 --record || status=1; \
+	$(SIGNOFF) run signoff/pre_top.toml --out $(SIGNOFF_OUT)/pre_top -j 8 --record || status=1; \
 	for level in pre_slice pre_top; do \
 	  $(MAKE) LEVEL=$$level check-chains scan-sim area-vt reset-x || status=1; \
 	done; \

@@ -9,7 +9,7 @@ These notes give what the chip around the engine must provide and respect.
 Port behaviour is specified in the Piautos-PRE interface guide, and the floorplan, clocking and budgets are derived in the Piautos-PRE plan.
 
 Both outlines are fixed in the flow settings (``flow/settings/pre_top.tcl`` and ``pre_slice.tcl``) and were built in run r4.
-The only routed top so far is run r2's, which was built on an earlier slice and has another outline (see Open items).
+Run r5 routed both levels in these outlines, on r4's floorplans, which its inputs left unchanged.
 
 Outline and placement
 ---------------------
@@ -221,7 +221,7 @@ The engine needs no phase relation between ``clk_core`` and ``clk_ring``.
 Inside, ``clk_core`` enters near the centre of the south edge and is spread along the spine to the eight slice clock pins and to taps for the top's own registers at each slice column, with one more tap for the registers in the channel south of the spine.
 ``clk_ring`` reaches only the ring node at the centre of the spine.
 The port budgets below count from the mean clock arrival at the engine's port registers, so your registers on each link must be clocked at that time.
-In run r2 the top's registers were clocked 570.6 ps after the ``clk_core`` pin at SS, balanced to the slices' registers (563.7 ps).
+In run r5 the top's port registers were clocked 561.4 ps after the ``clk_core`` pin at SS on average, balanced to the slices' registers, whose own tree adds 287.9 ps inside each slice.
 The timing models of the hand-off set include the clock tree of the run they come from.
 
 Port budgets and constraints
@@ -509,19 +509,19 @@ Chain 103 holds the ring node's flops and shifts on ``clk_ring``, and all other 
    * - 0 to 95, 12 a slice
      - ``clk_core``
      - 460 or 461
-     - slice r4 (r3 the same)
+     - slice r5 (r3 and r4 the same)
    * - 96 to 102
      - ``clk_core``
      - 369 or 370
-     - top r2, stitched alike in r4
+     - top r5
    * - 103
      - ``clk_ring``
      - 117
-     - top r2, stitched alike in r4
+     - top r5
 
 The RTL ties ``scan_out`` low, and the flow stitches the chains by location after placement (``flow/scan_stitch.tcl``), so scan patterns come from the stitched netlist.
 Some chains return the inverse of their input, and the check writes each chain's length, domain and inversion to ``build/<level>/reports/chain_check.txt``.
-A shift through each chain of the final netlists passed on run r3's slice and run r2's top (``make LEVEL=pre_top scan-sim``, 104 of 104 chains).
+A shift through each chain of the final netlists passed on run r5's slice and top (``make LEVEL=pre_slice scan-sim``, 12 of 12 chains, and ``make LEVEL=pre_top scan-sim``, 104 of 104).
 
 Hand-off views
 --------------
@@ -571,21 +571,23 @@ Nothing in the set is committed, and everything is built from a clean checkout a
      - KLayout reads the GDS, finds one top cell, allows empty cells only for the SRAMs and, at the top, compares the slice inside with the slice handed off (``flow/handoff_gds.py``).
 
 ``make handoff-cases`` shows each read-back failing on a bad view from ``tests/cases/``.
-The set has been built once, in the session of run r4, from run r3's slice and run r2's top with ``MIXED_RUNS=1``.
-All views read back, and the top's netlist timed at -74.5 ps of setup at SS and -30.1 ps of hold at FF on that mixed pair.
+The set of run r5 was built from the slice's r5 database, which signs off, and the top built on it, which does not. Every view read back.
 
 Open items
 ----------
 
 The design is not signed off, and the README gives the measured figures by run.
+The slice signs off in run r5, and the top does not.
 These items bear on integration.
 
-* The top has not been routed since run r2. Run r4 stopped at global routing, because the spine is short of tracks once repair has placed its buffers, and column 1's register tree spreads over 170 ps.
-* Run r2's routed top, the one in the hand-off set so far, measures 556.752 x 373.68 um with slices of 124.848 um, so its views do not have the fixed outline, the pin positions or the keep-out positions given above.
-* The top misses timing (setup -192.5 ps at SS and hold -13.2 ps at FF in r2), and the slice misses setup by 12.0 ps at SS and the slew limit on 13 pins (r4).
-* The top's IR drop was 4.35% (VDD) and 4.53% (VSS) in run r2 against its 1.8% share. The denser grid given above has not reached a sign-off run, so the drop at the bump centres above is not yet measured.
-* Flat timing across both levels, the clock skew through the hierarchy and the combined IR drop wait for the top's next sign-off run.
-* A slice sustains 2.043 cycles a hit and 5.728 cycles a miss in the workload run, against goals of 2.0 and 4.0.
+* The top misses setup by 12.4 ps at SS on three paths from a slice's victim link to the victim arbiter (r5).
+* Nine pins of the top miss the slew limit, on buffers that the ECO stage put on four slice reset nets and two other nets (r5).
+* Four clock pins of the top's registers in the channel between slice columns 1 and 2 see 169.4 ps of clock slew at TT against 60 ps (r5).
+* The top's M7 supply straps are 1.088 um wide, above the rule's 0.64 um. Narrower straps change the top's grid and its IR drop, which is now 1.793% (VDD) and 1.504% (VSS) against its 1.8% share, so the bump centres above may move with the next grid.
+* The top's final netlist is proved equal to its synthesised netlist, but not to the RTL, because synthesis recoded the ring node's state register and merged two victim-arbiter registers.
+* Flat timing across both levels shows misses that the top's view of the slice hides (see the README).
+* A slice sustains 2.011 cycles a hit and 5.629 cycles a miss in the workload run, against goals of 2.0 and 4.0. A redesigned list-update sequencer reaches 2.003 and 4.589 in the bench but does not meet timing after global routing yet, so it is not in the RTL.
+* The hand-off set of run r5 is built from one slice run and the top built on it. Its top views will change with the fixes above.
 * No droop monitor has been inserted, and the slice's abstract hides the keep-out (see Droop-monitor keep-out).
 
 ``signoff/pending`` lists each open item with its figure.

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the full design.
 Timing is setup at SS and hold at FF in the functional mode, with the specification's uncertainty and 5% derates: at placement with ideal clocks in r1, with the built trees and extracted parasitics from r2 on.
 Overflow is global routing's, and DRC is the detailed router's marker count.
-``runs/signoff.csv`` holds the main figures of each level's last full sign-off run, written by ``signoff run --record`` (run r3).
+``runs/signoff.csv`` holds the main figures of each level's last full sign-off run, written by ``signoff run --record`` (run r5 at both levels).
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +89,23 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - not run
      - 2,774.6 (own cells, after the tree)
      - :doc:`r4-flow-constraints`
+   * - r5
+     - pre_slice
+     - GDS, full sign-off (SIGNOFF PASS), recorded
+     - +3.0
+     - 0.0
+     - 8.0
+     - 0
+     - 0
+     - 7,968.1
+     - :doc:`r5-eco-channel-tap`
+   * - r5
+     - pre_top
+     - GDS, full sign-off (SIGNOFF FAIL, 23 passed), recorded
+     - -12.4
+     - -27.5
+     - 0.2
+     - 0
+     - 0
+     - 2,391.7 (own logic cells)
+     - :doc:`r5-eco-channel-tap`

@@ -270,6 +270,14 @@ try {
   # Constraints of the mode with the tree built, so that the port budgets follow the tree's mean arrival
   set ::clock_tree_built 1
   read_sdc flow/constraints/pre_top.$mode.sdc
+
+  # Drop the paths into the slices' scan inputs outside shift, as the mode's constraints do at the slice pins. In
+  # the flat netlist those pins are no endpoints, so the constraints' -to does not reach the scan flops behind
+  # them, and with scan_en held low no scan multiplexer passes its scan input.
+  if {$mode ne "shift"} {
+    set_false_path -through [get_pins -of_objects [get_cells $slices] -filter {name =~ scan_in*}]
+  }
+
   # Propagate only what the constraints left ideal, since setting it again recalculates every delay
   foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} {
