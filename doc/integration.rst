@@ -584,7 +584,7 @@ These items bear on integration.
 * Nine pins of the top miss the slew limit, on buffers that the ECO stage put on four slice reset nets and two other nets (r5).
 * Four clock pins of the top's registers in the channel between slice columns 1 and 2 see 169.4 ps of clock slew at TT against 60 ps (r5).
 * The top's M7 supply straps are 1.088 um wide, above the rule's 0.64 um. Narrower straps change the top's grid and its IR drop, which is now 1.793% (VDD) and 1.504% (VSS) against its 1.8% share, so the bump centres above may move with the next grid.
-* The top's final netlist is proved equal to its synthesised netlist, but not to the RTL, because synthesis recoded the ring node's state register and merged two victim-arbiter registers.
+* The top's final netlist is proved equal to its synthesised netlist, but not to the RTL, because synthesis recoded the ring node's state register and replaced two victim-arbiter registers without reset by a constant.
 * Flat timing across both levels shows misses that the top's view of the slice hides (see the README).
 * A slice sustains 2.011 cycles a hit and 5.629 cycles a miss in the workload run, against goals of 2.0 and 4.0. A redesigned list-update sequencer reaches 2.003 and 4.589 in the bench but does not meet timing after global routing yet, so it is not in the RTL.
 * The hand-off set of run r5 is built from one slice run and the top built on it. Its top views will change with the fixes above.

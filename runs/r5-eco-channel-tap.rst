@@ -139,7 +139,7 @@ Each miss has a cause that the next run must fix before routing:
 * The slew misses are the ECO's own buffers. The stage splits a net that still misses its slew limit into groups behind new buffers, but the four slice reset nets and two others have a single load each, so the buffer stands at the load and the driver still drives the whole wire. A trial that put such a buffer halfway along the wire gave 12 pins instead of 9, so those nets have to be repaired before routing.
 * The clock slew misses lie on the channel tap's tree. Its 25 registers stand in two groups 120 um apart in the channel between slice columns 1 and 2 (the ring and test logic at the south edge and the ring-to-core crossing near the spine), so the tree's last buffer drives a long wire down the channel. Each group needs a tap of its own.
 * The M7 supply straps are 1.088 um wide, and the rule allows 0.64 um. The IR drop (1.793% against 1.8%) leaves no room, so the straps must become more and narrower, not only narrower.
-* The rtl check cannot match the ring node's state register, which synthesis recoded one-hot, or ``u_victim1.entry_q[11]``, which it merged into ``entry_q[59]``. The equivalence of the final netlist with the synthesised one passes. The top's synthesis must keep the encoding and the registers.
+* The rtl check cannot match the ring node's state register, which synthesis recoded one-hot, and finds ``victim1_record[11]`` different, because synthesis replaced ``u_victim1.entry_q[11]`` and ``entry_q[59]`` by a tie-high cell. Those registers have no reset and only ever load the arbiter's constant slice bit, so they differ from the constant only before the first load. The equivalence of the final netlist with the synthesised one passes. The top's synthesis must keep the encoding, and those bits need a reset or the constant in the RTL.
 
 The top's r5 IR drop at power-virus power is within its 1.8% share on both rails, for the first time, with the grid of run r3 (M8 and M9 at 10 um a rail, M7 at 5.056 um).
 Port-register skew is 26.4 ps at SS against 55.6 ps, and the clock latency of the top's registers 561.4 ps against the slices' 287.9 ps plus the trunk.
