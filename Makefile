@@ -282,8 +282,9 @@ combined-ir-cases:
 	! python3 scripts/combined_ir.py tests/cases/combined_ir.missing.slice.json tests/cases/combined_ir.missing.top.json
 	@echo "combined_ir: both bad report pairs fail as they must"
 
-# Full rebuild to GDS, sign-off of both levels and the own checks; failures are the next work. The slice's
-# sign-off and checks run beside the top's flow, whose grid they need only for the feed points.
+# Full rebuild to GDS, sign-off of both levels, the own checks, the IR maps and the hand-off set; failures are the
+# next work. The slice's sign-off and checks run beside the top's flow, whose grid they need only for the feed
+# points.
 .PHONY: signoff signoff-slice signoff-top
 signoff:
 	$(MAKE) LEVEL=pre_slice final gds
@@ -294,7 +295,8 @@ signoff:
 	$(MAKE) signoff-slice > $(BUILD_ROOT)/signoff_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) signoff-top || status=1; \
 	wait $$slice || { status=1; echo "signoff: the slice's part failed, see $(BUILD_ROOT)/signoff_slice.log"; }; \
-	$(MAKE) flat-timing clock-skew combined-ir || status=1; \
+	$(MAKE) -k flat-timing clock-skew combined-ir || status=1; \
+	$(MAKE) ir-maps || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
