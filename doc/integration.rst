@@ -9,7 +9,7 @@ These notes give what the chip around the engine must provide and respect.
 Port behaviour is specified in the Piautos-PRE interface guide, and the floorplan, clocking and budgets are derived in the Piautos-PRE plan.
 
 Both outlines are fixed in the flow settings (``flow/settings/pre_top.tcl`` and ``pre_slice.tcl``) and were built in run r4.
-Run r5 routed both levels in these outlines, on r4's floorplans, which its inputs left unchanged.
+Runs r5 and r7 routed both levels in these outlines, on r4's floorplans, which their inputs left unchanged, and release 1.0 comes from run r7.
 
 Outline and placement
 ---------------------
@@ -510,19 +510,19 @@ Chain 103 holds the ring node's flops and shifts on ``clk_ring``, and all other 
    * - 0 to 95, 12 a slice
      - ``clk_core``
      - 460 or 461
-     - slice r5 (r3 and r4 the same)
+     - slice r7 (r3 to r5 the same)
    * - 96 to 102
      - ``clk_core``
      - 369 or 370
-     - top r5
+     - top r7 (r5 the same)
    * - 103
      - ``clk_ring``
-     - 117
-     - top r5
+     - 114
+     - top r7 (117 in r5)
 
 The RTL ties ``scan_out`` low, and the flow stitches the chains by location after placement (``flow/scan_stitch.tcl``), so scan patterns come from the stitched netlist.
 Some chains return the inverse of their input, and the check writes each chain's length, domain and inversion to ``build/<level>/reports/chain_check.txt``.
-A shift through each chain of the final netlists passed on run r5's slice and top (``make LEVEL=pre_slice scan-sim``, 12 of 12 chains, and ``make LEVEL=pre_top scan-sim``, 104 of 104).
+A shift through each chain of the final netlists passed on the slice and top of run r7, as on run r5 (``make LEVEL=pre_slice scan-sim``, 12 of 12 chains, and ``make LEVEL=pre_top scan-sim``, 104 of 104).
 
 Hand-off views
 --------------
@@ -572,19 +572,17 @@ Nothing in the set is committed, and everything is built from a clean checkout a
      - KLayout reads the GDS, finds one top cell, allows empty cells only for the SRAMs and, at the top, compares the slice inside with the slice handed off (``flow/handoff_gds.py``).
 
 ``make handoff-cases`` shows each read-back failing on a bad view from ``tests/cases/``.
-The set of run r5 was built from the slice's r5 database, which signs off, and the top built on it, which does not. Every view read back.
+The set of release 1.0 was built by run r7's ``make signoff`` from that run's databases, the slice's signed off and the top's with only the goals open, and every view read back.
 
 Open items
 ----------
 
-The design is not signed off, and the README gives the measured figures by run.
-The slice signs off in run r5, and the top does not.
+Release 1.0 (run r7, commit a726056) is built from one clean ``make signoff``, and the README gives its figures.
+The slice signs off, and the top passes every sign-off check but the throughput goals, so the design is not signed off.
 These items bear on integration.
 
-* The top's layout of run r6 meets setup and hold and passes the timing checks, but has not been through a whole sign-off run. The run before its ECO passed the rtl, drc and IR checks (1.482% VDD and 1.428% VSS against the 1.8% share), and the bump centres above are those of that grid.
-* Flat timing across both levels shows misses that the top's view of the slice hides (see the README).
-* A slice sustains 2.011 cycles a hit and 5.629 cycles a miss in the workload run, against goals of 2.0 and 4.0. A redesigned list-update sequencer reaches 2.003 and 4.589 in the bench but does not meet timing after global routing yet, so it is not in the RTL.
-* The hand-off set of run r5 is built from one slice run and the top built on it. Its top views will change with the fixes above.
+* A slice sustains 2.011 cycles a hit and 5.629 cycles a miss in the workload run, against goals of 2.0 and 4.0. A later release that meets them will change the slice's logic, and with it its netlist, timing models and power, but it is planned within the same outline, pins, budgets and bumps.
 * No droop monitor has been inserted, and the slice's abstract hides the keep-out (see Droop-monitor keep-out).
+* The kit's extraction rules hold one corner, so the parasitics and the timing models at SS, TT and FF share one RC corner, and no metal fill is drawn.
 
 ``signoff/pending`` lists each open item with its figure.

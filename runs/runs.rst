@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the full design.
 Timing is setup at SS and hold at FF in the functional mode, with the specification's uncertainty and 5% derates: at placement with ideal clocks in r1, with the built trees and extracted parasitics from r2 on.
 Overflow is global routing's, and DRC is the detailed router's marker count.
-``runs/signoff.csv`` holds the main figures of each level's last full sign-off run, written by ``signoff run --record`` (run r5 at both levels).
+``runs/signoff.csv`` holds the main figures of each level's last full sign-off run, written by ``signoff run --record`` (run r7 at both levels).
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +129,23 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - 0
      - not measured
      - :doc:`r6-register-trunk`
+   * - r7
+     - pre_slice
+     - GDS from a clean checkout, full sign-off (SIGNOFF PASS, 27 passed), recorded; release 1.0
+     - +3.0
+     - 0.0
+     - 8.0
+     - 0
+     - 0
+     - 7,968.1
+     - :doc:`r7-release`
+   * - r7
+     - pre_top
+     - GDS from a clean checkout, full sign-off (SIGNOFF OPEN, 27 passed, goals open), recorded; release 1.0
+     - +12.5
+     - 0.0
+     - 7.3
+     - 0
+     - 0
+     - 2,392.8 (own logic cells)
+     - :doc:`r7-release`

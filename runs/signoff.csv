@@ -19,16 +19,16 @@ pre_top,bench_hit_interval_cycles,2.011
 pre_top,bench_lookup_latency_cycles,8
 pre_top,bench_miss_interval_cycles,5.629
 pre_top,bench_virus_miss_interval_cycles,5.693
-pre_top,cell_area_um2,2391.72
+pre_top,cell_area_um2,2392.78
 pre_top,core_area_um2,203840
 pre_top,die_area_um2,207041
 pre_top,excepted_endpoints,1058
 pre_top,exceptions,11
-pre_top,hold_slack_ns,0.000157
+pre_top,hold_slack_ns,0.007343
 pre_top,max_delays_ns,1.111
 pre_top,period_ns,1.111
-pre_top,power_mw,360.977
-pre_top,setup_slack_ns,-0.012414
-pre_top,synth_cells,14304
-pre_top,timed_endpoints,18541
-pre_top,wire_length_um,356531
+pre_top,power_mw,361.048
+pre_top,setup_slack_ns,0.012459
+pre_top,synth_cells,14332
+pre_top,timed_endpoints,18523
+pre_top,wire_length_um,362225

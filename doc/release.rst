@@ -1,0 +1,110 @@
+Piautos-PRE release 1.0
+=======================
+
+Release 1.0 is the engine as one ``make signoff`` builds it from a clean checkout of commit a726056 (run r7, ``runs/r7-release.rst``).
+That run rebuilt both levels from synthesis to GDS, signed off each level, ran the project's own checks, drew the IR maps and built the hand-off set.
+The design is **not signed off**: the slice gives SIGNOFF PASS, and the top gives SIGNOFF OPEN, because a slice sustains 2.011 cycles a hit and 5.629 cycles a miss against goals of 2.0 and 4.0.
+Use this release to plan the chip's floorplan, grid, clocks and timing around the engine. A later release that meets the goals is planned within the same outlines, pins, budgets and bumps.
+
+Contents
+--------
+
+The repository at the release commit holds everything that the set is built from.
+Nothing built is committed, so you build the hand-off set yourself with ``make signoff`` (4 hours 49 minutes in run r7, on 15 cores at 6 flow threads) or, from routed databases, ``make handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Part
+     - Content
+   * - RTL
+     - ``rtl/``, SystemVerilog of both levels, frozen at commit f52a707 with the one change of commit 0086446 (the victim arbiter's row bit)
+   * - SRAM models
+     - ``models/``, behavioural models of the 128x64 directory SRAM and the 256x32 node bank
+   * - Testbench
+     - ``tb/``, the bench and its reference model, with the workload, power-virus, BIST, reset, ring, random, directed and full-table tests
+   * - Constraints
+     - ``flow/constraints/``, the ``func``, ``shift`` and ``bist`` modes and the flow's own constraints of each level, with the reason for every exception
+   * - Flow
+     - ``Makefile`` and ``flow/``, Yosys and OpenROAD scripts by stage, with settings by level
+   * - Sign-off
+     - ``signoff/``, the configurations, the specification's limits and the pending list
+   * - Own checks
+     - ``scripts/`` and their bad inputs in ``tests/cases/``
+   * - Documents
+     - the plan, the interface guide, the design review, the integration notes and this page in ``doc/``, and the run records in ``runs/``
+
+.. list-table:: Hand-off set (``build/handoff/``, ``<level>`` is ``pre_slice`` or ``pre_top``)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Files
+     - View
+   * - ``<level>.gds``
+     - layout with the kit's cells merged, fillers and decaps placed, no metal fill
+   * - ``<level>.lef``
+     - abstract
+   * - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - timing models, one session a corner
+   * - ``<level>.logic.v``, ``<level>.physical.v``
+     - final netlists without and with physical cells
+   * - ``<level>.spef``
+     - parasitics of the kit's one RC corner
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``, ``<level>.bist.sdc``
+     - constraints of each mode
+   * - ``MANIFEST.txt``
+     - each file's size, SHA-256, source database and read-back result
+
+The integration notes describe each view, the pin map, the grid and bumps, the clocks, the budgets, resets, scan and BIST.
+
+Figures of run r7
+-----------------
+
+The README's status table gives every figure of run r7 against its limit, and ``runs/r7-release.rst`` gives the reports behind them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slice
+     - Top
+   * - sign-off verdict
+     - SIGNOFF PASS, 27 checks passed
+     - SIGNOFF OPEN, 27 checks passed, goals open
+   * - setup at SS, hold at FF
+     - +3.0 ps, +8.0 ps
+     - +12.5 ps, +7.3 ps
+   * - static IR drop at power-virus power, VDD and VSS
+     - 0.371%, 0.320%
+     - 1.482%, 1.428%
+   * - hit and miss interval of a slice
+     - 2.011 and 5.629 cycles
+     - the same bench
+   * - BIST on the final netlist (``+test=bist`` in gatesim)
+     - passes
+     - passes, with the eight slice netlists
+   * - shift through every chain of the final netlist
+     - 12 of 12
+     - 104 of 104
+   * - four-state reset check on the final netlist
+     - passes
+     - passes
+   * - flat timing, skew through the hierarchy, combined IR
+     - 
+     - every mode met; 90.1 ps at SS against 100 ps; 1.853% against 2.4%
+   * - hand-off set
+     - every view read back
+     - every view read back
+
+Open at release
+---------------
+
+* The throughput goals: a slice sustains 2.011 cycles a hit and 5.629 cycles a miss against 2.0 and 4.0. The list-update sequencer issues one micro-operation a cycle, and a hit needs two. Three redesigns of it reached 2.000 cycles a hit and 4.464 cycles a miss at best, bound by the directory SRAM that takes both updates of every miss and by the list tails. None of them is in the RTL, because none has met timing through detailed routing yet.
+* ``PENDING_FILLS`` is 16, the plan's value. The redesigned sequencer is built with 8, which comes nearer the planned slice size, so the value changes with it.
+* The slice has about 58,000 logic cells against 24,000 planned, within the same outline at 55% utilisation.
+* No droop monitor is inserted, and the slice's abstract hides its keep-out.
+* The kit's extraction rules hold one RC corner, so the parasitics serve SS, TT and FF alike, and no metal fill is drawn.
+* The SRAM views are the kit's typical-only models, so sign-off estimates the paths that touch them.
+
+``signoff/pending`` lists the open sign-off items with their figures.
