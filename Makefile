@@ -352,9 +352,12 @@ $(TOP_VIEWS)/pre_top_%.lib: $(BUILD_ROOT)/pre_top/final.odb flow/views.tcl $(SLI
 	$(call run_stage,pre_top,views_$*,VIEW=$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/pre_top/logs/views_$*.log flow/views.tcl)
 
 # Hand-off set for chip integration: views of both levels, each read back by the tool that uses it, and a manifest.
-# RUN_pre_slice and RUN_pre_top name the runs in the manifest; MIXED_RUNS=1 accepts a top built on another slice.
+# RUN names the run in the manifest (make signoff RUN=r8), or RUN_pre_slice and RUN_pre_top each level's; MIXED_RUNS=1
+# accepts a top built on another slice.
 .PHONY: handoff handoff-cases ir-maps ir-maps-cases
 HANDOFF := $(BUILD_ROOT)/handoff
+RUN_pre_slice ?= $(RUN)
+RUN_pre_top ?= $(RUN)
 HANDOFF_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF)/$(level).$(mode).sdc))
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_views.tcl flow/handoff_sta.tcl flow/handoff_gds.py
 
