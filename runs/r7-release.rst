@@ -141,7 +141,7 @@ Hand-off set
 
 ``make handoff`` at the end of the target wrote the set into ``build/handoff/`` and read every view back (``handoff: PASS``).
 The manifest names commit a726056 with one changed file, ``runs/signoff.csv``, which the recorded sign-off runs had just written, and the databases by their SHA-256.
-It names no run, because ``make signoff`` passes no run name to it.
+It named no run, because ``make signoff`` passed no run name to it. ``make handoff RUN_pre_slice=r7 RUN_pre_top=r7`` in the same checkout then wrote the set again from the same databases, with the run named, and every view read back again (``handoff: PASS``). Since commit 4852aaf, ``make signoff RUN=<name>`` passes the name.
 
 .. code-block:: text
 
