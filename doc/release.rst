@@ -100,7 +100,7 @@ The README's status table gives every figure of run r7 against its limit, and ``
 Open at release
 ---------------
 
-* The throughput goals: a slice sustains 2.011 cycles a hit and 5.629 cycles a miss against 2.0 and 4.0. The list-update sequencer issues one micro-operation a cycle, and a hit needs two. Three redesigns of it reached 2.000 cycles a hit and 4.464 cycles a miss at best, bound by the directory SRAM that takes both updates of every miss and by the list tails. None of them is in the RTL, because none has met timing through detailed routing yet.
+* The throughput goals: a slice sustains 2.011 cycles a hit and 5.629 cycles a miss against 2.0 and 4.0. The list-update sequencer issues one micro-operation a cycle, and a hit needs two. Three redesigns of it reached 2.000 cycles a hit and 4.464 cycles a miss at best, bound by the directory SRAM that takes both updates of every miss and by the list tails. None of them is in the RTL, because the best of them still misses setup by 11.7 ps after detailed routing and the ECO.
 * ``PENDING_FILLS`` is 16, the plan's value. The redesigned sequencer is built with 8, which comes nearer the planned slice size, so the value changes with it.
 * The slice has about 58,000 logic cells against 24,000 planned, within the same outline at 55% utilisation.
 * No droop monitor is inserted, and the slice's abstract hides its keep-out.

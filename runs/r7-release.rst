@@ -155,7 +155,7 @@ Trials beside r7
 Beside the release run, the redesigned list-update sequencer (one bundle a decision over the four node banks, ``PENDING_FILLS`` = 8, a 2-cycle directory update) was taken further in builds of its own. None of it is in the RTL.
 
 * Its worst paths after global routing ran from the queued bundles' entries through the list edit into the held and tail words (``u_sequencer.entry[301]_reg`` to ``u_sequencer.entry_word[76]_reg``, 17 cells, 1.1 ns), with 229 of the 400 worst endpoints in the bank queues. Commits 6ea579d and e5253aa keep each held word's node in a register of its own, apply the fields without a second node compare, make the tail and head word selects one-hot, split the read node's fanout in three copies and take an arriving word from the bank its own node names. The synthesised slice then has +277.7 to +279.1 ps of setup slack at SS without wires (+225.1 ps before, +259 ps for the frozen RTL), with the same bench figures.
-* Through the flow it met setup after global routing by +0.14 ps with TNS 0 (-28.1 ps and -1.94 ns before), with 63,332 cells. Detailed routing left no markers, and before its ECO it stood at -23.9 ps of setup on 98 endpoints, +6.8 ps of hold, 16 slew pins and three register clock pins at 61.3 ps of slew at TT (the frozen RTL in r7: -12.0 ps on 16 endpoints). Its ECO stage had not finished when this record was written.
+* Through the flow it met setup after global routing by +0.14 ps with TNS 0 (-28.1 ps and -1.94 ns before), with 63,332 cells. Detailed routing left no markers, and before its ECO it stood at -23.9 ps of setup on 98 endpoints, +6.8 ps of hold, 16 slew pins and three register clock pins at 61.3 ps of slew at TT (the frozen RTL in r7: -12.0 ps on 16 endpoints). The ECO stage cleared the slew and clock-slew misses and left -11.7 ps of setup on 13 endpoints (``u_decide.walk_word[26]_reg`` and ``u_sequencer.entry_state[]``) and +7.9 ps of hold, against +3.0 ps for the frozen RTL, so the redesign still misses timing.
 * The bench (commit e13c2a5) times each fill so that its pending entry retires within the 32-cycle reach of its decision, and fails a run where an entry lives longer (shown with ``+late_fill``). The check covers the whole virus run, but the workload run only up to its mixed traffic, where the bench holds a fill on purpose until the requests to its segment are answered. Entries lived 25.4 cycles on average before and 24.0 after, not the 36.4 that the plan had inferred. The figures became 2.000 cycles a hit, 4.464 a miss and 4.230 in the power virus (4.589 and 4.226 before).
 
 .. list-table:: What held the redesigned sequencer's decisions, in cycles a decision (probe bound into the RTL, after the fill change)
