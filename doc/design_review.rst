@@ -4,6 +4,7 @@ Piautos-PRE design review
 The plan was checked against its requirements by working concrete cases through it, and each fault below was shown with the case that fails.
 Rows R1 to R12 come from the check of the plan before any design work.
 Rows C1 to C6 come from a second check, made once the policy, ordering and reset rules of the interface guide were written.
+Rows S1 to S6 come from a check of the bundle sequencer (plan, List-update sequencer), made against the interface guide's policy before its RTL was written.
 A later change of the architecture is checked the same way and added here.
 
 .. list-table::
@@ -105,3 +106,33 @@ A later change of the architecture is checked the same way and added here.
      - serious
      - The acknowledge toggle follows the synchronised request toggle while either reset is seen, the request toggle is reset only by the ring reset, and each reset lasts at least 8 ring cycles (interface guide, Resets).
      - ``test=reset_core``, ``test=reset_both`` (minimum-length resets in each cycle of the handshake)
+   * - S1
+     - A miss into a full set whose lowest ghost way is B1's tail, while ``|T1| + |B1|`` is 513 after a set eviction of a T2 way. The interface guide frees the set ghost first and then drops B1's new tail, the set ghost's predecessor. The scheme took the old tail for both, so the set ghost was unlinked twice and its predecessor stayed in B1 with a valid way. The decision unit of the frozen RTL has the same fault.
+     - serious
+     - The decision unit recognises the case and points the prefetch slot at the tail's predecessor, and it decides once that word is held. The bundle drops B1's tail (the set ghost, which goes to FREE) and unlinks the predecessor as the LRU ghost, whose set and way come from the prefetched word.
+     - test to be added: bring ``|T1| + |B1|`` to 513 by a set eviction of a T2 way, then miss into a full set whose only ghost way is B1's tail (no bench run reaches the case)
+   * - S2
+     - A tail unlink that empties a one-node list, followed by a push onto that list, as in an evicting miss whose victim is the only T1 node or whose LRU drop empties B1. The scheme's rule kept the head, so the push linked the node to itself.
+     - serious
+     - Unlinking a node that is both head and tail empties the list, and the push then takes the empty-list path.
+     - ``test=random`` with seeds 1 and 2, ``test=directed``, ``test=reset_core`` (11 to 179 such bundles a run)
+   * - S3
+     - A push of the node just unlinked from the head of the same list, with a new location, as in a ghost hit on B1's head whose victim comes from T1. The scheme's "changes nothing" kept the old set and way, so a later drop of that ghost would invalidate a live way.
+     - serious
+     - Such a push rewrites the held head word with the new location and sets its known flag, with no bank write.
+     - ``test=virus`` (23 such bundles), ``test=random``
+   * - S4
+     - A REPLACE walk that stops off the tail. The bundle named only the victim's list, so the sequencer removed the pending tail, and a walk that stops in the middle needs a word of its own beside the ghost side's fetched word.
+     - serious
+     - The resident side carries the victim's node and word (the tail word, or the walk's last word, since a walk runs only with an empty sequencer). The ghost side keeps the fetched word, and each side has its own two neighbour slots, seven staging slots in all.
+     - ``test=directed`` (walk cases, 8 such bundles)
+   * - S5
+     - A set-ghost miss with ``|T1| + |B1|`` below 512 pushes the set ghost on FREE and pops it straight back, and the scheme did not say which FREE change the bundle carries.
+     - minor
+     - The bundle carries neither. The ghost goes from its list straight to the ghost push and FREE is untouched, as the decision unit already did. The cycle model now does the same.
+     - ``test=workload`` (102 such decisions), ``test=random``
+   * - S6
+     - The drain before BIST did not name the sequencer's new state, so a test could start with a bundle, a staged update or a read in flight.
+     - minor
+     - The sequencer is drained only with an empty bundle queue, empty staging slots and bank queues, no read in flight and valid tail and free copies. Held head words need no write-back, because BIST reruns the initialisation.
+     - ``test=bist`` (started in mid-traffic)

@@ -129,6 +129,7 @@ Without contention a response is valid 8 core cycles after its request is accept
 Counting the accept edge as edge 0, the request reaches its slice's distribution register at edge 1, the slice takes it at edge 2, the slice answers at edge 6, the response buffer at the slice column holds it at edge 7 and the host output register at edge 8.
 A slice sustains one hit every 2 cycles and one miss, eviction included, every 4 cycles.
 These rates are goals that the testbench measures.
+In these measurements the testbench takes every victim record at once and returns each fill within 32 cycles of its victim record, because 8 pending entries at one miss every 4 cycles last 32 cycles.
 
 Victim links
 ------------
@@ -249,7 +250,7 @@ State
    * - FREE
      - Stack of free ghost nodes. The last node freed is the first reused.
    * - pending table
-     - Up to ``PENDING_FILLS`` local frames (16, set in ``pre_pkg``) whose fills are in flight. A resident entry is pending while its frame is in the table.
+     - Up to ``PENDING_FILLS`` local frames (8, set in ``pre_pkg``) whose fills are in flight. A resident entry is pending while its frame is in the table.
 
 Every list has a head (the MRU end) and a tail (the LRU end).
 ``|X|`` is the length of list X, and the lengths include pending entries.
@@ -779,7 +780,7 @@ Both stay until the next start or reset, and both are core-domain levels.
 After BIST the lists, directory, pending tables and p are as after a reset, with empty lists.
 The counters, CONFIG and the other configuration registers keep their values through BIST, so clear the counters with CLEAR if a test needs them from zero.
 Because ``fillF_ready`` is low while any slice is in BIST after its drain, a slice that still has fills in flight finishes its drain only after the slices that drained first have finished their test and initialisation.
-With fills in flight at the start, the slices therefore test one after another, and BIST can take several times its idle length (8,096 cycles against 2,573 in the bench's run).
+With fills in flight at the start, the slices therefore test one after another, and BIST can take several times its idle length (10,747 cycles against 2,573 in the testbench's ``test=bist`` run with 8 pending entries).
 The integration rule for fills still holds, because every pending fill was returned before the test.
 
 .. list-table:: Test pins

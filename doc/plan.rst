@@ -32,7 +32,7 @@ Levels, clocks and names
    * - modes
      - ``func``, ``shift`` (scan shift at 100 MHz), ``bist`` (memory BIST at core speed)
    * - sizing parameter
-     - ``PENDING_FILLS`` in ``pre_pkg``, 16 planned, 8 to 32 accepted
+     - ``PENDING_FILLS`` in ``pre_pkg``, 8 (16 planned), 8 to 32 accepted
 
 The core clock is the DDR5-7200 controller clock, a quarter of the 3.6 GHz DRAM clock, so the engine runs in step with the memory controller.
 A slice has only ``clk_core``.
@@ -152,8 +152,8 @@ A ghost hit frees its ghost node and takes the victim's resident node.
 After reset the warm-up counter W hands out the never-used resident nodes and the counter G the never-used ghost nodes, and freed ghost nodes go on the FREE stack, so initialisation only clears the directory.
 
 A node word is ``{2'b0, prev, next, set, way}``, 32 bits.
-Moving a node to the head of a list reads the node and both neighbours and writes four words, because the banks have no write mask.
-A node read for a hit is started at L3, as soon as the matched way's node is known, so that its word is back when the list update is decided.
+Moving a node to the head of a list reads the node, rewrites both neighbours and writes the displaced head, because the banks have no write mask and the new head's word stays in a register (see List-update sequencer).
+A node read for a hit is started at L3, as soon as the matched way's node is known, so that its word is back when the list update runs.
 
 Slice floorplan
 ---------------
@@ -353,16 +353,46 @@ Sizes
      - 206,000 (8 x 24,000 + 14,000)
      - 64
 
-The pending-fill entries move the slice size most, at about 280 cells an entry (estimate), each allowing one more fill in flight.
-``PENDING_FILLS`` is 16, and 8 to 32 are accepted.
-A slice at one evicting miss every 4 cycles needs its fills back within ``4 x PENDING_FILLS`` cycles (64 cycles at 16 entries), or the table limits the miss rate.
+The pending-fill entries move the slice size most, at about 250 cells an entry (from the two syntheses below), each allowing one more fill in flight.
+``PENDING_FILLS`` is set within 8 to 32 to come nearest the planned slice size, so it is 8.
+A slice at one evicting miss every 4 cycles needs its fills back within ``4 x PENDING_FILLS`` cycles (32 cycles at 8 entries), or the table limits the miss rate.
 
 The first placement (run r1 in the runs table) gave a slice of 58,033 logic cells without buffers and 5,526 flops, well over twice the plan.
 The difference lies in the forwarding that keeps the slice free of hazards: the lookup patches all eight ways with every queued directory update, and every node read is patched with every in-flight node word.
-At about 280 cells an entry, no setting of ``PENDING_FILLS`` between 8 and 32 brings the slice near 24,000 cells, so the planned slice size is corrected to about 58,000 logic cells, and the slice outline follows from that (19,610 um2 of core at 54% utilisation after placement).
+At about 250 cells an entry, no setting of ``PENDING_FILLS`` between 8 and 32 brings the slice near 24,000 cells, so the planned slice size is corrected to about 58,000 logic cells, and the slice outline follows from that (19,610 um2 of core at 54% utilisation after placement).
+Run r3 routed the slice at 58,528 logic cells without buffers and 65,662 in all, with 16 pending entries.
 The top's own logic came to 7,660 cells without buffers in the same run, about half of the plan, because its port registers, arbiters and ring node need less than the plan allowed.
 The engine is therefore about 472,000 cells (8 x 58,000 + 8,000), with the 64 SRAMs, and the top is drawn larger than the plan's 444 x 280 um to hold the larger slices.
-``PENDING_FILLS`` stays at 16, the plan's value, because halving it would save about 2,200 cells (under 5% of the slice, an estimate from the plan's figure an entry) and halve the fills that a slice can have in flight.
+The sizing rule takes the setting nearest the planned size, which is 8.
+
+.. list-table:: Slice synthesis, ``make LEVEL=pre_slice synth`` (Yosys, before placement)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - RTL
+     - Logic cells without buffers
+     - Cells in all
+     - Flops
+   * - frozen RTL, 16 pending entries
+     - 58,484
+     - 64,803
+     - 5,525
+   * - bundle sequencer, 16 pending entries
+     - 55,478
+     - 61,816
+     - 5,724
+   * - bundle sequencer, 8 pending entries
+     - 53,506
+     - 59,544
+     - 5,644
+   * - bundle sequencer with its timing changes, 8 pending entries
+     - 57,687
+     - 64,714
+     - 5,645
+
+The bundle sequencer is about 3,000 logic cells smaller than the frozen micro-operation sequencer at equal table size, and 8 entries save a further 1,972 cells, 246 an entry.
+The timing changes of the sequencer (see List-update sequencer) add 4,181 logic cells, most of them in the compares of every staging slot with every bank queue entry.
+At 8 entries the slice is therefore about 57,700 logic cells before placement, close to the frozen RTL at 16 entries, and the placement adds its repair buffers to that.
 
 Timing targets
 --------------
@@ -422,24 +452,177 @@ These budgets are estimates until the top is placed, and the slice constraints h
 
 Every path between ``clk_ring`` and ``clk_core`` passes a toggle synchroniser or holds data stable while a request is open, and is bounded by a maximum delay of one core period.
 
+List-update sequencer
+---------------------
+
+The sequencer keeps T1, T2, B1 and B2 as doubly linked lists in the four node banks and FREE as a stack linked through ``next``.
+A decision hands it one bundle that holds every list change of that decision, and the sequencer applies the whole bundle in one cycle.
+The node-field updates of a bundle then go to the four banks in parallel through one queue a bank, one access a bank a cycle.
+
+.. list-table:: Bundle of one decision
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Field
+     - Change
+     - Decisions that use it
+   * - resident unlink
+     - Unlink of one node of T1 or T2. Its word is the victim's, given by the decision (the tail word, or the last word of a REPLACE walk), or read by the prefetch slot.
+     - Hit (its node), set eviction (the chosen way's node), evicting miss and ghost hit (the victim).
+   * - ghost unlink
+     - Unlink of one node of B1 or B2, whose word is read by the prefetch slot.
+     - Ghost hit (its ghost), miss into a full set (the set's ghost).
+   * - drop
+     - Unlink of the tail of B1 or B2.
+     - Evicting miss that drops the LRU ghost.
+   * - resident push, ghost push
+     - Push of a node onto the head of T1 or T2, and of B1 or B2.
+     - Every decision that changes a list.
+   * - free push or pop
+     - Push of a named node onto FREE, or pop of its top.
+     - Misses that free a set's ghost or take a ghost node from FREE.
+
+The nodes of the two sides are disjoint, so a list sees at most a drop, one unlink and one push, applied in that order.
+A set ghost that is pushed on FREE and popped straight back as the victim's ghost goes from its list to the ghost push, and FREE is left alone.
+When the set's ghost is B1's tail and B1's LRU entry is dropped as well, which a set eviction can make possible by bringing ``|T1| + |B1|`` to 513, the drop takes the set's ghost and the ghost unlink takes the node in front of it.
+The decision waits until the prefetch slot holds that node's word, because the directory way to invalidate comes from it.
+
+.. list-table:: Registers of the sequencer
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Register
+     - Content
+   * - head, head word, known flag (4)
+     - The head of each list. After a push the head word is held only here, and it is written whole to its bank when the next push displaces it, so a push costs one write. Every read of a held head is answered from the register.
+   * - tail, tail word, state (4)
+     - The tail of each list and a copy of its word. The bank copy of a tail is current except its ``next``, which is never written once the node is the tail, because heads and tails are recognised by their node numbers.
+   * - free top, free next, state
+     - The top of FREE and its ``next``.
+   * - prefetch slot
+     - The word of the node that the request in L3 would unlink from the middle of a list.
+   * - bundle queue (4)
+     - Bundles in decision order, each with the word of its unlink.
+   * - staging buffers (2 x 7 slots)
+     - The node updates of the last two bundles: each side's previous and next neighbours, each side's displaced head and the free push.
+   * - room flag
+     - Whether a staging buffer will be free for the next bundle, set from the buffers' next state.
+   * - bank queues (4 x 8)
+     - Node updates waiting for their bank, at most one entry a node.
+
+Unlinking a node from the middle of a list changes both neighbours, and each neighbour needs a read-modify-write of its bank, two bank cycles.
+A hit in the middle of T2 therefore costs the read of its own word, two read-modify-writes and the write of the displaced head, 6 of the 8 bank cycles of a 2-cycle slot.
+
+Pipeline
+~~~~~~~~
+
+Cycles are counted from the decision cycle D, in which the decision unit fires from the L3 register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - L3 entry
+     - The decision unit's request for the word of the hit way's node, or of the lowest ghost way of a full set, is registered. From the next cycle the prefetch slot reads that word in the first cycle in which its bank has no other read and no queued update. The cost of this later start is given under Cycle model.
+   * - D
+     - The decision's bundle is written into the bundle queue at edge D+1, with the prefetch slot's word and state.
+   * - D+1
+     - The oldest bundle runs when its word is held, the tail it drops and the free next word it pops are valid, and the room flag shows an empty staging buffer. The new head, tail and free registers and the free staging buffer are written at edge D+2. The tail left by the victim or by the LRU drop is read in the same cycle, with an address taken from register fields.
+   * - D+2
+     - The older staging buffer drains into the bank queues, one update a bank a cycle. The new tail's word arrives and is held at edge D+3.
+   * - D+3
+     - The next miss may be decided, because its counts and tails are settled.
+
+The bundle stage is the slice's critical loop.
+In one cycle it compares the unlinked node with its list's head and tail, selects the new heads and tails and forms the updates.
+The held words (the prefetch slot and the bundle queue) take these updates one cycle later, from a register that holds the last bundle's updates (see Forwarding).
+The node numbers of these compares come straight from registers, so they run beside the selection.
+Neither the bundle's start nor the tail read's address depends on the bank queues or on the bundle stage's result, so the loop holds only the stage itself.
+
+Four measures keep the staging buffers and the bank queues off that loop.
+
+* The room for the next bundle is a register, set from the next state of the staging buffers. A bundle counts as a full buffer even when it stages no update.
+* The newer staging buffer moves into the older one in the same cycle only when the older one surely drains, which needs at most one update a bank, room in each of those queues and no update for a queue head that is being written. Otherwise it moves in the cycle after the older one has drained, so the bank takes steer only the valid flags.
+* Every staging slot is compared with every entry of the bank queues while each bank chooses its slot, and the choice then selects the compare results.
+* The prefetch slot's read yields to the bank queue's head, so a queue write does not wait for the decision unit's prefetch request.
+
+Five more measures shorten the loop itself and the paths beside it.
+
+* The list edit runs on the oldest bundle whether or not that bundle can start, and the start condition selects the edit's result only at its end.
+* The held words take a bundle's updates in the next cycle, so the edit no longer drives their inputs.
+* A tail's move is flagged by the edit step that moves it instead of a compare of the old and new tail. An arriving tail word is taken without waiting for the edit, and the tail state decides whether it is kept.
+* The edit compares the unlinked node's neighbours with the head and the tail as they were before the LRU drop, and with the drop's new tail, in parallel, and then chooses. A drop can only empty the head, so the head needs no second compare.
+* The prefetch request is registered in the sequencer, and the slot's bank address is taken from that register without waiting for the read select, because the slot is the last choice in its bank. The slot's read therefore starts a cycle later. When the set's own ghost is B1's tail and B1's LRU entry is dropped as well, the decision unit finds the case from its registered count comparisons instead of the selected ghost source.
+
+The timing check below runs OpenSTA on the output of ``make LEVEL=pre_slice synth BUILD_ROOT=build`` at SS with ideal clocks, 35 ps of setup uncertainty and no wires.
+
+.. list-table:: Worst slack of the synthesized slice at SS without wires
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - RTL
+     - Worst slack
+     - Worst endpoints
+   * - frozen RTL
+     - +259.2 ps
+     - sequencer
+   * - bundle sequencer before the measures above
+     - -18.5 ps
+     - staging buffers (-18.5 ps), bank queues (-18.0 ps), held bundle words (-2.3 ps)
+   * - bundle sequencer with the first four measures
+     - +62.5 ps
+     - tail words (+62.5 ps), held bundle words (+65.0 ps), bundle word states (+67.3 ps), bank queues (+87.0 ps)
+   * - bundle sequencer with all nine measures
+     - +225.1 ps
+     - tail states (+225.1 ps), node bank addresses (+226.6 ps), bank queue counts (+227.1 ps), L3 ghost word (+231.3 ps), bank queues (+231.5 ps)
+
+The last row is the RTL as it stands. Note that this check moves with the synthesis as much as with the logic. Two versions of the same RTL that differ only in the order of declarations and the grouping of two conditions gave +22.9 ps and -10.5 ps with the first four measures, so a change smaller than about 70 ps is not seen in one synthesis.
+The same pair gave +225.1 ps and +223.5 ps for the last row, and +230.8 ps and +217.6 ps for the RTL without the parallel tail compares.
+The worst paths now run through the list edit into the tail states and the staging buffers, from the decision unit into the node bank addresses, and through the bank takes into the bank queues, all within about 25 ps of one another.
+The frozen RTL lost about 270 ps to placement and wiring in runs r3 and r4, so the slice still needs about 50 ps before it can close at 1.111 ns.
+
+Forwarding
+~~~~~~~~~~
+
+A word read from a bank arrives one cycle after its read, and the sequencer patches it before holding it: first with the bank queue's entry of that node, then with the older and the newer staging buffer.
+A node that is a head with a held word is answered from the head word instead.
+A tail whose word a bundle changes is read again, also when that word arrives in the bundle's cycle, so that no arrival waits for the bundle stage.
+The other held words apply every bundle's updates one cycle late, from the register of the last bundle's updates, and a word that arrives in a bundle's cycle is patched in the same way in the next cycle.
+A bundle that waits behind an older one therefore sees its changes.
+The bundle that runs in the cycle after another reads its word through a bypass that applies that register, and so does the decision unit when it takes the prefetch slot's word. Both compare register fields only.
+A staged update folds into the queued entry of its node, so a queue holds one entry a node.
+It waits in its buffer while that entry stands at the queue head and may be written in the same cycle (a whole word, or the write of a read-modify-write).
+Only the older buffer drains, so the updates of one node reach the queue in decision order.
+The victim walk reads ``prev`` pointers through the same port and forwarding.
+
+Stalls
+~~~~~~
+
+A hit waits only for room in the bundle queue, the response queue and, for a T1 hit, the directory queue.
+A miss, ghost hit or set eviction also waits for two cycles after the last decision, until the list counts and the target comparisons have settled, and for the tails of T1 and T2 to be final: no queued bundle touches the list, the tail did not move at the last edge and its word is held.
+A miss that drops the LRU ghost waits for that ghost list's tail in the same way, and one that pops FREE for the free top.
+A miss or ghost hit also waits for a pending entry, for room for three directory updates and for room in the victim record queue, and a victim walk starts only with an empty sequencer.
+In the sequencer, the oldest bundle waits for its word, for the tail word and the free next word it uses, and for the room flag.
+A cycle between bundles is lost only when an older staging buffer drains without having been sure to, or when a bundle staged no update.
+
+The decision unit registers each count change at the decision's edge and adds it in the next cycle, and the counts that it, the target unit and the registers read include the registered change.
+The counts are therefore current one edge after a decision while the adders stay off the decision path.
+The victim's directory update is queued ahead of the request's own, so that the old tag, and with it the victim record, leaves early.
+
 Cycle model
 -----------
 
-The rates of one hit every 2 cycles and one evicting miss every 4 depend on how the directory and node-bank accesses of successive decisions overlap.
 The cycle model ``model/cycle_model.py`` runs the policy of the interface guide on one slice and schedules every SRAM access cycle by cycle.
-It models the four single-port directory SRAMs (each holding two ways of a set) and the four single-port node banks (bank ``node[1:0]``), with these choices:
-
-* A lookup reads all four directory SRAMs in one cycle. While a directory queue has work, lookups take at most every other cycle.
-* Up to 4 looked-up requests wait for their decision. Decisions are taken one a cycle, in order, at L4 at the earliest.
-* An update of the request's own set is a plain write, because its word is known from the lookup. An update of another set is a read-modify-write, with the write 2 cycles after the read.
-* Node field changes are read-modify-writes unless the word is known. Head and tail words of T1, T2, B1 and B2 and the top of FREE are in registers. A tail's next and a head's prev are never read, so they are never written.
-* The node word of a hit, a ghost hit or a ghost way that a miss drops is read at L3, and the read is patched with every update decided before the request.
-* A word is known while it has a queued or in-flight update with its data, and for 2 cycles after it is written. Updates of one word merge in its queue entry, and reads for registers go ahead of writes.
-* A decision puts all its updates in the queues at once. Updates that do not fit wait in a staging register, and the next decision waits until the staging register is empty.
-* Fills return 32 cycles after the decision (the table holds 16 entries), and a decision waits for a pending entry, for a tail word still being read, or for a missing node word.
-
-It reports the sustained cycles per decision, counted from the first fifth of the run to the end of the queues' drain.
-The patterns are these.
+It models the lookup pipeline as the RTL builds it (one lookup every other cycle, L2 moving into an empty L3), the decision stalls above, the prefetch slot, the bundle queue, the one-cycle bundle stage, the two staging buffers, the bank queues with their folds and read-modify-writes, and the directory queues.
+A directory update is a read and, in the next cycle, the write of the word read, so it holds its SRAM for 2 cycles, and a lookup takes all four directory SRAMs.
+When a lookup takes the write cycle, the word is held in a capture register and written in the next free cycle.
+The staging buffers move as the RTL moves them, and the prefetch slot's read waits for its bank queue's head.
+A fill retires its pending entry a fixed or random number of cycles after the decision.
+The model reports the cycles a decision from the fifth decision of every five to the last, with the drain of the queues printed beside it.
+It does not model the second read of a tail whose word a bundle changes as it arrives, which is rare, nor the lost cycle after a bundle that stages no update.
+The late update of the held words costs no cycle, because of the bypass, so the model needs no change for it.
 
 .. list-table::
    :header-rows: 1
@@ -448,18 +631,18 @@ The patterns are these.
    * - Pattern
      - Requests
    * - hit
-     - Hits to random resident segments after mixed traffic, mostly T2 hits in the middle of the list. In the T2 loop, every resident segment is first hit once, and each hit then takes the neighbour of the previous hit in T2.
+     - Hits to random resident segments after mixed traffic. In the T2 loop, every resident segment is first hit once, and each hit then takes the neighbour of the previous hit in T2.
    * - miss, LRU ghost
      - From reset, 512 misses, hits to half of them, then misses until ``|T1| + |B1|`` reaches 512. Each miss then goes to a set with a free way, evicts T1's tail into B1 and drops B1's tail in another set.
    * - miss, set ghost
-     - After mixed traffic and 1,500 misses, every way of the directory is valid. Each miss drops a ghost way of its own set onto FREE and takes it back as the victim's ghost (from the T2 loop's state in the T2 loop row).
+     - After mixed traffic and 1,500 misses, every way of the directory is valid. Each miss drops a ghost way of its own set and takes its node back as the victim's ghost. In the workload row the slice is first prepared as the testbench's workload run prepares it (four misses a set in set order, 800 hits), and the misses go to the sets in turn.
    * - ghost hit
-     - Hits to random ghost segments, each an evicting ghost hit.
+     - Hits to random ghost segments, each an evicting ghost hit. In the power-virus row the slice is first prepared as the testbench's ``test=virus`` prepares it (warm, 400 hits, 200 misses).
 
 Random banks and ways come from the policy itself.
-In the one-bank rows every node is mapped to bank 0, and in the one-SRAM rows every way to directory SRAM 0, to bound the worst case.
+In the one-bank row every node is mapped to bank 0, and in the one-SRAM row every way to directory SRAM 0, to bound the worst case.
 
-.. list-table:: Cycles per decision, from ``python3 model/cycle_model.py`` (seed 1, 1,600 hit requests and 800 of each other kind)
+.. list-table:: Cycles a decision, ``python3 model/cycle_model.py --depths 2,4,8 --jobs 2`` (seed 1, 1,600 hit requests and 800 of each other kind, 8 pending entries, fills retired 32 cycles after the decision)
    :header-rows: 1
    :widths: 30 10 15 15 15 15
 
@@ -471,138 +654,135 @@ In the one-bank rows every node is mapped to bank 0, and in the one-SRAM rows ev
      - Ghost hit
    * - random banks and ways
      - 2
-     - 2.67
-     - 3.38
-     - 4.45
-     - 4.26
+     - 2.20
+     - 4.00
+     - 4.08
+     - 4.07
+   * -
+     - 4
+     - 2.01
+     - 4.00
+     - 4.08
+     - 4.06
+   * -
+     - 8
+     - 2.00
+     - 4.00
+     - 4.08
+     - 4.06
+   * -
+     - goal met at
+     - 6
+     - 1
+     - not reached
+     - not reached
+   * - T2 loop
+     - 2
+     - 2.14
+     -
+     - 4.08
+     -
    * -
      - 4
      - 2.00
-     - 3.28
-     - 3.29
-     - 3.20
-   * -
-     - 8
-     - 1.70
-     - 3.28
-     - 3.07
-     - 3.02
-   * -
-     - goal met at
-     - 4
-     - 2
-     - 3
-     - 3
-   * - T2 loop
-     - 2
-     - 1.71
      -
-     - 4.39
-     -
-   * -
-     - 4
-     - 1.52
-     -
-     - 3.24
+     - 4.08
      -
    * -
      - 8
-     - 1.50
+     - 2.00
      -
-     - 3.01
+     - 4.08
      -
-   * -
-     - goal met at
-     - 2
+   * - power virus
+     - 8
      -
-     - 3
+     -
+     -
+     - 4.08
+   * - workload run's misses
+     - 8
+     -
+     -
+     - 4.09
      -
    * - one node bank
-     - 2
-     - 6.89
-     - 5.01
-     - 11.15
-     - 10.91
-   * -
-     - 4
-     - 5.91
+     - 8
+     - 5.88
      - 4.01
-     - 7.96
-     - 7.94
-   * -
-     - 8
-     - 5.87
-     - 4.02
-     - 7.86
-     - 7.91
-   * -
-     - goal met at
-     - not reached
-     - 3
-     - not reached
-     - not reached
+     - 7.85
+     - 7.90
    * - one directory SRAM
-     - 2
-     - 2.59
-     - 5.89
-     - 4.51
-     - 4.23
-   * -
-     - 4
-     - 1.94
-     - 5.82
-     - 3.87
-     - 3.89
-   * -
      - 8
-     - 1.67
-     - 5.68
-     - 3.77
-     - 3.80
-   * -
-     - goal met at
-     - 4
-     - not reached
-     - 3
-     - 3
+     - 2.00
+     - 7.00
+     - 4.98
+     - 5.00
 
-The depth applies to every directory and node queue.
-A goal counts as met within 0.01 cycles, and the depths searched are 1 to 6, 8, 10, 12, 16, 24 and 32.
-The run takes about 21 s on two processes and gives the same figures on every run. Other seeds move them by a few hundredths.
+The depth is that of every node bank queue, with a bundle queue of 4 and one staged update a bank a cycle.
+A goal counts as met within 0.005 cycles, and the depths searched are 1, 2, 3, 4, 6, 8, 12 and 16.
+At depth 8 a bundle queue of 2 gives the same figures, and an intake of 2 staged updates a bank a cycle changes none by more than 0.01.
+With depth 8 a hit costs 5.9 node accesses under random banks and 4.9 in the T2 loop, a miss 4.0 with an LRU ghost drop and 7.9 with a set ghost drop, and a ghost hit 8.0.
+The slice therefore uses bank queues of 8.
 
-.. list-table:: Accesses per decision at depth 8, random banks and ways (directory counts include the 4 lookup reads)
+With 8 pending entries and fills back after exactly 32 cycles, the table lets at most 8 misses start in any 32 cycles, so every miss row is at least 4.00 and any other stall adds to it.
+The sequencer's own rate shows with fills back after 24 cycles (``--no-search --depths 8 --fill-delay 24``): 3.34, 3.88 and 3.86 cycles under random banks and ways, 3.83 in the T2 loop and 3.85 in the power virus, with hits at 2.00.
+The registered prefetch request (see Pipeline) costs about 0.25 cycles of this rate on set-ghost misses and ghost hits. With the request taken straight from the decision unit the same runs gave 3.34, 3.63, 3.59, 3.56 and 3.58 cycles, and at 32 cycles the cost falls to about 0.05 cycles, because the pending table is then the bound.
+With the 3-cycle directory update, a fill in the testbench's workload run reached the slice 16 to 46 cycles after its decision (31 on average), because the victim record waited about 11 cycles for the old tag from the directory queue before the scheduler's delay of 6 to 24 cycles. These delays were not measured again after the change.
+With that spread (``--fill-delay 16-46``) the model gives 4.25, 4.30 and 4.30 under random banks and ways, 4.32 in the T2 loop and 4.33 in the power virus.
+If the request's own directory word were written without a read, since its lookup has read it (``--plain-own``), the misses would take 3.28 to 3.88 cycles with fills after 24 cycles and 4.18 to 4.38 with the workload run's spread.
+For the workload run's misses the model gives 4.09 cycles, where the RTL gives 4.555 (see Measured rates, which traces the difference to the fill delay).
+
+Two worst cases cannot reach the goals.
+
+* When every node a slice touches is in one bank, a hit costs about 6 accesses of that bank and an evicting miss or ghost hit 4 to 8, so the slice takes about 6 cycles a hit and 4.2 to 7.9 a miss. A host can produce this by touching only frames with equal low two bits, since it sees the frames. Reaching 2 cycles would need node pointers in flops or multi-ported register files (1,024 x 20 bits of prev and next), or a policy whose hit changes one word.
+* When a miss's new way, victim way and dropped ghost way all sit in one directory SRAM, the miss needs the lookup and three read-modify-writes of 2 cycles each, and the model gives 7.00 cycles. A directory SRAM with a per-way write mask would turn the read-modify-writes into writes. The ``fakeram7_128x64`` has no write mask.
+
+Measured rates
+~~~~~~~~~~~~~~
+
+The testbench measures the rates in the top's workload and power-virus runs (``signoff run signoff/pre_top.toml --only design,bench``, PENDING_FILLS = 8).
+
+.. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 24 8 17 17 17 17
 
-   * - Operation
-     - Node accesses
-     - Directory accesses
-   * - hit
-     - 5.8
-     - 4.1
-   * - miss, LRU ghost
-     - 5.9
-     - 8.9
-   * - miss, set ghost
-     - 8.7
-     - 6.9
-   * - ghost hit
-     - 8.7
-     - 7.0
+   * - Figure
+     - Goal
+     - Frozen RTL
+     - Bundle sequencer, 3-cycle directory update
+     - Bundle sequencer, 2-cycle directory update
+     - Bundle sequencer, registered prefetch request
+   * - ``bench_hit_interval_cycles``
+     - 2.0
+     - 2.043
+     - 2.000
+     - 2.000
+     - 2.000
+   * - ``bench_miss_interval_cycles``
+     - 4.0
+     - 5.728
+     - 5.315
+     - 4.535
+     - 4.555
+   * - ``bench_virus_miss_interval_cycles``
+     - 4.0
+     - 5.742
+     - 4.411
+     - 4.203
+     - 4.321
 
-With random banks and ways and in the T2 loop, every goal is met with queues of depth 4, so the slice uses depth 8 for margin.
-Hits run faster than 2 cycles because T2 hits write no directory word, so lookups may take every cycle.
-In the T2 loop the 4 waiting requests limit the rate to 1.5 cycles, since each hit waits for the node read started at L3.
-Misses settle near 3 cycles because each one reloads a tail word before the next victim can be chosen.
-The rules that take the lowest-numbered way put about 60% of the directory updates of the full-directory miss stream on SRAM 0, and that stream still meets its goal.
-
-Two worst cases cannot reach the goals with this microarchitecture.
-
-* When every node a slice touches is in one bank, a hit costs about 6 accesses of that bank and an evicting miss or ghost hit 4 to 8, so the bank needs about 6 cycles a hit and 4 to 8 a miss. Only the miss with an LRU ghost drop, at 4 accesses, still meets its goal, with no margin. A host can produce this by touching only frames with equal low two bits, since it sees the frames. With write-masked banks (``--masked``) a hit still takes 3.95 cycles, because a move to the head changes at least four words. Reaching 2 cycles would need node pointers in flops or in multi-ported register files (1,024 x 20 bits of prev and next), or a policy whose hit changes one word, such as a reference bit in place of the move to T2's head, which changes the specification's policy.
-* When a miss's new way, victim way and dropped ghost way all sit in one directory SRAM, the miss needs the lookup, a write and two read-modify-writes, 6 SRAM cycles, and the model gives 5.68 cycles at depth 8. A directory SRAM with a per-way write mask, or one way per SRAM, turns the read-modify-writes into writes, and the model then gives 3.84 cycles (``--masked``), with no margin left. The ``fakeram7_128x64`` has no write mask.
-
-The miss figures also assume fills within the table's reach.
-With fills returned after 200 cycles and 32 entries (``--fill-delay 200 --pending 32``) every miss pattern outside the one-bank rows takes 6.1 to 6.2 cycles, bounded by 200 / 32.
-
-In the full-directory stream no miss drops the LRU ghost of B1 or B2.
-Ghosts leave almost only by the set-overflow step, because with 1,024 ways for 1,024 list entries a full directory leaves no free way, and the ghost lists' LRU order rarely decides an eviction.
+The frozen RTL's figures were taken at 16 pending entries.
+In the frozen RTL every decision stall of the hit run was a full micro-operation queue, because the sequencer ran one micro-operation a cycle and a hit needs two.
+With the bundle sequencer no hit waits.
+In the workload run's misses every new way is way 4 or 5 of its set, and after the first hundred misses every victim is too, so both directory updates of a miss go to SRAM 2.
+With a read-modify-write of 3 cycles a miss waited for room in that SRAM's queue about 4 cycles after the previous one, and the misses came 3, 6 or 9 cycles apart.
+The directory update now writes the word it read in the cycle after the read, so it holds the SRAM for 2 cycles, and the miss interval falls to 4.535 cycles.
+The registered prefetch request, a timing measure (see Pipeline), starts the prefetch slot's read a cycle later and raises the two miss intervals to 4.555 and 4.321 cycles.
+The remaining 0.45 cycle against the model appears to come from the fills.
+In a trace of the workload run (``+trace=0``, RTL with the registered prefetch request), 569 of the 800 requests of the miss phase found all 8 pending entries in use when the host port accepted them.
+The pending table is then the bound most of the time. If it were the only bound, an interval of 4.555 cycles would mean that an entry stays allocated for about 36.4 cycles on average, where the model assumes 32.
+The model with fills after 36 cycles (``--scenarios workload --depths 8 --fill-delay 36 --no-search``) gives 4.518 cycles.
+The time from decision to retirement was not measured directly.
+In the power-virus run the pending table is the bound, because the fills return 16 to 46 cycles after their decisions.
+Both runs also contain the timing changes of the sequencer, which leave the hit interval at 2.000.

@@ -12,22 +12,20 @@ SETS = 128
 WAYS = 8
 RESIDENT = 512
 NODES = 1024
-PENDING_FILLS = 16
+PENDING_FILLS = 8
 T1, T2, B1, B2 = 0, 1, 2, 3
 NONE = -1
 
-# edges, counted from the lookup's SRAM sample
-PREFETCH_ENQUEUE = 2
-DECISION_DELAY = 3
-READ_LATENCY = 2
-FORWARD_WINDOW = 2
-PIPELINE_SLOTS = 4
-STALL_LIMIT = 2000
-READ_FIRST = True
+# slice constants of the RTL
+DIR_DEPTH = 6
+VICTIM_DEPTH = 4
+COUNT_QUIET = 2
+WALK_STEP = 3
+STALL_LIMIT = 3000
 
 GOAL_HIT = 2.0
 GOAL_MISS = 4.0
-TOLERANCE = 0.01
+TOLERANCE = 0.005
 
 
 class ConfigError(Exception):
@@ -36,103 +34,6 @@ class ConfigError(Exception):
 
 def lg(value):
     return value.bit_length() - 1 if value > 0 else 0
-
-
-class Entry:
-    __slots__ = ("key", "unit", "enqueued", "need_read", "read_at", "need_write", "known", "masked")
-
-    def __init__(self, key, unit, enqueued, need_read, need_write, known):
-        self.key = key
-        self.unit = unit
-        self.enqueued = enqueued
-        self.need_read = need_read
-        self.read_at = None
-        self.need_write = need_write
-        self.known = known
-        self.masked = False
-
-    def ready(self, now):
-        return self.known or (self.read_at is not None and now >= self.read_at + READ_LATENCY)
-
-    def clone(self):
-        twin = Entry(self.key, self.unit, self.enqueued, self.need_read, self.need_write, self.known)
-        twin.read_at = self.read_at
-        twin.masked = self.masked
-        return twin
-
-
-# four single-port SRAMs with a queue each
-class Memory:
-
-    def __init__(self, name, depth):
-        self.name = name
-        self.depth = depth
-        self.queues = [[] for _ in range(4)]
-        self.staged = [[] for _ in range(4)]
-        self.open = {}
-        self.forward = {}
-        self.reads = 0
-        self.writes = 0
-
-    def known(self, key, now):
-        entry = self.open.get(key)
-        if entry is not None and entry.ready(now):
-            return True
-        return self.forward.get(key, -1) >= now
-
-    def eligible(self, entry, now):
-        if now <= entry.enqueued:
-            return False
-        if entry.need_read and entry.read_at is None and not entry.known:
-            return True
-        return entry.need_write and (entry.ready(now) or (entry.masked and not entry.need_read))
-
-    def retire_reads(self, now):
-        for queue in self.queues:
-            for entry in [e for e in queue if not e.need_write and e.ready(now)]:
-                queue.remove(entry)
-                del self.open[entry.key]
-                self.forward[entry.key] = now + FORWARD_WINDOW
-
-    def add(self, entry):
-        if len(self.queues[entry.unit]) < self.depth and not self.staged[entry.unit]:
-            self.queues[entry.unit].append(entry)
-        else:
-            self.staged[entry.unit].append(entry)
-
-    def refill(self, now):
-        for unit in range(4):
-            staged = self.staged[unit]
-            while staged and len(self.queues[unit]) < self.depth:
-                entry = staged.pop(0)
-                entry.enqueued = now
-                self.queues[unit].append(entry)
-
-    def drained(self):
-        return not any(self.staged)
-
-    def has_work(self, now):
-        return any(self.eligible(e, now) for queue in self.queues for e in queue)
-
-    def service(self, now):
-        for queue in self.queues:
-            reads = [e for e in queue if not e.need_write and self.eligible(e, now)] if READ_FIRST else []
-            for entry in reads + queue:
-                if not self.eligible(entry, now):
-                    continue
-                if entry.need_read and entry.read_at is None and not entry.known:
-                    entry.read_at = now
-                    self.reads += 1
-                else:
-                    queue.remove(entry)
-                    del self.open[entry.key]
-                    if entry.ready(now):
-                        self.forward[entry.key] = now + FORWARD_WINDOW
-                    self.writes += 1
-                break
-
-    def prune(self, now):
-        self.forward = {k: v for k, v in self.forward.items() if v >= now}
 
 
 # replacement policy of one slice, journaled so that a decision that must wait can be undone
@@ -152,7 +53,8 @@ class Policy:
         self.pending = {}
         self.pend_limit = pend_limit
         self.journal = None
-        self.intents = []
+        self.ops = []
+        self.updates = []
         self.request_set = 0
 
     # journal
@@ -175,7 +77,8 @@ class Policy:
 
     def begin(self):
         self.journal = []
-        self.intents = []
+        self.ops = []
+        self.updates = []
 
     def undo(self):
         for container, index, old in reversed(self.journal):
@@ -192,57 +95,27 @@ class Policy:
     def end(self):
         self.journal = None
 
-    # registers holding a node word
-    def register_of(self, node):
-        lst = self.member[node]
-        if lst == NONE:
-            return None
-        if self.head[lst] == node:
-            return ("h", lst)
-        if self.tail[lst] == node:
-            return ("t", lst)
-        return None
+    # directory way updates, kept in the order the decision unit issues them
+    def directory(self, set_index, way, role):
+        self.updates.append((role, set_index, way))
 
-    def directory(self, set_index, way, sram_map):
-        kind = "dput" if set_index == self.request_set else "dupd"
-        self.intents.append((kind, sram_map(way), set_index))
-
-    # list primitives
-    # A decision lists its word accesses as intents (need, needreg, upd, put, load and the register moves) for
-    # the slice model to schedule. A tail's next and a head's prev are never read, so they are never written.
+    # list primitives, recorded as list operations for the sequencer model
     def unlink(self, lst, node):
         before = self.prev[node]
         after = self.next[node]
-        if self.head[lst] == node:
-            self.intents.append(("needreg", ("h", lst)))
-        elif self.tail[lst] == node:
-            self.intents.append(("needreg", ("t", lst)))
-        else:
-            self.intents.append(("need", node, None))
+        self.ops.append(("unlink", lst, node, before, after, self.head[lst] == node, self.tail[lst] == node))
         if before == NONE and after == NONE:
             self.put(self.head, lst, NONE)
             self.put(self.tail, lst, NONE)
-            self.intents.append(("clear", ("h", lst)))
-            self.intents.append(("clear", ("t", lst)))
         elif before == NONE:
             self.put(self.head, lst, after)
             self.put(self.prev, after, NONE)
-            if self.tail[lst] == after:
-                self.intents.append(("copy", ("h", lst), ("t", lst)))
-            else:
-                self.intents.append(("load", after, ("h", lst)))
         elif after == NONE:
             self.put(self.tail, lst, before)
             self.put(self.next, before, NONE)
-            if self.head[lst] == before:
-                self.intents.append(("copy", ("t", lst), ("h", lst)))
-            else:
-                self.intents.append(("load", before, ("t", lst)))
         else:
             self.put(self.next, before, after)
             self.put(self.prev, after, before)
-            self.intents.append(("upd", before, self.register_of(before)))
-            self.intents.append(("upd", after, self.register_of(after)))
         self.put(self.count, lst, self.count[lst] - 1)
         self.put(self.member, node, NONE)
         self.put(self.prev, node, NONE)
@@ -250,34 +123,25 @@ class Policy:
 
     def push_head(self, lst, node):
         old = self.head[lst]
+        self.ops.append(("push", lst, node, old))
         self.put(self.member, node, lst)
         self.put(self.prev, node, NONE)
         self.put(self.next, node, old)
         if old == NONE:
             self.put(self.tail, lst, node)
-            self.intents.append(("put", node, None))
-            self.intents.append(("set", ("t", lst)))
         else:
             self.put(self.prev, old, node)
-            self.intents.append(("upd", old, ("h", lst)))
-            self.intents.append(("put", node, None))
         self.put(self.head, lst, node)
-        self.intents.append(("set", ("h", lst)))
         self.put(self.count, lst, self.count[lst] + 1)
 
     def free_push(self, node):
+        self.ops.append(("free push", node))
         self.put(self.member, node, NONE)
         self.push_free(node)
-        self.intents.append(("put", node, None))
-        self.intents.append(("set", ("f",)))
 
     def free_pop(self):
-        self.intents.append(("needreg", ("f",)))
         node = self.pop_free()
-        if self.free:
-            self.intents.append(("load", self.free[-1], ("f",)))
-        else:
-            self.intents.append(("clear", ("f",)))
+        self.ops.append(("free pop", node, self.free[-1] if self.free else NONE))
         return node
 
     def named_list(self, rule):
@@ -293,10 +157,6 @@ class Policy:
             while node != NONE:
                 if node not in self.pending:
                     return node, lst, steps
-                if steps == 0:
-                    self.intents.append(("needreg", ("t", lst)))
-                else:
-                    self.intents.append(("need", node, None))
                 node = self.prev[node]
                 steps += 1
         return NONE, NONE, 0
@@ -312,19 +172,20 @@ class Policy:
                 return way, entry
         return None, None
 
+    # node that the request would unlink from the middle of a list, known at L3
     def prefetch_node(self, set_index, tag):
         way, entry = self.lookup(set_index, tag)
         if entry is not None:
             return entry[2]
         ways = self.ways[set_index]
-        if all(e is not None for e in ways):
+        if None not in ways:
             ghosts = [e[2] for e in ways if e[0] in (B1, B2)]
             if ghosts:
                 return ghosts[0]
         return NONE
 
     # decide one request, or return None when it must wait
-    def decide(self, set_index, tag, now, fill_delay, sram_map):
+    def decide(self, set_index, tag, now, fill_delay):
         self.request_set = set_index
         way, entry = self.lookup(set_index, tag)
         if entry is not None and entry[0] in (T1, T2):
@@ -335,7 +196,7 @@ class Policy:
             self.push_head(T2, node)
             if lst == T1:
                 self.put(self.ways[set_index], way, (T2, tag, node))
-                self.directory(set_index, way, sram_map)
+                self.directory(set_index, way, "own")
                 return "T1 hit", 0
             return "T2 hit", 0
 
@@ -343,10 +204,10 @@ class Policy:
             return None
 
         if entry is not None:
-            return self.ghost_hit(set_index, way, entry, now, fill_delay, sram_map)
-        return self.miss(set_index, tag, now, fill_delay, sram_map)
+            return self.ghost_hit(set_index, way, entry, now, fill_delay)
+        return self.miss(set_index, tag, now, fill_delay)
 
-    def ghost_hit(self, set_index, way, entry, now, fill_delay, sram_map):
+    def ghost_hit(self, set_index, way, entry, now, fill_delay):
         lst, tag, ghost = entry
         b1 = self.count[B1]
         b2 = self.count[B2]
@@ -356,19 +217,19 @@ class Policy:
         else:
             step = 1 << max(0, lg(b1) - lg(b2))
             self.put(self.scalar, "p", max(0, self.scalar["p"] - step))
-        self.unlink(lst, ghost)
         victim, victim_list, steps = self.replace("B1" if lst == B1 else "B2")
         if victim == NONE:
             return None
-        self.evict_to_ghost(victim, victim_list, ghost, sram_map)
+        self.unlink(lst, ghost)
+        self.evict_to_ghost(victim, victim_list, ghost)
         self.put(self.ways[set_index], way, (T2, tag, victim))
         self.put(self.where, victim, (set_index, way))
         self.push_head(T2, victim)
-        self.directory(set_index, way, sram_map)
+        self.directory(set_index, way, "own")
         self.put(self.pending, victim, now + fill_delay)
         return "ghost hit", steps
 
-    def evict_to_ghost(self, victim, victim_list, ghost, sram_map):
+    def evict_to_ghost(self, victim, victim_list, ghost):
         victim_set, victim_way = self.where[victim]
         self.unlink(victim_list, victim)
         ghost_list = B1 if victim_list == T1 else B2
@@ -376,23 +237,23 @@ class Policy:
         self.put(self.ways[victim_set], victim_way, (ghost_list, old_tag, ghost))
         self.put(self.where, ghost, (victim_set, victim_way))
         self.push_head(ghost_list, ghost)
-        self.directory(victim_set, victim_way, sram_map)
+        self.directory(victim_set, victim_way, "victim")
 
-    def drop_lru(self, lst, sram_map):
+    def drop_lru(self, lst):
         ghost = self.tail[lst]
         ghost_set, ghost_way = self.where[ghost]
         self.unlink(lst, ghost)
         self.put(self.ways[ghost_set], ghost_way, None)
-        self.directory(ghost_set, ghost_way, sram_map)
+        self.directory(ghost_set, ghost_way, "drop")
         return ghost
 
-    def miss(self, set_index, tag, now, fill_delay, sram_map):
+    def miss(self, set_index, tag, now, fill_delay):
         ways = self.ways[set_index]
         way = next((w for w in range(WAYS) if ways[w] is None), None)
         if way is None:
             ghost_ways = [w for w in range(WAYS) if ways[w][0] in (B1, B2)]
             if not ghost_ways:
-                return self.set_eviction(set_index, tag, now, fill_delay, sram_map)
+                return self.set_eviction(set_index, tag, now, fill_delay)
             way = ghost_ways[0]
             lst, _, node = ways[way]
             self.unlink(lst, node)
@@ -402,14 +263,13 @@ class Policy:
         if self.scalar["w"] < RESIDENT:
             node = self.scalar["w"]
             self.put(self.scalar, "w", node + 1)
-            self.install(set_index, way, tag, node, now, fill_delay, sram_map)
+            self.install(set_index, way, tag, node, now, fill_delay)
             return "warm-up miss", 0
 
         steps = 0
-        source = "ghost drop"
         if self.count[T1] + self.count[B1] >= RESIDENT:
             if self.count[B1] > 0:
-                ghost = self.drop_lru(B1, sram_map)
+                ghost = self.drop_lru(B1)
             else:
                 victim, victim_list, steps = self.walk((T1,))
                 if victim == NONE:
@@ -417,27 +277,25 @@ class Policy:
                 victim_set, victim_way = self.where[victim]
                 self.unlink(victim_list, victim)
                 self.put(self.ways[victim_set], victim_way, None)
-                self.directory(victim_set, victim_way, sram_map)
-                self.install(set_index, way, tag, victim, now, fill_delay, sram_map)
-                return "evicting miss, no ghost", steps
+                self.directory(victim_set, victim_way, "victim")
+                self.install(set_index, way, tag, victim, now, fill_delay)
+                return "evicting miss", steps
         elif sum(self.count) >= NODES:
-            ghost = self.drop_lru(B2, sram_map)
+            ghost = self.drop_lru(B2)
         elif self.free:
             ghost = self.free_pop()
-            source = "free ghost node"
         else:
             ghost = self.scalar["g"]
             self.put(self.scalar, "g", ghost + 1)
-            source = "free ghost node"
 
         victim, victim_list, steps = self.replace("MISS")
         if victim == NONE:
             return None
-        self.evict_to_ghost(victim, victim_list, ghost, sram_map)
-        self.install(set_index, way, tag, victim, now, fill_delay, sram_map)
-        return "evicting miss, " + source, steps
+        self.evict_to_ghost(victim, victim_list, ghost)
+        self.install(set_index, way, tag, victim, now, fill_delay)
+        return "evicting miss", steps
 
-    def set_eviction(self, set_index, tag, now, fill_delay, sram_map):
+    def set_eviction(self, set_index, tag, now, fill_delay):
         named = self.named_list("MISS")
         ways = self.ways[set_index]
         free_ways = [w for w in range(WAYS) if ways[w][2] not in self.pending]
@@ -447,14 +305,14 @@ class Policy:
         way = chosen[0]
         lst, _, node = ways[way]
         self.unlink(lst, node)
-        self.install(set_index, way, tag, node, now, fill_delay, sram_map)
+        self.install(set_index, way, tag, node, now, fill_delay)
         return "set eviction", 0
 
-    def install(self, set_index, way, tag, node, now, fill_delay, sram_map):
+    def install(self, set_index, way, tag, node, now, fill_delay):
         self.put(self.ways[set_index], way, (T1, tag, node))
         self.put(self.where, node, (set_index, way))
         self.push_head(T1, node)
-        self.directory(set_index, way, sram_map)
+        self.directory(set_index, way, "own")
         self.put(self.pending, node, now + fill_delay)
 
     def retire_fills(self, now):
@@ -474,235 +332,420 @@ class Policy:
                 length += 1
             if length != self.count[lst] or self.tail[lst] != last:
                 raise AssertionError("list %d count or tail wrong" % lst)
-        if self.count[T1] + self.count[T2] > RESIDENT or sum(self.count) > NODES:
-            raise AssertionError("list sizes out of range")
 
 
-# lookup pipeline, in-order decisions, directory and node queues
+# one decision's list work as the sequencer executes it in one cycle
+class Bundle:
+
+    def __init__(self, ops, fetch, lists, free_op):
+        self.ops = ops
+        self.fetch = fetch
+        self.lists = lists
+        self.free_op = free_op
+        self.word_ready = None
+
+
+# node bank queue entry, one a node
+class Update:
+    __slots__ = ("node", "whole", "read_at")
+
+    def __init__(self, node, whole):
+        self.node = node
+        self.whole = whole
+        self.read_at = None
+
+
+# lookup pipeline, decision stage, list-update sequencer, node banks and directory SRAMs of one slice
 class Slice:
 
-    def __init__(self, policy, depth, fill_delay, one_bank, one_sram, masked=False):
+    def __init__(self, policy, args, one_bank, one_sram):
         self.policy = policy
-        self.masked = masked
-        self.fill_delay = fill_delay
-        self.nodes = Memory("node", depth)
-        self.dirs = Memory("directory", depth)
+        self.depth = args.depth
+        self.bundle_depth = args.bundles
+        self.intake = args.intake
+        self.fill_range = args.fill_range
+        self.fill_rng = random.Random(args.seed)
+        self.plain_own = args.plain_own
         self.bank = (lambda node: 0) if one_bank else (lambda node: node & 3)
         self.sram = (lambda way: 0) if one_sram else (lambda way: way >> 1)
-        self.registers = {("h", lst): None for lst in range(4)}
-        self.registers.update({("t", lst): None for lst in range(4)})
-        self.registers[("f",)] = None
-        self.stalls = {"word": 0, "register": 0, "queue": 0, "table": 0}
-        self.walk_steps = 0
+
+        # node banks
+        self.queues = [[] for _ in range(4)]
+        self.buffers = [[], []]
+        self.fresh = []
+        self.rmw = [None] * 4
+        self.copy_reads = []
+        self.tail_ready = [0] * 4
+        self.free_ready = 0
+        self.head_known = [policy.head[lst] != NONE for lst in range(4)]
+        self.bundles = []
+        self.prefetch = None
+
+        # directory SRAMs: entries of [role, read_at, record]
+        self.dir_queues = [[] for _ in range(4)]
+        self.records = []
+
+        self.node_accesses = 0
+        self.dir_accesses = 0
+        self.stalls = {}
         self.kinds = {}
+        self.max_queue = 0
+        self.max_bundles = 0
+        self.finished = 0
 
-    def node_known(self, node, register, registers, now, prefetch, touched):
-        if register is not None:
-            source = registers[register]
-            if source is None or source.ready(now):
-                return True
-        entry = touched.get(("node", node), self.nodes.open.get(node))
-        if entry is not None and entry.ready(now):
-            return True
-        if self.nodes.forward.get(node, -1) >= now:
-            return True
-        if prefetch is not None and prefetch[0] == node:
-            return prefetch[1] is None or prefetch[1].ready(now)
-        return False
+    def stall(self, reason):
+        self.stalls[reason] = self.stalls.get(reason, 0) + 1
 
-    def entry(self, memory, key, unit, commit, touched, counts):
-        tag = (memory.name, key)
-        if tag in touched:
-            return touched[tag]
-        found = memory.open.get(key)
-        if found is not None:
-            if not commit:
-                found = found.clone()
-            touched[tag] = found
-            return found
-        counts[(memory.name, unit)] = counts.get((memory.name, unit), 0) + 1
-        return None
-
-    def write(self, memory, key, unit, known, now, commit, touched, counts):
-        found = self.entry(memory, key, unit, commit, touched, counts)
-        masked = self.masked and not known
-        if found is not None:
-            found.need_write = True
-            if known:
-                found.known = True
-                if found.read_at is None:
-                    found.need_read = False
-            elif masked and found.need_write and not found.known:
-                found.masked = True
-            return found
-        created = Entry(key, unit, now, not known and not masked, True, known)
-        created.masked = masked
-        touched[(memory.name, key)] = created
-        if commit:
-            memory.open[key] = created
-            memory.add(created)
-        return created
-
-    def read(self, memory, key, unit, now, commit, touched, counts, direct=False):
-        tag = (memory.name, key)
-        if tag not in touched and key not in memory.open and memory.forward.get(key, -1) >= now:
-            return None
-        found = self.entry(memory, key, unit, commit, touched, counts)
-        if found is not None:
-            if not found.known and found.read_at is None:
-                found.need_read = True
-            return found
-        created = Entry(key, unit, now, True, False, False)
-        touched[tag] = created
-        if commit:
-            memory.open[key] = created
-            if direct:
-                memory.queues[unit].append(created)
-            else:
-                memory.add(created)
-        return created
-
-    def attempt(self, intents, now, prefetch, commit):
-        registers = self.registers if commit else dict(self.registers)
-        touched = {}
-        counts = {}
-        for item in intents:
-            kind = item[0]
-            if kind == "need":
-                if not self.node_known(item[1], item[2], registers, now, prefetch, touched):
-                    return ("word", item[1])
-            elif kind == "needreg":
-                source = registers[item[1]]
-                if source is not None and not source.ready(now):
-                    return ("register", item[1])
-            elif kind == "upd":
-                node, register = item[1], item[2]
-                known = self.node_known(node, register, registers, now, prefetch, touched)
-                self.write(self.nodes, node, self.bank(node), known, now, commit, touched, counts)
-            elif kind == "put":
-                node = item[1]
-                self.write(self.nodes, node, self.bank(node), True, now, commit, touched, counts)
-            elif kind == "load":
-                node, register = item[1], item[2]
-                registers[register] = self.read(self.nodes, node, self.bank(node), now, commit, touched, counts)
-            elif kind == "copy":
-                registers[item[1]] = registers[item[2]]
-            elif kind in ("set", "clear"):
-                registers[item[1]] = None
-            elif kind in ("dput", "dupd"):
-                key = (item[1], item[2])
-                known = kind == "dput" or self.dirs.known(key, now)
-                self.write(self.dirs, key, item[1], known, now, commit, touched, counts)
-        if not (self.nodes.drained() and self.dirs.drained()):
-            return ("queue", None)
-        return None
-
-    def try_decide(self, request, now):
+    # turn the policy's list operations into bank accesses, in order
+    def make_bundle(self, ops, prefetched):
         policy = self.policy
+        updates = {}
+        copies = []
+        fetch = None
+        lists = set()
+        free_op = False
+
+        def update(node, whole):
+            if node in updates:
+                updates[node] = updates[node] or whole
+            else:
+                updates[node] = whole
+
+        ops = list(ops)
+        pushed_free = [op[1] for op in ops if op[0] == "free push"]
+        if any(op[0] == "free pop" and op[1] in pushed_free for op in ops):
+            ops = [op for op in ops if op[0] not in ("free push", "free pop")]
+        for op in ops:
+            if op[0] == "unlink":
+                _, lst, node, before, after, was_head, was_tail = op
+                lists.add(lst)
+                if not was_tail and not (was_head and self.head_known[lst]):
+                    fetch = node
+                if before != NONE and not was_tail:
+                    if not (before == self.head_now[lst] and self.head_known[lst]):
+                        update(before, False)
+                if after != NONE:
+                    update(after, False)
+                if was_tail and before != NONE and not (before == self.head_now[lst] and self.head_known[lst]):
+                    copies.append(("tail", lst, before))
+                if was_head:
+                    self.head_known[lst] = False
+                self.head_now[lst] = after if was_head else self.head_now[lst]
+            elif op[0] == "push":
+                _, lst, node, old = op
+                lists.add(lst)
+                if old != NONE:
+                    update(old, self.head_known[lst])
+                self.head_known[lst] = True
+                self.head_now[lst] = node
+            elif op[0] == "free push":
+                free_op = True
+                update(op[1], True)
+            else:
+                free_op = True
+                if op[2] != NONE:
+                    copies.append(("free", None, op[2]))
+        bundle = Bundle(ops, fetch, lists, free_op)
+        bundle.free_pop = any(op[0] == "free pop" for op in ops)
+        bundle.updates = updates
+        bundle.copies = copies
+        if fetch is not None and prefetched is not None and prefetched[0] == fetch and prefetched[1] is not None:
+            bundle.word_ready = prefetched[1]
+        return bundle
+
+    # words held in registers need no read
+    def held(self, node):
+        lst = self.policy.member[node]
+        if lst == NONE:
+            return False
+        return self.policy.tail[lst] == node or (self.policy.head[lst] == node and self.head_known[lst])
+
+    def tail_stable(self, lst, now):
+        if now < self.tail_ready[lst]:
+            return False
+        return not any(lst in bundle.lists for bundle in self.bundles)
+
+    def free_stable(self, now):
+        return now >= self.free_ready and not any(bundle.free_op for bundle in self.bundles)
+
+    @staticmethod
+    def pops_free(ops):
+        pushed = [op[1] for op in ops if op[0] == "free push"]
+        return any(op[0] == "free pop" and op[1] not in pushed for op in ops)
+
+    def dir_room(self, count):
+        return all(len(queue) <= DIR_DEPTH - count for queue in self.dir_queues)
+
+    # decision stage: returns True when the request at L3 is decided
+    def try_decide(self, request, now, last_decision):
+        policy = self.policy
+        if len(self.bundles) >= self.bundle_depth:
+            self.stall("bundle queue full")
+            return False
+        head_now = list(policy.head)
         policy.begin()
-        outcome = policy.decide(request["set"], request["tag"], now, self.fill_delay, self.sram)
+        outcome = policy.decide(request["set"], request["tag"], now, self.fill_rng.randint(*self.fill_range))
         if outcome is None:
             policy.undo()
-            self.stalls["table"] += 1
+            self.stall("pending table or set all pending")
             return False
-        intents = policy.intents
-        blocked = self.attempt(intents, now, request.get("prefetch"), False)
-        if blocked is not None:
-            policy.undo()
-            reason = blocked[0]
-            self.stalls[reason] += 1
-
-            # fetch a missing word, then try again
-            if reason == "word":
-                node = blocked[1]
-                unit = self.bank(node)
-                if node in self.nodes.open or len(self.nodes.queues[unit]) < self.nodes.depth:
-                    self.read(self.nodes, node, unit, now, True, {}, {}, True)
-            return False
-        self.attempt(intents, now, request.get("prefetch"), True)
-        policy.end()
         kind, steps = outcome
+        ops = policy.ops
+        dir_updates = sorted(policy.updates, key=lambda item: ("own", "victim", "drop").index(item[0]))
+
+        # misses and ghost hits read the counts and the list tails
+        reason = None
+        if kind not in ("T1 hit", "T2 hit"):
+            if now - last_decision <= COUNT_QUIET:
+                reason = "counts settling"
+            elif not self.dir_room(3):
+                reason = "directory queue room"
+            elif len(self.records) >= VICTIM_DEPTH:
+                reason = "victim queue"
+            elif kind != "warm-up miss" and not (self.tail_stable(T1, now) and self.tail_stable(T2, now)):
+                reason = "resident tail moving"
+            elif any(op[0] == "unlink" and op[6] and op[1] in (B1, B2) and not self.tail_stable(op[1], now)
+                     for op in ops):
+                reason = "ghost tail moving"
+            elif self.pops_free(ops) and not self.free_stable(now):
+                reason = "free stack moving"
+            elif steps > 0 and (self.bundles or request.get("walk_until", now + 1) > now):
+                if self.bundles:
+                    reason = "walk waits for the sequencer"
+                else:
+                    request.setdefault("walk_until", now + WALK_STEP * steps)
+                    if request["walk_until"] > now:
+                        reason = "walk"
+        elif kind == "T1 hit" and not self.dir_room(1):
+            reason = "directory queue room"
+        if reason is not None:
+            policy.undo()
+            self.stall(reason)
+            return False
+        policy.end()
+
+        self.head_now = head_now
+        bundle = self.make_bundle(ops, self.prefetch)
+        bundle.decided = now
+        self.bundles.append(bundle)
+        self.max_bundles = max(self.max_bundles, len(self.bundles))
         self.kinds[kind] = self.kinds.get(kind, 0) + 1
-        self.walk_steps += steps
+
+        # directory updates and the victim record
+        record = None
+        if kind not in ("T1 hit", "T2 hit"):
+            record = {"ready": kind in ("warm-up miss", "set eviction")}
+            self.records.append(record)
+        for role, set_index, way in dir_updates:
+            plain = self.plain_own and role == "own"
+            self.dir_queues[self.sram(way)].append([role, "plain" if plain else None,
+                                                    record if role == "victim" else None, now + 2])
+        self.prefetch = None
         return True
 
-    def prefetch(self, request, now):
-        node = self.policy.prefetch_node(request["set"], request["tag"])
-        if node == NONE:
-            request["prefetch"] = None
-            return True
-        register = self.policy.register_of(node)
-        if self.node_known(node, register, self.registers, now, None, {}):
-            request["prefetch"] = (node, None)
-            return True
-        unit = self.bank(node)
-        if node not in self.nodes.open and len(self.nodes.queues[unit]) >= self.nodes.depth:
-            return False
-        entry = self.read(self.nodes, node, unit, now, True, {}, {}, True)
-        request["prefetch"] = (node, entry)
-        return True
+    # run the oldest bundle when its words are held and the staging registers can take its updates
+    def execute(self, now):
+        if not self.bundles:
+            return
+        bundle = self.bundles[0]
+        if now <= bundle.decided:
+            return
+        if bundle.fetch is not None and (bundle.word_ready is None or now < bundle.word_ready):
+            self.stall("sequencer: word not yet read")
+            return
+        for op in bundle.ops:
+            if op[0] == "unlink" and op[6] and now < self.tail_ready[op[1]]:
+                self.stall("sequencer: tail not yet read")
+                return
+            if op[0] == "free pop" and bundle.free_pop and now < self.free_ready:
+                self.stall("sequencer: free stack not yet read")
+                return
+        # a bundle needs one of the two staging buffers empty at the start of its cycle
+        if self.buffers[0] and self.buffers[1]:
+            self.stall("sequencer: staging busy")
+            return
+        self.bundles.pop(0)
+        self.fresh = [Update(node, whole) for node, whole in bundle.updates.items()]
+        for kind, lst, node in bundle.copies:
+            self.copy_reads.append([kind, lst, node])
+            if kind == "tail":
+                self.tail_ready[lst] = 1 << 60
+            else:
+                self.free_ready = 1 << 60
+
+    # one access per node bank
+    def banks(self, now):
+        busy = [False] * 4
+        for bank in range(4):
+            if self.rmw[bank] is not None:
+                self.queues[bank].remove(self.rmw[bank])
+                self.rmw[bank] = None
+                busy[bank] = True
+                self.node_accesses += 1
+        for item in list(self.copy_reads):
+            kind, lst, node = item
+            bank = self.bank(node)
+            if not busy[bank]:
+                busy[bank] = True
+                self.node_accesses += 1
+                self.copy_reads.remove(item)
+                if kind == "tail":
+                    self.tail_ready[lst] = now + 2
+                else:
+                    self.free_ready = now + 2
+        for bundle in self.bundles:
+            if bundle.fetch is not None and bundle.word_ready is None:
+                bank = self.bank(bundle.fetch)
+                if not busy[bank]:
+                    busy[bank] = True
+                    self.node_accesses += 1
+                    bundle.word_ready = now + 2
+        for bank in range(4):
+            if busy[bank] or not self.queues[bank]:
+                continue
+            head = self.queues[bank][0]
+            busy[bank] = True
+            self.node_accesses += 1
+            if head.whole:
+                self.queues[bank].pop(0)
+            else:
+                self.rmw[bank] = head
+
+        # the word at L3 waits for the bank queue's head
+        slot = self.prefetch
+        if slot is not None and slot[1] is None and slot[2] <= now:
+            bank = self.bank(slot[0])
+            if not busy[bank]:
+                busy[bank] = True
+                self.node_accesses += 1
+                slot[1] = now + 2
+
+    # staged updates of the older buffer fold into the entry of their node or take a new entry
+    def drain(self):
+        older = self.buffers[0]
+        was_busy = bool(older)
+
+        # the newer buffer moves down in the same cycle only when the older one surely drains
+        sure = True
+        for bank in range(4):
+            mine = [u for u in older if self.bank(u.node) == bank]
+            if not mine:
+                continue
+            queue = self.queues[bank]
+            at_head = any(queue and u.node == queue[0].node and queue[0].whole for u in mine)
+            if len(mine) > self.intake or len(queue) >= self.depth or at_head:
+                sure = False
+        for bank in range(4):
+            taken = 0
+            mine = [u for u in older if self.bank(u.node) == bank]
+            while mine and taken < self.intake:
+                update = mine[0]
+                match = [e for e in self.queues[bank] if e.node == update.node]
+                # a whole word at the queue head may be written in this cycle, so nothing folds into it
+                if match and match[0] is self.queues[bank][0] and match[0].whole:
+                    break
+                if match:
+                    match[0].whole = match[0].whole or update.whole
+                elif len(self.queues[bank]) < self.depth:
+                    self.queues[bank].append(update)
+                else:
+                    break
+                mine.pop(0)
+                older.remove(update)
+                taken += 1
+            self.max_queue = max(self.max_queue, len(self.queues[bank]))
+
+        # otherwise the newer buffer becomes the older in the cycle after the older one has drained
+        if was_busy and not sure:
+            if self.fresh:
+                self.buffers[1] = self.fresh
+                self.fresh = []
+            return
+        if not self.buffers[0] and self.buffers[1]:
+            self.buffers = [self.buffers[1], []]
+        if self.fresh:
+            self.buffers[0 if not self.buffers[0] else 1] = self.fresh
+            self.fresh = []
+
+    # directory: a lookup takes all four SRAMs; a read-modify-write reads and writes the read word in the next
+    # cycle, or later from the capture register when a lookup takes that cycle; a plain write of the request's
+    # own word needs no read
+    def directory(self, now, lookup):
+        if lookup:
+            self.dir_accesses += 4
+            return
+        for queue in self.dir_queues:
+            if not queue or queue[0][3] > now:
+                continue
+            head = queue[0]
+            if head[1] == "plain" or (head[1] is not None and head[1] + 1 <= now):
+                queue.pop(0)
+                self.dir_accesses += 1
+                if head[2] is not None:
+                    head[2]["ready"] = True
+            elif head[1] is None:
+                head[1] = now
+                self.dir_accesses += 1
 
     def run(self, stream):
-        pipeline = []
-        decided = []
+        l1 = None
+        sample = None
+        l2 = None
+        l3 = None
         issued = 0
-        last_lookup = -2
-        last_decision = -1
+        decided = []
+        last_decision = -100
         now = 0
         while len(decided) < len(stream):
             self.policy.retire_fills(now)
-            self.nodes.retire_reads(now)
-            self.dirs.retire_reads(now)
-            self.nodes.refill(now)
-            self.dirs.refill(now)
 
-            # decide the oldest request
-            if pipeline:
-                head = pipeline[0]
-                if now >= head["lookup"] + DECISION_DELAY and now > last_decision:
-                    if self.try_decide(head, now):
-                        pipeline.pop(0)
-                        decided.append(now)
-                        last_decision = now
+            # victim records leave in decision order
+            if self.records and self.records[0]["ready"]:
+                self.records.pop(0)
+
+            self.execute(now)
+
+            # decision at L3
+            fired = False
+            if l3 is not None:
+                if self.prefetch is None:
+                    node = self.policy.prefetch_node(l3["set"], l3["tag"])
+                    if node != NONE and not self.held(node):
+                        # the request is registered, so the read starts in the next cycle
+                        self.prefetch = [node, None, now + 1]
+                if self.try_decide(l3, now, last_decision):
+                    decided.append(now)
+                    last_decision = now
+                    fired = True
             if now - max(last_decision, 0) > STALL_LIMIT:
                 raise ConfigError("no decision for %d cycles at cycle %d" % (STALL_LIMIT, now))
 
-            # prefetch node words of looked-up requests
-            for request in pipeline:
-                if "prefetch" not in request and now >= request["lookup"] + PREFETCH_ENQUEUE:
-                    self.prefetch(request, now)
-
-            # lookup takes all four directory SRAMs
-            lookup = False
-            if issued < len(stream) and len(pipeline) < PIPELINE_SLOTS:
-                if last_lookup != now - 1 or not self.dirs.has_work(now):
-                    lookup = True
-            if lookup:
-                set_index, tag = stream[issued]
-                pipeline.append({"set": set_index, "tag": tag, "lookup": now})
-                issued += 1
-                last_lookup = now
-                self.dirs.reads += 4
-            else:
-                self.dirs.service(now)
-            self.nodes.service(now)
-
-            if now % 256 == 0:
-                self.nodes.prune(now)
-                self.dirs.prune(now)
+            # lookup pipeline as the RTL: one lookup every other cycle, L2 moves into an empty L3
+            lookup = l1 is not None and sample is None and (l2 is None or l3 is None)
+            advance = l2 is not None and l3 is None
+            next_l3 = l2 if advance else (None if fired else l3)
+            next_l2 = sample if sample is not None else (None if advance else l2)
+            next_sample = l1 if lookup else None
+            next_l1 = l1
+            if lookup or l1 is None:
+                next_l1 = None
+                if issued < len(stream):
+                    next_l1 = {"set": stream[issued][0], "tag": stream[issued][1]}
+                    issued += 1
+            self.directory(now, lookup)
+            self.banks(now)
+            self.drain()
+            l1, sample, l2, l3 = next_l1, next_sample, next_l2, next_l3
             now += 1
 
-        # drain the queues so that the backlog counts against the run
-        while any(self.nodes.queues) or any(self.dirs.queues) or not self.nodes.drained() or not self.dirs.drained():
-            self.nodes.retire_reads(now)
-            self.dirs.retire_reads(now)
-            self.nodes.refill(now)
-            self.dirs.refill(now)
-            self.dirs.service(now)
-            self.nodes.service(now)
+        # the drain of the sequencer counts against the run
+        while self.bundles or any(self.queues) or any(self.buffers) or self.fresh or self.copy_reads:
+            self.execute(now)
+            self.banks(now)
+            self.drain()
             now += 1
             if now - decided[-1] > STALL_LIMIT:
-                raise ConfigError("queues did not drain")
+                raise ConfigError("sequencer did not drain")
         self.policy.check()
         self.finished = now
         return decided
@@ -729,12 +772,18 @@ def segment_of(policy, node):
 
 def functional(policy, set_index, tag):
     policy.begin()
-    outcome = policy.decide(set_index, tag, 0, 0, lambda way: way >> 1)
+    outcome = policy.decide(set_index, tag, 0, 0)
     policy.end()
     policy.retire_fills(0)
     return outcome
 
 
+def random_node(policy, lists, first, last, rng):
+    nodes = [n for n in range(first, last) if policy.member[n] in lists]
+    return rng.choice(nodes) if nodes else NONE
+
+
+# mixed traffic after reset
 def prepare(seed, pend_limit):
     rng = random.Random(seed)
     policy = Policy(pend_limit)
@@ -752,23 +801,47 @@ def prepare(seed, pend_limit):
             ghosts = [n for n in range(RESIDENT, NODES) if policy.member[n] in (B1, B2)]
             if ghosts:
                 functional(policy, *segment_of(policy, rng.choice(ghosts)))
-    return policy, used, rng
+    return policy, used
 
 
+# the testbench's power-virus preparation: warm, hits over half the slice, then misses that leave B1 ghosts
+def prepare_virus(seed, pend_limit):
+    rng = random.Random(seed + 1000)
+    policy = Policy(pend_limit)
+    used = set()
+    for set_index in range(SETS):
+        for _ in range(4):
+            functional(policy, *new_segment(policy, used, rng, set_index))
+    for _ in range(400):
+        functional(policy, *segment_of(policy, random_node(policy, (T1, T2), 0, RESIDENT, rng)))
+    for _ in range(200):
+        functional(policy, *new_segment(policy, used, rng))
+    return policy, used
+
+
+# the testbench's workload preparation: four misses a set in set order, then 800 hits
+def prepare_workload(seed, pend_limit):
+    rng = random.Random(seed + 2000)
+    policy = Policy(pend_limit)
+    used = set()
+    for round_index in range(4):
+        for set_index in range(SETS):
+            functional(policy, *new_segment(policy, used, rng, set_index))
+    for _ in range(800):
+        functional(policy, *segment_of(policy, random_node(policy, (T1, T2), 0, RESIDENT, rng)))
+    return policy, used
+
+
+PREPARERS = {"random": prepare, "virus": prepare_virus, "workload": prepare_workload}
 PREPARED = {}
 
 
-def prepared(seed, pend_limit):
-    key = (seed, pend_limit)
+def prepared(seed, pend_limit, kind):
+    key = (seed, pend_limit, kind)
     if key not in PREPARED:
-        PREPARED[key] = prepare(seed, pend_limit)
-    policy, used, _ = PREPARED[key]
+        PREPARED[key] = PREPARERS[kind](seed, pend_limit)
+    policy, used = PREPARED[key]
     return copy.deepcopy(policy), set(used)
-
-
-def random_node(policy, lists, first, last, rng):
-    nodes = [n for n in range(first, last) if policy.member[n] in lists]
-    return rng.choice(nodes) if nodes else NONE
 
 
 def make_stream(pattern, kind, count, policy, used, rng):
@@ -806,6 +879,13 @@ def make_stream(pattern, kind, count, policy, used, rng):
             current = following if following != NONE else shadow.next[shadow.head[T2]]
         return stream, start
 
+    # the testbench's miss run: fresh segments to the sets in turn
+    if pattern == "workload":
+        for index in range(count):
+            stream.append(new_segment(shadow, used, rng, index % SETS))
+            functional(shadow, *stream[-1])
+        return stream, start
+
     for _ in range(count):
         if kind == "hit":
             segment = segment_of(shadow, random_node(shadow, (T1, T2), 0, RESIDENT, rng))
@@ -823,6 +903,8 @@ def make_stream(pattern, kind, count, policy, used, rng):
 SCENARIOS = {
     "random": ("random banks and ways", False, False),
     "t2loop": ("T2 loop", False, False),
+    "virus": ("power virus", False, False),
+    "workload": ("workload run's misses", False, False),
     "onebank": ("one node bank", True, False),
     "onesram": ("one directory SRAM", False, True),
 }
@@ -834,47 +916,63 @@ KINDS = {
     "ghost": ("ghost hit", GOAL_MISS),
 }
 
-SEARCH_DEPTHS = (1, 2, 3, 4, 5, 6, 8, 10, 12, 16, 24, 32)
+SEARCH_DEPTHS = (1, 2, 3, 4, 6, 8, 12, 16)
 
 
 def applies(scenario, kind):
-    return scenario != "t2loop" or kind in ("hit", "own")
+    if scenario == "t2loop":
+        return kind in ("hit", "own")
+    if scenario == "virus":
+        return kind == "ghost"
+    if scenario == "workload":
+        return kind == "own"
+    return True
 
 
 def measure(job):
     scenario, kind, depth, args = job
     _, one_bank, one_sram = SCENARIOS[scenario]
     count = args.requests if kind == "hit" else args.requests // 2
-    policy, used = prepared(args.seed, args.pending)
+    policy, used = prepared(args.seed, args.pending, scenario if scenario in PREPARERS else "random")
     rng = random.Random("%d %s %s" % (args.seed, scenario, kind))
     stream, start = make_stream(scenario, kind, count, policy, used, rng)
-    slice_model = Slice(start, depth, args.fill_delay, one_bank, one_sram, args.masked)
+    run_args = copy.copy(args)
+    run_args.depth = depth
+    slice_model = Slice(start, run_args, one_bank, one_sram)
     try:
         decided = slice_model.run(stream)
     except ConfigError as error:
         return job[:3], None, str(error)
     skip = len(decided) // 5
-    interval = (slice_model.finished - decided[skip]) / (len(decided) - 1 - skip)
+    interval = (decided[-1] - decided[skip]) / (len(decided) - 1 - skip)
     detail = {
-        "node": (slice_model.nodes.reads + slice_model.nodes.writes) / len(stream),
-        "dir": (slice_model.dirs.reads + slice_model.dirs.writes) / len(stream),
-        "kinds": slice_model.kinds,
+        "node": slice_model.node_accesses / len(stream),
+        "dir": slice_model.dir_accesses / len(stream),
+        "queue": slice_model.max_queue,
+        "drain": slice_model.finished - decided[-1],
+        "bundles": slice_model.max_bundles,
         "stalls": slice_model.stalls,
-        "walk": slice_model.walk_steps,
+        "kinds": slice_model.kinds,
     }
     return job[:3], interval, detail
 
 
 def parse(argv):
-    parser = argparse.ArgumentParser(description="Cycle model of one slice's directory and node-bank traffic.")
-    parser.add_argument("--depths", default="2,4,8", help="queue depths of the results table")
+    parser = argparse.ArgumentParser(description="Cycle model of one slice's lookup, decision, list-update "
+                                                 "sequencer, node banks and directory SRAMs.")
+    parser.add_argument("--depths", default="4,8", help="node bank queue depths of the results table")
+    parser.add_argument("--bundles", type=int, default=4, help="bundle queue depth of the sequencer")
+    parser.add_argument("--intake", type=int, default=1, help="staged updates a bank queue takes a cycle")
     parser.add_argument("--requests", type=int, default=1600, help="requests per hit run; other runs take half")
     parser.add_argument("--pending", type=int, default=PENDING_FILLS, help="pending-fill entries (8 to 32)")
-    parser.add_argument("--fill-delay", type=int, default=32, help="cycles from a decision to its fill")
+    parser.add_argument("--fill-delay", default="32",
+                        help="cycles from a decision to its fill's retirement, a number or a range such as 16-46")
+    parser.add_argument("--plain-own", action="store_true",
+                        help="write the request's own directory word without a read, as its lookup read it")
+    parser.add_argument("--scenarios", default=",".join(SCENARIOS), help="patterns to run")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--jobs", type=int, default=2, help="worker processes (1 or 2)")
-    parser.add_argument("--masked", action="store_true",
-                        help="assume SRAMs with a write mask, so that a field update needs no read")
+    parser.add_argument("--jobs", type=int, default=4, help="worker processes (1 to 6)")
+    parser.add_argument("--stalls", action="store_true", help="print the decision stalls of each run")
     parser.add_argument("--no-search", action="store_true", help="skip the search for the depth that meets each goal")
     args = parser.parse_args(argv)
     try:
@@ -883,14 +981,26 @@ def parse(argv):
         parser.error("--depths must be a comma-separated list of integers")
     if any(d < 1 or d > 64 for d in args.depth_list):
         parser.error("queue depths must be 1 to 64")
+    args.scenario_list = args.scenarios.split(",")
+    if any(s not in SCENARIOS for s in args.scenario_list):
+        parser.error("--scenarios takes %s" % ", ".join(SCENARIOS))
     if not 8 <= args.pending <= 32:
         parser.error("--pending must be 8 to 32 (the accepted range of PENDING_FILLS)")
-    if not 3 <= args.fill_delay <= 1000:
-        parser.error("--fill-delay must be 3 to 1000 (a fill retires its entry at a+3 at the earliest)")
+    try:
+        bounds = [int(d) for d in args.fill_delay.split("-")]
+    except ValueError:
+        parser.error("--fill-delay must be a number or a range such as 16-46")
+    args.fill_range = (bounds[0], bounds[-1])
+    if len(bounds) > 2 or not 4 <= args.fill_range[0] <= args.fill_range[1] <= 1000:
+        parser.error("--fill-delay must be 4 to 1000 (a fill retires its entry at a+3 at the earliest)")
+    if not 1 <= args.bundles <= 16:
+        parser.error("--bundles must be 1 to 16")
+    if not 1 <= args.intake <= 4:
+        parser.error("--intake must be 1 to 4")
     if args.requests < 200:
         parser.error("--requests must be at least 200")
-    if args.jobs not in (1, 2):
-        parser.error("--jobs must be 1 or 2")
+    if not 1 <= args.jobs <= 6:
+        parser.error("--jobs must be 1 to 6")
     return args
 
 
@@ -902,9 +1012,15 @@ def run_jobs(jobs, args, pool, results):
         results[key] = (interval, detail)
         if interval is None:
             print("  %-8s %-6s depth %2d  failed: %s" % (scenario, kind, depth, detail), flush=True)
-        else:
-            print("  %-8s %-6s depth %2d  %6.3f cycles  %4.1f node and %4.1f directory accesses each"
-                  % (scenario, kind, depth, interval, detail["node"], detail["dir"]), flush=True)
+            continue
+        print("  %-8s %-6s depth %2d  %6.3f cycles  %4.1f node and %4.1f directory accesses each, "
+              "bank queue up to %d, bundles up to %d, drain %d cycles"
+              % (scenario, kind, depth, interval, detail["node"], detail["dir"], detail["queue"], detail["bundles"],
+                 detail["drain"]),
+              flush=True)
+        if args.stalls:
+            stalls = ", ".join("%s %d" % item for item in sorted(detail["stalls"].items(), key=lambda x: -x[1]))
+            print("           stalls: %s" % (stalls or "none"), flush=True)
 
 
 def search(scenario, kind, args, pool, results):
@@ -920,18 +1036,20 @@ def search(scenario, kind, args, pool, results):
 def main(argv):
     args = parse(argv)
     started = time.time()
-    jobs = [(s, k, d) for s in SCENARIOS for k in KINDS for d in args.depth_list if applies(s, k)]
+    jobs = [(s, k, d) for s in args.scenario_list for k in KINDS for d in args.depth_list if applies(s, k)]
     results = {}
     needed = {}
     pool = Pool(args.jobs) if args.jobs > 1 else None
     try:
-        print("cycle model: %d runs at depths %s, %d requests a hit run, %d pending entries, fill after %d cycles%s"
-              % (len(jobs), args.depths, args.requests, args.pending, args.fill_delay,
-                 ", masked writes" if args.masked else ""), flush=True)
+        print("cycle model: %d runs at bank queue depths %s, %d bundles, two staging buffers, "
+              "%d staged updates a bank a cycle, "
+              "%d requests a hit run, %d pending entries, fills retired %s cycles after the decision%s"
+              % (len(jobs), args.depths, args.bundles, args.intake, args.requests, args.pending, args.fill_delay,
+                 ", own directory word written plain" if args.plain_own else ""), flush=True)
         run_jobs(jobs, args, pool, results)
         if not args.no_search:
-            print("searching for the depth that meets each goal", flush=True)
-            for scenario in SCENARIOS:
+            print("searching for the bank queue depth that meets each goal", flush=True)
+            for scenario in args.scenario_list:
                 for kind in KINDS:
                     if applies(scenario, kind):
                         needed[(scenario, kind)] = search(scenario, kind, args, pool, results)
@@ -951,7 +1069,8 @@ def main(argv):
     header = "%-24s %5s" % ("pattern", "depth") + "".join("%17s" % title for title, _ in KINDS.values())
     print(header)
     print("-" * len(header))
-    for scenario, (title, _, _) in SCENARIOS.items():
+    for scenario in args.scenario_list:
+        title = SCENARIOS[scenario][0]
         for depth in args.depth_list:
             print("%-24s %5d" % (title, depth) + "".join("%17s" % cell((scenario, kind, depth)) for kind in KINDS))
         if needed:

@@ -3,7 +3,7 @@
 package pre_pkg;
 
   // sizing
-  localparam int PENDING_FILLS = 16;
+  localparam int PENDING_FILLS = 8;
   localparam int SLICES = 8;
 
   // address and transaction fields

@@ -6,7 +6,7 @@ module pre_slice
 #(
   parameter int DIR_QUEUE_DEPTH = 6,
   parameter int NODE_QUEUE_DEPTH = 8,
-  parameter int MICRO_QUEUE_DEPTH = 8
+  parameter int BUNDLE_QUEUE_DEPTH = 4
 ) (
   input  logic                    clk_core,
   input  logic                    rst_core_n,
@@ -66,8 +66,6 @@ module pre_slice
   input  logic [SLICE_CHAINS-1:0] scan_in,
   output logic [SLICE_CHAINS-1:0] scan_out
 );
-
-  localparam int SEQ_COUNT_BITS = $clog2(MICRO_QUEUE_DEPTH + 1);
 
   // reset, registered at the pin
   logic                          core_rst_n;
@@ -157,16 +155,19 @@ module pre_slice
   logic                          decide_idle;
 
   // sequencer
-  micro_t [MICRO_SLOTS-1:0]      micro;
+  bundle_t                       bundle;
+  logic                          prefetch_valid;
+  logic [9:0]                    prefetch_node;
+  logic                          drop_word_ready;
+  logic                          bundle_write;
+  node_t                         prefetch_word;
+  logic                          seq_room;
   logic                          seq_empty;
-  logic                          push_only;
-  logic [3:0]                    push_lists;
-  logic                          tails_steady;
-  logic [SEQ_COUNT_BITS-1:0]     seq_free;
   ptr_t [3:0]                    tail;
   node_t [3:0]                   tail_word;
   logic [3:0]                    tail_valid;
   logic [9:0]                    free_top;
+  logic                          free_valid;
   logic                          seq_drained;
 
   // victim walk
@@ -300,9 +301,7 @@ module pre_slice
     .idle          (dir_idle)
   );
 
-  pre_slice_decide #(
-    .SEQ_DEPTH(MICRO_QUEUE_DEPTH)
-  ) u_decide (
+  pre_slice_decide u_decide (
     .clk            (clk_core),
     .rst_n          (state_rst_n),
     .l3_valid       (l3_valid),
@@ -334,16 +333,19 @@ module pre_slice
     .t2_count       (t2_count),
     .b1_count       (b1_count),
     .b2_count       (b2_count),
+    .seq_room       (seq_room),
     .seq_empty      (seq_empty),
-    .push_only      (push_only),
-    .push_lists     (push_lists),
-    .tails_steady   (tails_steady),
-    .seq_free       (seq_free),
     .tail           (tail),
     .tail_word      (tail_word),
     .tail_valid     (tail_valid),
     .free_top       (free_top),
-    .micro          (micro),
+    .free_valid     (free_valid),
+    .drop_word_ready(drop_word_ready),
+    .prefetch_word  (prefetch_word),
+    .prefetch_valid (prefetch_valid),
+    .prefetch_node  (prefetch_node),
+    .bundle_write   (bundle_write),
+    .bundle         (bundle),
     .tail_pending_t1(tail_pending_t1),
     .tail_pending_t2(tail_pending_t2),
     .walk_busy      (walk_busy),
@@ -405,21 +407,24 @@ module pre_slice
   );
 
   pre_slice_sequencer #(
-    .DEPTH     (MICRO_QUEUE_DEPTH),
+    .BUNDLES   (BUNDLE_QUEUE_DEPTH),
     .BANK_DEPTH(NODE_QUEUE_DEPTH)
   ) u_sequencer (
     .clk            (clk_core),
     .rst_n          (state_rst_n),
-    .micro          (micro),
+    .prefetch_valid (prefetch_valid),
+    .prefetch_node  (prefetch_node),
+    .drop_word_ready(drop_word_ready),
+    .prefetch_word  (prefetch_word),
+    .bundle_write   (bundle_write),
+    .bundle         (bundle),
+    .room           (seq_room),
     .empty          (seq_empty),
-    .free_slots     (seq_free),
-    .push_only      (push_only),
-    .push_lists     (push_lists),
-    .tails_steady   (tails_steady),
     .tail           (tail),
     .tail_word      (tail_word),
     .tail_valid     (tail_valid),
     .free_top_id    (free_top),
+    .free_valid     (free_valid),
     .walk_read      (walk_read),
     .walk_node      (walk_read_node),
     .walk_data_valid(walk_data_valid),

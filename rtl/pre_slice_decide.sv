@@ -3,9 +3,7 @@
 module pre_slice_decide
   import pre_pkg::*;
   import pre_slice_pkg::*;
-#(
-  parameter int SEQ_DEPTH = 8
-) (
+(
   input  logic                          clk,
   input  logic                          rst_n,
 
@@ -43,16 +41,19 @@ module pre_slice_decide
   output logic [9:0]                    b2_count,
 
   // list-update sequencer
+  input  logic                          seq_room,
   input  logic                          seq_empty,
-  input  logic                          push_only,
-  input  logic [3:0]                    push_lists,
-  input  logic                          tails_steady,
-  input  logic [$clog2(SEQ_DEPTH+1)-1:0] seq_free,
   input  ptr_t [3:0]                    tail,
   input  node_t [3:0]                   tail_word,
   input  logic [3:0]                    tail_valid,
   input  logic [9:0]                    free_top,
-  output micro_t [MICRO_SLOTS-1:0]      micro,
+  input  logic                          free_valid,
+  input  logic                          drop_word_ready,
+  input  node_t                         prefetch_word,
+  output logic                          prefetch_valid,
+  output logic [9:0]                    prefetch_node,
+  output logic                          bundle_write,
+  output bundle_t                       bundle,
 
   // victim walk
   input  logic                          tail_pending_t1,
@@ -110,9 +111,6 @@ module pre_slice_decide
   output logic                          idle
 );
 
-  // a list longer than every push that can be queued on it, plus two
-  localparam int LONG_LIST = SEQ_DEPTH + 2;
-
   typedef enum logic [2:0] {
     SOURCE_NONE = 3'd0,
     SOURCE_LRU_B1 = 3'd1,
@@ -141,8 +139,18 @@ module pre_slice_decide
   logic [9:0]  w_count;
   logic [10:0] g_count;
   logic [9:0]  free_count;
-  logic [2:0]  recent;
-  logic        seq_empty_q;
+  logic [9:0]  t1_held;
+  logic [9:0]  t2_held;
+  logic [9:0]  b1_held;
+  logic [9:0]  b2_held;
+  logic [9:0]  free_held;
+  logic        fired_delta;
+  logic signed [2:0] delta_t1_q;
+  logic signed [2:0] delta_t2_q;
+  logic signed [2:0] delta_b1_q;
+  logic signed [2:0] delta_b2_q;
+  logic signed [2:0] delta_free_q;
+  logic [1:0]  recent;
 
   // registered count comparisons
   logic [10:0] l1_sum;
@@ -182,6 +190,7 @@ module pre_slice_decide
   logic            drop_ghost;
   logic            drop_b1;
   logic            drop_b2;
+  logic            lru_is_own;
   logic [2:0]      new_way;
   logic [2:0]      evict_way;
   logic [1:0]      evict_list;
@@ -217,10 +226,9 @@ module pre_slice_decide
   logic [9:0]      ghost_node;
   logic            ghost_ok;
   logic            table_ok;
-  logic            cool;
   logic            settled;
-  logic            flowing;
-  logic [3:0]      long_lists;
+  logic            quiet;
+  logic            tails_final;
   logic            rsp_room;
   logic            vic_room;
   logic            fire;
@@ -230,23 +238,11 @@ module pre_slice_decide
   logic            record_ready;
   logic            alloc_need;
   dir_update_t [2:0] update_next;
-  micro_t [MICRO_SLOTS-1:0] micro_next;
-  logic [9:0]      t1_next;
-  logic [9:0]      t2_next;
-  logic [9:0]      b1_next;
-  logic [9:0]      b2_next;
-  logic [9:0]      free_next;
   logic signed [2:0] delta_t1;
   logic signed [2:0] delta_t2;
   logic signed [2:0] delta_b1;
   logic signed [2:0] delta_b2;
   logic signed [2:0] delta_free;
-  logic              fired_delta;
-  logic signed [2:0] delta_t1_q;
-  logic signed [2:0] delta_t2_q;
-  logic signed [2:0] delta_b1_q;
-  logic signed [2:0] delta_b2_q;
-  logic signed [2:0] delta_free_q;
 
   // lowest set bit
   function automatic logic [2:0] first_way(input logic [7:0] vector);
@@ -258,19 +254,6 @@ module pre_slice_decide
       end
     end
     return position;
-  endfunction
-
-  function automatic micro_t make_micro(input micro_kind_t kind, input logic [9:0] node, input logic [1:0] list,
-                                        input logic [9:0] location, input logic fetch, input node_t word);
-    micro_t result;
-    result.valid = 1'b1;
-    result.kind = kind;
-    result.node = node;
-    result.list = list;
-    result.location = location;
-    result.fetch = fetch;
-    result.word = word;
-    return result;
   endfunction
 
   // classify the request at L3
@@ -303,9 +286,13 @@ module pre_slice_decide
       source = SOURCE_NEW;
     end
 
-    // The set's own ghost is never the LRU entry dropped as well: |T1| + |B1| stays at most 512, so
-    // dropping from B1 leaves the B1 rule false, and the B2 rule needs all 1024 ways valid, which a
-    // set with a ghost to drop contradicts.
+    // A set eviction can bring |T1| + |B1| to 513, so the set's own ghost can be B1's tail while B1's LRU
+    // entry is dropped as well. The entry dropped is then the tail's predecessor, whose word the prefetch
+    // slot reads in place of the set ghost's. The B2 rule needs all 1024 ways valid, which a set with a
+    // ghost to drop contradicts.
+    // The rule is spelled out from the registered comparisons for a B1 drop (not taken from the source), as it
+    // steers the prefetch slot's read address.
+    lru_is_own = drop_b1 & l1_ge513 & b1_ge2 & ~tail[LIST_B1].none & (drop_word.node == tail[LIST_B1].id);
 
     class_resident = l3_valid & is_resident_hit;
     class_ghost = l3_valid & is_ghost_hit;
@@ -332,11 +319,12 @@ module pre_slice_decide
     fast = fast_named | fast_other;
     fast_list = fast_named ? list_named : list_other;
 
+    // the pending flags of both tails decide the list, so both must be final
     if (fast) begin
       victim_list = fast_list;
       victim_node = tail[fast_list].id;
       victim_word = tail_word[fast_list];
-      victim_ok = tail_valid[fast_list];
+      victim_ok = tail_valid[LIST_T1] & tail_valid[LIST_T2];
     end else begin
       victim_list = walk_list;
       victim_node = walk_node;
@@ -354,8 +342,8 @@ module pre_slice_decide
     if (class_full) begin
       case (source)
         SOURCE_LRU_B1: begin
-          ghost_node = tail[LIST_B1].id;
-          ghost_ok = tail_valid[LIST_B1];
+          ghost_node = lru_is_own ? tail_word[LIST_B1].prev.id : tail[LIST_B1].id;
+          ghost_ok = tail_valid[LIST_B1] & (drop_word_ready | ~lru_is_own);
         end
         SOURCE_LRU_B2: begin
           ghost_node = tail[LIST_B2].id;
@@ -363,6 +351,7 @@ module pre_slice_decide
         end
         SOURCE_FREE: begin
           ghost_node = drop_ghost ? drop_word.node : free_top;
+          ghost_ok = drop_ghost | free_valid;
         end
         SOURCE_NEW: begin
           ghost_node = g_count[9:0];
@@ -388,33 +377,30 @@ module pre_slice_decide
   // conditions for each class
   always_comb begin
     table_ok = pend_count < pend_limit;
-    cool = ~recent[0];
-    settled = (recent == 3'd0) & seq_empty & seq_empty_q;
-    // a miss may also go ahead while only head pushes remain queued onto lists that keep at least two
-    // other entries, as these move no tail and no free-stack entry
-    flowing = (recent == 3'd0) & push_only & tails_steady & ((push_lists & ~long_lists) == 4'd0)
-            & (int'(seq_free) >= MICRO_SLOTS);
+    // the counts and the comparisons made from them settle two cycles after a decision
+    quiet = (recent == 2'd0);
+    settled = quiet & seq_empty;
+    tails_final = tail_valid[LIST_T1] & tail_valid[LIST_T2];
     rsp_room = rsp_count != 2'd2;
     vic_room = ~vic_entry_valid[vic_tail];
     needs_entry = class_ghost | class_full | class_warm | class_setev;
 
     fire = 1'b0;
     if (class_resident) begin
-      fire = cool & rsp_room & (int'(seq_free) >= 2) & (hit_word.list == LIST_T2 || dir_room_one);
+      fire = rsp_room & seq_room & (hit_word.list == LIST_T2 || dir_room_one);
     end else if (class_warm) begin
-      fire = cool & rsp_room & vic_room & table_ok & (int'(seq_free) >= 3) & dir_room_one;
+      fire = rsp_room & vic_room & table_ok & seq_room & dir_room_one;
     end else if (class_setev) begin
-      fire = (recent == 3'd0) & rsp_room & vic_room & table_ok & ((l3_free_t1 | l3_free_t2) != 8'd0)
-           & (int'(seq_free) >= 2) & dir_room_one;
+      fire = quiet & rsp_room & vic_room & table_ok & ((l3_free_t1 | l3_free_t2) != 8'd0) & seq_room
+           & dir_room_one;
     end else if (class_full) begin
-      fire = flowing & rsp_room & vic_room & table_ok & victim_ok & ghost_ok & dir_room_three;
+      fire = quiet & rsp_room & vic_room & table_ok & victim_ok & ghost_ok & seq_room & dir_room_three;
     end else if (class_ghost) begin
-      fire = flowing & rsp_room & vic_room & table_ok & victim_ok & dir_room_three;
+      fire = quiet & rsp_room & vic_room & table_ok & victim_ok & seq_room & dir_room_three;
     end
 
     // start a walk when only the victim is missing
-    walk_start = (class_full | class_ghost) & ~fast & ~walk_busy & ~walk_done & settled & table_ok
-               & tail_valid[LIST_T1] & tail_valid[LIST_T2];
+    walk_start = (class_full | class_ghost) & ~fast & ~walk_busy & ~walk_done & settled & table_ok & tails_final;
     walk_first = any_named ? list_named : list_other;
     walk_second = any_named & any_other;
     walk_clear = fire;
@@ -425,15 +411,13 @@ module pre_slice_decide
 
   // outputs of the decision
   always_comb begin
-    automatic int slot;
-    slot = 0;
-
     response = '{port: l3_port, host_tag: l3_host_tag, frame: victim_node[8:0], hit: 1'b0};
     record = '{frame: victim_node[8:0], set: l3_set, tag: l3_tag, displaced: 1'b1,
                old_set: victim_word.set, old_tag: 9'd0};
     record_ready = 1'b0;
     update_next = '0;
-    micro_next = '0;
+    bundle = '0;
+    bundle.valid = 1'b1;
     alloc_need = 1'b0;
     alloc_frame = victim_node[8:0];
     p_load = 1'b0;
@@ -454,19 +438,26 @@ module pre_slice_decide
         delta_t1 = delta_t1 - 3'sd1;
         delta_t2 = delta_t2 + 3'sd1;
       end
-      micro_next[0] = make_micro(MICRO_UNLINK, hit_word.node, hit_word.list, 10'd0, 1'b1, '0);
-      micro_next[1] = make_micro(MICRO_PUSH, hit_word.node, LIST_T2, {l3_set, l3_hit_way}, 1'b0, '0);
+      bundle.resident_remove = 1'b1;
+      bundle.resident_list = hit_word.list[0];
+      bundle.resident_node = hit_word.node;
+      bundle.resident_fetched = 1'b1;
+      bundle.resident_push = 1'b1;
+      bundle.resident_push_list = 1'b1;
+      bundle.resident_push_node = hit_word.node;
+      bundle.resident_location = {l3_set, l3_hit_way};
     end
 
     if (class_ghost) begin
       p_load = fire;
       alloc_need = 1'b1;
-      update_next[0] = '{valid: 1'b1, set: l3_set, way: l3_hit_way, keep_tag: 1'b0,
-                         word: '{valid: 1'b1, list: LIST_T2, tag: l3_tag, node: victim_node},
-                         report: 1'b0, slot: 2'd0};
-      update_next[1] = '{valid: 1'b1, set: victim_word.set, way: victim_word.way, keep_tag: 1'b1,
+      // the victim's way goes first, so that its old tag and the record leave early
+      update_next[0] = '{valid: 1'b1, set: victim_word.set, way: victim_word.way, keep_tag: 1'b1,
                          word: '{valid: 1'b1, list: ghost_list, tag: 9'd0, node: hit_word.node},
                          report: 1'b1, slot: vic_tail};
+      update_next[1] = '{valid: 1'b1, set: l3_set, way: l3_hit_way, keep_tag: 1'b0,
+                         word: '{valid: 1'b1, list: LIST_T2, tag: l3_tag, node: victim_node},
+                         report: 1'b0, slot: 2'd0};
       if (hit_word.list == LIST_B1) begin
         delta_b1 = delta_b1 - 3'sd1;
       end else begin
@@ -480,12 +471,22 @@ module pre_slice_decide
         delta_b2 = delta_b2 + 3'sd1;
       end
       delta_t2 = delta_t2 + 3'sd1;
-      // unlink the victim first: its word is given, so the tail it exposes is read at once
-      micro_next[0] = make_micro(MICRO_UNLINK, victim_node, victim_list, 10'd0, 1'b0, victim_word);
-      micro_next[1] = make_micro(MICRO_UNLINK, hit_word.node, hit_word.list, 10'd0, 1'b1, '0);
-      micro_next[2] = make_micro(MICRO_PUSH, hit_word.node, ghost_list, {victim_word.set, victim_word.way},
-                                 1'b0, '0);
-      micro_next[3] = make_micro(MICRO_PUSH, victim_node, LIST_T2, {l3_set, l3_hit_way}, 1'b0, '0);
+      // the ghost takes the victim's way, the victim's node moves to T2
+      bundle.resident_remove = 1'b1;
+      bundle.resident_list = victim_list[0];
+      bundle.resident_node = victim_node;
+      bundle.resident_word = victim_word;
+      bundle.ghost_remove = 1'b1;
+      bundle.ghost_list = hit_word.list[0];
+      bundle.ghost_node = hit_word.node;
+      bundle.ghost_push = 1'b1;
+      bundle.ghost_push_list = ghost_list[0];
+      bundle.ghost_push_node = hit_word.node;
+      bundle.ghost_location = {victim_word.set, victim_word.way};
+      bundle.resident_push = 1'b1;
+      bundle.resident_push_list = 1'b1;
+      bundle.resident_push_node = victim_node;
+      bundle.resident_location = {l3_set, l3_hit_way};
     end
 
     if (class_warm) begin
@@ -507,12 +508,15 @@ module pre_slice_decide
           delta_b2 = delta_b2 - 3'sd1;
         end
         delta_free = delta_free + 3'sd1;
-        micro_next[slot] = make_micro(MICRO_UNLINK, drop_word.node, drop_word.list, 10'd0, 1'b1, '0);
-        slot = slot + 1;
-        micro_next[slot] = make_micro(MICRO_FREE_PUSH, drop_word.node, 2'd0, 10'd0, 1'b0, '0);
-        slot = slot + 1;
+        bundle.ghost_remove = 1'b1;
+        bundle.ghost_list = drop_word.list[0];
+        bundle.ghost_node = drop_word.node;
+        bundle.free_push = 1'b1;
+        bundle.free_node = drop_word.node;
       end
-      micro_next[slot] = make_micro(MICRO_PUSH, w_count, LIST_T1, {l3_set, new_way}, 1'b0, '0);
+      bundle.resident_push = 1'b1;
+      bundle.resident_push_node = w_count;
+      bundle.resident_location = {l3_set, new_way};
     end
 
     if (class_setev) begin
@@ -529,23 +533,29 @@ module pre_slice_decide
         delta_t2 = delta_t2 - 3'sd1;
         delta_t1 = delta_t1 + 3'sd1;
       end
-      micro_next[0] = make_micro(MICRO_UNLINK, evict_word.node, evict_list, 10'd0, 1'b1, '0);
-      micro_next[1] = make_micro(MICRO_PUSH, evict_word.node, LIST_T1, {l3_set, evict_way}, 1'b0, '0);
+      bundle.resident_remove = 1'b1;
+      bundle.resident_list = evict_list[0];
+      bundle.resident_node = evict_word.node;
+      bundle.resident_fetched = 1'b1;
+      bundle.resident_push = 1'b1;
+      bundle.resident_push_node = evict_word.node;
+      bundle.resident_location = {l3_set, evict_way};
     end
 
     if (class_full) begin
       alloc_need = 1'b1;
-      update_next[0] = '{valid: 1'b1, set: l3_set, way: new_way, keep_tag: 1'b0,
-                         word: '{valid: 1'b1, list: LIST_T1, tag: l3_tag, node: victim_node},
-                         report: 1'b0, slot: 2'd0};
-      update_next[1] = '{valid: 1'b1, set: victim_word.set, way: victim_word.way, keep_tag: 1'b1,
+      update_next[0] = '{valid: 1'b1, set: victim_word.set, way: victim_word.way, keep_tag: 1'b1,
                          word: '{valid: has_ghost, list: has_ghost ? ghost_list : 2'd0, tag: 9'd0,
                                  node: has_ghost ? ghost_node : 10'd0},
                          report: 1'b1, slot: vic_tail};
+      update_next[1] = '{valid: 1'b1, set: l3_set, way: new_way, keep_tag: 1'b0,
+                         word: '{valid: 1'b1, list: LIST_T1, tag: l3_tag, node: victim_node},
+                         report: 1'b0, slot: 2'd0};
 
-      // unlink the given tails first, so the tails they expose are read at once
-      micro_next[slot] = make_micro(MICRO_UNLINK, victim_node, victim_list, 10'd0, 1'b0, victim_word);
-      slot = slot + 1;
+      bundle.resident_remove = 1'b1;
+      bundle.resident_list = victim_list[0];
+      bundle.resident_node = victim_node;
+      bundle.resident_word = victim_word;
       if (victim_list == LIST_T1) begin
         delta_t1 = delta_t1 - 3'sd1;
       end else begin
@@ -556,25 +566,23 @@ module pre_slice_decide
       case (source)
         SOURCE_LRU_B1: begin
           delta_b1 = delta_b1 - 3'sd1;
-          update_next[2] = '{valid: 1'b1, set: tail_word[LIST_B1].set, way: tail_word[LIST_B1].way,
+          update_next[2] = '{valid: 1'b1, set: lru_is_own ? prefetch_word.set : tail_word[LIST_B1].set,
+                             way: lru_is_own ? prefetch_word.way : tail_word[LIST_B1].way,
                              keep_tag: 1'b0, word: '0, report: 1'b0, slot: 2'd0};
-          micro_next[slot] = make_micro(MICRO_UNLINK, tail[LIST_B1].id, LIST_B1, 10'd0, 1'b0,
-                                        tail_word[LIST_B1]);
-          slot = slot + 1;
+          bundle.drop = 1'b1;
+          bundle.drop_list = 1'b0;
         end
         SOURCE_LRU_B2: begin
           delta_b2 = delta_b2 - 3'sd1;
           update_next[2] = '{valid: 1'b1, set: tail_word[LIST_B2].set, way: tail_word[LIST_B2].way,
                              keep_tag: 1'b0, word: '0, report: 1'b0, slot: 2'd0};
-          micro_next[slot] = make_micro(MICRO_UNLINK, tail[LIST_B2].id, LIST_B2, 10'd0, 1'b0,
-                                        tail_word[LIST_B2]);
-          slot = slot + 1;
+          bundle.drop = 1'b1;
+          bundle.drop_list = 1'b1;
         end
         SOURCE_FREE: begin
           if (!drop_ghost) begin
             delta_free = delta_free - 3'sd1;
-            micro_next[slot] = make_micro(MICRO_FREE_POP, free_top, 2'd0, 10'd0, 1'b0, '0);
-            slot = slot + 1;
+            bundle.free_pop = 1'b1;
           end
         end
         default: begin
@@ -588,13 +596,15 @@ module pre_slice_decide
       if (drop_b2) begin
         delta_b2 = delta_b2 - 3'sd1;
       end
+      // with the set ghost at B1's tail, the drop takes it and the unlink takes the LRU entry behind it
       if (drop_ghost) begin
-        micro_next[slot] = make_micro(MICRO_UNLINK, drop_word.node, drop_word.list, 10'd0, 1'b1, '0);
-        slot = slot + 1;
+        bundle.ghost_remove = 1'b1;
+        bundle.ghost_list = drop_word.list[0];
+        bundle.ghost_node = lru_is_own ? tail_word[LIST_B1].prev.id : drop_word.node;
         if (source != SOURCE_FREE) begin
           delta_free = delta_free + 3'sd1;
-          micro_next[slot] = make_micro(MICRO_FREE_PUSH, drop_word.node, 2'd0, 10'd0, 1'b0, '0);
-          slot = slot + 1;
+          bundle.free_push = 1'b1;
+          bundle.free_node = drop_word.node;
         end
       end
 
@@ -605,61 +615,59 @@ module pre_slice_decide
         end else begin
           delta_b2 = delta_b2 + 3'sd1;
         end
-        micro_next[slot] = make_micro(MICRO_PUSH, ghost_node, ghost_list, {victim_word.set, victim_word.way},
-                                      1'b0, '0);
-        slot = slot + 1;
+        bundle.ghost_push = 1'b1;
+        bundle.ghost_push_list = ghost_list[0];
+        bundle.ghost_push_node = ghost_node;
+        bundle.ghost_location = {victim_word.set, victim_word.way};
       end
       delta_t1 = delta_t1 + 3'sd1;
-      micro_next[slot] = make_micro(MICRO_PUSH, victim_node, LIST_T1, {l3_set, new_way}, 1'b0, '0);
+      bundle.resident_push = 1'b1;
+      bundle.resident_push_node = victim_node;
+      bundle.resident_location = {l3_set, new_way};
     end
-  
-    // each count changes by a small delta, added once
-    t1_next = t1_count + 10'(delta_t1_q);
-    t2_next = t2_count + 10'(delta_t2_q);
-    b1_next = b1_count + 10'(delta_b1_q);
-    b2_next = b2_count + 10'(delta_b2_q);
-    free_next = free_count + 10'(delta_free_q);
   end
+
+  // The deltas of a decision are registered at its edge and added to the held counts a cycle later, so the
+  // adders stay off the decision path; the counts seen by every reader include the registered deltas, so they
+  // are current one edge after the decision.
+  assign t1_count = t1_held + (fired_delta ? 10'(delta_t1_q) : 10'd0);
+  assign t2_count = t2_held + (fired_delta ? 10'(delta_t2_q) : 10'd0);
+  assign b1_count = b1_held + (fired_delta ? 10'(delta_b1_q) : 10'd0);
+  assign b2_count = b2_held + (fired_delta ? 10'(delta_b2_q) : 10'd0);
+  assign free_count = free_held + (fired_delta ? 10'(delta_free_q) : 10'd0);
 
   // policy state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      t1_held <= '0;
+      t2_held <= '0;
+      b1_held <= '0;
+      b2_held <= '0;
+      free_held <= '0;
       fired_delta <= 1'b0;
       delta_t1_q <= '0;
       delta_t2_q <= '0;
       delta_b1_q <= '0;
       delta_b2_q <= '0;
       delta_free_q <= '0;
-      t1_count <= '0;
-      t2_count <= '0;
-      b1_count <= '0;
-      b2_count <= '0;
       w_count <= '0;
       g_count <= 11'(RESIDENT_NODES);
-      free_count <= '0;
       recent <= '0;
-      seq_empty_q <= 1'b0;
       update <= '0;
-      micro <= '0;
     end else begin
-      recent <= {recent[1:0], fire};
-      seq_empty_q <= seq_empty;
+      recent <= {recent[0], fire};
       update <= fire ? update_next : '0;
-      micro <= fire ? micro_next : '0;
-      // apply the count changes one cycle after the decision; no decision reads them earlier
       fired_delta <= fire;
       delta_t1_q <= delta_t1;
       delta_t2_q <= delta_t2;
       delta_b1_q <= delta_b1;
       delta_b2_q <= delta_b2;
       delta_free_q <= delta_free;
-      if (fired_delta) begin
-        t1_count <= t1_next;
-        t2_count <= t2_next;
-        b1_count <= b1_next;
-        b2_count <= b2_next;
-        free_count <= free_next;
-      end
+      t1_held <= t1_count;
+      t2_held <= t2_count;
+      b1_held <= b1_count;
+      b2_held <= b2_count;
+      free_held <= free_count;
       if (fire) begin
         if (class_warm) begin
           w_count <= w_count + 10'd1;
@@ -681,7 +689,6 @@ module pre_slice_decide
       total_ge1024 <= 1'b0;
       total_ge1025 <= 1'b0;
       b1_ge1 <= 1'b0;
-      long_lists <= '0;
       t1_any <= 1'b0;
       t2_any <= 1'b0;
       b1_ge2 <= 1'b0;
@@ -695,8 +702,6 @@ module pre_slice_decide
       total_ge1025 <= ({1'b0, l1_sum} + {1'b0, l2_sum}) >= 12'(RESIDENT_NODES + GHOST_NODES + 1);
       t1_any <= t1_count != 10'd0;
       t2_any <= t2_count != 10'd0;
-      long_lists <= {int'(b2_count) >= LONG_LIST, int'(b1_count) >= LONG_LIST, int'(t2_count) >= LONG_LIST,
-                     int'(t1_count) >= LONG_LIST};
       b1_ge1 <= b1_count >= 10'd1;
       b1_ge2 <= b1_count >= 10'd2;
       free_ge1 <= free_count >= 10'd1;
@@ -789,6 +794,14 @@ module pre_slice_decide
     end
   end
 
-  assign idle = (rsp_count == 2'd0) & (vic_entry_valid == 4'd0) & (update == '0) & (micro == '0);
+  assign idle = (rsp_count == 2'd0) & (vic_entry_valid == 4'd0) & (update == '0);
+
+  // the sequencer queues the bundle at the decision's edge
+  assign bundle_write = fire;
+
+  // the node that the request at L3 would unlink from the middle of a list, read before its decision
+  assign prefetch_valid = l3_valid & (l3_hit_any | (~l3_invalid_any & l3_ghost_any));
+  assign prefetch_node = l3_hit_any ? l3_hit_word.node
+                       : (lru_is_own ? tail_word[LIST_B1].prev.id : l3_ghost_word.node);
 
 endmodule

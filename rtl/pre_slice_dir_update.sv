@@ -49,6 +49,7 @@ module pre_slice_dir_update
   logic [3:0]                   reading;
   logic [3:0]                   captured;
   logic [3:0][63:0]             capture;
+  logic [3:0][63:0]             old_word;
   logic [3:0]                   pop;
   dir_update_t [3:0][DEPTH-1:0] queue_next;
   logic [3:0][1:0]              push_number;
@@ -110,11 +111,19 @@ module pre_slice_dir_update
     end
   end
 
+  // The write of a read-modify-write takes the read word straight from the SRAM in the cycle after the read,
+  // so an update holds the SRAM for two cycles. A lookup in that cycle leaves the word in the capture register.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      old_word[k] = captured[k] ? capture[k] : sram_rdata[k];
+    end
+  end
+
   // choose each SRAM's access: initialisation, lookup, queued write, queued read
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       head = queue[k][0];
-      old_tag = head.way[0] ? capture[k][50:42] : capture[k][18:10];
+      old_tag = head.way[0] ? old_word[k][50:42] : old_word[k][18:10];
       new_way = head.word;
       if (head.keep_tag) begin
         new_way.tag = old_tag;
@@ -124,7 +133,7 @@ module pre_slice_dir_update
       sram_enable[k] = 1'b0;
       sram_write[k] = 1'b0;
       sram_addr[k] = head.set;
-      sram_wdata[k] = head.way[0] ? {new_slot, capture[k][31:0]} : {capture[k][63:32], new_slot};
+      sram_wdata[k] = head.way[0] ? {new_slot, old_word[k][31:0]} : {old_word[k][63:32], new_slot};
       pop[k] = 1'b0;
       report_valid[k] = 1'b0;
       report_slot[k] = head.slot;
@@ -138,7 +147,7 @@ module pre_slice_dir_update
       end else if (lookup_issue) begin
         sram_enable[k] = 1'b1;
         sram_addr[k] = lookup_set;
-      end else if (captured[k]) begin
+      end else if (captured[k] || reading[k]) begin
         sram_enable[k] = 1'b1;
         sram_write[k] = 1'b1;
         pop[k] = 1'b1;
@@ -159,9 +168,9 @@ module pre_slice_dir_update
       capture <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        // take the read word one edge after the queued read
+        // hold the read word when a lookup or initialisation takes the SRAM in the write cycle
         reading[k] <= sram_enable[k] & ~sram_write[k] & ~lookup_issue & ~init_write;
-        if (reading[k]) begin
+        if (reading[k] && !pop[k]) begin
           captured[k] <= 1'b1;
           capture[k] <= sram_rdata[k];
         end else if (pop[k]) begin

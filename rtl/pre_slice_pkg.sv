@@ -51,26 +51,34 @@ package pre_slice_pkg;
     logic [9:0] location;
   } node_update_t;
 
-  // list micro-operations
-  typedef enum logic [1:0] {
-    MICRO_UNLINK = 2'd0,
-    MICRO_PUSH = 2'd1,
-    MICRO_FREE_PUSH = 2'd2,
-    MICRO_FREE_POP = 2'd3
-  } micro_kind_t;
-
+  // list changes of one decision: an unlink from each side, the ghost list's LRU drop, a push onto each
+  // side and the free stack; list fields select T1 or T2 on the resident side and B1 or B2 on the ghost side
   typedef struct packed {
-    logic        valid;
-    micro_kind_t kind;
-    logic [9:0]  node;
-    logic [1:0]  list;
-    logic [9:0]  location;
-    logic        fetch;
-    node_t       word;
-  } micro_t;
+    logic       valid;
+    logic       resident_remove;
+    logic       resident_list;
+    logic [9:0] resident_node;
+    logic       resident_fetched;
+    node_t      resident_word;
+    logic       ghost_remove;
+    logic       ghost_list;
+    logic [9:0] ghost_node;
+    logic       drop;
+    logic       drop_list;
+    logic       resident_push;
+    logic       resident_push_list;
+    logic [9:0] resident_push_node;
+    logic [9:0] resident_location;
+    logic       ghost_push;
+    logic       ghost_push_list;
+    logic [9:0] ghost_push_node;
+    logic [9:0] ghost_location;
+    logic       free_push;
+    logic [9:0] free_node;
+    logic       free_pop;
+  } bundle_t;
 
   localparam ptr_t PTR_NONE = '{none: 1'b1, id: 10'd0};
-  localparam int MICRO_SLOTS = 6;
 
   // apply one field update to a node word when it names that node
   function automatic node_t apply_update(input node_t word, input logic [9:0] node,

@@ -4,25 +4,30 @@ module pre_slice_sequencer
   import pre_pkg::*;
   import pre_slice_pkg::*;
 #(
-  parameter int DEPTH = 8,
+  parameter int BUNDLES = 4,
   parameter int BANK_DEPTH = 8
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
 
-  // micro-operations of the last decision, in order
-  input  micro_t [MICRO_SLOTS-1:0]      micro,
-  output logic                          empty,
-  output logic [$clog2(DEPTH+1)-1:0]    free_slots,
-  output logic                          push_only,
-  output logic [3:0]                    push_lists,
-  output logic                          tails_steady,
+  // node that the request at L3 would unlink
+  input  logic                          prefetch_valid,
+  input  logic [9:0]                    prefetch_node,
+  output logic                          drop_word_ready,
+  output node_t                         prefetch_word,
 
-  // list ends
+  // bundle of the decision in this cycle
+  input  logic                          bundle_write,
+  input  bundle_t                       bundle,
+  output logic                          room,
+  output logic                          empty,
+
+  // list ends for the decision
   output ptr_t [3:0]                    tail,
   output node_t [3:0]                   tail_word,
   output logic [3:0]                    tail_valid,
   output logic [9:0]                    free_top_id,
+  output logic                          free_valid,
 
   // node reads for the victim walk
   input  logic                          walk_read,
@@ -40,10 +45,19 @@ module pre_slice_sequencer
   output logic                          drained
 );
 
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int COUNT_BITS = $clog2(BUNDLES + 1);
   localparam int BANK_COUNT_BITS = $clog2(BANK_DEPTH + 1);
-  localparam int INDEX_BITS = 2;
   localparam int QUEUE_POINTER_BITS = $clog2(BANK_DEPTH);
+  localparam int SLOTS = 7;
+
+  // staging slots of one bundle's updates
+  localparam int SLOT_RESIDENT_PREV = 0;
+  localparam int SLOT_RESIDENT_NEXT = 1;
+  localparam int SLOT_RESIDENT_PUSH = 2;
+  localparam int SLOT_GHOST_PREV = 3;
+  localparam int SLOT_GHOST_NEXT = 4;
+  localparam int SLOT_GHOST_PUSH = 5;
+  localparam int SLOT_FREE = 6;
 
   // state of a register copy of a node word
   typedef enum logic [1:0] {
@@ -57,295 +71,607 @@ module pre_slice_sequencer
     CLIENT_TAIL = 2'd0,
     CLIENT_FREE = 2'd1,
     CLIENT_WALK = 2'd2,
-    CLIENT_SLOT = 2'd3
+    CLIENT_WORD = 2'd3
   } client_t;
 
-  // operation queue
-  micro_t [DEPTH-1:0]               slot;
-  logic [DEPTH-1:0]                 slot_valid;
-  logic [DEPTH-1:0]                 slot_word_valid;
-  logic [DEPTH-1:0]                 slot_reading;
-  logic [COUNT_BITS-1:0]            count;
+  // one list following a bundle
+  typedef struct packed {
+    ptr_t         head;
+    node_t        head_word;
+    logic         head_known;
+    ptr_t         tail;
+    node_t        tail_word;
+    copy_t        tail_state;
+    logic         moved;
+    logic         loaded;
+    node_update_t prev_update;
+    node_update_t next_update;
+    node_update_t displaced;
+  } list_result_t;
 
   // list ends and the free stack
-  ptr_t [3:0]                       head;
-  node_t [3:0]                      head_word;
-  logic [3:0]                       head_known;
-  node_t [3:0]                      head_word_exec;
-  node_t [3:0]                      head_word_next;
-  logic [3:0]                       head_known_next;
-  logic [3:0]                       head_touched;
-  ptr_t                             free_top;
+  ptr_t [3:0]                         head;
+  node_t [3:0]                        head_word;
+  logic [3:0]                         head_known;
   // keep synthesis from re-encoding these flags as state machines, which multiplies their logic
   (* fsm_encoding = "none" *) copy_t [3:0] tail_state;
-  ptr_t                             free_next;
+  logic [3:0]                         tail_moved;
+  ptr_t                               free_top;
+  ptr_t                               free_next;
   (* fsm_encoding = "none" *) copy_t free_state;
-  logic                             walk_pending;
-  logic [9:0]                       walk_request;
 
-  // node bank queues and reads
+  // word of the node at L3
+  logic                               slot_busy;
+  logic [9:0]                         slot_node;
+  logic                               slot_word_valid;
+  node_t                              slot_word;
+
+  // bundle queue, oldest in entry 0
+  bundle_t [BUNDLES-1:0]              entry;
+  node_t [BUNDLES-1:0]                entry_word;
+  (* fsm_encoding = "none" *) copy_t [BUNDLES-1:0] entry_state;
+  logic [COUNT_BITS-1:0]              count;
+
+  // updates of the last bundle, bank queues and reads in flight
+  // staging buffers: 0 holds the older bundle's updates, 1 the newer one's
+  node_update_t [1:0][SLOTS-1:0]      staged;
   node_update_t [3:0][BANK_DEPTH-1:0] queue;
-  logic [3:0][BANK_COUNT_BITS-1:0]  queue_count;
-  logic [3:0]                       rmw;
-  logic [3:0]                       fetch_valid;
-  client_t [3:0]                    fetch_client;
-  logic [3:0][INDEX_BITS-1:0]       fetch_index;
-  logic [3:0][9:0]                  fetch_node;
-
-  // next-state signals
-  // the valid and fetch flags of the executing entry are not needed
-  /* verilator lint_off UNUSEDSIGNAL */
-  micro_t                           current;
-  logic [9:0]                       current_head;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic                             execute;
-  logic                             bank_room;
-  node_update_t                     update0;
-  node_update_t                     update1;
-  node_update_t [1:0]               staged;
-  node_update_t                     queued_match;
-  node_update_t [3:0][BANK_DEPTH-1:0] queue_next;
-  logic [3:0][BANK_COUNT_BITS-1:0]  queue_count_next;
+  logic [3:0][BANK_COUNT_BITS-1:0]    queue_count;
   logic [3:0][QUEUE_POINTER_BITS-1:0] queue_read;
   logic [3:0][QUEUE_POINTER_BITS-1:0] queue_write;
+  logic [3:0]                         rmw;
+  logic [3:0]                         fetch_valid;
+  client_t [3:0]                      fetch_client;
+  logic [3:0][1:0]                    fetch_index;
+  logic [3:0][9:0]                    fetch_node;
+  logic                               walk_pending;
+  logic [9:0]                         walk_request;
+
+  // next-state signals
+  bundle_t                            current;
+  logic                               current_fetch;
+  logic                               incoming_fetch;
+  logic [9:0]                         incoming_fetch_node;
+  logic                               ready;
+  logic                               execute;
+  logic [SLOTS-1:0]                   taken;
+  logic [1:0]                         buffer_busy;
+  logic [1:0]                         busy_next;
+  logic                               drain_sure;
+  logic                               staging_room;
+  list_result_t [3:0]                 result;
+  node_update_t [SLOTS-1:0]           made;
+  node_update_t [SLOTS-1:0]           made_last;
+  node_t                              current_word;
+  ptr_t [3:0]                         head_next;
+  node_t [3:0]                        head_word_next;
+  logic [3:0]                         head_known_next;
+  ptr_t [3:0]                         tail_next;
+  node_t [3:0]                        tail_word_exec;
+  copy_t [3:0]                        tail_state_exec;
+  node_t [3:0]                        tail_word_next;
+  copy_t [3:0]                        tail_state_next;
+  ptr_t                               free_top_next;
+  ptr_t                               free_next_exec;
+  copy_t                              free_state_exec;
+  ptr_t                               free_next_next;
+  copy_t                              free_state_next;
+  logic [3:0]                         expose;
+  logic [3:0][9:0]                    expose_node;
+  node_t [3:0]                        fetched;
+  logic [3:0]                         issue;
+  logic [3:0]                         issue_other;
+  client_t [3:0]                      issue_client;
+  logic [3:0][1:0]                    issue_index;
+  logic [3:0][9:0]                    issue_node;
+  logic [3:0]                         issue_expose;
+  logic [3:0][BUNDLES-1:0]            issue_entry;
+  logic [3:0]                         issue_slot;
+  logic [3:0]                         pop;
+  logic [3:0]                         start_rmw;
+  node_update_t [3:0]                 queue_head;
+  node_update_t [3:0][BANK_DEPTH-1:0] queue_next;
+  logic [3:0][BANK_COUNT_BITS-1:0]    queue_count_next;
   logic [3:0][QUEUE_POINTER_BITS-1:0] queue_write_next;
-  node_update_t [3:0]               queue_head;
-  ptr_t [3:0]                       head_next;
-  ptr_t [3:0]                       tail_next;
-  node_t [3:0]                      tail_word_exec;
-  copy_t [3:0]                      tail_state_exec;
-  node_t [3:0]                      tail_word_next;
-  copy_t [3:0]                      tail_state_next;
-  logic [3:0]                       tail_touched;
-  ptr_t                             free_top_next;
-  ptr_t                             free_next_exec;
-  copy_t                            free_state_exec;
-  ptr_t                             free_next_next;
-  copy_t                            free_state_next;
-  logic                             free_touched;
-  micro_t [DEPTH-1:0]               slot_next;
-  logic [DEPTH-1:0]                 slot_word_valid_next;
-  logic [DEPTH-1:0]                 slot_reading_next;
-  logic                             walk_pending_next;
-  node_t [3:0]                      fetched;
-  logic [3:0]                       issue;
-  client_t [3:0]                    issue_client;
-  logic [3:0][INDEX_BITS-1:0]       issue_index;
-  logic [3:0][DEPTH-1:0]            issue_slot;
-  logic [3:0][9:0]                  issue_node;
-  logic [3:0]                       pop;
-  logic [3:0]                       start_rmw;
-  logic [COUNT_BITS-1:0]            push_count;
-  logic                             tail_moved;
-  logic                             early_tail;
-  logic [9:0]                       early_node;
-  logic [3:0]                       early_issue;
-  logic [DEPTH-1:0]                 push_slot;
-  micro_t [DEPTH-1:0]               push_micro;
+  logic [3:0]                         bank_take;
+  logic [3:0][BANK_DEPTH-1:0]         bank_match;
+  logic [SLOTS-1:0][3:0][BANK_DEPTH-1:0] slot_match;
+  logic [3:0][SLOTS-1:0]              bank_select;
+  logic [3:0][2:0]                    bank_slot;
+  node_update_t [3:0]                 bank_update;
+  logic                               slot_want;
+  logic                               slot_request;
+  logic [9:0]                         slot_request_node;
+  logic                               slot_busy_next;
+  logic                               slot_issue;
+  logic [9:0]                         slot_node_next;
+  logic                               slot_word_valid_next;
+  node_t                              slot_word_next;
+  node_t [BUNDLES-1:0]                entry_word_next;
+  copy_t [BUNDLES-1:0]                entry_state_next;
+  node_t                              incoming_word;
+  copy_t                              incoming_state;
+  logic                               walk_pending_next;
+  logic [3:0]                         touched;
+  logic [3:0]                         tail_arrive;
+  logic [3:0][1:0]                    tail_bank;
+  logic                               free_touched;
 
-  assign current = slot[0];
-  assign current_head = head[current.list].id;
-
-  // Apply this cycle's updates to a held word. The node compares run against the operation's own
-  // fields, beside the execute decision, so they do not wait for the updates to be formed.
-  function automatic node_t snoop(input node_t word, input logic [9:0] node);
-    node_t result;
-    logic  hit0;
-    logic  hit1;
-    hit0 = update0.valid && ((current.kind == MICRO_UNLINK) ? (node == current.word.prev.id) : (node == current.node));
-    hit1 = update1.valid && ((current.kind == MICRO_UNLINK) ? (node == current.word.next.id) : (node == current_head));
-    result = word;
-    if (hit0) begin
-      result = apply_update(word, update0.node, update0);
+  // the one update among several that names a node; updates of one bundle name distinct nodes
+  function automatic node_t apply_made(input node_t word, input logic [9:0] node,
+                                       input node_update_t [SLOTS-1:0] update);
+    node_update_t chosen;
+    chosen = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (update[s].valid && update[s].node == node) begin
+        chosen = chosen | update[s];
+      end
     end
-    if (hit1) begin
-      result = apply_update(word, update1.node, update1);
-    end
-    return result;
+    return apply_update(word, node, chosen);
   endfunction
-  assign free_top_id = free_top.id;
-  assign empty = (count == '0);
-  assign free_slots = COUNT_BITS'(DEPTH) - count;
 
-  // a micro-operation may add two entries to any bank, behind the two staged ones
-  always_comb begin
-    bank_room = 1'b1;
-    for (int b = 0; b < 4; b++) begin
-      automatic int waiting = int'(queue_count[b]);
-      for (int u = 0; u < 2; u++) begin
-        if (staged[u].valid && staged[u].node[1:0] == 2'(b)) begin
-          waiting = waiting + 1;
+  // valid flags of a staging buffer
+  function automatic logic [SLOTS-1:0] slot_valid(input node_update_t [SLOTS-1:0] buffer);
+    logic [SLOTS-1:0] valid;
+    for (int s = 0; s < SLOTS; s++) begin
+      valid[s] = buffer[s].valid;
+    end
+    return valid;
+  endfunction
+
+  // lists that a bundle changes
+  function automatic logic [3:0] lists_of(input bundle_t b);
+    logic [3:0] lists;
+    lists = '0;
+    if (b.valid) begin
+      if (b.resident_remove) begin
+        lists[{1'b0, b.resident_list}] = 1'b1;
+      end
+      if (b.resident_push) begin
+        lists[{1'b0, b.resident_push_list}] = 1'b1;
+      end
+      if (b.ghost_remove) begin
+        lists[{1'b1, b.ghost_list}] = 1'b1;
+      end
+      if (b.drop) begin
+        lists[{1'b1, b.drop_list}] = 1'b1;
+      end
+      if (b.ghost_push) begin
+        lists[{1'b1, b.ghost_push_list}] = 1'b1;
+      end
+    end
+    return lists;
+  endfunction
+
+  // One list's part of a bundle: the drop of its tail, the unlink of one node, then the push of one node.
+  // Heads and tails are recognised by node number, so a tail's next is never written and never read.
+  function automatic list_result_t edit_list(input ptr_t head_in, input node_t head_word_in,
+                                             input logic head_known_in, input ptr_t tail_in,
+                                             input node_t tail_word_in, input copy_t tail_state_in,
+                                             input logic drop_here, input logic remove_here,
+                                             input logic [9:0] remove_node, input node_t remove_word,
+                                             input logic push_here, input logic [9:0] push_node,
+                                             input logic [9:0] location);
+    list_result_t r;
+    node_t        word;
+    ptr_t         previous;
+    ptr_t         following;
+    ptr_t         pushed;
+    node_t        pushed_word;
+    logic         at_head;
+    logic         at_tail;
+    logic         follows_last;
+    logic         repush;
+    logic         prev_at_head;
+
+    r.head = head_in;
+    r.head_word = head_word_in;
+    r.head_known = head_known_in;
+    r.tail = tail_in;
+    r.tail_word = tail_word_in;
+    r.tail_state = tail_state_in;
+    r.moved = 1'b0;
+    r.loaded = 1'b0;
+    r.prev_update = '0;
+    r.next_update = '0;
+    r.displaced = '0;
+
+    // drop the tail; a list of one empties
+    if (drop_here) begin
+      r.tail = tail_word_in.prev;
+      r.moved = 1'b1;
+      if (tail_word_in.prev.none) begin
+        r.head = PTR_NONE;
+        r.head_known = 1'b0;
+      end
+    end
+
+    // unlink a node from anywhere; the word of a held head is its register
+    word = (head_known_in && !head_in.none && head_in.id == remove_node) ? head_word_in : remove_word;
+    previous = word.prev;
+    following = word.next;
+    at_head = !r.head.none && r.head.id == remove_node;
+    // compare with the tail before and after a drop, then choose
+    at_tail = drop_here ? (!tail_word_in.prev.none && tail_word_in.prev.id == remove_node)
+                        : (!tail_in.none && tail_in.id == remove_node);
+    follows_last = drop_here ? (!tail_word_in.prev.none && tail_word_in.prev.id == following.id)
+                             : (!tail_in.none && tail_in.id == following.id);
+    // a drop only empties the head, so the old head serves this compare
+    prev_at_head = !head_in.none && head_in.id == previous.id;
+    repush = remove_here && push_here && at_head && push_node == remove_node;
+    if (remove_here && !repush) begin
+      if (at_head) begin
+        r.head = at_tail ? PTR_NONE : following;
+        r.head_known = 1'b0;
+      end else if (r.head_known && prev_at_head) begin
+        r.head_word.next = at_tail ? PTR_NONE : following;
+      end else if (!at_tail) begin
+        r.prev_update = '{valid: 1'b1, node: previous.id, write_prev: 1'b0, write_next: 1'b1,
+                          write_location: 1'b0, prev: PTR_NONE, next: following, location: 10'd0};
+      end
+      if (at_tail) begin
+        r.tail = previous;
+        r.moved = 1'b1;
+      end else begin
+        r.next_update = '{valid: 1'b1, node: following.id, write_prev: 1'b1, write_next: 1'b0,
+                          write_location: 1'b0, prev: previous, next: PTR_NONE, location: 10'd0};
+        if (follows_last) begin
+          r.tail_state = COPY_NEED;
         end
       end
-      if (waiting > BANK_DEPTH - 2) begin
-        bank_room = 1'b0;
+    end
+
+    // A new tail, or a tail whose word this bundle changes, is read again; a held head's word arrives from its
+    // register. Copying it here instead would put the whole bundle stage in front of the tail word.
+    if (r.moved) begin
+      r.tail_state = r.tail.none ? COPY_VALID : COPY_NEED;
+    end
+
+    // push onto the head; the displaced head is written whole when its word is held
+    pushed = '{none: 1'b0, id: push_node};
+    pushed_word = '{prev: PTR_NONE, next: r.head, set: location[9:3], way: location[2:0]};
+    if (repush) begin
+      r.head_word = '{prev: PTR_NONE, next: at_tail ? PTR_NONE : following, set: location[9:3], way: location[2:0]};
+      r.head_known = 1'b1;
+      if (at_tail) begin
+        r.tail_state = COPY_NEED;
+      end
+    end else if (push_here) begin
+      if (r.head.none) begin
+        r.tail = pushed;
+        r.tail_word = pushed_word;
+        r.tail_state = COPY_VALID;
+        r.moved = 1'b1;
+        r.loaded = 1'b1;
+      end else begin
+        if (r.head_known) begin
+          r.displaced = '{valid: 1'b1, node: r.head.id, write_prev: 1'b1, write_next: 1'b1, write_location: 1'b1,
+                          prev: pushed, next: r.head_word.next, location: {r.head_word.set, r.head_word.way}};
+        end else begin
+          r.displaced = '{valid: 1'b1, node: r.head.id, write_prev: 1'b1, write_next: 1'b0, write_location: 1'b0,
+                          prev: pushed, next: PTR_NONE, location: 10'd0};
+          if (r.prev_update.valid && prev_at_head) begin
+            r.displaced.write_next = 1'b1;
+            r.displaced.next = r.prev_update.next;
+            r.prev_update.valid = 1'b0;
+          end
+          if (r.next_update.valid && at_head) begin
+            r.next_update.valid = 1'b0;
+          end
+        end
+        if (r.tail == r.head) begin
+          r.tail_state = COPY_NEED;
+        end
+      end
+      r.head = pushed;
+      r.head_word = pushed_word;
+      r.head_known = 1'b1;
+    end
+    return r;
+  endfunction
+
+  assign incoming_fetch = (bundle.resident_remove & bundle.resident_fetched) | bundle.ghost_remove;
+  assign incoming_fetch_node = bundle.ghost_remove ? bundle.ghost_node : bundle.resident_node;
+
+  // The decision's bundle is queued at its own edge, so it runs in the next cycle from entry 0 with no select
+  // in front of the bundle stage.
+  assign current = entry[0];
+  assign current_fetch = (current.resident_remove & current.resident_fetched) | current.ghost_remove;
+
+  // Held words take the last bundle's updates one cycle late, which keeps the list edit out of their inputs.
+  // The bundle now running sees them through this bypass.
+  assign current_word = apply_made(entry_word[0], current.ghost_remove ? current.ghost_node : current.resident_node,
+                                   made_last);
+
+  // run the oldest bundle once its words are held and a staging buffer is free
+  always_comb begin
+    ready = (count != '0) && (!current_fetch || entry_state[0] == COPY_VALID);
+    if (current.resident_remove && current.resident_fetched == 1'b0
+        && tail_state[{1'b0, current.resident_list}] != COPY_VALID) begin
+      ready = 1'b0;
+    end
+    if (current.drop && tail_state[{1'b1, current.drop_list}] != COPY_VALID) begin
+      ready = 1'b0;
+    end
+    if (current.free_pop && free_state != COPY_VALID) begin
+      ready = 1'b0;
+    end
+    execute = ready & staging_room;
+  end
+
+  // Two staging buffers, the older one drained first. The newer buffer moves down in the same cycle only when
+  // the older one surely drains: one update per bank, queue room and no update for a queue head being written.
+  // Otherwise it moves in the cycle after, so that the bank takes do not steer the whole of both buffers.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      buffer_busy[k] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        buffer_busy[k] = buffer_busy[k] | staged[k][s].valid;
+      end
+    end
+    drain_sure = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      automatic logic [SLOTS-1:0] in_bank;
+      automatic logic             head_writes = rmw[b] | (queue_head[b].write_prev & queue_head[b].write_next
+                                                          & queue_head[b].write_location);
+      for (int s = 0; s < SLOTS; s++) begin
+        in_bank[s] = staged[0][s].valid && staged[0][s].node[1:0] == 2'(b);
+        if (in_bank[s] && head_writes && slot_match[s][b][queue_read[b]]) begin
+          drain_sure = 1'b0;
+        end
+      end
+      if (in_bank != '0 && ((in_bank & (in_bank - 1'b1)) != '0 || int'(queue_count[b]) >= BANK_DEPTH)) begin
+        drain_sure = 1'b0;
       end
     end
   end
 
-  // execute the oldest micro-operation
+  // Room for the next bundle is registered, so the staging buffers stay out of the bundle stage. A bundle is
+  // counted as staging updates even when it makes none, which can only delay the next one by a cycle.
   always_comb begin
-    execute = 1'b0;
-    if (slot_valid[0] && bank_room) begin
-      case (current.kind)
-        MICRO_UNLINK: execute = slot_word_valid[0];
-        MICRO_FREE_POP: execute = (free_state == COPY_VALID);
-        default: execute = 1'b1;
-      endcase
+    if (buffer_busy[0] && drain_sure) begin
+      busy_next[0] = buffer_busy[1] | execute;
+      busy_next[1] = buffer_busy[1] & execute;
+    end else if (buffer_busy[0]) begin
+      busy_next[0] = (slot_valid(staged[0]) & ~taken) != '0;
+      busy_next[1] = buffer_busy[1] | execute;
+    end else begin
+      busy_next[0] = buffer_busy[1] | execute;
+      busy_next[1] = buffer_busy[1] & execute;
+    end
+  end
+
+  // The edit runs on the oldest bundle whether or not it can go, and execute selects its result at the end, so
+  // the start condition does not steer the edit.
+  always_comb begin
+    for (int x = 0; x < 4; x++) begin
+      automatic logic       resident_side = (x < 2);
+      automatic logic       drop_here;
+      automatic logic       remove_here;
+      automatic logic [9:0] remove_node;
+      automatic node_t      remove_word;
+      automatic logic       push_here;
+      automatic logic [9:0] push_node;
+      automatic logic [9:0] location;
+      if (resident_side) begin
+        drop_here = 1'b0;
+        remove_here = current.resident_remove && current.resident_list == x[0];
+        remove_node = current.resident_node;
+        remove_word = current.resident_fetched ? current_word : current.resident_word;
+        push_here = current.resident_push && current.resident_push_list == x[0];
+        push_node = current.resident_push_node;
+        location = current.resident_location;
+      end else begin
+        drop_here = current.drop && current.drop_list == x[0];
+        remove_here = current.ghost_remove && current.ghost_list == x[0];
+        remove_node = current.ghost_node;
+        remove_word = current_word;
+        push_here = current.ghost_push && current.ghost_push_list == x[0];
+        push_node = current.ghost_push_node;
+        location = current.ghost_location;
+      end
+      result[x] = edit_list(head[x], head_word[x], head_known[x], tail[x], tail_word[x], tail_state[x],
+                            drop_here, remove_here, remove_node, remove_word, push_here, push_node, location);
+      if (!execute) begin
+        result[x] = '{head: head[x], head_word: head_word[x], head_known: head_known[x], tail: tail[x],
+                      tail_word: tail_word[x], tail_state: tail_state[x], moved: 1'b0, loaded: 1'b0,
+                      prev_update: '0, next_update: '0, displaced: '0};
+      end
+    end
+  end
+
+  // updates of this bundle, one slot each
+  always_comb begin
+    made = '0;
+    made[SLOT_RESIDENT_PREV] = result[{1'b0, current.resident_list}].prev_update;
+    made[SLOT_RESIDENT_NEXT] = result[{1'b0, current.resident_list}].next_update;
+    made[SLOT_RESIDENT_PUSH] = result[{1'b0, current.resident_push_list}].displaced;
+    made[SLOT_GHOST_PREV] = result[{1'b1, current.ghost_list}].prev_update;
+    made[SLOT_GHOST_NEXT] = result[{1'b1, current.ghost_list}].next_update;
+    made[SLOT_GHOST_PUSH] = result[{1'b1, current.ghost_push_list}].displaced;
+    if (execute && current.free_push) begin
+      made[SLOT_FREE] = '{valid: 1'b1, node: current.free_node, write_prev: 1'b1, write_next: 1'b1,
+                          write_location: 1'b1, prev: PTR_NONE, next: free_top, location: 10'd0};
+    end
+  end
+
+  // list ends and the free stack following this bundle
+  always_comb begin
+    for (int x = 0; x < 4; x++) begin
+      head_next[x] = result[x].head;
+      head_word_next[x] = result[x].head_word;
+      head_known_next[x] = result[x].head_known;
+      tail_next[x] = result[x].tail;
+      tail_word_exec[x] = result[x].tail_word;
+      tail_state_exec[x] = result[x].tail_state;
+      touched[x] = result[x].moved;
     end
 
-    update0 = '0;
-    update1 = '0;
-    head_next = head;
-    head_word_exec = head_word;
-    head_known_next = head_known;
-    head_touched = '0;
-    tail_next = tail;
-    tail_word_exec = tail_word;
-    tail_state_exec = tail_state;
-    tail_touched = '0;
+    // The tail left by the victim or by the LRU drop is read in the bundle's own cycle. Its node comes from
+    // register fields, not from the bundle stage, so the read address stays off the critical loop; a new tail
+    // found any other way is read in the next cycle.
+    for (int x = 0; x < 4; x++) begin
+      if (x < 2) begin
+        expose[x] = execute && current.resident_remove && !current.resident_fetched && current.resident_list == x[0]
+                  && !tail[x].none && current.resident_node == tail[x].id && !current.resident_word.prev.none;
+        expose_node[x] = current.resident_word.prev.id;
+      end else begin
+        expose[x] = execute && current.drop && current.drop_list == x[0] && !tail_word[x].prev.none
+                  && !(current.ghost_remove && current.ghost_list == x[0] && current.ghost_node == tail_word[x].prev.id);
+        expose_node[x] = tail_word[x].prev.id;
+      end
+    end
     free_top_next = free_top;
     free_next_exec = free_next;
     free_state_exec = free_state;
     free_touched = 1'b0;
-
-    if (execute) begin
-      case (current.kind)
-        MICRO_UNLINK: begin
-          // close the gap left by the node
-          if (current.word.prev.none) begin
-            head_next[current.list] = current.word.next;
-            head_known_next[current.list] = current.word.next.none;
-            head_touched[current.list] = 1'b1;
-          end else begin
-            update0 = '{valid: 1'b1, node: current.word.prev.id, write_prev: 1'b0, write_next: 1'b1,
-                        write_location: 1'b0, prev: PTR_NONE, next: current.word.next, location: 10'd0};
-          end
-          if (current.word.next.none) begin
-            tail_next[current.list] = current.word.prev;
-            tail_touched[current.list] = 1'b1;
-            tail_state_exec[current.list] = current.word.prev.none ? COPY_VALID : COPY_NEED;
-          end else begin
-            update1 = '{valid: 1'b1, node: current.word.next.id, write_prev: 1'b1, write_next: 1'b0,
-                        write_location: 1'b0, prev: current.word.prev, next: PTR_NONE, location: 10'd0};
-          end
-        end
-        MICRO_PUSH: begin
-          // new head in front of the old one
-          update0 = '{valid: 1'b1, node: current.node, write_prev: 1'b1, write_next: 1'b1,
-                      write_location: 1'b1, prev: PTR_NONE, next: head[current.list],
-                      location: current.location};
-          if (head[current.list].none) begin
-            tail_next[current.list] = '{none: 1'b0, id: current.node};
-            tail_word_exec[current.list] = '{prev: PTR_NONE, next: PTR_NONE, set: current.location[9:3],
-                                             way: current.location[2:0]};
-            tail_state_exec[current.list] = COPY_VALID;
-            tail_touched[current.list] = 1'b1;
-          end else if (head_known[current.list]) begin
-            // the old head's word is held, so it is written whole instead of read and written
-            update1 = '{valid: 1'b1, node: head[current.list].id, write_prev: 1'b1, write_next: 1'b1,
-                        write_location: 1'b1, prev: '{none: 1'b0, id: current.node},
-                        next: head_word[current.list].next,
-                        location: {head_word[current.list].set, head_word[current.list].way}};
-          end else begin
-            update1 = '{valid: 1'b1, node: head[current.list].id, write_prev: 1'b1, write_next: 1'b0,
-                        write_location: 1'b0, prev: '{none: 1'b0, id: current.node}, next: PTR_NONE,
-                        location: 10'd0};
-          end
-          head_next[current.list] = '{none: 1'b0, id: current.node};
-          head_word_exec[current.list] = '{prev: PTR_NONE, next: head[current.list], set: current.location[9:3],
-                                           way: current.location[2:0]};
-          head_known_next[current.list] = 1'b1;
-          head_touched[current.list] = 1'b1;
-        end
-        MICRO_FREE_PUSH: begin
-          update0 = '{valid: 1'b1, node: current.node, write_prev: 1'b1, write_next: 1'b1,
-                      write_location: 1'b1, prev: PTR_NONE, next: free_top, location: 10'd0};
-          free_top_next = '{none: 1'b0, id: current.node};
-          free_next_exec = free_top;
-          free_state_exec = COPY_VALID;
-          free_touched = 1'b1;
-        end
-        default: begin
-          // pop: the next entry becomes the top and its own link is read
-          free_top_next = free_next;
-          free_state_exec = free_next.none ? COPY_VALID : COPY_NEED;
-          free_touched = 1'b1;
-        end
-      endcase
+    if (execute && current.free_push) begin
+      free_top_next = '{none: 1'b0, id: current.free_node};
+      free_next_exec = free_top;
+      free_state_exec = COPY_VALID;
+      free_touched = 1'b1;
+    end
+    if (execute && current.free_pop) begin
+      free_top_next = free_next;
+      free_state_exec = free_next.none ? COPY_VALID : COPY_NEED;
+      free_touched = 1'b1;
     end
   end
 
-  // pick one read per bank: the tail an unlink is exposing right now, tails, free stack, walk, then
-  // queued operations; the exposed tail is read from the given word, so it is known before the unlink
-  assign early_tail = execute && current.kind == MICRO_UNLINK && current.word.next.none && !current.word.prev.none;
-  assign early_node = current.word.prev.id;
+  // The word at L3 is read from the cycle after its request, which is registered so that the node bank
+  // addresses do not wait for the decision unit. The request of a decided bundle is dropped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_request <= 1'b0;
+      slot_request_node <= '0;
+    end else begin
+      slot_request <= prefetch_valid & ~bundle_write;
+      slot_request_node <= prefetch_node;
+    end
+  end
 
+  assign slot_want = slot_request && !(slot_busy && slot_node == slot_request_node);
+  assign prefetch_word = apply_made(slot_word, slot_node, made_last);
+
+  // the slot holds the word of the node in front of B1's tail, the LRU ghost when the set's ghost is the tail
+  assign drop_word_ready = slot_busy && slot_word_valid && !tail_word[2].prev.none
+                         && slot_node == tail_word[2].prev.id;
+
+  // one read per bank: a tail exposed by this bundle, held tails and the free stack, the walk, bundle words,
+  // then the word at L3 after the queue head
   always_comb begin
-    early_issue = '0;
     for (int b = 0; b < 4; b++) begin
       issue[b] = 1'b0;
-      issue_client[b] = CLIENT_SLOT;
+      issue_client[b] = CLIENT_WORD;
       issue_index[b] = '0;
-      issue_slot[b] = '0;
       issue_node[b] = '0;
+      issue_expose[b] = 1'b0;
+      issue_entry[b] = '0;
+      issue_slot[b] = 1'b0;
       if (!rmw[b]) begin
-        for (int j = DEPTH - 1; j >= 0; j--) begin
-          if (slot_valid[j] && slot[j].fetch && !slot_word_valid[j] && !slot_reading[j]
-              && slot[j].node[1:0] == 2'(b)) begin
-            issue[b] = 1'b1;
-            issue_client[b] = CLIENT_SLOT;
-            issue_index[b] = '0;
-            issue_slot[b] = DEPTH'(1) << j;
-            issue_node[b] = slot[j].node;
+        if (slot_want && slot_request_node[1:0] == 2'(b) && !queue_head[b].valid) begin
+          issue[b] = 1'b1;
+          issue_client[b] = CLIENT_WORD;
+          issue_node[b] = slot_request_node;
+          issue_slot[b] = 1'b1;
+        end
+        for (int j = BUNDLES - 1; j >= 0; j--) begin
+          if (j < int'(count) && entry_state[j] == COPY_NEED) begin
+            if ((entry[j].ghost_remove ? entry[j].ghost_node[1:0] : entry[j].resident_node[1:0]) == 2'(b)) begin
+              issue[b] = 1'b1;
+              issue_client[b] = CLIENT_WORD;
+              issue_node[b] = entry[j].ghost_remove ? entry[j].ghost_node : entry[j].resident_node;
+              issue_entry[b] = BUNDLES'(1) << j;
+              issue_slot[b] = 1'b0;
+            end
           end
         end
         if (walk_pending && walk_request[1:0] == 2'(b)) begin
           issue[b] = 1'b1;
           issue_client[b] = CLIENT_WALK;
-          issue_index[b] = '0;
           issue_node[b] = walk_request;
+          issue_entry[b] = '0;
+          issue_slot[b] = 1'b0;
         end
         if (free_state == COPY_NEED && free_top.id[1:0] == 2'(b)) begin
           issue[b] = 1'b1;
           issue_client[b] = CLIENT_FREE;
-          issue_index[b] = '0;
           issue_node[b] = free_top.id;
+          issue_entry[b] = '0;
+          issue_slot[b] = 1'b0;
         end
         for (int x = 3; x >= 0; x--) begin
           if (tail_state[x] == COPY_NEED && tail[x].id[1:0] == 2'(b)) begin
             issue[b] = 1'b1;
             issue_client[b] = CLIENT_TAIL;
-            issue_index[b] = INDEX_BITS'(x);
+            issue_index[b] = 2'(x);
             issue_node[b] = tail[x].id;
+            issue_entry[b] = '0;
+            issue_slot[b] = 1'b0;
           end
         end
-        if (early_tail && early_node[1:0] == 2'(b)) begin
-          issue[b] = 1'b1;
-          early_issue[b] = 1'b1;
-          issue_client[b] = CLIENT_TAIL;
-          issue_index[b] = INDEX_BITS'(current.list);
-          issue_node[b] = early_node;
+        for (int x = 3; x >= 0; x--) begin
+          if (expose[x] && expose_node[x][1:0] == 2'(b)) begin
+            issue[b] = 1'b1;
+            issue_client[b] = CLIENT_TAIL;
+            issue_index[b] = 2'(x);
+            issue_node[b] = expose_node[x];
+            issue_expose[b] = 1'b1;
+            issue_entry[b] = '0;
+            issue_slot[b] = 1'b0;
+          end
         end
       end
     end
   end
 
-  // read words arriving this cycle, with queued and just-made updates applied
+  // The word at L3 is read only in a bank with no queued update, so the queue writes do not wait for the
+  // decision unit's prefetch request. These are the other reads.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
+      issue_other[b] = 1'b0;
+      if (!rmw[b]) begin
+        for (int j = 0; j < BUNDLES; j++) begin
+          if (j < int'(count) && entry_state[j] == COPY_NEED
+              && (entry[j].ghost_remove ? entry[j].ghost_node[1:0] : entry[j].resident_node[1:0]) == 2'(b)) begin
+            issue_other[b] = 1'b1;
+          end
+        end
+        if ((walk_pending && walk_request[1:0] == 2'(b))
+            || (free_state == COPY_NEED && free_top.id[1:0] == 2'(b))) begin
+          issue_other[b] = 1'b1;
+        end
+        for (int x = 0; x < 4; x++) begin
+          if ((tail_state[x] == COPY_NEED && tail[x].id[1:0] == 2'(b))
+              || (expose[x] && expose_node[x][1:0] == 2'(b))) begin
+            issue_other[b] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // read words arriving this cycle, with queued, staged and just-made updates applied
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      automatic node_update_t queued_match = '0;
       // a bank queue holds at most one entry per node, so one select finds it
-      queued_match = '0;
       for (int i = 0; i < BANK_DEPTH; i++) begin
         queued_match |= (queue[b][i].valid && queue[b][i].node == fetch_node[b]) ? queue[b][i] : '0;
       end
       fetched[b] = apply_update(node_t'(bank_rdata[b]), fetch_node[b], queued_match);
-      fetched[b] = apply_update(apply_update(fetched[b], fetch_node[b], staged[0]), fetch_node[b], staged[1]);
-      fetched[b] = snoop(fetched[b], fetch_node[b]);
+      fetched[b] = apply_made(fetched[b], fetch_node[b], staged[0]);
+      fetched[b] = apply_made(fetched[b], fetch_node[b], staged[1]);
+      // a held head's word is its register, as its bank word is stale
+      for (int x = 0; x < 4; x++) begin
+        if (head_known[x] && !head[x].none && head[x].id == fetch_node[b]) begin
+          fetched[b] = head_word[x];
+        end
+      end
     end
   end
 
-  // bank access: finish a read-modify-write, else a read, else the queue head
+  // bank access: finish a read-modify-write, else a read for a held word, else the queue head, else the word at L3
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_enable[b] = 1'b0;
@@ -358,7 +684,7 @@ module pre_slice_sequencer
         bank_enable[b] = 1'b1;
         bank_write[b] = 1'b1;
         pop[b] = 1'b1;
-      end else if (issue[b]) begin
+      end else if (issue_other[b]) begin
         bank_enable[b] = 1'b1;
         bank_addr[b] = issue_node[b][9:2];
       end else if (queue_head[b].valid) begin
@@ -371,51 +697,57 @@ module pre_slice_sequencer
         end else begin
           start_rmw[b] = 1'b1;
         end
+      end else begin
+        // only the word at L3 is left, so its address needs no wait for the read select
+        bank_enable[b] = issue[b];
+        bank_addr[b] = slot_request_node[9:2];
       end
     end
   end
 
-  // deliver arriving words and account issued reads
+  // deliver arriving words, keep held words current and account issued reads
   always_comb begin
-    head_word_next = head_word_exec;
     tail_word_next = tail_word_exec;
     tail_state_next = tail_state_exec;
     free_next_next = free_next_exec;
     free_state_next = free_state_exec;
-    slot_next = slot;
+    slot_busy_next = slot_busy;
+    slot_node_next = slot_node;
     slot_word_valid_next = slot_word_valid;
-    slot_reading_next = slot_reading;
+    slot_word_next = apply_made(slot_word, slot_node, made_last);
+    for (int j = 0; j < BUNDLES; j++) begin
+      entry_word_next[j] = apply_made(entry_word[j], entry[j].ghost_remove ? entry[j].ghost_node
+                                                                            : entry[j].resident_node, made_last);
+      entry_state_next[j] = entry_state[j];
+    end
     walk_pending_next = walk_pending;
+    slot_issue = 1'b0;
     walk_data_valid = 1'b0;
     walk_data = fetched[0];
 
-    // keep every register copy of a node word current
+    // A tail word is taken whatever this cycle's bundle does, unless the bundle pushes onto an empty list. The
+    // state then decides, so a tail that the bundle moves or changes is read again.
     for (int x = 0; x < 4; x++) begin
-      if (!tail_touched[x] && tail_state[x] == COPY_VALID && !tail[x].none) begin
-        tail_word_next[x] = snoop(tail_word[x], tail[x].id);
+      tail_arrive[x] = 1'b0;
+      tail_bank[x] = '0;
+      for (int b = 0; b < 4; b++) begin
+        if (fetch_valid[b] && fetch_client[b] == CLIENT_TAIL && fetch_index[b] == 2'(x)
+            && tail_state[x] == COPY_READING && tail[x].id == fetch_node[b]) begin
+          tail_arrive[x] = 1'b1;
+          tail_bank[x] = 2'(b);
+        end
       end
-    end
-    for (int x = 0; x < 4; x++) begin
-      if (!head_touched[x] && head_known[x] && !head[x].none) begin
-        head_word_next[x] = snoop(head_word[x], head[x].id);
+      if (tail_arrive[x] && !result[x].loaded) begin
+        tail_word_next[x] = fetched[tail_bank[x]];
       end
-    end
-    for (int j = 0; j < DEPTH; j++) begin
-      if (slot_word_valid[j]) begin
-        slot_next[j].word = snoop(slot[j].word, slot[j].node);
+      if (tail_arrive[x] && tail_state_exec[x] == COPY_READING) begin
+        tail_state_next[x] = COPY_VALID;
       end
     end
 
     for (int b = 0; b < 4; b++) begin
       if (fetch_valid[b]) begin
         case (fetch_client[b])
-          CLIENT_TAIL: begin
-            if (!tail_touched[fetch_index[b][1:0]] && tail_state[fetch_index[b][1:0]] == COPY_READING
-                && tail[fetch_index[b][1:0]].id == fetch_node[b]) begin
-              tail_word_next[fetch_index[b][1:0]] = fetched[b];
-              tail_state_next[fetch_index[b][1:0]] = COPY_VALID;
-            end
-          end
           CLIENT_FREE: begin
             if (!free_touched && free_state == COPY_READING && free_top.id == fetch_node[b]) begin
               free_next_next = fetched[b].next;
@@ -425,6 +757,20 @@ module pre_slice_sequencer
           CLIENT_WALK: begin
             walk_data_valid = 1'b1;
             walk_data = fetched[b];
+          end
+          CLIENT_WORD: begin
+            // a word read for one holder serves every holder of that node that still waits
+            if (slot_busy && !slot_word_valid && slot_node == fetch_node[b]) begin
+              slot_word_valid_next = 1'b1;
+              slot_word_next = fetched[b];
+            end
+            for (int j = 0; j < BUNDLES; j++) begin
+              if (entry_state[j] != COPY_VALID
+                  && (entry[j].ghost_remove ? entry[j].ghost_node : entry[j].resident_node) == fetch_node[b]) begin
+                entry_word_next[j] = fetched[b];
+                entry_state_next[j] = COPY_VALID;
+              end
+            end
           end
           default: begin
           end
@@ -436,8 +782,8 @@ module pre_slice_sequencer
       if (issue[b]) begin
         case (issue_client[b])
           CLIENT_TAIL: begin
-            if (!tail_touched[issue_index[b][1:0]] || early_issue[b]) begin
-              tail_state_next[issue_index[b][1:0]] = COPY_READING;
+            if (issue_expose[b] ? (tail_state_exec[issue_index[b]] == COPY_NEED) : !touched[issue_index[b]]) begin
+              tail_state_next[issue_index[b]] = COPY_READING;
             end
           end
           CLIENT_FREE: begin
@@ -449,6 +795,17 @@ module pre_slice_sequencer
             walk_pending_next = 1'b0;
           end
           default: begin
+            if (issue_slot[b]) begin
+              slot_issue = 1'b1;
+              slot_busy_next = 1'b1;
+              slot_node_next = issue_node[b];
+              slot_word_valid_next = 1'b0;
+            end
+            for (int j = 0; j < BUNDLES; j++) begin
+              if (issue_entry[b][j]) begin
+                entry_state_next[j] = COPY_READING;
+              end
+            end
           end
         endcase
       end
@@ -457,123 +814,173 @@ module pre_slice_sequencer
       walk_pending_next = 1'b1;
     end
 
-    // Words and read marks of queued operations. A word read for one entry serves every entry still
-    // waiting for the same node, since all held copies of a node are kept current.
-    for (int j = 0; j < DEPTH; j++) begin
-      for (int b = 0; b < 4; b++) begin
-        if (fetch_valid[b] && fetch_client[b] == CLIENT_SLOT && slot_valid[j] && slot[j].fetch
-            && !slot_word_valid[j] && slot[j].node == fetch_node[b]) begin
-          slot_next[j].word = fetched[b];
-          slot_word_valid_next[j] = 1'b1;
-          slot_reading_next[j] = 1'b0;
-        end
-        if (issue[b] && issue_client[b] == CLIENT_SLOT && issue_slot[b] == DEPTH'(1) << j) begin
-          slot_reading_next[j] = 1'b1;
-        end
+    // the slot's word goes with its bundle
+    incoming_word = slot_word_next;
+    incoming_state = COPY_VALID;
+    if (incoming_fetch) begin
+      // compare with the held node and with the node read now beside the issue logic
+      if (slot_issue ? (slot_request_node == incoming_fetch_node)
+                     : (slot_busy && slot_node == incoming_fetch_node)) begin
+        incoming_state = slot_word_valid_next ? COPY_VALID : COPY_READING;
+      end else begin
+        incoming_state = COPY_NEED;
       end
+    end
+    if (bundle_write) begin
+      slot_busy_next = 1'b0;
     end
   end
 
-  // The queue shifts towards slot 0, which holds the operation to execute, so no pointer selects it.
-  // New micro-operations land behind the last one; words given by a decision need no update here,
-  // because such decisions leave no queued operation that could change them.
-  always_comb begin
-    for (int j = 0; j < DEPTH; j++) begin
-      automatic int base = int'(count) - int'(execute);
-      automatic int offset = j - base;
-      push_slot[j] = (offset >= 0) && (offset < int'(push_count));
-      push_micro[j] = '0;
-      for (int k = 0; k < MICRO_SLOTS; k++) begin
-        if (offset == k) begin
-          push_micro[j] = micro[k];
-        end
-      end
-    end
-  end
-
-  // operation queue and list registers
+  // The queue shifts towards entry 0, which holds the bundle to run, so no pointer selects it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot <= '0;
-      slot_valid <= '0;
-      slot_word_valid <= '0;
-      slot_reading <= '0;
+      entry <= '0;
+      entry_word <= '0;
+      entry_state <= {BUNDLES{COPY_VALID}};
       count <= '0;
+      slot_busy <= 1'b0;
+      slot_node <= '0;
+      slot_word_valid <= 1'b0;
+      slot_word <= '0;
       head <= {4{PTR_NONE}};
       head_word <= '0;
       head_known <= '0;
       tail <= {4{PTR_NONE}};
       tail_word <= '0;
       tail_state <= {4{COPY_VALID}};
+      tail_moved <= '0;
       free_top <= PTR_NONE;
       free_next <= PTR_NONE;
       free_state <= COPY_VALID;
       walk_pending <= 1'b0;
       walk_request <= '0;
-      tail_moved <= 1'b1;
+      staging_room <= 1'b1;
     end else begin
-      for (int j = 0; j < DEPTH; j++) begin
+      staging_room <= ~(busy_next[0] & busy_next[1]);
+      for (int j = 0; j < BUNDLES; j++) begin
         automatic int from = execute ? j + 1 : j;
-        if (push_slot[j]) begin
-          slot[j] <= push_micro[j];
-          slot_valid[j] <= 1'b1;
-          slot_word_valid[j] <= ~push_micro[j].fetch;
-          slot_reading[j] <= 1'b0;
-        end else if (from < DEPTH) begin
-          slot[j] <= slot_next[from];
-          slot_valid[j] <= slot_valid[from];
-          slot_word_valid[j] <= slot_word_valid_next[from];
-          slot_reading[j] <= slot_reading_next[from];
+        automatic int arrival = int'(count) - int'(execute);
+        if (bundle_write && j == arrival) begin
+          entry[j] <= bundle;
+          entry_word[j] <= incoming_word;
+          entry_state[j] <= incoming_state;
+        end else if (from < BUNDLES) begin
+          entry[j] <= entry[from];
+          entry_word[j] <= entry_word_next[from];
+          entry_state[j] <= entry_state_next[from];
         end else begin
-          slot[j] <= '0;
-          slot_valid[j] <= 1'b0;
-          slot_word_valid[j] <= 1'b0;
-          slot_reading[j] <= 1'b0;
+          entry[j] <= '0;
+          entry_word[j] <= '0;
+          entry_state[j] <= COPY_VALID;
         end
       end
-      count <= count + push_count - COUNT_BITS'(execute);
-
+      count <= count + COUNT_BITS'(bundle_write) - COUNT_BITS'(execute);
+      slot_busy <= slot_busy_next;
+      slot_node <= slot_node_next;
+      slot_word_valid <= slot_word_valid_next;
+      slot_word <= slot_word_next;
       head <= head_next;
       head_word <= head_word_next;
       head_known <= head_known_next;
       tail <= tail_next;
       tail_word <= tail_word_next;
       tail_state <= tail_state_next;
+      for (int x = 0; x < 4; x++) begin
+        tail_moved[x] <= touched[x];
+      end
       free_top <= free_top_next;
       free_next <= free_next_next;
       free_state <= free_state_next;
       walk_pending <= walk_pending_next;
-      tail_moved <= (tail_next != tail);
       if (walk_read) begin
         walk_request <= walk_node;
       end
     end
   end
 
+  // Each bank queue takes the first update of its bank from the older buffer only, so updates of one node
+  // reach the queue in decision order. An update for the node at the queue's head waits in its slot while
+  // that entry may be written in this cycle (a whole word, or the write of a read-modify-write), so that the
+  // take does not depend on this cycle's reads; reads still see the slot.
+  // compare every slot with every queued entry of its bank, in parallel with the slot select
   always_comb begin
-    push_count = '0;
-    for (int k = 0; k < MICRO_SLOTS; k++) begin
-      push_count = push_count + COUNT_BITS'(micro[k].valid);
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 0; i < BANK_DEPTH; i++) begin
+          slot_match[s][b][i] = queue[b][i].valid && queue[b][i].node[9:2] == staged[0][s].node[9:2];
+        end
+      end
     end
   end
 
-  // bank queues and reads in flight; new updates wait one cycle in a staging register so that the
-  // queue merge starts from flops, and reads apply the staged updates meanwhile
+  always_comb begin
+    taken = '0;
+    for (int b = 0; b < 4; b++) begin
+      automatic logic found = 1'b0;
+      automatic logic at_head = 1'b0;
+      automatic logic head_writes = rmw[b] | (queue_head[b].write_prev & queue_head[b].write_next
+                                              & queue_head[b].write_location);
+      bank_slot[b] = '0;
+      bank_select[b] = '0;
+      for (int s = SLOTS - 1; s >= 0; s--) begin
+        if (staged[0][s].valid && staged[0][s].node[1:0] == 2'(b)) begin
+          found = 1'b1;
+          bank_slot[b] = 3'(s);
+          bank_select[b] = SLOTS'(1) << s;
+        end
+      end
+      bank_update[b] = staged[0][bank_slot[b]];
+      bank_match[b] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (bank_select[b][s]) begin
+          bank_match[b] = bank_match[b] | slot_match[s][b];
+        end
+      end
+      for (int i = 0; i < BANK_DEPTH; i++) begin
+        if (bank_match[b][i] && queue_read[b] == QUEUE_POINTER_BITS'(i) && head_writes) begin
+          at_head = 1'b1;
+        end
+      end
+      bank_take[b] = found && !at_head && (bank_match[b] != '0 || int'(queue_count[b]) < BANK_DEPTH);
+      if (bank_take[b]) begin
+        taken[bank_slot[b]] = 1'b1;
+      end
+    end
+  end
+
+  // staging slots and reads in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged <= '0;
+      made_last <= '0;
       queue <= '0;
       queue_count <= '0;
       queue_read <= '0;
       queue_write <= '0;
       rmw <= '0;
       fetch_valid <= '0;
-      fetch_client <= {4{CLIENT_SLOT}};
+      fetch_client <= {4{CLIENT_WORD}};
       fetch_index <= '0;
       fetch_node <= '0;
     end else begin
-      staged[0] <= update0;
-      staged[1] <= update1;
+      made_last <= made;
+
+      // drain the older buffer, or move the newer one down into it; a bundle's updates take the free buffer
+      if (buffer_busy[0] && !drain_sure) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (taken[s]) begin
+            staged[0][s].valid <= 1'b0;
+          end
+        end
+        if (execute) begin
+          staged[1] <= made;
+        end
+      end else if (buffer_busy[1]) begin
+        staged[0] <= staged[1];
+        staged[1] <= execute ? made : '0;
+      end else if (buffer_busy[0] || execute) begin
+        staged[0] <= execute ? made : '0;
+      end
       for (int b = 0; b < 4; b++) begin
         rmw[b] <= start_rmw[b];
         fetch_valid[b] <= issue[b];
@@ -592,78 +999,57 @@ module pre_slice_sequencer
     end
   end
 
-  // Each bank queue is a ring: a write moves the read pointer and entries stay where they are. Fold
-  // each staged update into the queued entry for its node, else append it. Every push folds, so a
-  // queue holds at most one entry per node and needs no age order; the entry written this cycle
-  // takes no fold.
+  // Each bank queue is a ring: a write moves the read pointer and entries stay where they are. A staged
+  // update folds into the queued entry for its node, else it is appended, so a queue holds at most one
+  // entry per node.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [1:0]                 mine;
-      logic [1:0][BANK_DEPTH-1:0] match;
-      logic [1:0]                 append;
-      logic [QUEUE_POINTER_BITS-1:0] second;
-
+      automatic logic append;
       queue_head[b] = queue[b][queue_read[b]];
-      for (int u = 0; u < 2; u++) begin
-        mine[u] = staged[u].valid && staged[u].node[1:0] == 2'(b);
-        for (int i = 0; i < BANK_DEPTH; i++) begin
-          match[u][i] = mine[u] && queue[b][i].valid && queue[b][i].node == staged[u].node
-                      && !(pop[b] && queue_read[b] == QUEUE_POINTER_BITS'(i));
-        end
-        append[u] = mine[u] && (match[u] == '0);
-      end
-      second = queue_write[b] + QUEUE_POINTER_BITS'(append[0]);
-
+      append = bank_take[b] && (bank_match[b] == '0);
       for (int i = 0; i < BANK_DEPTH; i++) begin
         queue_next[b][i] = queue[b][i];
         if (pop[b] && queue_read[b] == QUEUE_POINTER_BITS'(i)) begin
           queue_next[b][i].valid = 1'b0;
         end
-        if (match[0][i]) begin
-          queue_next[b][i] = merge_update(queue_next[b][i], staged[0]);
+        if (bank_take[b] && bank_match[b][i]) begin
+          queue_next[b][i] = merge_update(queue_next[b][i], bank_update[b]);
         end
-        if (match[1][i]) begin
-          queue_next[b][i] = merge_update(queue_next[b][i], staged[1]);
-        end
-        if (append[0] && queue_write[b] == QUEUE_POINTER_BITS'(i)) begin
-          queue_next[b][i] = staged[0];
-        end
-        if (append[1] && second == QUEUE_POINTER_BITS'(i)) begin
-          queue_next[b][i] = staged[1];
+        if (append && queue_write[b] == QUEUE_POINTER_BITS'(i)) begin
+          queue_next[b][i] = bank_update[b];
         end
       end
-      queue_write_next[b] = second + QUEUE_POINTER_BITS'(append[1]);
-      queue_count_next[b] = queue_count[b] - BANK_COUNT_BITS'(pop[b]) + BANK_COUNT_BITS'(append[0])
-                          + BANK_COUNT_BITS'(append[1]);
+      queue_write_next[b] = queue_write[b] + QUEUE_POINTER_BITS'(append);
+      queue_count_next[b] = queue_count[b] - BANK_COUNT_BITS'(pop[b]) + BANK_COUNT_BITS'(append);
     end
   end
 
+  // list ends are final for a decision when no queued bundle changes them and their words are held
   always_comb begin
+    automatic logic [3:0] pending_lists = '0;
+    automatic logic       pending_free = 1'b0;
+    for (int j = 0; j < BUNDLES; j++) begin
+      if (j < int'(count)) begin
+        pending_lists = pending_lists | lists_of(entry[j]);
+        pending_free = pending_free | entry[j].free_push | entry[j].free_pop;
+      end
+    end
     for (int x = 0; x < 4; x++) begin
-      tail_valid[x] = (tail_state[x] == COPY_VALID);
+      tail_valid[x] = (tail_state[x] == COPY_VALID) & ~tail_moved[x] & ~pending_lists[x];
     end
+    free_valid = (free_state == COPY_VALID) & ~pending_free;
   end
 
-  // queued work that cannot move a tail of a long list or the free stack
+  assign free_top_id = free_top.id;
+  assign room = int'(count) < BUNDLES;
+  assign empty = (count == '0);
+
+  // nothing queued, staged, read or waiting for a word
   always_comb begin
-    push_only = 1'b1;
-    push_lists = '0;
-    for (int j = 0; j < DEPTH; j++) begin
-      if (slot_valid[j]) begin
-        if (slot[j].kind == MICRO_PUSH) begin
-          push_lists[slot[j].list] = 1'b1;
-        end else begin
-          push_only = 1'b0;
-        end
-      end
+    drained = empty & ~walk_pending & (free_state == COPY_VALID);
+    if (buffer_busy != 2'b00) begin
+      drained = 1'b0;
     end
-  end
-
-  assign tails_steady = ~tail_moved;
-
-  // nothing queued, read or waiting for a word
-  always_comb begin
-    drained = empty & ~walk_pending & (free_state == COPY_VALID) & ~staged[0].valid & ~staged[1].valid;
     for (int b = 0; b < 4; b++) begin
       if (queue_count[b] != '0 || rmw[b] || fetch_valid[b]) begin
         drained = 1'b0;

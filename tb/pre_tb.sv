@@ -16,6 +16,9 @@ module pre_tb;
   localparam int MAX_TRIES = 600;
   localparam int MAX_ERRORS = 20;
   localparam int STALL_LIMIT = 30000;
+  localparam int LOOKUP_LATENCY = 8;
+  // reach of 8 pending entries at one miss every 4 cycles
+  localparam int FILL_REACH = 32;
 
   // generator kinds
   localparam int GEN_NONE = 0;
@@ -239,6 +242,9 @@ module pre_tb;
 
   // direct fills reuse due as a flag: 1 = meant as a stray fill
   fill_item_t fill_pool [$];
+  longint     victim_seen [bit [11:0]];
+  bit         reach_check;
+  int         fill_lag_max;
   bit         stray_stream;
   int         stray_slice;
   fill_item_t fill_direct [$];
@@ -272,6 +278,11 @@ module pre_tb;
   realtime ring_reset_assert_time;
 
   // measurements
+  bit     offer_window;
+  longint offer_cycles [2];
+  longint offered [2];
+  int     turn_last [2];
+  int     turn_breaks [2];
   int     share_slice;
   int     share_ports [$];
   bit     probe_active;
@@ -389,6 +400,65 @@ module pre_tb;
     return segment_request(models[slice].node_segment(node));
   endfunction
 
+  function automatic bit holds_ghost(pre_slice_model model, pre_request request);
+    for (int way_index = 0; way_index < WAYS; way_index++) begin
+      if (model.directory[request.set][way_index].valid && model.directory[request.set][way_index].tag == request.tag &&
+          model.directory[request.set][way_index].list >= B1) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A ghost that stays one until its request is decided: it is a ghost in every model state that can still
+  // come true, and no request waiting in them names it. A ghost hit drops no other ghost, so ghost hits can
+  // follow each other while earlier ones wait for a pending entry.
+  function automatic pre_request open_ghost_request(int slice);
+    pre_slice_model states [$];
+    pre_request request;
+    int total;
+    int position;
+    int node;
+    bit open;
+    if (alt_active[slice]) begin
+      for (int alternative = 0; alternative < 2; alternative++) begin
+        if (alt_alive[slice][alternative]) begin
+          states.push_back(alt_model[slice][alternative]);
+        end
+      end
+    end else begin
+      states.push_back(models[slice]);
+    end
+    total = states[0].count[B1] + states[0].count[B2];
+    if (total == 0) begin
+      return null;
+    end
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      position = rand_range(0, total - 1);
+      if (position < states[0].count[B1]) begin
+        node = states[0].list_node(B1, position);
+      end else begin
+        node = states[0].list_node(B2, position - states[0].count[B1]);
+      end
+      request = segment_request(states[0].node_segment(node));
+      open = 1'b1;
+      foreach (states[index]) begin
+        if (!holds_ghost(states[index], request)) begin
+          open = 1'b0;
+        end
+        foreach (states[index].queue[waiting]) begin
+          if (states[index].queue[waiting].address[39:21] == request.address[39:21]) begin
+            open = 1'b0;
+          end
+        end
+      end
+      if (open) begin
+        return request;
+      end
+    end
+    return null;
+  endfunction
+
   function automatic pre_request random_request(int slice);
     pre_request request;
     int pick;
@@ -425,6 +495,24 @@ module pre_tb;
     return 1'b0;
   endfunction
 
+  // count the requests that leave a port's round of its slices
+  function automatic void note_turn(int port, int slice);
+    int expected;
+    if (turn_last[port] >= 0) begin
+      expected = turn_last[port];
+      for (int step = 0; step < SLICES; step++) begin
+        expected = (expected + 1) % SLICES;
+        if (gen_slices[port][expected]) begin
+          break;
+        end
+      end
+      if (slice != expected) begin
+        turn_breaks[port]++;
+      end
+    end
+    turn_last[port] = slice;
+  endfunction
+
   function automatic pre_request generate_request(int port);
     int slice;
     pre_request request;
@@ -437,16 +525,19 @@ module pre_tb;
       if (gen_kind[port] == GEN_RANDOM && attempt == 0) begin
         slice = rand_range(0, SLICES - 1);
       end
-      if (gen_slices[port][slice] && !slice_taken_by_other(port, slice) && models[slice].queue.size() == 0 &&
-          !alt_active[slice]) begin
+      if (gen_slices[port][slice] && !slice_taken_by_other(port, slice) &&
+          (gen_kind[port] == GEN_GHOST || (models[slice].queue.size() == 0 && !alt_active[slice]))) begin
         case (gen_kind[port])
           GEN_FRESH: request = fresh_request(slice);
           GEN_HIT: request = resident_request(slice);
-          GEN_GHOST: request = ghost_request(slice);
+          GEN_GHOST: request = open_ghost_request(slice);
           default: request = random_request(slice);
         endcase
         if (request != null) begin
           gen_remaining[port]--;
+          if (offer_window) begin
+            note_turn(port, slice);
+          end
           return request;
         end
       end
@@ -609,6 +700,7 @@ module pre_tb;
     end
     fill_pool.delete();
     fill_direct.delete();
+    victim_seen.delete();
     pair_armed = 1'b0;
     pair_active = 1'b0;
     pair_count = 0;
@@ -710,6 +802,16 @@ module pre_tb;
       if (!match) begin
         fail($sformatf("%s: response frame %03h hit %0d matches neither order of the fill that ended its wait",
                        request.text(), host_rsp_frame[port], host_rsp_hit[port]));
+      end else begin
+        // keep the outcome on the request, which leaves the order queue before the two outcomes settle
+        expected = request.alternative[alt_alive[request.slice][0] ? 0 : 1];
+        request.decided = expected.decided;
+        request.kind = expected.kind;
+        request.frame = expected.frame;
+        request.hit = expected.hit;
+        request.depends = expected.depends;
+        request.dropped = expected.dropped;
+        request.victim = expected.victim;
       end
       note_answered(request);
       alt_try_commit(request.slice);
@@ -784,8 +886,29 @@ module pre_tb;
                        record_text(record)));
       end
     end
+    victim_seen[record[11:0]] = cycle;
     if (fill_auto) begin
       fill_pool.push_back('{frame: record[11:0], due: cycle + rand_range(fill_delay_min, fill_delay_max)});
+    end
+  endfunction
+
+  // time from a victim record to the fill of its frame
+  function automatic void note_fill_lag(int link);
+    bit [11:0] frame;
+    int lag;
+    frame = fill_present_frame[link];
+    if (fill_present_stray[link] || !victim_seen.exists(frame)) begin
+      return;
+    end
+    lag = int'(cycle - victim_seen[frame]);
+    victim_seen.delete(frame);
+    if (!reach_check) begin
+      return;
+    end
+    fill_lag_max = max_int(fill_lag_max, lag);
+    if (lag > FILL_REACH) begin
+      fail($sformatf("bench fault: fill %03h returned %0d cycles after its victim record, beyond %0d", frame, lag,
+                     FILL_REACH));
     end
   endfunction
 
@@ -1170,6 +1293,7 @@ module pre_tb;
     for (int link = 0; link < 2; link++) begin
       if (fill_taken[link]) begin
         check_fill_order(link);
+        note_fill_lag(link);
       end
     end
     accept_fills();
@@ -1177,6 +1301,15 @@ module pre_tb;
       if (fill_taken[link]) begin
         fill_present_valid[link] = 1'b0;
       end
+    end
+    if (offer_window) begin
+      for (int port = 0; port < 2; port++) begin
+        if (port_busy(port)) begin
+          offer_cycles[port]++;
+          offered[port] += host_req_valid[port];
+        end
+      end
+      offer_window = port_busy(0) || port_busy(1);
     end
     for (int port = 0; port < 2; port++) begin
       if (host_req_valid[port] && host_req_ready[port] === 1'b1) begin
@@ -1574,6 +1707,11 @@ module pre_tb;
     repeat (count) @(core_tick);
   endtask
 
+  function automatic bit port_busy(int port);
+    return host_queue[port].size() > 0 || host_present[port] != null ||
+           (gen_kind[port] != GEN_NONE && gen_remaining[port] > 0);
+  endfunction
+
   function automatic bit hosts_idle();
     for (int port = 0; port < 2; port++) begin
       if (host_queue[port].size() > 0 || host_present[port] != null) begin
@@ -1613,6 +1751,8 @@ module pre_tb;
     end
     if (waited >= limit) begin
       fail($sformatf("requests still unanswered after %0d cycles (%0d outstanding)", limit, outstanding.size()));
+      dump_state();
+      finish_run();
     end
   endtask
 
@@ -1628,6 +1768,8 @@ module pre_tb;
     end
     if (waited >= limit) begin
       fail($sformatf("fills not taken after %0d cycles", limit));
+      dump_state();
+      finish_run();
     end
     wait_cycles(12);
     if (pending_total() != 0 && fill_auto) begin
@@ -1730,6 +1872,19 @@ module pre_tb;
     wait_answered();
     latency = int'(probe_seen - probe_accept) - 1;
     probe_active = 1'b0;
+  endtask
+
+  // one request on an idle engine, answered exactly LOOKUP_LATENCY cycles after it was accepted
+  task automatic probe_idle(int port, pre_request request, kind_t kind, inout int worst);
+    int latency;
+    wait_quiet();
+    probe_latency(port, request, latency);
+    expect_kind(request, kind, $sformatf("%s latency probe", kind_name(kind)));
+    if (latency != LOOKUP_LATENCY) begin
+      fail($sformatf("%s (%s) answered %0d cycles after it was accepted on an idle engine, not %0d", request.text(),
+                     kind_name(kind), latency, LOOKUP_LATENCY));
+    end
+    worst = max_int(worst, latency);
   endtask
 
   // reset stimulus
@@ -1864,25 +2019,32 @@ module pre_tb;
     real hit_interval;
     real miss_interval;
     real interval;
+    bit [15:0] value;
     pre_request request;
     start_up();
+
+    // fills due 4 to 20 cycles after their victim records, and never later than FILL_REACH in the measurements
     set_policy(100, 100, 4, 20);
 
     // uncontended latency, a miss and a hit on every slice
     worst = 0;
     for (int slice = 0; slice < SLICES; slice++) begin
       request = fresh_request(slice);
-      probe_latency(slice % 2, request, latency);
-      worst = max_int(worst, latency);
-      wait_quiet();
-      probe_latency(1 - slice % 2, segment_request(request.address[39:21]), latency);
-      worst = max_int(worst, latency);
-      wait_quiet();
+      probe_idle(slice % 2, request, KIND_WARM_MISS, worst);
+      probe_idle(1 - slice % 2, segment_request(request.address[39:21]), KIND_HIT, worst);
     end
-    $display("cycle %0d: worst uncontended latency %0d cycles", cycle, worst);
+    wait_quiet();
 
     // one slice: warm, then hits, then evicting misses
     fill_slice(0, 0);
+    probe_idle(0, fresh_request(0), KIND_FULL_MISS, worst);
+    probe_idle(1, fresh_request(0), KIND_FULL_MISS, worst);
+    wait_quiet();
+
+    // fills of the measured misses come back within the reach of the smallest pending table
+    write_config(0, 16'h8000 | 16'(models[0].limit_field));
+    fill_lag_max = 0;
+    reach_check = 1'b1;
     clear_edges();
     record_edges = 1'b1;
     start_generator(0, GEN_HIT, 8'h01, 800);
@@ -1892,7 +2054,6 @@ module pre_tb;
     $display("cycle %0d: slice 0 sustained %0d hits, %0.3f cycles apart", cycle, response_edges[0].size(), hit_interval);
     wait_quiet();
 
-    set_policy(100, 100, 6, 24);
     clear_edges();
     record_edges = 1'b1;
     start_generator(0, GEN_FRESH, 8'h01, 800);
@@ -1902,7 +2063,19 @@ module pre_tb;
     $display("cycle %0d: slice 0 sustained %0d evicting misses, %0.3f cycles apart", cycle, response_edges[0].size(),
              miss_interval);
     wait_quiet();
+    reach_check = 1'b0;
+    reg_read(slice_register(0, 15), value);
+    $display("cycle %0d: fills returned at most %0d cycles after their victim records, WAITS of slice 0 at %0d",
+             cycle, fill_lag_max, value);
     expect_true(models[0].evictions > 700, "evicting misses on slice 0");
+
+    // the misses left ghosts in B1 and B2
+    probe_idle(0, segment_request(models[0].node_segment(models[0].head[B1])), KIND_GHOST_B1, worst);
+    if (models[0].count[B2] > 0) begin
+      probe_idle(1, segment_request(models[0].node_segment(models[0].head[B2])), KIND_GHOST_B2, worst);
+    end
+    wait_quiet();
+    $display("cycle %0d: worst uncontended latency %0d cycles", cycle, worst);
 
     $display("FIGURE hit_interval_cycles %0.3f", hit_interval);
     $display("FIGURE miss_interval_cycles %0.3f", miss_interval);
@@ -1932,11 +2105,16 @@ module pre_tb;
 
   // power virus: an evicting ghost hit on every slice in each slot
   task automatic test_virus();
+    localparam int GHOST_HITS = 900;
     real interval;
     real worst;
     real total;
+    real offered_rate;
+    real pattern_interval;
+    bit [15:0] value;
+    string waits;
     start_up();
-    set_policy(100, 100, 8, 24);
+    set_policy(100, 100, 4, 20);
     warm_all();
 
     // hits move about half of each slice to T2, then misses leave ghosts in B1
@@ -1952,13 +2130,35 @@ module pre_tb;
     clear_counters();
     $display("cycle %0d: ghosts ready, virus starts", cycle);
 
+    // each port takes four slices in turn, so two requests a cycle give every slice one in four cycles
     clear_edges();
     record_edges = 1'b1;
-    start_generator(0, GEN_GHOST, 8'h0f, 4 * 900);
-    start_generator(1, GEN_GHOST, 8'hf0, 4 * 900);
+    for (int port = 0; port < 2; port++) begin
+      offer_cycles[port] = 0;
+      offered[port] = 0;
+      turn_last[port] = -1;
+      turn_breaks[port] = 0;
+    end
+    offer_window = 1'b1;
+    fill_lag_max = 0;
+    reach_check = 1'b1;
+    start_generator(0, GEN_GHOST, 8'h0f, 4 * GHOST_HITS);
+    start_generator(1, GEN_GHOST, 8'hf0, 4 * GHOST_HITS);
     wait_answered();
     record_edges = 1'b0;
     $display("cycle %0d: virus ends", cycle);
+
+    // Rate of the pattern alone, from the cycles in which a port had work and held valid, taken or not. A port
+    // that visits its four slices in turn and is valid in every such cycle gives each slice one request in 4
+    // cycles. A few cycles without a ghost that is sure to hit are allowed, at most 0.25% of the run.
+    offered_rate = real'(offered[0]) / real'(offer_cycles[0]) + real'(offered[1]) / real'(offer_cycles[1]);
+    pattern_interval = real'(SLICES) / offered_rate;
+    $display("virus pattern: ports valid in %0d of %0d and %0d of %0d cycles, %0d and %0d requests out of turn, %0.3f cycles a slice at full rate",
+             offered[0], offer_cycles[0], offered[1], offer_cycles[1], turn_breaks[0], turn_breaks[1],
+             pattern_interval);
+    expect_true(turn_breaks[0] == 0 && turn_breaks[1] == 0, "virus pattern visits each port's slices in turn");
+    expect_true(pattern_interval <= 4.01, "virus pattern offers every slice a request every 4 cycles");
+
     worst = 0.0;
     total = 0.0;
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -1968,11 +2168,21 @@ module pre_tb;
         worst = interval;
       end
       $display("slice %0d: %0d ghost hits, %0.3f cycles apart", slice, response_edges[slice].size(), interval);
-      expect_true(models[slice].ghost_hits > 16'd800, $sformatf("ghost hits on slice %0d", slice));
+      expect_true(models[slice].ghost_hits == 16'(GHOST_HITS) && models[slice].evictions == 16'(GHOST_HITS),
+                  $sformatf("every virus request on slice %0d an evicting ghost hit", slice));
     end
     $display("mean over slices %0.3f cycles", total / real'(SLICES));
-    $display("FIGURE virus_miss_interval_cycles %0.3f", worst);
     wait_quiet();
+    reach_check = 1'b0;
+    waits = "";
+    for (int slice = 0; slice < SLICES; slice++) begin
+      reg_read(slice_register(slice, 15), value);
+      waits = {waits, $sformatf(" %0d", value)};
+    end
+    $display("fills returned at most %0d cycles after their victim records, WAITS of the slices%s", fill_lag_max, waits);
+    $display("virus: worst slice %0.3f cycles an evicting ghost hit, goal 4.0 cycles %s", worst,
+             (worst <= 4.0) ? "met" : "missed");
+    $display("FIGURE virus_miss_interval_cycles %0.3f", worst);
     check_slice_registers(0);
     check_slice_registers(7);
   endtask
@@ -2835,6 +3045,174 @@ module pre_tb;
     return -1;
   endfunction
 
+  // T1 cut to a few entries and replaced by misses with fills held. All but four of the new entries are
+  // filled and evicted again by misses whose entries are pending too, so the next miss finds T1 all pending
+  // with entries made both before and after fills retired, and takes T2's tail.
+  task automatic pending_tail_case(int slice, int port);
+    pre_request requests [$];
+    pre_request request;
+    bit [18:0] segments [$];
+    int kept;
+    int node;
+    fill_slice(slice, port);
+    kept = models[slice].pend_limit() - 4;
+    for (int index = 0; index < RESIDENT_NODES - kept; index++) begin
+      segments.push_back(models[slice].node_segment(models[slice].list_node(T1, index)));
+    end
+    foreach (segments[index]) begin
+      send_segment(port, segments[index]);
+    end
+    wait_quiet();
+    expect_true(models[slice].count[T1] == kept && models[slice].target == 0, "T1 cut with p at 0");
+
+    // fills held while the misses replace T1
+    fill_auto = 1'b0;
+    for (int index = 0; index < kept; index++) begin
+      request = fresh_request(slice);
+      requests.push_back(request);
+      send(port, request);
+    end
+    wait_answered();
+    for (int index = 0; index < kept - 4; index++) begin
+      fill_direct.push_back('{frame: requests[index].global_frame(), due: 0});
+    end
+    wait_cycles(20);
+    for (int index = 0; index < kept - 4; index++) begin
+      request = fresh_request(slice);
+      send(port, request);
+      wait_answered();
+      expect_true(int'(request.frame) == int'(requests[index].frame), "filled T1 tail evicted again");
+    end
+
+    // every T1 entry pending, so the victim is T2's tail
+    node = models[slice].tail[T2];
+    request = fresh_request(slice);
+    send(port, request);
+    wait_answered();
+    expect_true(int'(request.frame) == node, "T1 all pending, victim from T2's tail");
+    return_pending(slice);
+    fill_auto = 1'b1;
+    wait_quiet();
+    check_slice_registers(slice);
+  endtask
+
+  // next set after a given one with a free way, other than two sets kept apart
+  function automatic int room_set(int slice, int after, int apart_first, int apart_second);
+    int set_index;
+    set_index = after;
+    for (int step = 0; step < SETS; step++) begin
+      set_index = set_with_room(slice, set_index);
+      if (set_index != apart_first && set_index != apart_second) begin
+        return set_index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Full misses that drop B1's tail, each with a request for the dropping set right behind it, so that the
+  // second request is looked up while the drop is being written. The drop set holds only ghosts, which are
+  // dropped from way 0 up while ghost hits take them from way 7 down. The mixed set keeps ways 0 to 3 in T2
+  // and drops ways 4 to 7.
+  task automatic drop_behind_case(int slice, int port);
+    localparam int DROP_SET = 40;
+    localparam int MIXED_SET = 41;
+    pre_request request;
+    pre_request behind;
+    bit [18:0] segments [$];
+    bit [18:0] dropping;
+    int set_index;
+    int node;
+
+    // both sets take the oldest sixteen entries, the rest spreads over the other sets
+    for (int way_index = 0; way_index < WAYS; way_index++) begin
+      send(port, spare_request(slice, DROP_SET));
+    end
+    for (int way_index = 0; way_index < WAYS; way_index++) begin
+      send(port, spare_request(slice, MIXED_SET));
+    end
+    set_index = MIXED_SET;
+    for (int index = 0; index < RESIDENT_NODES - 2 * WAYS; index++) begin
+      set_index = room_set(slice, set_index, DROP_SET, MIXED_SET);
+      send(port, spare_request(slice, set_index));
+    end
+    wait_quiet();
+    expect_true(models[slice].count[T1] == RESIDENT_NODES, $sformatf("slice %0d full with T1 only", slice));
+
+    // twelve entries to T2, four of them in the mixed set
+    segments.delete();
+    for (int way_index = 0; way_index < 4; way_index++) begin
+      segments.push_back(models[slice].node_segment(models[slice].directory[MIXED_SET][way_index].node));
+    end
+    for (int index = 0; index < 8; index++) begin
+      segments.push_back(models[slice].node_segment(models[slice].list_node(T1, index)));
+    end
+    foreach (segments[index]) begin
+      send_segment(port, segments[index]);
+    end
+    wait_quiet();
+
+    // twelve evicting misses turn both sets' T1 ways into B1 ghosts, and |T1| + |B1| reaches 512
+    for (int index = 0; index < 12; index++) begin
+      set_index = room_set(slice, set_index, DROP_SET, MIXED_SET);
+      send(port, spare_request(slice, set_index));
+    end
+    wait_quiet();
+    expect_true(models[slice].count[B1] == 12 && models[slice].count[T1] + models[slice].count[B1] == RESIDENT_NODES,
+                "twelve ghosts in B1 with |T1| + |B1| at 512");
+    expect_true(models[slice].node_set[models[slice].tail[B1]] == DROP_SET &&
+                models[slice].node_way[models[slice].tail[B1]] == 0, "B1 tail at way 0 of the drop set");
+
+    // drop set: each drop of way k has a ghost hit on way 7 - k behind it, and a miss without a drop follows
+    for (int index = 0; index < 4; index++) begin
+      dropping = models[slice].node_segment(models[slice].tail[B1]);
+      set_index = room_set(slice, set_index, DROP_SET, MIXED_SET);
+      request = spare_request(slice, set_index);
+      node = models[slice].directory[DROP_SET][WAYS - 1 - index].node;
+      behind = segment_request(models[slice].node_segment(node));
+      send(port, request);
+      send(port, behind);
+      wait_answered();
+      expect_true(request.kind == KIND_FULL_MISS && request.dropped.size() == 1 && request.dropped[0] == dropping,
+                  $sformatf("miss dropping way %0d of the drop set", index));
+      expect_kind(behind, KIND_GHOST_B1, "ghost hit right behind a drop in its set");
+      set_index = room_set(slice, set_index, DROP_SET, MIXED_SET);
+      send(port, spare_request(slice, set_index));
+      wait_quiet();
+    end
+
+    // mixed set: each drop of way 4 + j has a T2 hit on way j behind it
+    for (int index = 0; index < 4; index++) begin
+      dropping = models[slice].node_segment(models[slice].tail[B1]);
+      expect_true(models[slice].node_set[models[slice].tail[B1]] == MIXED_SET &&
+                  models[slice].node_way[models[slice].tail[B1]] == 4 + index,
+                  $sformatf("B1 tail at way %0d of the mixed set", 4 + index));
+      set_index = room_set(slice, set_index, DROP_SET, MIXED_SET);
+      request = spare_request(slice, set_index);
+      behind = segment_request(models[slice].node_segment(models[slice].directory[MIXED_SET][index].node));
+      send(port, request);
+      send(port, behind);
+      wait_quiet();
+      expect_true(request.dropped.size() == 1 && request.dropped[0] == dropping,
+                  $sformatf("miss dropping way %0d of the mixed set", 4 + index));
+      expect_kind(behind, KIND_HIT, "T2 hit right behind a drop in its set");
+    end
+
+    // the dropped segment itself right behind the miss that drops it
+    for (int index = 0; index < 8; index++) begin
+      node = models[slice].tail[B1];
+      dropping = models[slice].node_segment(node);
+      set_index = room_set(slice, set_index, models[slice].node_set[node], models[slice].node_set[node]);
+      request = spare_request(slice, set_index);
+      behind = segment_request(dropping);
+      send(port, request);
+      send(port, behind);
+      wait_quiet();
+      expect_true(request.dropped.size() == 1 && request.dropped[0] == dropping, "miss dropping B1's tail");
+      expect_kind(behind, KIND_FULL_MISS, "dropped segment right behind its drop");
+    end
+    check_slice_registers(slice);
+  endtask
+
   // free ghost stack: a B2 ghost dropped by its set while |T1| + |B1| = 512 goes on FREE, and the next
   // miss that needs a ghost node takes it back
   task automatic directed_free_stack(int slice, int port);
@@ -2849,8 +3227,8 @@ module pre_tb;
     bit evicted;
     fill_slice(slice, port);
 
-    // T1 cut to its 12 oldest entries
-    for (int index = 0; index < RESIDENT_NODES - 12; index++) begin
+    // T1 cut to its oldest entries, four fewer than the pending table holds
+    for (int index = 0; index < RESIDENT_NODES - (models[slice].pend_limit() - 4); index++) begin
       segments.push_back(models[slice].node_segment(models[slice].list_node(T1, index)));
     end
     foreach (segments[index]) begin
@@ -3014,6 +3392,17 @@ module pre_tb;
     wait_quiet();
   endtask
 
+  // partner ways, requests right behind a miss, and walks after hit loops in every node bank, on a fresh slice
+  task automatic directed_hazards(int slice);
+    directed_partner_way(slice);
+    $display("cycle %0d: partner way on slice %0d done", cycle, slice);
+    directed_behind_miss(slice);
+    directed_adjacent(slice);
+    $display("cycle %0d: hazards behind a miss on slice %0d done", cycle, slice);
+    directed_walk(slice, 0, 1'b1);
+    $display("cycle %0d: walk on slice %0d done", cycle, slice);
+  endtask
+
   task automatic test_directed();
     start_up();
     set_policy(100, 100, 4, 30);
@@ -3032,13 +3421,7 @@ module pre_tb;
     $display("cycle %0d: set eviction done", cycle);
     directed_walk(3, 0, 1'b0);
     $display("cycle %0d: walk on slice 3 done", cycle);
-    directed_partner_way(6);
-    $display("cycle %0d: partner way done", cycle);
-    directed_behind_miss(6);
-    directed_adjacent(6);
-    $display("cycle %0d: hazards behind a miss done", cycle);
-    directed_walk(6, 0, 1'b1);
-    $display("cycle %0d: walk on slice 6 done", cycle);
+    directed_hazards(6);
     directed_slow_fill(4);
     directed_b2_equal(4);
     $display("cycle %0d: slow fill and B2 equality done", cycle);
@@ -3057,6 +3440,20 @@ module pre_tb;
     end
     $display("cycle %0d: shared hits done", cycle);
     check_some_registers(2);
+
+    // The slice's own sign-off judges the bench at slice 0, so the cases that need a fresh slice run there
+    // again, each after a core reset.
+    core_reset_pulse(64.0);
+    wait_host_ready();
+    directed_hazards(0);
+    core_reset_pulse(64.0);
+    wait_host_ready();
+    drop_behind_case(0, 0);
+    $display("cycle %0d: requests behind ghost drops done", cycle);
+    core_reset_pulse(64.0);
+    wait_host_ready();
+    pending_tail_case(0, 1);
+    $display("cycle %0d: T1 all pending after fills done", cycle);
   endtask
 
   // pending table full
@@ -3379,6 +3776,9 @@ module pre_tb;
     bist_done_expected = 1'b0;
     allow_shared = 1'b0;
     record_edges = 1'b0;
+    offer_window = 1'b0;
+    reach_check = 1'b0;
+    fill_lag_max = 0;
     probe_active = 1'b0;
     pair_armed = 1'b0;
     pair_active = 1'b0;
