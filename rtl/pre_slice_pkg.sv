@@ -99,6 +99,24 @@ package pre_slice_pkg;
     return result;
   endfunction
 
+  // apply an update already chosen for the word's node; an empty update leaves the word as it is
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic node_t apply_fields(input node_t word, input node_update_t update);
+    node_t result;
+    result = word;
+    if (update.write_prev) begin
+      result.prev = update.prev;
+    end
+    if (update.write_next) begin
+      result.next = update.next;
+    end
+    if (update.write_location) begin
+      {result.set, result.way} = update.location;
+    end
+    return result;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // a queued node update with a younger one for the same node folded in; the younger one's valid flag
   // and node are those of the older one
   /* verilator lint_off UNUSEDSIGNAL */

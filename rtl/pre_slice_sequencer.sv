@@ -109,6 +109,8 @@ module pre_slice_sequencer
   // bundle queue, oldest in entry 0
   bundle_t [BUNDLES-1:0]              entry;
   node_t [BUNDLES-1:0]                entry_word;
+  // node of each held word, kept beside its bundle so that no compare waits for the side select
+  logic [BUNDLES-1:0][9:0]            entry_node;
   (* fsm_encoding = "none" *) copy_t [BUNDLES-1:0] entry_state;
   logic [COUNT_BITS-1:0]              count;
 
@@ -124,6 +126,10 @@ module pre_slice_sequencer
   client_t [3:0]                      fetch_client;
   logic [3:0][1:0]                    fetch_index;
   logic [3:0][9:0]                    fetch_node;
+  // Copies of the read node for the queue and staging compares, which split its fanout. They load only with a
+  // read and reset to different values, so synthesis keeps them apart from each other and from the holders' copy.
+  logic [3:0][9:0]                    fetch_node_queue;
+  logic [3:0][9:0]                    fetch_node_staged;
   logic                               walk_pending;
   logic [9:0]                         walk_request;
 
@@ -194,12 +200,11 @@ module pre_slice_sequencer
   logic                               walk_pending_next;
   logic [3:0]                         touched;
   logic [3:0]                         tail_arrive;
-  logic [3:0][1:0]                    tail_bank;
   logic                               free_touched;
 
-  // the one update among several that names a node; updates of one bundle name distinct nodes
-  function automatic node_t apply_made(input node_t word, input logic [9:0] node,
-                                       input node_update_t [SLOTS-1:0] update);
+  // The one update among several that names a node, as updates of one bundle name distinct nodes. The select
+  // is the only node compare, so the fields apply without a second one.
+  function automatic node_update_t made_for(input logic [9:0] node, input node_update_t [SLOTS-1:0] update);
     node_update_t chosen;
     chosen = '0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -207,7 +212,12 @@ module pre_slice_sequencer
         chosen = chosen | update[s];
       end
     end
-    return apply_update(word, node, chosen);
+    return chosen;
+  endfunction
+
+  function automatic node_t apply_made(input node_t word, input logic [9:0] node,
+                                       input node_update_t [SLOTS-1:0] update);
+    return apply_fields(word, made_for(node, update));
   endfunction
 
   // valid flags of a staging buffer
@@ -380,8 +390,7 @@ module pre_slice_sequencer
 
   // Held words take the last bundle's updates one cycle late, which keeps the list edit out of their inputs.
   // The bundle now running sees them through this bypass.
-  assign current_word = apply_made(entry_word[0], current.ghost_remove ? current.ghost_node : current.resident_node,
-                                   made_last);
+  assign current_word = apply_made(entry_word[0], entry_node[0], made_last);
 
   // run the oldest bundle once its words are held and a staging buffer is free
   always_comb begin
@@ -577,10 +586,10 @@ module pre_slice_sequencer
         end
         for (int j = BUNDLES - 1; j >= 0; j--) begin
           if (j < int'(count) && entry_state[j] == COPY_NEED) begin
-            if ((entry[j].ghost_remove ? entry[j].ghost_node[1:0] : entry[j].resident_node[1:0]) == 2'(b)) begin
+            if (entry_node[j][1:0] == 2'(b)) begin
               issue[b] = 1'b1;
               issue_client[b] = CLIENT_WORD;
-              issue_node[b] = entry[j].ghost_remove ? entry[j].ghost_node : entry[j].resident_node;
+              issue_node[b] = entry_node[j];
               issue_entry[b] = BUNDLES'(1) << j;
               issue_slot[b] = 1'b0;
             end
@@ -633,7 +642,7 @@ module pre_slice_sequencer
       if (!rmw[b]) begin
         for (int j = 0; j < BUNDLES; j++) begin
           if (j < int'(count) && entry_state[j] == COPY_NEED
-              && (entry[j].ghost_remove ? entry[j].ghost_node[1:0] : entry[j].resident_node[1:0]) == 2'(b)) begin
+              && entry_node[j][1:0] == 2'(b)) begin
             issue_other[b] = 1'b1;
           end
         end
@@ -655,18 +664,28 @@ module pre_slice_sequencer
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       automatic node_update_t queued_match = '0;
+      automatic node_update_t change;
+      automatic logic         held = 1'b0;
+      automatic node_t        held_word = '0;
       // a bank queue holds at most one entry per node, so one select finds it
       for (int i = 0; i < BANK_DEPTH; i++) begin
-        queued_match |= (queue[b][i].valid && queue[b][i].node == fetch_node[b]) ? queue[b][i] : '0;
+        queued_match |= (queue[b][i].valid && queue[b][i].node == fetch_node_queue[b]) ? queue[b][i] : '0;
       end
-      fetched[b] = apply_update(node_t'(bank_rdata[b]), fetch_node[b], queued_match);
-      fetched[b] = apply_made(fetched[b], fetch_node[b], staged[0]);
-      fetched[b] = apply_made(fetched[b], fetch_node[b], staged[1]);
+
+      // fold the staged updates into the queued one, newest last, so that the bank word passes one select
+      change = merge_update(merge_update(queued_match, made_for(fetch_node_staged[b], staged[0])),
+                            made_for(fetch_node_staged[b], staged[1]));
+      fetched[b] = apply_fields(node_t'(bank_rdata[b]), change);
+
       // a held head's word is its register, as its bank word is stale
       for (int x = 0; x < 4; x++) begin
         if (head_known[x] && !head[x].none && head[x].id == fetch_node[b]) begin
-          fetched[b] = head_word[x];
+          held = 1'b1;
+          held_word = head_word[x];
         end
+      end
+      if (held) begin
+        fetched[b] = held_word;
       end
     end
   end
@@ -716,8 +735,7 @@ module pre_slice_sequencer
     slot_word_valid_next = slot_word_valid;
     slot_word_next = apply_made(slot_word, slot_node, made_last);
     for (int j = 0; j < BUNDLES; j++) begin
-      entry_word_next[j] = apply_made(entry_word[j], entry[j].ghost_remove ? entry[j].ghost_node
-                                                                            : entry[j].resident_node, made_last);
+      entry_word_next[j] = apply_made(entry_word[j], entry_node[j], made_last);
       entry_state_next[j] = entry_state[j];
     end
     walk_pending_next = walk_pending;
@@ -728,17 +746,18 @@ module pre_slice_sequencer
     // A tail word is taken whatever this cycle's bundle does, unless the bundle pushes onto an empty list. The
     // state then decides, so a tail that the bundle moves or changes is read again.
     for (int x = 0; x < 4; x++) begin
+      automatic node_t arriving = '0;
       tail_arrive[x] = 1'b0;
-      tail_bank[x] = '0;
+      // a tail's node lies in one bank, so at most one bank delivers it and an OR selects the word
       for (int b = 0; b < 4; b++) begin
         if (fetch_valid[b] && fetch_client[b] == CLIENT_TAIL && fetch_index[b] == 2'(x)
             && tail_state[x] == COPY_READING && tail[x].id == fetch_node[b]) begin
           tail_arrive[x] = 1'b1;
-          tail_bank[x] = 2'(b);
+          arriving = arriving | fetched[b];
         end
       end
       if (tail_arrive[x] && !result[x].loaded) begin
-        tail_word_next[x] = fetched[tail_bank[x]];
+        tail_word_next[x] = arriving;
       end
       if (tail_arrive[x] && tail_state_exec[x] == COPY_READING) begin
         tail_state_next[x] = COPY_VALID;
@@ -766,7 +785,7 @@ module pre_slice_sequencer
             end
             for (int j = 0; j < BUNDLES; j++) begin
               if (entry_state[j] != COPY_VALID
-                  && (entry[j].ghost_remove ? entry[j].ghost_node : entry[j].resident_node) == fetch_node[b]) begin
+                  && entry_node[j] == fetch_node[b]) begin
                 entry_word_next[j] = fetched[b];
                 entry_state_next[j] = COPY_VALID;
               end
@@ -836,6 +855,7 @@ module pre_slice_sequencer
     if (!rst_n) begin
       entry <= '0;
       entry_word <= '0;
+      entry_node <= '0;
       entry_state <= {BUNDLES{COPY_VALID}};
       count <= '0;
       slot_busy <= 1'b0;
@@ -863,14 +883,17 @@ module pre_slice_sequencer
         if (bundle_write && j == arrival) begin
           entry[j] <= bundle;
           entry_word[j] <= incoming_word;
+          entry_node[j] <= incoming_fetch_node;
           entry_state[j] <= incoming_state;
         end else if (from < BUNDLES) begin
           entry[j] <= entry[from];
           entry_word[j] <= entry_word_next[from];
+          entry_node[j] <= entry_node[from];
           entry_state[j] <= entry_state_next[from];
         end else begin
           entry[j] <= '0;
           entry_word[j] <= '0;
+          entry_node[j] <= '0;
           entry_state[j] <= COPY_VALID;
         end
       end
@@ -962,6 +985,8 @@ module pre_slice_sequencer
       fetch_client <= {4{CLIENT_WORD}};
       fetch_index <= '0;
       fetch_node <= '0;
+      fetch_node_queue <= '0;
+      fetch_node_staged <= {4{10'h3ff}};
     end else begin
       made_last <= made;
 
@@ -987,6 +1012,10 @@ module pre_slice_sequencer
         fetch_client[b] <= issue_client[b];
         fetch_index[b] <= issue_index[b];
         fetch_node[b] <= issue_node[b];
+        if (issue[b]) begin
+          fetch_node_queue[b] <= issue_node[b];
+          fetch_node_staged[b] <= issue_node[b];
+        end
       end
       queue <= queue_next;
       queue_count <= queue_count_next;
