@@ -777,23 +777,24 @@ module pre_slice_sequencer
             walk_data_valid = 1'b1;
             walk_data = fetched[b];
           end
-          CLIENT_WORD: begin
-            // a word read for one holder serves every holder of that node that still waits
-            if (slot_busy && !slot_word_valid && slot_node == fetch_node[b]) begin
-              slot_word_valid_next = 1'b1;
-              slot_word_next = fetched[b];
-            end
-            for (int j = 0; j < BUNDLES; j++) begin
-              if (entry_state[j] != COPY_VALID
-                  && entry_node[j] == fetch_node[b]) begin
-                entry_word_next[j] = fetched[b];
-                entry_state_next[j] = COPY_VALID;
-              end
-            end
-          end
           default: begin
           end
         endcase
+      end
+    end
+
+    // A word read for one holder serves every holder of that node that still waits. A node lies in one bank,
+    // so the holder's own bank field picks the word and no arrival waits for a select over the banks.
+    if (fetch_valid[slot_node[1:0]] && fetch_client[slot_node[1:0]] == CLIENT_WORD && slot_busy && !slot_word_valid
+        && slot_node == fetch_node[slot_node[1:0]]) begin
+      slot_word_valid_next = 1'b1;
+      slot_word_next = fetched[slot_node[1:0]];
+    end
+    for (int j = 0; j < BUNDLES; j++) begin
+      if (fetch_valid[entry_node[j][1:0]] && fetch_client[entry_node[j][1:0]] == CLIENT_WORD
+          && entry_state[j] != COPY_VALID && entry_node[j] == fetch_node[entry_node[j][1:0]]) begin
+        entry_word_next[j] = fetched[entry_node[j][1:0]];
+        entry_state_next[j] = COPY_VALID;
       end
     end
 
