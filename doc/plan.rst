@@ -556,6 +556,13 @@ Five more measures shorten the loop itself and the paths beside it.
 * The edit compares the unlinked node's neighbours with the head and the tail as they were before the LRU drop, and with the drop's new tail, in parallel, and then chooses. A drop can only empty the head, so the head needs no second compare.
 * The prefetch request is registered in the sequencer, and the slot's bank address is taken from that register without waiting for the read select, because the slot is the last choice in its bank. The slot's read therefore starts a cycle later. When the set's own ghost is B1's tail and B1's LRU entry is dropped as well, the decision unit finds the case from its registered count comparisons instead of the selected ghost source.
 
+Four more measures shorten the paths into the held words, the tail words and the staging buffers, whose node compares fan out widely and lose the most to wiring.
+
+* Each queued bundle keeps the node of its held word in a register of its own, so no compare waits for the choice between its resident and its ghost node.
+* An arriving word takes the bank queue's entry and both staging buffers' updates of its node folded into one update, so the bank word passes one select. Each select is the only compare of its node, so the fields are applied without a second compare. The held head's word replaces the result in one more select, and a tail takes its word through an OR of the four banks.
+* The read node of each bank is held three times, for the holders, the bank queue and the staging buffers, which splits a fanout of 36 compares a bit. The two extra copies load only with a read and reset to different values, so synthesis keeps the three apart.
+* A node lies in one bank, so the prefetch slot and each queued bundle take an arriving word from the bank that their own node names.
+
 The timing check below runs OpenSTA on the output of ``make LEVEL=pre_slice synth BUILD_ROOT=build`` at SS with ideal clocks, 35 ps of setup uncertainty and no wires.
 
 .. list-table:: Worst slack of the synthesized slice at SS without wires
@@ -574,14 +581,27 @@ The timing check below runs OpenSTA on the output of ``make LEVEL=pre_slice synt
    * - bundle sequencer with the first four measures
      - +62.5 ps
      - tail words (+62.5 ps), held bundle words (+65.0 ps), bundle word states (+67.3 ps), bank queues (+87.0 ps)
-   * - bundle sequencer with all nine measures
+   * - bundle sequencer with the first nine measures
      - +225.1 ps
      - tail states (+225.1 ps), node bank addresses (+226.6 ps), bank queue counts (+227.1 ps), L3 ghost word (+231.3 ps), bank queues (+231.5 ps)
+   * - bundle sequencer with the first twelve measures
+     - +277.7 ps
+     - node bank addresses (+277.7 ps), tail states (+283.5 ps), bank queues (+297.8 ps), staging buffers (+298.3 ps)
+   * - bundle sequencer with all thirteen measures
+     - +279.1 ps
+     - node bank addresses (+279.1 ps), L3 ghost word (+301.8 ps), tail states (+302.3 ps), bank queues (+310.3 ps), staging buffers (+313.2 ps)
 
 The last row is the RTL as it stands. Note that this check moves with the synthesis as much as with the logic. Two versions of the same RTL that differ only in the order of declarations and the grouping of two conditions gave +22.9 ps and -10.5 ps with the first four measures, so a change smaller than about 70 ps is not seen in one synthesis.
-The same pair gave +225.1 ps and +223.5 ps for the last row, and +230.8 ps and +217.6 ps for the RTL without the parallel tail compares.
-The worst paths now run through the list edit into the tail states and the staging buffers, from the decision unit into the node bank addresses, and through the bank takes into the bank queues, all within about 25 ps of one another.
-The frozen RTL lost about 270 ps to placement and wiring in runs r3 and r4, so the slice still needs about 50 ps before it can close at 1.111 ns.
+The same pair gave +225.1 ps and +223.5 ps with nine measures, and +230.8 ps and +217.6 ps for the RTL without the parallel tail compares.
+A version that selects the held head's word by the earlier priority chain gave +280.5 ps with twelve measures and +283.7 ps with thirteen, and its worst endpoints with thirteen are the tail states.
+The last four measures add the 120 flops of the held nodes and the read node copies and remove about 520 logic cells (63,358 cells in all against 63,998).
+The worst paths now run from the bank queue heads into the node bank addresses and through the list edit into the tail states, and the bank takes into the bank queues follow about 30 ps behind.
+The frozen RTL lost about 270 ps to placement and wiring in runs r3 and r4.
+
+The flow to global routing (``make LEVEL=pre_slice groute BUILD_ROOT=build THREADS=4``) on the RTL with all thirteen measures ends with a worst setup slack of +0.14 ps at SS and no violating endpoint, against -28.1 ps and a TNS of -1.94 ns with nine measures.
+Its global route gives -105.8 ps before repair, against -164.5 ps with nine measures.
+Note that the flow repairs setup only up to a margin of 0 ps, so the 400 worst endpoints after repair all lie between +0.14 ps and +13.9 ps (bank queues, staging buffers, held bundle words and tail words), and the slice has no margin at global routing yet.
+A run with twelve measures repaired to +0.03 ps but stopped in the incremental reroute after repair with congestion (GRT-0116).
 
 Forwarding
 ~~~~~~~~~~
