@@ -745,7 +745,7 @@ The testbench measures the rates in the top's workload and power-virus runs (``s
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 17 17 17 17
+   :widths: 22 7 14 14 14 14 15
 
    * - Figure
      - Goal
@@ -753,9 +753,11 @@ The testbench measures the rates in the top's workload and power-virus runs (``s
      - Bundle sequencer, 3-cycle directory update
      - Bundle sequencer, 2-cycle directory update
      - Bundle sequencer, registered prefetch request
+     - Same RTL, fills within the reach
    * - ``bench_hit_interval_cycles``
      - 2.0
      - 2.043
+     - 2.000
      - 2.000
      - 2.000
      - 2.000
@@ -765,12 +767,14 @@ The testbench measures the rates in the top's workload and power-virus runs (``s
      - 5.315
      - 4.535
      - 4.555
+     - 4.464
    * - ``bench_virus_miss_interval_cycles``
      - 4.0
      - 5.742
      - 4.411
      - 4.203
      - 4.321
+     - 4.230
 
 The frozen RTL's figures were taken at 16 pending entries.
 In the frozen RTL every decision stall of the hit run was a full micro-operation queue, because the sequencer ran one micro-operation a cycle and a hit needs two.
@@ -779,10 +783,97 @@ In the workload run's misses every new way is way 4 or 5 of its set, and after t
 With a read-modify-write of 3 cycles a miss waited for room in that SRAM's queue about 4 cycles after the previous one, and the misses came 3, 6 or 9 cycles apart.
 The directory update now writes the word it read in the cycle after the read, so it holds the SRAM for 2 cycles, and the miss interval falls to 4.535 cycles.
 The registered prefetch request, a timing measure (see Pipeline), starts the prefetch slot's read a cycle later and raises the two miss intervals to 4.555 and 4.321 cycles.
-The remaining 0.45 cycle against the model appears to come from the fills.
-In a trace of the workload run (``+trace=0``, RTL with the registered prefetch request), 569 of the 800 requests of the miss phase found all 8 pending entries in use when the host port accepted them.
-The pending table is then the bound most of the time. If it were the only bound, an interval of 4.555 cycles would mean that an entry stays allocated for about 36.4 cycles on average, where the model assumes 32.
-The model with fills after 36 cycles (``--scenarios workload --depths 8 --fill-delay 36 --no-search``) gives 4.518 cycles.
-The time from decision to retirement was not measured directly.
-In the power-virus run the pending table is the bound, because the fills return 16 to 46 cycles after their decisions.
 Both runs also contain the timing changes of the sequencer, which leave the hit interval at 2.000.
+
+The rates hold only while fills come back within the pending table's reach, 8 entries at one miss every 4 cycles, which is 32 cycles.
+In the workload and power-virus runs the testbench therefore times each fill so that its entry lives at most 32 cycles, from the decision that allocates it to the edge at which the fill retires it.
+The testbench cannot see the decision, so it places it 3 edges before the response is taken, as the lookup latency of the interface guide gives, and one cycle earlier for each other slice that the port answered in the unbroken run just before, since each slice wins the merge once a round.
+A fill retires 3 edges after it is taken.
+Each fill is offered at a random cycle from 4 cycles after its victim record to 2 cycles before the end of its entry's reach, and the links take the waiting fill whose reach ends first.
+A run fails when an entry lives longer than 32 cycles.
+The check covers the whole power-virus run and the workload run up to its mixed traffic, because there the testbench holds a fill until every request to its segment is answered.
+To see the check fail, add ``+late_fill=N`` to either run, which holds the Nth fill 8 cycles past its entry's reach (``+test=workload +late_fill=900`` fails with an entry of 41 cycles).
+The other runs keep their own fill delays, counted from the victim record.
+
+The last column comes from ``signoff run signoff/pre_top.toml --only design,bench -D slice_model=rtl/pre_slice.sv`` with this timing.
+The same command with the earlier timing, fills 4 to 20 cycles after their victim records, gave 2.003, 4.589 and 4.226 cycles on the same RTL, not the 4.555 and 4.321 of the column before.
+The slice's own run (``signoff run signoff/pre_slice.toml --only design,bench``) uses the same testbench and gives the same figures.
+
+The life of an entry was measured in a trace of the slice's decision unit, pending table and sequencer, recorded by a probe bound into the RTL for this measurement only.
+The testbench's own count of the life agrees with it in the workload run and is up to 4 cycles longer in the power-virus run, where it allows for the merge.
+
+.. list-table:: Life of a pending entry in cycles (minimum, median, 90th percentile, maximum, and mean), with the earlier and the new fill timing
+   :header-rows: 1
+   :widths: 20 12 17 17 10 17 7
+
+   * - Run
+     - Fills
+     - Decision to victim record
+     - Victim record to fill taken
+     - Fill to retirement
+     - Decision to retirement
+     - Over 32
+   * - Workload, 800 misses of slice 0
+     - earlier
+     - 6, 10, 12, 14 (9.4)
+     - 5, 13, 20, 21 (13.0)
+     - 3
+     - 14, 25, 33, 37 (25.4)
+     - 87
+   * -
+     - within the reach
+     - 6, 9, 12, 14 (9.5)
+     - 5, 11, 17, 22 (11.6)
+     - 3
+     - 14, 24, 30, 31 (24.0)
+     - 0
+   * - Power virus, 7,200 ghost hits
+     - earlier
+     - 6, 7, 9, 15 (7.4)
+     - 5, 14, 20, 21 (14.4)
+     - 3
+     - 14, 25, 30, 37 (24.7)
+     - 107
+   * -
+     - within the reach
+     - 6, 7, 9, 15 (7.4)
+     - 5, 13, 17, 22 (12.9)
+     - 3
+     - 14, 23, 28, 32 (23.3)
+     - 0
+
+An entry lived about 25 cycles on average with the earlier timing too, so the pending table was seldom the bound, and an earlier estimate of 36.4 cycles, which took the table as the only bound, does not hold.
+The earlier count of 569 full tables in the miss phase came from the testbench's model, which allocates an entry when the host port accepts the request, several cycles before the slice decides it, so the model's table is fuller than the slice's.
+The table below gives, for each decision, the cycles in which a condition of the decision unit still held it, from the same trace.
+A cycle can count for several conditions.
+The lookup pipeline leaves its decision stage empty for about a cycle after every decision, and the wait of two cycles for the counts to settle overlaps the other conditions.
+
+.. list-table:: Cycles a decision in which a condition held the decision, from the trace (earlier fill timing, then fills within the reach)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Condition
+     - Workload misses
+     - Power virus
+   * - Room for three updates in the directory queues
+     - 1.91, 1.88
+     - 0.02, 0.01
+   * - List tails final (sequencer)
+     - 1.09, 1.08
+     - 2.13, 2.11
+   * - Decision stage empty after a decision
+     - 1.07, 1.05
+     - 1.07, 1.10
+   * - Ghost node word of the LRU ghost
+     - 0.55, 0.60
+     - 0, 0
+   * - Free pending entry
+     - 0.17, 0.10
+     - 0.04, 0.00
+   * - Room in the victim record queue
+     - 0.01, 0.00
+     - 0, 0
+
+In the workload run's misses the directory queues bind, because both updates of a miss go to SRAM 2 (see above), and the directory queue was the only open condition in the cycle before 372 of the 699 measured decisions.
+In the power virus the list tails bind in the cycle before 7,099 of 7,192 decisions. After each ghost hit the victim's list tail moves, and the next decision waits until no queued bundle touches that list, the tail has not moved at the last edge and its new word has been read.
+The victim links took every record at once in both runs and never held a decision.

@@ -19,6 +19,11 @@ module pre_tb;
   localparam int LOOKUP_LATENCY = 8;
   // reach of 8 pending entries at one miss every 4 cycles
   localparam int FILL_REACH = 32;
+  // a decision's response is taken 3 edges after it, and a fill retires 3 edges after it is taken
+  localparam int ANSWER_EDGES = 3;
+  localparam int RETIRE_EDGES = 3;
+  // fills offered this many cycles before the end of their entry's reach, for link contention
+  localparam int REACH_SLACK = 2;
 
   // generator kinds
   localparam int GEN_NONE = 0;
@@ -245,6 +250,18 @@ module pre_tb;
   longint     victim_seen [bit [11:0]];
   bit         reach_check;
   int         fill_lag_max;
+
+  // pending-entry life within the reach
+  bit         fill_in_reach;
+  longint     entry_start [bit [11:0]];
+  bit         fill_wants_answer [bit [11:0]];
+  longint     fill_latest [bit [11:0]];
+  int         reach_fills;
+  int         late_fill;
+  int         answer_run [2][$];
+  int         life_to_victim [$];
+  int         life_to_fill [$];
+  int         life_total [$];
   bit         stray_stream;
   int         stray_slice;
   fill_item_t fill_direct [$];
@@ -639,6 +656,22 @@ module pre_tb;
     return !fill_dependency(frame, blocker);
   endfunction
 
+  // eligible fill whose entry's reach ends first
+  function automatic int earliest_deadline(int eligible [$]);
+    int chosen;
+    longint best;
+    chosen = eligible[0];
+    best = 0;
+    foreach (eligible[index]) begin
+      if (fill_latest.exists(fill_pool[eligible[index]].frame) &&
+          (best == 0 || fill_latest[fill_pool[eligible[index]].frame] < best)) begin
+        best = fill_latest[fill_pool[eligible[index]].frame];
+        chosen = eligible[index];
+      end
+    end
+    return chosen;
+  endfunction
+
   function automatic void drive_fills();
     int chosen;
     int eligible [$];
@@ -669,6 +702,9 @@ module pre_tb;
           end
           if (eligible.size() > 0) begin
             chosen = fill_random_order ? eligible[rand_range(0, eligible.size() - 1)] : eligible[0];
+            if (fill_in_reach) begin
+              chosen = earliest_deadline(eligible);
+            end
             fill_present_frame[link] = fill_pool[chosen].frame;
             fill_present_stray[link] = 1'b0;
             fill_present_valid[link] = 1'b1;
@@ -690,6 +726,7 @@ module pre_tb;
       end
       previous_rsp_stall[port] = 1'b0;
       previous_victim_stall[port] = 1'b0;
+      answer_run[port].delete();
     end
     for (int slice = 0; slice < SLICES; slice++) begin
       models[slice] = new(slice);
@@ -701,6 +738,9 @@ module pre_tb;
     fill_pool.delete();
     fill_direct.delete();
     victim_seen.delete();
+    entry_start.delete();
+    fill_wants_answer.delete();
+    fill_latest.delete();
     pair_armed = 1'b0;
     pair_active = 1'b0;
     pair_count = 0;
@@ -718,6 +758,9 @@ module pre_tb;
     end
     if (record_edges) begin
       response_edges[request.slice].push_back(cycle);
+    end
+    if (request.victim != null) begin
+      note_entry_start(request.victim.frame, request.port);
     end
   endfunction
 
@@ -887,29 +930,145 @@ module pre_tb;
       end
     end
     victim_seen[record[11:0]] = cycle;
-    if (fill_auto) begin
+    if (!fill_auto) begin
+      return;
+    end
+    if (!fill_in_reach) begin
       fill_pool.push_back('{frame: record[11:0], due: cycle + rand_range(fill_delay_min, fill_delay_max)});
+    end else if (entry_start.exists(record[11:0])) begin
+      schedule_in_reach(record[11:0]);
+    end else begin
+      fill_wants_answer[record[11:0]] = 1'b1;
     end
   endfunction
 
-  // time from a victim record to the fill of its frame
-  function automatic void note_fill_lag(int link);
+  // slices answered on a port in the unbroken run of cycles before this one
+  function automatic void note_answer_run(int port);
+    if (host_rsp_valid[port] !== 1'b1) begin
+      answer_run[port].delete();
+    end else if (host_rsp_ready[port]) begin
+      answer_run[port].push_back(int'(host_rsp_frame[port][11:9]));
+      if (answer_run[port].size() > SLICES) begin
+        void'(answer_run[port].pop_front());
+      end
+    end
+  endfunction
+
+  // A decision's response is taken ANSWER_EDGES after it, later only when the port's merge gave other slices
+  // their turns first. Each slice wins once a round, so with response ready held high the run of distinct
+  // slices just before bounds the wait, and the entry's life is counted from the earliest decision it allows.
+  function automatic void note_entry_start(bit [11:0] frame, int port);
+    bit seen [int];
+    int wait_bound;
+    if (!fill_in_reach) begin
+      return;
+    end
+    wait_bound = 0;
+    for (int index = answer_run[port].size() - 1; index >= 0; index--) begin
+      if (seen.exists(answer_run[port][index])) begin
+        break;
+      end
+      seen[answer_run[port][index]] = 1'b1;
+      wait_bound++;
+    end
+    entry_start[frame] = cycle - ANSWER_EDGES - wait_bound;
+    if (fill_wants_answer.exists(frame)) begin
+      fill_wants_answer.delete(frame);
+      schedule_in_reach(frame);
+    end
+  endfunction
+
+  // fill due at random between the delay after the victim record and the end of the entry's reach
+  function automatic void schedule_in_reach(bit [11:0] frame);
+    longint earliest;
+    longint latest;
+    longint due;
+    earliest = victim_seen[frame] + fill_delay_min;
+    latest = entry_start[frame] + FILL_REACH - RETIRE_EDGES;
+    due = earliest;
+    if (latest - REACH_SLACK > earliest) begin
+      due = earliest + rand_range(0, int'(latest - REACH_SLACK - earliest));
+    end
+    // hold the fill named by +late_fill past the reach, to see the check fail
+    reach_fills++;
+    if (reach_fills == late_fill) begin
+      due = latest + 8;
+      $display("cycle %0d: fill %03h held until cycle %0d, beyond its entry's reach", cycle, frame, due);
+    end
+    fill_latest[frame] = latest;
+    fill_pool.push_back('{frame: frame, due: due});
+  endfunction
+
+  // life of a pending entry from its decision to the retirement of its fill
+  function automatic void note_fill_life(int link);
     bit [11:0] frame;
-    int lag;
+    int life;
     frame = fill_present_frame[link];
     if (fill_present_stray[link] || !victim_seen.exists(frame)) begin
       return;
     end
-    lag = int'(cycle - victim_seen[frame]);
+    fill_lag_max = max_int(fill_lag_max, int'(cycle - victim_seen[frame]));
+    fill_latest.delete(frame);
+    if (entry_start.exists(frame)) begin
+      life = int'(cycle + RETIRE_EDGES - entry_start[frame]);
+      if (reach_check) begin
+        life_to_victim.push_back(int'(victim_seen[frame] - entry_start[frame]));
+        life_to_fill.push_back(int'(cycle - victim_seen[frame]));
+        life_total.push_back(life);
+        if (life > FILL_REACH) begin
+          fail($sformatf("bench fault: entry of frame %03h lived %0d cycles from decision to retirement, beyond the reach of %0d",
+                         frame, life, FILL_REACH));
+        end
+      end
+      entry_start.delete(frame);
+    end
     victim_seen.delete(frame);
-    if (!reach_check) begin
-      return;
+  endfunction
+
+  function automatic string spread_text(int values [$]);
+    int sorted [$];
+    longint total;
+    if (values.size() == 0) begin
+      return "none";
     end
-    fill_lag_max = max_int(fill_lag_max, lag);
-    if (lag > FILL_REACH) begin
-      fail($sformatf("bench fault: fill %03h returned %0d cycles after its victim record, beyond %0d", frame, lag,
-                     FILL_REACH));
+    sorted = values;
+    sorted.sort();
+    total = 0;
+    foreach (sorted[index]) begin
+      total += sorted[index];
     end
+    return $sformatf("min %0d, median %0d, 90%% %0d, max %0d, mean %0.2f", sorted[0], sorted[sorted.size() / 2],
+                     sorted[(sorted.size() * 9) / 10], sorted[sorted.size() - 1],
+                     real'(total) / real'(sorted.size()));
+  endfunction
+
+  function automatic void clear_life();
+    life_to_victim.delete();
+    life_to_fill.delete();
+    life_total.delete();
+  endfunction
+
+  // entry life of one phase, with a histogram of the whole life
+  function automatic void report_life(string phase);
+    int count [int];
+    string text;
+    $display("%s: %0d pending entries retired", phase, life_total.size());
+    $display("  decision to victim record: %s", spread_text(life_to_victim));
+    $display("  victim record to fill: %s", spread_text(life_to_fill));
+    $display("  fill to retirement: %0d", RETIRE_EDGES);
+    $display("  decision to retirement: %s, reach %0d", spread_text(life_total), FILL_REACH);
+    foreach (life_total[index]) begin
+      if (count.exists(life_total[index])) begin
+        count[life_total[index]]++;
+      end else begin
+        count[life_total[index]] = 1;
+      end
+    end
+    text = "";
+    foreach (count[life]) begin
+      text = {text, $sformatf(" %0d:%0d", life, count[life])};
+    end
+    $display("  life histogram (cycles:entries)%s", text);
   endfunction
 
   // fills of one edge, grouped by slice
@@ -1273,6 +1432,7 @@ module pre_tb;
       if (host_rsp_valid[port] && host_rsp_ready[port]) begin
         check_response(port);
       end
+      note_answer_run(port);
       if (host_rsp_valid[port] !== 1'b0 && host_rsp_valid[port] !== 1'b1) begin
         fail($sformatf("host %0d response valid is unknown", port));
       end
@@ -1293,7 +1453,7 @@ module pre_tb;
     for (int link = 0; link < 2; link++) begin
       if (fill_taken[link]) begin
         check_fill_order(link);
-        note_fill_lag(link);
+        note_fill_life(link);
       end
     end
     accept_fills();
@@ -2023,8 +2183,10 @@ module pre_tb;
     pre_request request;
     start_up();
 
-    // fills due 4 to 20 cycles after their victim records, and never later than FILL_REACH in the measurements
-    set_policy(100, 100, 4, 20);
+    // every pending entry retires within FILL_REACH of its decision, its fill at least 4 cycles after the record
+    set_policy(100, 100, 4, FILL_REACH - RETIRE_EDGES);
+    fill_in_reach = 1'b1;
+    reach_check = 1'b1;
 
     // uncontended latency, a miss and a hit on every slice
     worst = 0;
@@ -2041,10 +2203,9 @@ module pre_tb;
     probe_idle(1, fresh_request(0), KIND_FULL_MISS, worst);
     wait_quiet();
 
-    // fills of the measured misses come back within the reach of the smallest pending table
+    // measured phases
     write_config(0, 16'h8000 | 16'(models[0].limit_field));
     fill_lag_max = 0;
-    reach_check = 1'b1;
     clear_edges();
     record_edges = 1'b1;
     start_generator(0, GEN_HIT, 8'h01, 800);
@@ -2055,6 +2216,7 @@ module pre_tb;
     wait_quiet();
 
     clear_edges();
+    clear_life();
     record_edges = 1'b1;
     start_generator(0, GEN_FRESH, 8'h01, 800);
     wait_answered();
@@ -2063,7 +2225,7 @@ module pre_tb;
     $display("cycle %0d: slice 0 sustained %0d evicting misses, %0.3f cycles apart", cycle, response_edges[0].size(),
              miss_interval);
     wait_quiet();
-    reach_check = 1'b0;
+    report_life("slice 0 misses");
     reg_read(slice_register(0, 15), value);
     $display("cycle %0d: fills returned at most %0d cycles after their victim records, WAITS of slice 0 at %0d",
              cycle, fill_lag_max, value);
@@ -2076,6 +2238,10 @@ module pre_tb;
     end
     wait_quiet();
     $display("cycle %0d: worst uncontended latency %0d cycles", cycle, worst);
+
+    // Mixed traffic sends requests to segments whose fills are in flight, and the bench holds such a fill until
+    // those pending hits are answered, so fills stay timed for the reach but the check ends here.
+    reach_check = 1'b0;
 
     $display("FIGURE hit_interval_cycles %0.3f", hit_interval);
     $display("FIGURE miss_interval_cycles %0.3f", miss_interval);
@@ -2114,7 +2280,9 @@ module pre_tb;
     bit [15:0] value;
     string waits;
     start_up();
-    set_policy(100, 100, 4, 20);
+    set_policy(100, 100, 4, FILL_REACH - RETIRE_EDGES);
+    fill_in_reach = 1'b1;
+    reach_check = 1'b1;
     warm_all();
 
     // hits move about half of each slice to T2, then misses leave ghosts in B1
@@ -2141,7 +2309,7 @@ module pre_tb;
     end
     offer_window = 1'b1;
     fill_lag_max = 0;
-    reach_check = 1'b1;
+    clear_life();
     start_generator(0, GEN_GHOST, 8'h0f, 4 * GHOST_HITS);
     start_generator(1, GEN_GHOST, 8'hf0, 4 * GHOST_HITS);
     wait_answered();
@@ -2173,7 +2341,7 @@ module pre_tb;
     end
     $display("mean over slices %0.3f cycles", total / real'(SLICES));
     wait_quiet();
-    reach_check = 1'b0;
+    report_life("virus");
     waits = "";
     for (int slice = 0; slice < SLICES; slice++) begin
       reg_read(slice_register(slice, 15), value);
@@ -3779,6 +3947,8 @@ module pre_tb;
     offer_window = 1'b0;
     reach_check = 1'b0;
     fill_lag_max = 0;
+    fill_in_reach = 1'b0;
+    reach_fills = 0;
     probe_active = 1'b0;
     pair_armed = 1'b0;
     pair_active = 1'b0;
@@ -3864,6 +4034,8 @@ module pre_tb;
     void'($value$plusargs("seed=%d", seed));
     trace_slice = -1;
     void'($value$plusargs("trace=%d", trace_slice));
+    late_fill = 0;
+    void'($value$plusargs("late_fill=%d", late_fill));
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
     foreach (test_name[index]) begin
       random_state = random_state ^ (64'(test_name[index]) << ((index % 8) * 8));
