@@ -18,7 +18,9 @@ set cts_extra_args {}
 set slew_margin_percent 0
 set cap_margin_percent 0
 set repair_free_ports {}
-set groute_setup_margin_ps 0
+# repair: setup margin at global routing. The bundle sequencer met setup by 0.14 ps on global-route wires and
+# missed by 23.9 ps on 98 endpoints once extracted after detailed routing, and the ECO recovered only half.
+set groute_setup_margin_ps 30
 
 # Reroute only the nets that repair changed
 set groute_incremental 1
