@@ -417,7 +417,7 @@ The scheduler must keep these rules.
 
 * Return exactly one fill for each victim record, carrying the record's global frame, once the incoming segment's data is in DRAM.
 * Never return a fill for a record issued before a core reset of the engine. After such a reset the frame may have been given out again, and the old fill would retire the new entry.
-* Return fills within about 64 core cycles (4 x ``PENDING_FILLS``) of their records if you need the full miss rate. Slower fills are correct, but the 16-entry pending table then limits a slice to one miss per fill latency divided by 16.
+* Return fills within about 20 core cycles of their records if you need the full miss rate. A pending entry is taken at the miss, up to about 14 cycles before its record, and freed 3 cycles after its fill is taken, and the 8 entries (``PENDING_FILLS``) cover 32 cycles at one miss every 4 cycles. Slower fills are correct, but a slice then makes at most 8 misses in the life of an entry.
 * Either fill link may carry any frame, and both may be used in the same cycle. Never send the same frame on both links in one cycle.
 
 A fill that matches no pending entry is accepted, dropped and counted in the slice register STRAY_FILLS, so a nonzero count points to a broken rule.

@@ -64,13 +64,16 @@ if {$mode eq "shift"} {
       if {[string match ICG* $master]} {
         lappend untimed [$inst getName]/*
 
-        # The next scan flop's data pin has no launch either
+        # The next scan flop's data pin, or the scan output that ends the chain, has no launch either
         set pending [list [[$inst findITerm QN] getNet]]
         while {[llength $pending]} {
           set next [lindex $pending 0]
           set pending [lrange $pending 1 end]
           if {$next eq "NULL"} {
             continue
+          }
+          foreach port [$next getBTerms] {
+            lappend untimed [string map {[ \\[ ] \\]} [$port getName]]
           }
           foreach load [$next getITerms] {
             set load_master [[[$load getInst] getMaster] getName]
