@@ -602,6 +602,9 @@ The flow to global routing (``make LEVEL=pre_slice groute BUILD_ROOT=build THREA
 Its global route gives -105.8 ps before repair, against -164.5 ps with nine measures.
 Note that the flow repairs setup only up to a margin of 0 ps, so the 400 worst endpoints after repair all lie between +0.14 ps and +13.9 ps (bank queues, staging buffers, held bundle words and tail words), and the slice has no margin at global routing yet.
 A run with twelve measures repaired to +0.03 ps but stopped in the incremental reroute after repair with congestion (GRT-0116).
+Routed and extracted, that layout missed setup by 23.9 ps on 98 endpoints, and the ECO left -11.7 ps on 13.
+The flow therefore repairs the slice to a setup margin of 30 ps at global routing.
+In run r8 the same RTL then stood at +28.6 ps after the repair at global routing, +4.7 ps after detailed routing and +13.8 ps after the ECO, with no router markers.
 
 Forwarding
 ~~~~~~~~~~
