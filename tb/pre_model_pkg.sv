@@ -207,6 +207,8 @@ package pre_model_pkg;
     longint    wait_start;
     bit        wait_on_set;
     int        wait_episodes;
+    // misses whose set ghost was B1's tail and that dropped the entry in front of it as well
+    int        tail_ghost_drops;
     int        stale_frames[$];
     int        stale_left;
     pre_request queue[$];
@@ -246,6 +248,7 @@ package pre_model_pkg;
       end
       pending_count = 0;
       limit_field = PENDING_FILLS;
+      tail_ghost_drops = 0;
       clear_counters();
       waiting = WAIT_NONE;
       wait_start = 0;
@@ -298,6 +301,7 @@ package pre_model_pkg;
       twin.waits_low = waits_low;
       twin.waits_high = waits_high;
       twin.wait_episodes = wait_episodes;
+      twin.tail_ghost_drops = tail_ghost_drops;
       twin.now = now;
       twin.waiting = waiting;
       twin.wait_start = wait_start;
@@ -569,6 +573,7 @@ package pre_model_pkg;
       int victim_set;
       bit [8:0] victim_tag;
       bit [8:0] old_tag;
+      bit set_ghost_tail;
       if (table_full()) begin
         waiting = WAIT_TABLE;
         return 1'b0;
@@ -605,9 +610,11 @@ package pre_model_pkg;
         return 1'b1;
       end
 
+      set_ghost_tail = 1'b0;
       if (way_index == NONE) begin
         way_index = ghost_way;
         node = directory[request.set][way_index].node;
+        set_ghost_tail = node == tail[B1];
         drop_ghost(node);
         free_stack.push_back(node);
       end
@@ -629,6 +636,9 @@ package pre_model_pkg;
       if (count[T1] + count[B1] >= RESIDENT_NODES) begin
         if (count[B1] > 0) begin
           ghost = tail[B1];
+          if (set_ghost_tail) begin
+            tail_ghost_drops++;
+          end
           request.dropped.push_back(node_segment(ghost));
           drop_ghost(ghost);
         end

@@ -45,6 +45,8 @@ module pre_tb;
   int        errors;
   bit        finished;
   int        trace_slice;
+  // a bad input for the tail ghost case: its set evictions are left out
+  bit        skip_set_eviction;
 
   // clocks, resets and pins
   logic clk_core;
@@ -308,6 +310,7 @@ module pre_tb;
   longint probe_seen;
   longint response_edges [SLICES][$];
   bit     record_edges;
+  int     tail_ghost_drop_cases;
 
   // pair of requests whose order is free
   bit             pair_armed;
@@ -3381,6 +3384,145 @@ module pre_tb;
     check_slice_registers(slice);
   endtask
 
+  // Misses into a full set whose only ghost way is B1's tail, each after a set eviction of a T2 way has
+  // brought |T1| + |B1| to 513. The set ghost goes to FREE and the LRU drop takes the entry in front of it,
+  // whose way comes from a word the slice must read first. The two ghost sets and one spacer entry are warmed
+  // first, so that their way 0 entries become the oldest B1 ghosts, and the two eviction sets hold only T2.
+  // The second set eviction and its miss follow each other with no gap.
+  task automatic directed_tail_ghost_drop(int slice, int port);
+    int ghost_sets [2];
+    int evict_sets [2];
+    int spacer_set;
+    int set_index;
+    int guard;
+    int set_ghost;
+    int lru_ghost;
+    int drops_before;
+    bit [18:0] dropped [$];
+    bit [18:0] segments [$];
+    pre_request eviction;
+    pre_request request;
+    ghost_sets = '{20, 21};
+    evict_sets = '{23, 24};
+    spacer_set = 22;
+
+    // ghost sets, spacer and eviction sets take the oldest entries, the rest spreads over the other sets
+    for (int way_index = 0; way_index < WAYS; way_index++) begin
+      send(port, spare_request(slice, ghost_sets[0]));
+    end
+    send(port, spare_request(slice, spacer_set));
+    for (int way_index = 0; way_index < WAYS; way_index++) begin
+      send(port, spare_request(slice, ghost_sets[1]));
+    end
+    foreach (evict_sets[index]) begin
+      for (int way_index = 0; way_index < WAYS; way_index++) begin
+        send(port, spare_request(slice, evict_sets[index]));
+      end
+    end
+    // sets 20 to 24 are left out, so that the two full ones take no set eviction
+    set_index = evict_sets[1];
+    for (int index = 0; index < RESIDENT_NODES - (4 * WAYS + 1); index++) begin
+      set_index = (set_index + 1) % SETS;
+      while (set_index >= ghost_sets[0] && set_index <= evict_sets[1]) begin
+        set_index = (set_index + 1) % SETS;
+      end
+      send(port, spare_request(slice, set_index));
+    end
+    wait_quiet();
+    expect_true(models[slice].count[T1] == RESIDENT_NODES, $sformatf("slice %0d full with T1 only", slice));
+
+    // ways 1 to 7 of the ghost sets and every way of the eviction sets to T2
+    foreach (ghost_sets[index]) begin
+      for (int way_index = 1; way_index < WAYS; way_index++) begin
+        segments.push_back(models[slice].node_segment(models[slice].directory[ghost_sets[index]][way_index].node));
+      end
+    end
+    foreach (evict_sets[index]) begin
+      for (int way_index = 0; way_index < WAYS; way_index++) begin
+        segments.push_back(models[slice].node_segment(models[slice].directory[evict_sets[index]][way_index].node));
+      end
+    end
+    foreach (segments[index]) begin
+      send_segment(port, segments[index]);
+    end
+    wait_quiet();
+
+    // evicting misses into sets with a free way until |T1| + |B1| = 512
+    guard = 0;
+    while (models[slice].count[T1] + models[slice].count[B1] < RESIDENT_NODES && guard < 4) begin
+      for (int index = models[slice].count[T1] + models[slice].count[B1]; index < RESIDENT_NODES; index++) begin
+        set_index = set_with_room(slice, set_index);
+        send(port, spare_request(slice, set_index));
+      end
+      wait_quiet();
+      guard++;
+    end
+    expect_true(models[slice].count[T1] + models[slice].count[B1] == RESIDENT_NODES &&
+                models[slice].count[B1] == segments.size(), "a ghost in B1 for each T2 entry, |T1| + |B1| at 512");
+    show_lists(slice);
+
+    foreach (ghost_sets[round]) begin
+      set_ghost = models[slice].tail[B1];
+      lru_ghost = models[slice].newer[set_ghost];
+      expect_true(set_ghost != NONE && models[slice].node_set[set_ghost] == ghost_sets[round] &&
+                  models[slice].node_way[set_ghost] == 0 && lru_ghost != NONE,
+                  $sformatf("B1 tail at way 0 of set %0d with an entry in front of it", ghost_sets[round]));
+      if (set_ghost == NONE || lru_ghost == NONE) begin
+        return;
+      end
+      dropped.push_back(models[slice].node_segment(set_ghost));
+      dropped.push_back(models[slice].node_segment(lru_ghost));
+      drops_before = models[slice].tail_ghost_drops;
+
+      // set eviction of a T2 way, then the miss into the ghost set
+      eviction = spare_request(slice, evict_sets[round]);
+      if (!skip_set_eviction) begin
+        send(port, eviction);
+        if (round == 0) begin
+          wait_quiet();
+          expect_kind(eviction, KIND_SET_EVICTION, "set eviction of a T2 way");
+          expect_true(models[slice].count[T1] + models[slice].count[B1] == RESIDENT_NODES + 1,
+                      "|T1| + |B1| at 513 after a set eviction");
+        end
+      end
+      request = spare_request(slice, ghost_sets[round]);
+      send(port, request);
+      wait_quiet();
+      if (!skip_set_eviction && round > 0) begin
+        expect_kind(eviction, KIND_SET_EVICTION, "set eviction of a T2 way right before the miss");
+      end
+      expect_kind(request, KIND_FULL_MISS, "miss into a set whose only ghost is B1's tail");
+      expect_true(request.dropped.size() == 1 && request.dropped[0] == dropped[2 * round + 1] &&
+                  models[slice].tail_ghost_drops == drops_before + 1,
+                  $sformatf("miss into set %0d frees B1's tail and drops the entry in front of it", ghost_sets[round]));
+      expect_true(models[slice].free_stack.size() > 0 && models[slice].free_stack[$] == set_ghost,
+                  "set ghost on top of FREE");
+      tail_ghost_drop_cases += models[slice].tail_ghost_drops - drops_before;
+      $display("cycle %0d: slice %0d miss into set %0d with B1's tail (node %0d) as its ghost and node %0d in front, %0d misses so far freed the tail and dropped the entry in front",
+               cycle, slice, ghost_sets[round], set_ghost, lru_ghost, tail_ghost_drop_cases);
+    end
+    check_slice_registers(slice);
+
+    // both ghosts of each case are gone from the directory
+    foreach (dropped[index]) begin
+      request = segment_request(dropped[index]);
+      send(port, request);
+      wait_quiet();
+      expect_true(request.kind == KIND_FULL_MISS || request.kind == KIND_SET_EVICTION,
+                  $sformatf("segment %05h of a freed or dropped ghost misses", dropped[index]));
+    end
+
+    // misses drop every other entry of B1 in turn
+    for (int index = 0; index < models[slice].count[B1] + 2; index++) begin
+      set_index = set_with_room(slice, set_index);
+      send(port, (set_index >= 0) ? spare_request(slice, set_index) : fresh_request(slice));
+      set_index = max_int(set_index, 0);
+    end
+    wait_quiet();
+    show_lists(slice);
+    check_slice_registers(slice);
+  endtask
+
   // free ghost stack: a B2 ghost dropped by its set while |T1| + |B1| = 512 goes on FREE, and the next
   // miss that needs a ghost node takes it back
   task automatic directed_free_stack(int slice, int port);
@@ -3622,6 +3764,11 @@ module pre_tb;
     wait_host_ready();
     pending_tail_case(0, 1);
     $display("cycle %0d: T1 all pending after fills done", cycle);
+    core_reset_pulse(64.0);
+    wait_host_ready();
+    directed_tail_ghost_drop(0, 0);
+    expect_true(tail_ghost_drop_cases == 2, "two misses that free B1's tail and drop the entry in front of it");
+    $display("cycle %0d: B1 tail as set ghost with |T1| + |B1| at 513 done", cycle);
   endtask
 
   // pending table full
@@ -4036,6 +4183,8 @@ module pre_tb;
     void'($value$plusargs("trace=%d", trace_slice));
     late_fill = 0;
     void'($value$plusargs("late_fill=%d", late_fill));
+    skip_set_eviction = $test$plusargs("skip_set_eviction");
+    tail_ghost_drop_cases = 0;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
     foreach (test_name[index]) begin
       random_state = random_state ^ (64'(test_name[index]) << ((index % 8) * 8));
