@@ -2216,6 +2216,11 @@ module pre_tb;
     record_edges = 1'b0;
     hit_interval = mean_interval(0, 100);
     $display("cycle %0d: slice 0 sustained %0d hits, %0.3f cycles apart", cycle, response_edges[0].size(), hit_interval);
+
+    // The slice meets its goal of one hit every 2 cycles, so a slower stream of hits fails the run.
+    if (hit_interval > 2.001) begin
+      fail($sformatf("slice 0 answered its hits %0.3f cycles apart, slower than one hit every 2 cycles", hit_interval));
+    end
     wait_quiet();
 
     clear_edges();
