@@ -110,7 +110,7 @@ A later change of the architecture is checked the same way and added here.
      - A miss into a full set whose lowest ghost way is B1's tail, while ``|T1| + |B1|`` is 513 after a set eviction of a T2 way. The interface guide frees the set ghost first and then drops B1's new tail, the set ghost's predecessor. The scheme took the old tail for both, so the set ghost was unlinked twice and its predecessor stayed in B1 with a valid way. The decision unit of the frozen RTL has the same fault.
      - serious
      - The decision unit recognises the case and points the prefetch slot at the tail's predecessor, and it decides once that word is held. The bundle drops B1's tail (the set ghost, which goes to FREE) and unlinks the predecessor as the LRU ghost, whose set and way come from the prefetched word.
-     - test to be added: bring ``|T1| + |B1|`` to 513 by a set eviction of a T2 way, then miss into a full set whose only ghost way is B1's tail (no bench run reaches the case)
+     - ``test=directed`` (two such misses on slice 0, each after a set eviction of a T2 way, the second right behind it; the run fails unless both are reached)
    * - S2
      - A tail unlink that empties a one-node list, followed by a push onto that list, as in an evicting miss whose victim is the only T1 node or whose LRU drop empties B1. The scheme's rule kept the head, so the push linked the node to itself.
      - serious
