@@ -2778,6 +2778,19 @@ module pre_tb;
     wait_quiet();
   endtask
 
+  // isolated misses never wait for a pending entry, so WAITS stays 0
+  task automatic directed_no_wait(int slice);
+    pre_request request;
+    write_config(slice, 16'h8000 | 16'(models[slice].limit_field));
+    for (int index = 0; index < 4; index++) begin
+      request = fresh_request(slice);
+      send(0, request);
+      wait_answered();
+      wait_quiet();
+    end
+    reg_expect(slice_register(slice, 15), 16'd0, 16'hffff, "WAITS after isolated misses");
+  endtask
+
   // two adjacent requests for one absent segment, fills held
   task automatic directed_adjacent(int slice);
     pre_request first;
@@ -3723,6 +3736,8 @@ module pre_tb;
     set_policy(100, 100, 4, 30);
     directed_first_miss();
     $display("cycle %0d: first miss done", cycle);
+    directed_no_wait(0);
+    $display("cycle %0d: isolated misses on slice 0 done", cycle);
     directed_adjacent(2);
     directed_oldest_victim(2);
     $display("cycle %0d: oldest victim done", cycle);
@@ -3736,6 +3751,8 @@ module pre_tb;
     $display("cycle %0d: set eviction done", cycle);
     directed_walk(3, 0, 1'b0);
     $display("cycle %0d: walk on slice 3 done", cycle);
+    directed_walk(1, 1, 1'b0);
+    $display("cycle %0d: walk on slice 1 done", cycle);
     directed_hazards(6);
     directed_slow_fill(4);
     directed_b2_equal(4);
