@@ -581,7 +581,7 @@ Release 1.0 (run r7, commit a726056) is built from one clean ``make signoff``, a
 The slice signs off, and the top passes every sign-off check but the throughput goals, so the design is not signed off.
 These items bear on integration.
 
-* A slice sustains 2.011 cycles a hit and 5.629 cycles a miss in the workload run, against goals of 2.0 and 4.0. A later release that meets them will change the slice's logic, and with it its netlist, timing models and power, but it is planned within the same outline, pins, budgets and bumps.
+* In release 1.0 a slice sustains 2.011 cycles a hit and 5.629 cycles a miss in the workload run, against goals of 2.0 and 4.0. The RTL after it (run r8) has the bundle sequencer and sustains 2.000 cycles a hit and 4.464 a miss, within the same outline, pins, budgets and bumps, but with a new netlist, timing models and power. The miss goal is still open.
 * No droop monitor has been inserted, and the slice's abstract hides the keep-out (see Droop-monitor keep-out).
 * The kit's extraction rules hold one corner, so the parasitics and the timing models at SS, TT and FF share one RC corner, and no metal fill is drawn.
 

@@ -103,6 +103,7 @@ Open at release
 * The throughput goals: a slice sustains 2.011 cycles a hit and 5.629 cycles a miss against 2.0 and 4.0. The list-update sequencer issues one micro-operation a cycle, and a hit needs two. Three redesigns of it reached 2.000 cycles a hit and 4.464 cycles a miss at best, bound by the directory SRAM that takes both updates of every miss and by the list tails. None of them is in the RTL, because the best of them still misses setup by 11.7 ps after detailed routing and the ECO.
 * ``PENDING_FILLS`` is 16, the plan's value. The redesigned sequencer is built with 8, which comes nearer the planned slice size, so the value changes with it.
 * The slice has about 58,000 logic cells against 24,000 planned, within the same outline at 55% utilisation.
+* Review row S1 (a miss into a full set whose only ghost way is B1's tail while ``|T1| + |B1|`` is 513) names a fault of the list update that, by the review's reasoning, this release's decision unit also has: the set ghost is unlinked twice and its predecessor stays in B1. No run of this release reaches the case, and the new test for it was written for the bundle sequencer and was not run on this release's RTL. The RTL after run r8 handles the case.
 * No droop monitor is inserted, and the slice's abstract hides its keep-out.
 * The kit's extraction rules hold one RC corner, so the parasitics serve SS, TT and FF alike, and no metal fill is drawn.
 * The SRAM views are the kit's typical-only models, so sign-off estimates the paths that touch them.
