@@ -61,7 +61,7 @@ The integration notes describe each view, the pin map, the grid and bumps, the c
 Figures of run r7
 -----------------
 
-The README's status table gives every figure of run r7 against its limit, and ``runs/r7-release.rst`` gives the reports behind them.
+``runs/r7-release.rst`` gives the reports behind these figures. The README's status table now gives the figures of run r8, which came after this release.
 
 .. list-table::
    :header-rows: 1

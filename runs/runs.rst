@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the full design.
 Timing is setup at SS and hold at FF in the functional mode, with the specification's uncertainty and 5% derates: at placement with ideal clocks in r1, with the built trees and extracted parasitics from r2 on.
 Overflow is global routing's, and DRC is the detailed router's marker count.
-``runs/signoff.csv`` holds the main figures of each level's last full sign-off run, written by ``signoff run --record`` (run r7 at both levels).
+``runs/signoff.csv`` holds the main figures of each level's last full sign-off run, written by ``signoff run --record`` (run r8 at both levels).
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +149,23 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - 0
      - 2,392.8 (own logic cells)
      - :doc:`r7-release`
+   * - r8
+     - pre_slice
+     - GDS, full sign-off (SIGNOFF PASS, 27 passed), recorded; bundle sequencer
+     - +13.7
+     - 0.0
+     - 7.9
+     - 0
+     - 0
+     - 7,889.2
+     - :doc:`r8-bundle-sequencer`
+   * - r8
+     - pre_top
+     - GDS, full sign-off (SIGNOFF OPEN, 27 passed, goals open), recorded
+     - +1.1
+     - 0.0
+     - 5.5
+     - 0
+     - 0
+     - 2,391.4 (own logic cells)
+     - :doc:`r8-bundle-sequencer`

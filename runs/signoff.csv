@@ -1,34 +1,34 @@
 name,figure,value
-pre_slice,bench_hit_interval_cycles,2.011
+pre_slice,bench_hit_interval_cycles,2
 pre_slice,bench_lookup_latency_cycles,8
-pre_slice,bench_miss_interval_cycles,5.629
-pre_slice,bench_virus_miss_interval_cycles,5.693
-pre_slice,cell_area_um2,7968.14
+pre_slice,bench_miss_interval_cycles,4.464
+pre_slice,bench_virus_miss_interval_cycles,4.23
+pre_slice,cell_area_um2,7889.24
 pre_slice,core_area_um2,19679.5
 pre_slice,die_area_um2,20566
 pre_slice,excepted_endpoints,0
 pre_slice,exceptions,2
-pre_slice,hold_slack_ns,0.008011
+pre_slice,hold_slack_ns,0.007929
 pre_slice,period_ns,1.111
-pre_slice,power_mw,44.2576
-pre_slice,setup_slack_ns,0.002967
-pre_slice,synth_cells,64803
-pre_slice,timed_endpoints,34614
-pre_slice,wire_length_um,439216
-pre_top,bench_hit_interval_cycles,2.011
+pre_slice,power_mw,44.3182
+pre_slice,setup_slack_ns,0.013747
+pre_slice,synth_cells,63358
+pre_slice,timed_endpoints,37575
+pre_slice,wire_length_um,461291
+pre_top,bench_hit_interval_cycles,2
 pre_top,bench_lookup_latency_cycles,8
-pre_top,bench_miss_interval_cycles,5.629
-pre_top,bench_virus_miss_interval_cycles,5.693
-pre_top,cell_area_um2,2392.78
+pre_top,bench_miss_interval_cycles,4.464
+pre_top,bench_virus_miss_interval_cycles,4.23
+pre_top,cell_area_um2,2391.38
 pre_top,core_area_um2,203840
 pre_top,die_area_um2,207041
 pre_top,excepted_endpoints,1058
 pre_top,exceptions,11
-pre_top,hold_slack_ns,0.007343
+pre_top,hold_slack_ns,0.005492
 pre_top,max_delays_ns,1.111
 pre_top,period_ns,1.111
-pre_top,power_mw,361.048
-pre_top,setup_slack_ns,0.012459
+pre_top,power_mw,361.57
+pre_top,setup_slack_ns,0.001139
 pre_top,synth_cells,14332
 pre_top,timed_endpoints,18523
-pre_top,wire_length_um,362225
+pre_top,wire_length_um,351662
