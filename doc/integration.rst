@@ -9,7 +9,7 @@ These notes give what the chip around the engine must provide and respect.
 Port behaviour is specified in the Piautos-PRE interface guide, and the floorplan, clocking and budgets are derived in the Piautos-PRE plan.
 
 Both outlines are fixed in the flow settings (``flow/settings/pre_top.tcl`` and ``pre_slice.tcl``) and were built in run r4.
-Runs r5 and r7 routed both levels in these outlines, on r4's floorplans, which their inputs left unchanged, and release 1.0 comes from run r7.
+Runs r5, r7 and r8 routed both levels in these outlines, on r4's floorplans, which their inputs left unchanged, and release 1.0 comes from run r7.
 
 Outline and placement
 ---------------------
@@ -509,20 +509,20 @@ Chain 103 holds the ring node's flops and shifts on ``clk_ring``, and all other 
      - Run
    * - 0 to 95, 12 a slice
      - ``clk_core``
-     - 460 or 461
-     - slice r7 (r3 to r5 the same)
+     - 498 or 499
+     - slice r8 (460 or 461 in r3 to r7)
    * - 96 to 102
      - ``clk_core``
      - 369 or 370
-     - top r7 (r5 the same)
+     - top r8 (r5 and r7 the same)
    * - 103
      - ``clk_ring``
      - 114
-     - top r7 (117 in r5)
+     - top r8 (r7 the same, 117 in r5)
 
 The RTL ties ``scan_out`` low, and the flow stitches the chains by location after placement (``flow/scan_stitch.tcl``), so scan patterns come from the stitched netlist.
 Some chains return the inverse of their input, and the check writes each chain's length, domain and inversion to ``build/<level>/reports/chain_check.txt``.
-A shift through each chain of the final netlists passed on the slice and top of run r7, as on run r5 (``make LEVEL=pre_slice scan-sim``, 12 of 12 chains, and ``make LEVEL=pre_top scan-sim``, 104 of 104).
+A shift through each chain of the final netlists passed on the slice and top of run r8, as on runs r5 and r7 (``make LEVEL=pre_slice scan-sim``, 12 of 12 chains, and ``make LEVEL=pre_top scan-sim``, 104 of 104).
 
 Hand-off views
 --------------
