@@ -258,7 +258,9 @@ Every list has a head (the MRU end) and a tail (the LRU end).
 
 The directory of a slice has 128 sets of 8 ways.
 A way holds valid, list (T1 = 0, T2 = 1, B1 = 2, B2 = 3), tag and node.
-Directory SRAM k holds ways 2k (bits 31:0) and 2k+1 (bits 63:32) of each set, and a way word is ``{10'b0, valid, list[1:0], tag[8:0], node[9:0]}``.
+Ways w and w+4 (w = 0 to 3) of set S share one word at address S, way w in bits 31:0 and way w+4 in bits 63:32, and that word is in directory SRAM ``(w + S) mod 4``.
+A way word is ``{10'b0, valid, list[1:0], tag[8:0], node[9:0]}``.
+Because the SRAM turns with the set, a miss whose new way and victim have the same way number in two sets usually writes two SRAMs, and ways 4 and 5 of one set are always in two SRAMs.
 Way numbers matter to the policy, because several rules take the lowest-numbered way.
 
 A request for set S and tag X matches the way of set S with valid 1 and tag X.
@@ -825,7 +827,7 @@ Scan test
 
 When ``test_mode`` is 1, the outputs of the reset synchronisers are forced inactive and ``scan_en`` drives the test enable of every clock gate.
 Every chain holds at most 500 flops, all in one clock domain.
-Chain k of slice n is bit ``n*12 + k`` of ``scan_in`` and ``scan_out``, and the top's own chains are bits 96 to 103.
+Chain k of slice n is bit ``n*14 + k`` of ``scan_in`` and ``scan_out``, and the top's own chains are bits 112 to 119.
 In functional operation hold ``test_mode`` and ``scan_en`` at 0.
 
 Pin edges

@@ -49,7 +49,7 @@ Units
    * - lookup pipeline
      - Request register, directory read, 256-bit compare of 8 ways, classification (T1 hit, T2 hit, B1 hit, B2 hit, miss, fill in flight) and response register.
    * - directory
-     - Four ``fakeram7_128x64`` behind ``pre_sram_dir``. SRAM k holds ways 2k and 2k+1 of each of 128 sets, 32 bits a way (valid, list, tag, node). The frame of a resident way is its node.
+     - Four ``fakeram7_128x64`` behind ``pre_sram_dir``. Ways w and w+4 of set S share the word at address S of SRAM (w + S) mod 4, 32 bits a way (valid, list, tag, node). The frame of a resident way is its node.
    * - directory update
      - The one path for every directory write. A queue per SRAM serves each update as a read-modify-write of the 64-bit word, since the SRAM has no write mask, and every in-flight word is forwarded to every directory read.
    * - list-update sequencer
@@ -314,6 +314,7 @@ Test
 Every core and ring register is a scan flop with a synchronous reset, because ASAP7 scan flops have no asynchronous reset.
 The reset synchronisers are forced inactive in test mode.
 Chains hold at most 500 flops, stay within one clock domain, and are stitched by location in the flow.
+The flow stitches a slice's chains to at most 475 flops, 5% under that limit, so that a change that adds a few flops does not change the slice's pins.
 
 .. list-table:: Scan chains (flop counts are estimates)
    :header-rows: 1
@@ -323,12 +324,12 @@ Chains hold at most 500 flops, stay within one clock domain, and are stitched by
      - Chains
      - Use
    * - slice
-     - 12
-     - About 5,500 core flops (5,524 in the first synthesis), about 460 a chain, on the slice's south-edge pins.
-       Eight chains, as first planned, would hold about 690 flops each.
+     - 14
+     - About 6,000 core flops (5,982 in run r8), about 430 a chain, on the slice's south-edge pins.
+       Twelve chains, as in runs r1 to r8, held 498 or 499 flops in run r8, and thirteen would leave about 460 a chain.
    * - top
      - 8
-     - Bits 96 to 103 for the top's own flops, the core domain's (about 2,600, half of them in the link buffers at
+     - Bits 112 to 119 for the top's own flops, the core domain's (about 2,600, half of them in the link buffers at
        the slice columns) on seven chains and the ring domain's (about 120) on one.
 
 Memory BIST runs at core speed from ``bist_en`` or a ring register, and must pass in simulation on the final netlist.

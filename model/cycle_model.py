@@ -367,7 +367,7 @@ class Slice:
         self.fill_rng = random.Random(args.seed)
         self.plain_own = args.plain_own
         self.bank = (lambda node: 0) if one_bank else (lambda node: node & 3)
-        self.sram = (lambda way: 0) if one_sram else (lambda way: way >> 1)
+        self.sram = (lambda set_index, way: 0) if one_sram else (lambda set_index, way: (way + set_index) & 3)
 
         # node banks
         self.queues = [[] for _ in range(4)]
@@ -538,7 +538,7 @@ class Slice:
             self.records.append(record)
         for role, set_index, way in dir_updates:
             plain = self.plain_own and role == "own"
-            self.dir_queues[self.sram(way)].append([role, "plain" if plain else None,
+            self.dir_queues[self.sram(set_index, way)].append([role, "plain" if plain else None,
                                                     record if role == "victim" else None, now + 2])
         self.prefetch = None
         return True

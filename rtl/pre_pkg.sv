@@ -48,7 +48,7 @@ package pre_pkg;
   localparam logic [15:0] ENGINE_ID = 16'h5052;
 
   // scan chains
-  localparam int SLICE_CHAINS = 12;
+  localparam int SLICE_CHAINS = 14;
   localparam int TOP_CHAINS = 8;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 

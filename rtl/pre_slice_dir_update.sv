@@ -57,45 +57,59 @@ module pre_slice_dir_update
   logic [8:0]                   old_tag;
   way_t                         new_way;
   logic [DIR_WAY_BITS-1:0]      new_slot;
+  logic [3:0][1:0]              half_word_hit;
+  logic [3:0][1:0]              half_tag_hit;
+  way_t [3:0][1:0]              half_word;
 
-  // merge queued and just-decided updates for the lookup set; the youngest matching entry wins, found
+  // merge queued updates for the lookup set in each SRAM word half; the youngest matching entry wins, found
   // with a one-hot select rather than a chain
   always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int h = 0; h < 2; h++) begin
+        logic [DEPTH-1:0] word_match;
+        logic [DEPTH-1:0] tag_match;
+        logic [DEPTH-1:0] word_pick;
+        logic [DEPTH-1:0] tag_pick;
+        way_t             queued;
+        logic [8:0]       queued_tag;
+
+        for (int i = 0; i < DEPTH; i++) begin
+          word_match[i] = queue[k][i].valid && queue[k][i].set == lookup_set && queue[k][i].way[2] == 1'(h);
+          tag_match[i] = word_match[i] && !queue[k][i].keep_tag;
+        end
+        for (int i = 0; i < DEPTH; i++) begin
+          word_pick[i] = word_match[i];
+          tag_pick[i] = tag_match[i];
+          for (int j = i + 1; j < DEPTH; j++) begin
+            word_pick[i] = word_pick[i] & ~word_match[j];
+            tag_pick[i] = tag_pick[i] & ~tag_match[j];
+          end
+        end
+        queued = '0;
+        queued_tag = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+          if (word_pick[i]) begin
+            queued = queued | queue[k][i].word;
+          end
+          if (tag_pick[i]) begin
+            queued_tag = queued_tag | queue[k][i].word.tag;
+          end
+        end
+        queued.tag = queued_tag;
+
+        half_word_hit[k][h] = |word_match;
+        half_tag_hit[k][h] = |tag_match;
+        half_word[k][h] = queued;
+      end
+    end
+  end
+
+  // turn word halves into ways, then add the updates just decided
+  always_comb begin
     for (int w = 0; w < 8; w++) begin
-      logic [DEPTH-1:0] word_match;
-      logic [DEPTH-1:0] tag_match;
-      logic [DEPTH-1:0] word_pick;
-      logic [DEPTH-1:0] tag_pick;
-      way_t             queued;
-      logic [8:0]       queued_tag;
-
-      for (int i = 0; i < DEPTH; i++) begin
-        word_match[i] = queue[w/2][i].valid && queue[w/2][i].set == lookup_set && queue[w/2][i].way == 3'(w);
-        tag_match[i] = word_match[i] && !queue[w/2][i].keep_tag;
-      end
-      for (int i = 0; i < DEPTH; i++) begin
-        word_pick[i] = word_match[i];
-        tag_pick[i] = tag_match[i];
-        for (int j = i + 1; j < DEPTH; j++) begin
-          word_pick[i] = word_pick[i] & ~word_match[j];
-          tag_pick[i] = tag_pick[i] & ~tag_match[j];
-        end
-      end
-      queued = '0;
-      queued_tag = '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        if (word_pick[i]) begin
-          queued = queued | queue[w/2][i].word;
-        end
-        if (tag_pick[i]) begin
-          queued_tag = queued_tag | queue[w/2][i].word.tag;
-        end
-      end
-      queued.tag = queued_tag;
-
-      patch_word_hit[w] = |word_match;
-      patch_tag_hit[w] = |tag_match;
-      patch_word[w] = queued;
+      patch_word_hit[w] = half_word_hit[dir_sram(lookup_set, 3'(w))][w / 4];
+      patch_tag_hit[w] = half_tag_hit[dir_sram(lookup_set, 3'(w))][w / 4];
+      patch_word[w] = half_word[dir_sram(lookup_set, 3'(w))][w / 4];
       for (int d = 0; d < 3; d++) begin
         if (update[d].valid && update[d].set == lookup_set && update[d].way == 3'(w)) begin
           patch_word_hit[w] = 1'b1;
@@ -123,7 +137,7 @@ module pre_slice_dir_update
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       head = queue[k][0];
-      old_tag = head.way[0] ? old_word[k][50:42] : old_word[k][18:10];
+      old_tag = head.way[2] ? old_word[k][50:42] : old_word[k][18:10];
       new_way = head.word;
       if (head.keep_tag) begin
         new_way.tag = old_tag;
@@ -133,7 +147,7 @@ module pre_slice_dir_update
       sram_enable[k] = 1'b0;
       sram_write[k] = 1'b0;
       sram_addr[k] = head.set;
-      sram_wdata[k] = head.way[0] ? {new_slot, old_word[k][31:0]} : {old_word[k][63:32], new_slot};
+      sram_wdata[k] = head.way[2] ? {new_slot, old_word[k][31:0]} : {old_word[k][63:32], new_slot};
       pop[k] = 1'b0;
       report_valid[k] = 1'b0;
       report_slot[k] = head.slot;
@@ -192,7 +206,7 @@ module pre_slice_dir_update
       logic [COUNT_BITS-1:0] base;
       logic [2:0]            mine;
       for (int d = 0; d < 3; d++) begin
-        mine[d] = update[d].valid && update[d].way[2:1] == 2'(k);
+        mine[d] = update[d].valid && dir_sram(update[d].set, update[d].way) == 2'(k);
       end
       push_number[k] = 2'(mine[0]) + 2'(mine[1]) + 2'(mine[2]);
       base = count[k] - COUNT_BITS'(pop[k]);

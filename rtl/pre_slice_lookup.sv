@@ -128,7 +128,8 @@ module pre_slice_lookup
   // merge the read with in-flight words and the last decision
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      read_word[w] = w[0] ? way_t'(sram_rdata[w/2][53:32]) : way_t'(sram_rdata[w/2][21:0]);
+      read_word[w] = w[2] ? way_t'(sram_rdata[dir_sram(sample.set, 3'(w))][53:32])
+                          : way_t'(sram_rdata[dir_sram(sample.set, 3'(w))][21:0]);
       if (sample_word_hit[w]) begin
         read_word[w].valid = sample_word[w].valid;
         read_word[w].list = sample_word[w].list;

@@ -165,6 +165,12 @@ package pre_slice_pkg;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Ways w and w + 4 share a word, and the word's SRAM turns with the set, so that the new way and the
+  // victim of a miss, often of the same way number in two sets, are written in two SRAMs.
+  function automatic logic [1:0] dir_sram(input logic [6:0] set, input logic [2:0] way);
+    return way[1:0] + set[1:0];
+  endfunction
+
   // position of the leading one, 0 for 0
   function automatic logic [3:0] leading_one(input logic [9:0] value);
     logic [3:0] position;

@@ -11,7 +11,7 @@ set db_name [expr {[info exists ::env(DB)] ? $::env(DB) : "final.odb"}]
 set db_file [expr {[file dirname $db_name] eq "." ? "$out/$db_name" : $db_name}]
 set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$out/reports/chain_check.txt"}]
 set max_chain_flops 500
-set slice_chains 12
+set slice_chains 14
 set failures {}
 
 proc fail {message} {
@@ -181,7 +181,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set width [dict get $widths scan_in]
-set expected_width [dict get {pre_slice 12 pre_top 104} $level]
+set expected_width [dict get {pre_slice 14 pre_top 120} $level]
 set first_own [expr {$level eq "pre_top" ? 8 * $slice_chains : 0}]
 set scan_total 0
 foreach inst [$block getInsts] {

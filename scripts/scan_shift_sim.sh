@@ -236,14 +236,18 @@ fi
 # the others as stubs, and checks the chains of its slices, the first run also the top's own chains. The chains
 # run apart in shift mode, so a stub changes no chain of the run, and the runs together simulate each slice once.
 per_run=$((8 / runs))
+slice_chains=$width
+if [ $level = pre_top ]; then
+  slice_chains=$(ports pre_slice "$out/slice.v" | awk '$1 == "input" && $NF == "scan_in" { split($2, range, /[\[:]/); print range[2] + 1 }')
+fi
 run=0
 while [ $run -lt $runs ]; do
   mkdir -p "$out/run$run"
   mask=""
   chain=0
   while [ $chain -lt $width ]; do
-    slice=$((chain / 12))
-    if [ $level = pre_slice ] || [ $((slice / per_run)) -eq $run ] || [ $chain -ge 96 -a $run -eq 0 ]; then
+    slice=$((chain / slice_chains))
+    if [ $level = pre_slice ] || [ $((slice / per_run)) -eq $run ] || [ $chain -ge $((8 * slice_chains)) -a $run -eq 0 ]; then
       mask="1$mask"
     else
       mask="0$mask"

@@ -2,8 +2,11 @@
 
 # scan: chains by location, on the slice's own scan ports
 set scan_chain_first 0
-set scan_chain_count 12
-set max_chain_flops 500
+set scan_chain_count 14
+
+# Stitch to 475 flops a chain at most, 5% under the specification's 500, so that the flops of a later
+# change fit without a new pin count.
+set max_chain_flops 475
 
 # clock tree: LVT buffers. Leaves of at most 16 sinks within 24 um keep the clock slew under 60 ps at TT with
 # margin; with 20 sinks within 30 um run r3 reached 61.66 ps at six registers of the directory update.

@@ -1,7 +1,7 @@
 # Top flow settings after placement
 
 # scan: the top's own chains on the last scan ports; the others go straight to the slices
-set scan_chain_first 96
+set scan_chain_first 112
 set scan_chain_count 8
 set max_chain_flops 500
 
