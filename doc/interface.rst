@@ -675,7 +675,7 @@ Its ``rst_core_n`` is the top's synchronised core reset, active low.
      - Test controls.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 12
+     - 14
      - Scan chains (``SLICE_CHAINS``). ``scan_out`` is tied low in the RTL and stitched in the flow.
 
 The slice raises ``rsp_valid`` 4 edges after the edge that takes a request (``req_valid`` and ``req_ready`` both high), without contention.
@@ -815,11 +815,11 @@ The integration rule for fills still holds, because every pending fill was retur
      - Scan shift enable.
    * - ``scan_in``
      - in
-     - 104
+     - 120
      - Scan chain inputs (``SCAN_CHAINS``).
    * - ``scan_out``
      - out
-     - 104
+     - 120
      - Scan chain outputs, tied low in the RTL and stitched in the flow.
 
 Scan test
