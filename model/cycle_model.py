@@ -366,6 +366,7 @@ class Slice:
         self.fill_range = args.fill_range
         self.fill_rng = random.Random(args.seed)
         self.plain_own = args.plain_own
+        self.read_ahead = args.read_ahead
         self.bank = (lambda node: 0) if one_bank else (lambda node: node & 3)
         self.sram = (lambda way: 0) if one_sram else (lambda way: way >> 1)
 
@@ -376,6 +377,10 @@ class Slice:
         self.rmw = [None] * 4
         self.copy_reads = []
         self.tail_ready = [0] * 4
+        # read-ahead word of each tail's predecessor: [node, cycle from which it is held, or None while unread]
+        self.ahead = [[policy.prev[policy.tail[lst]] if policy.tail[lst] != NONE else NONE, 0] for lst in range(4)]
+        self.ahead_taken = 0
+        self.ahead_missed = 0
         self.free_ready = 0
         self.head_known = [policy.head[lst] != NONE for lst in range(4)]
         self.bundles = []
@@ -411,6 +416,7 @@ class Slice:
             else:
                 updates[node] = whole
 
+        head_before = list(self.head_now)
         ops = list(ops)
         pushed_free = [op[1] for op in ops if op[0] == "free push"]
         if any(op[0] == "free pop" and op[1] in pushed_free for op in ops):
@@ -449,6 +455,9 @@ class Slice:
         bundle.free_pop = any(op[0] == "free pop" for op in ops)
         bundle.updates = updates
         bundle.copies = copies
+        bundle.head_before = head_before
+        bundle.unlinks = [sum(1 for op in ops if op[0] == "unlink" and op[1] == lst) for lst in range(4)]
+        bundle.tail_prev = [policy.prev[policy.tail[lst]] if policy.tail[lst] != NONE else NONE for lst in range(4)]
         if fetch is not None and prefetched is not None and prefetched[0] == fetch and prefetched[1] is not None:
             bundle.word_ready = prefetched[1]
         return bundle
@@ -464,6 +473,29 @@ class Slice:
         if now < self.tail_ready[lst]:
             return False
         return not any(lst in bundle.lists for bundle in self.bundles)
+
+    # The held predecessor serves a tail that leaves when no part of this bundle changes it. A read of it that
+    # arrives in the bundle's cycle serves as well.
+    def ahead_usable(self, bundle, lst, node, now):
+        ahead_node, held_from = self.ahead[lst]
+        if ahead_node != node or held_from is None or held_from > now + 1:
+            return False
+        return node != bundle.head_before[lst] and bundle.unlinks[lst] == 1
+
+    # follow a new predecessor: read it after a taken word at once, after a tail read once the tail is held,
+    # and otherwise after the tail's own second read
+    def retarget(self, lst, target, now, taken, read):
+        if self.ahead[lst][0] == target and not taken:
+            return
+        self.copy_reads = [item for item in self.copy_reads if not (item[0] == "ahead" and item[1] == lst)]
+        if target == NONE:
+            self.ahead[lst] = [NONE, 0]
+            return
+        self.ahead[lst] = [target, None]
+        if read:
+            self.copy_reads.append(["ahead", lst, target, None])
+        else:
+            self.copy_reads.append(["ahead", lst, target, now + (1 if taken else 4)])
 
     def free_stable(self, now):
         return now >= self.free_ready and not any(bundle.free_op for bundle in self.bundles)
@@ -566,12 +598,26 @@ class Slice:
             return
         self.bundles.pop(0)
         self.fresh = [Update(node, whole) for node, whole in bundle.updates.items()]
+        taken = set()
+        read = set()
         for kind, lst, node in bundle.copies:
-            self.copy_reads.append([kind, lst, node])
+            if kind == "tail" and self.read_ahead:
+                if self.ahead_usable(bundle, lst, node, now):
+                    # the held predecessor becomes the tail word at the next edge
+                    self.tail_ready[lst] = now + 2
+                    self.ahead_taken += 1
+                    taken.add(lst)
+                    continue
+                self.ahead_missed += 1
+                read.add(lst)
+            self.copy_reads.append([kind, lst, node, now])
             if kind == "tail":
                 self.tail_ready[lst] = 1 << 60
             else:
                 self.free_ready = 1 << 60
+        if self.read_ahead:
+            for lst in bundle.lists:
+                self.retarget(lst, bundle.tail_prev[lst], now, lst in taken, lst in read)
 
     # one access per node bank
     def banks(self, now):
@@ -582,8 +628,11 @@ class Slice:
                 self.rmw[bank] = None
                 busy[bank] = True
                 self.node_accesses += 1
-        for item in list(self.copy_reads):
-            kind, lst, node = item
+        order = ("tail", "ahead", "free")
+        for item in sorted(self.copy_reads, key=lambda entry: order.index(entry[0])):
+            kind, lst, node, earliest = item
+            if earliest is None or earliest > now:
+                continue
             bank = self.bank(node)
             if not busy[bank]:
                 busy[bank] = True
@@ -591,6 +640,12 @@ class Slice:
                 self.copy_reads.remove(item)
                 if kind == "tail":
                     self.tail_ready[lst] = now + 2
+                    # the predecessor is read once the tail word is held and compared
+                    for waiting in self.copy_reads:
+                        if waiting[0] == "ahead" and waiting[1] == lst and waiting[3] is None:
+                            waiting[3] = now + 3
+                elif kind == "ahead":
+                    self.ahead[lst][1] = now + 2
                 else:
                     self.free_ready = now + 2
         for bundle in self.bundles:
@@ -953,6 +1008,7 @@ def measure(job):
         "bundles": slice_model.max_bundles,
         "stalls": slice_model.stalls,
         "kinds": slice_model.kinds,
+        "ahead": (slice_model.ahead_taken, slice_model.ahead_missed),
     }
     return job[:3], interval, detail
 
@@ -969,6 +1025,8 @@ def parse(argv):
                         help="cycles from a decision to its fill's retirement, a number or a range such as 16-46")
     parser.add_argument("--plain-own", action="store_true",
                         help="write the request's own directory word without a read, as its lookup read it")
+    parser.add_argument("--no-read-ahead", dest="read_ahead", action="store_false",
+                        help="wait for the read of a new tail's word instead of holding each tail's predecessor")
     parser.add_argument("--scenarios", default=",".join(SCENARIOS), help="patterns to run")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4, help="worker processes (1 to 6)")
@@ -1021,6 +1079,8 @@ def run_jobs(jobs, args, pool, results):
         if args.stalls:
             stalls = ", ".join("%s %d" % item for item in sorted(detail["stalls"].items(), key=lambda x: -x[1]))
             print("           stalls: %s" % (stalls or "none"), flush=True)
+            if args.read_ahead:
+                print("           tails taken from the read-ahead word %d, read %d" % detail["ahead"], flush=True)
 
 
 def search(scenario, kind, args, pool, results):
@@ -1043,9 +1103,10 @@ def main(argv):
     try:
         print("cycle model: %d runs at bank queue depths %s, %d bundles, two staging buffers, "
               "%d staged updates a bank a cycle, "
-              "%d requests a hit run, %d pending entries, fills retired %s cycles after the decision%s"
+              "%d requests a hit run, %d pending entries, fills retired %s cycles after the decision%s%s"
               % (len(jobs), args.depths, args.bundles, args.intake, args.requests, args.pending, args.fill_delay,
-                 ", own directory word written plain" if args.plain_own else ""), flush=True)
+                 ", own directory word written plain" if args.plain_own else "",
+                 "" if args.read_ahead else ", no tail read-ahead"), flush=True)
         run_jobs(jobs, args, pool, results)
         if not args.no_search:
             print("searching for the bank queue depth that meets each goal", flush=True)
