@@ -497,6 +497,8 @@ The decision waits until the prefetch slot holds that node's word, because the d
      - The head of each list. After a push the head word is held only here, and it is written whole to its bank when the next push displaces it, so a push costs one write. Every read of a held head is answered from the register.
    * - tail, tail word, state (4)
      - The tail of each list and a copy of its word. The bank copy of a tail is current except its ``next``, which is never written once the node is the tail, because heads and tails are recognised by their node numbers.
+   * - read-ahead node, word, state (4)
+     - The predecessor of each list's tail and a copy of its word, read ahead so that the next tail's word is held before the tail leaves (see Read-ahead of the tails).
    * - free top, free next, state
      - The top of FREE and its ``next``.
    * - prefetch slot
@@ -529,11 +531,11 @@ Cycles are counted from the decision cycle D, in which the decision unit fires f
    * - D
      - The decision's bundle is written into the bundle queue at edge D+1, with the prefetch slot's word and state.
    * - D+1
-     - The oldest bundle runs when its word is held, the tail it drops and the free next word it pops are valid, and the room flag shows an empty staging buffer. The new head, tail and free registers and the free staging buffer are written at edge D+2. The tail left by the victim or by the LRU drop is read in the same cycle, with an address taken from register fields.
+     - The oldest bundle runs when its word is held, the tail it drops and the free next word it pops are valid, and the room flag shows an empty staging buffer. The new head, tail and free registers and the free staging buffer are written at edge D+2. The tail left by the victim or by the LRU drop takes the read-ahead word as its word at edge D+2. Without a usable read-ahead word, the new tail is read in the same cycle, with an address taken from register fields.
    * - D+2
-     - The older staging buffer drains into the bank queues, one update a bank a cycle. The new tail's word arrives and is held at edge D+3.
+     - The older staging buffer drains into the bank queues, one update a bank a cycle. The read of the new tail's predecessor starts. A new tail that was read instead arrives and is held at edge D+3.
    * - D+3
-     - The next miss may be decided, because its counts and tails are settled.
+     - The next miss may be decided, because its counts and tails are settled. The new predecessor's word arrives and is held at edge D+4, in time for a bundle that runs at D+4.
 
 The bundle stage is the slice's critical loop.
 In one cycle it compares the unlinked node with its list's head and tail, selects the new heads and tails and forms the updates.
@@ -606,6 +608,47 @@ Routed and extracted, that layout missed setup by 23.9 ps on 98 endpoints, and t
 The flow therefore repairs the slice to a setup margin of 30 ps at global routing.
 In run r8 the same RTL then stood at +28.6 ps after the repair at global routing, +4.7 ps after detailed routing and +13.8 ps after the ECO, with no router markers.
 
+Read-ahead of the tails
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every evicting decision moves a list tail, and the next evicting decision needs the new tail's word, because the victim's ``prev``, set and way come from it.
+Without a copy in hand, the sequencer reads that word in the bundle's cycle, and a read that waits for its bank (the write half of a read-modify-write, or a read of higher priority) holds the next decision for as many cycles.
+Each list therefore keeps the word of its tail's predecessor in a register, the read-ahead word, beside the tail word.
+
+.. list-table:: Read-ahead word of one list
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Event
+     - Action
+   * - the tail word is held and its ``prev`` names another node than the read-ahead node
+     - The read-ahead node is set to that ``prev`` in the next cycle and its word is read. The read comes after the reads of tails and before those of the free stack, the walk, the bundle words and the prefetch slot. A tail without a predecessor leaves the read-ahead register empty.
+   * - a bundle unlinks the tail or drops it, and the read-ahead word serves (below)
+     - The tail takes the read-ahead word at the bundle's edge and is valid at once, so it needs no read. The read-ahead node becomes that word's ``prev``, and its read starts in the next cycle.
+   * - the same, but the read-ahead word does not serve
+     - The new tail is read in the bundle's cycle, as without the read-ahead, and the read-ahead word follows it once it is held.
+   * - a bundle changes a field of the read-ahead node
+     - The word takes the change one cycle late from the register of the last bundle's updates, as the other held words do (see Forwarding).
+   * - the read-ahead word arrives from its bank
+     - It is patched as every arriving word is and then held.
+
+The read-ahead word serves a leaving tail when all of these hold:
+
+* its node is the one that the bundle makes the tail, which is the leaving tail's ``prev``,
+* its word is held, or arrives from its bank in the bundle's cycle,
+* that node is not the head of the list, because a held head's word is changed in the head register without a node update,
+* and on the ghost side, the bundle unlinks no other node of the same list, because the unlink of the node in front of it would change its ``prev``.
+
+A bundle changes no other field of the new tail, since a tail's ``next`` is never written, the pushes of the bundle change only the old head and the other lists' nodes are disjoint from it.
+In every case that is left out, the sequencer falls back to the read of the new tail, which costs the cycles that it always cost.
+Every condition is formed from registers, so the choice between the read-ahead word and the read adds nothing to the bundle stage. Only the selects of the tail word and its state take one more input, whose select is known early in the cycle.
+
+Three cases show the rules at work.
+
+* In the power virus, each ghost hit unlinks the tail ``t`` of T1 or T2, whose predecessor ``u`` has been held since it was read after the previous eviction from that list. The tail becomes ``u`` with that word at edge D+2. The read of ``u.prev`` starts at D+2, its word arrives at D+3 and is held at edge D+4. The next ghost hit is decided at D+3 at the earliest and its bundle runs at D+4, so the word is in time, and a read that waited a cycle for its bank still serves, because it arrives in the bundle's cycle.
+* A hit in T1 on ``u`` itself unlinks ``u`` and rewrites ``t.prev``. The tail is read again, as a tail whose word a bundle changes always is, and the read-ahead register follows the new ``prev`` once the tail is held. An evicting decision waits for the tail in any case, so it never meets the stale copy of ``u``.
+* A miss that drops B1's LRU entry while its own set's ghost ``g`` is in B1 unlinks two nodes of B1. The drop then reads the new tail, because ``g`` may be the node in front of it.
+
 Forwarding
 ~~~~~~~~~~
 
@@ -625,6 +668,7 @@ Stalls
 
 A hit waits only for room in the bundle queue, the response queue and, for a T1 hit, the directory queue.
 A miss, ghost hit or set eviction also waits for two cycles after the last decision, until the list counts and the target comparisons have settled, and for the tails of T1 and T2 to be final: no queued bundle touches the list, the tail did not move at the last edge and its word is held.
+A tail that takes its read-ahead word is final at D+3, together with the counts, so this wait costs a cycle only when the read-ahead word does not serve or when the bundle starts late.
 A miss that drops the LRU ghost waits for that ghost list's tail in the same way, and one that pops FREE for the free top.
 A miss or ghost hit also waits for a pending entry, for room for three directory updates and for room in the victim record queue, and a victim walk starts only with an empty sequencer.
 In the sequencer, the oldest bundle waits for its word, for the tail word and the free next word it uses, and for the room flag.
@@ -644,7 +688,8 @@ When a lookup takes the write cycle, the word is held in a capture register and 
 The staging buffers move as the RTL moves them, and the prefetch slot's read waits for its bank queue's head.
 A fill retires its pending entry a fixed or random number of cycles after the decision.
 The model reports the cycles a decision from the fifth decision of every five to the last, with the drain of the queues printed beside it.
-It does not model the second read of a tail whose word a bundle changes as it arrives, which is rare, nor the lost cycle after a bundle that stages no update.
+It models the read-ahead words with their reads, their use by a leaving tail and the cases in which the new tail is read instead, and ``--no-read-ahead`` gives the earlier wait for that read.
+It does not model the second read of a tail whose word a bundle changes as it arrives, which is rare, nor the lost cycle after a bundle that stages no update. After such a change it reads the read-ahead word again 4 cycles after the bundle, where the RTL first reads the tail again.
 The late update of the held words costs no cycle, because of the bypass, so the model needs no change for it.
 
 .. list-table::
@@ -665,7 +710,7 @@ The late update of the held words costs no cycle, because of the bypass, so the 
 Random banks and ways come from the policy itself.
 In the one-bank row every node is mapped to bank 0, and in the one-SRAM row every way to directory SRAM 0, to bound the worst case.
 
-.. list-table:: Cycles a decision, ``python3 model/cycle_model.py --depths 2,4,8 --jobs 2`` (seed 1, 1,600 hit requests and 800 of each other kind, 8 pending entries, fills retired 32 cycles after the decision)
+.. list-table:: Cycles a decision with the read-ahead, ``python3 model/cycle_model.py --depths 2,4,8 --jobs 2`` (seed 1, 1,600 hit requests and 800 of each other kind, 8 pending entries, fills retired 32 cycles after the decision)
    :header-rows: 1
    :widths: 30 10 15 15 15 15
 
@@ -679,20 +724,20 @@ In the one-bank row every node is mapped to bank 0, and in the one-SRAM row ever
      - 2
      - 2.20
      - 4.00
-     - 4.08
-     - 4.07
+     - 4.05
+     - 4.04
    * -
      - 4
      - 2.01
      - 4.00
-     - 4.08
-     - 4.06
+     - 4.04
+     - 4.03
    * -
      - 8
      - 2.00
      - 4.00
-     - 4.08
-     - 4.06
+     - 4.04
+     - 4.03
    * -
      - goal met at
      - 6
@@ -703,38 +748,38 @@ In the one-bank row every node is mapped to bank 0, and in the one-SRAM row ever
      - 2
      - 2.14
      -
-     - 4.08
+     - 4.03
      -
    * -
      - 4
      - 2.00
      -
-     - 4.08
+     - 4.03
      -
    * -
      - 8
      - 2.00
      -
-     - 4.08
+     - 4.03
      -
    * - power virus
      - 8
      -
      -
      -
-     - 4.08
+     - 4.03
    * - workload run's misses
      - 8
      -
      -
-     - 4.09
+     - 4.08
      -
    * - one node bank
      - 8
      - 5.88
      - 4.01
      - 7.85
-     - 7.90
+     - 7.91
    * - one directory SRAM
      - 8
      - 2.00
@@ -748,13 +793,129 @@ At depth 8 a bundle queue of 2 gives the same figures, and an intake of 2 staged
 With depth 8 a hit costs 5.9 node accesses under random banks and 4.9 in the T2 loop, a miss 4.0 with an LRU ghost drop and 7.9 with a set ghost drop, and a ghost hit 8.0.
 The slice therefore uses bank queues of 8.
 
+The read-ahead words were added to the model before the RTL, and the table compares them with the earlier wait for a new tail's read.
+The runs without the read-ahead were made on the model before the option existed, and ``--no-read-ahead`` gives the same figures.
+
+.. list-table:: Cycles a decision at bank queue depth 8 without and with the read-ahead, ``python3 model/cycle_model.py --stalls --jobs 4`` with ``--no-read-ahead`` for the earlier wait and ``--fill-delay 20`` for the right-hand pair
+   :header-rows: 1
+   :widths: 28 18 13 13 14 14
+
+   * - Pattern
+     - Request
+     - Fills at 32, wait
+     - Fills at 32, read-ahead
+     - Fills at 20, wait
+     - Fills at 20, read-ahead
+   * - random banks and ways
+     - hit
+     - 2.00
+     - 2.00
+     - 2.00
+     - 2.00
+   * - random banks and ways
+     - miss, LRU ghost
+     - 4.00
+     - 4.00
+     - 3.34
+     - 3.14
+   * - random banks and ways
+     - miss, set ghost
+     - 4.08
+     - 4.04
+     - 3.88
+     - 3.69
+   * - random banks and ways
+     - ghost hit
+     - 4.06
+     - 4.03
+     - 3.86
+     - 3.67
+   * - T2 loop
+     - hit
+     - 2.00
+     - 2.00
+     - 2.00
+     - 2.00
+   * - T2 loop
+     - miss, set ghost
+     - 4.08
+     - 4.03
+     - 3.83
+     - 3.65
+   * - power virus
+     - ghost hit
+     - 4.08
+     - 4.03
+     - 3.85
+     - 3.63
+   * - workload run's misses
+     - miss, set ghost
+     - 4.09
+     - 4.08
+     - 3.81
+     - 3.71
+   * - one node bank
+     - hit
+     - 5.88
+     - 5.88
+     - 5.88
+     - 5.88
+   * - one node bank
+     - miss, LRU ghost
+     - 4.01
+     - 4.01
+     - 4.01
+     - 4.00
+   * - one node bank
+     - miss, set ghost
+     - 7.85
+     - 7.85
+     - 7.85
+     - 7.85
+   * - one node bank
+     - ghost hit
+     - 7.90
+     - 7.91
+     - 7.90
+     - 7.91
+   * - one directory SRAM
+     - hit
+     - 2.00
+     - 2.00
+     - 2.00
+     - 2.00
+   * - one directory SRAM
+     - miss, LRU ghost
+     - 7.00
+     - 7.00
+     - 7.00
+     - 7.00
+   * - one directory SRAM
+     - miss, set ghost
+     - 4.98
+     - 4.98
+     - 4.98
+     - 4.98
+   * - one directory SRAM
+     - ghost hit
+     - 5.00
+     - 5.00
+     - 5.00
+     - 5.00
+
+With fills at 32 cycles the pending table bounds every miss row at 4.00, and the read-ahead removes up to 0.05 cycles of the rest.
+With fills at 20 cycles the sequencer sets the rate, and the read-ahead gains 0.19 to 0.22 cycles on the random, T2-loop and power-virus patterns and 0.10 on the workload run's misses, whose directory queues bind as well.
+In every run of the table a leaving tail takes the read-ahead word, with at most 4 reads of a new tail in a run. The wait for the counts to settle is now the first stall of every miss and ghost-hit run.
+The one-bank and one-SRAM rows do not move, because their banks and SRAMs are the bound.
+
+
 With 8 pending entries and fills back after exactly 32 cycles, the table lets at most 8 misses start in any 32 cycles, so every miss row is at least 4.00 and any other stall adds to it.
-The sequencer's own rate shows with fills back after 24 cycles (``--no-search --depths 8 --fill-delay 24``): 3.34, 3.88 and 3.86 cycles under random banks and ways, 3.83 in the T2 loop and 3.85 in the power virus, with hits at 2.00.
+The sequencer's own rate shows with fills back after 24 cycles (``--no-search --depths 8 --fill-delay 24``): 3.14, 3.69 and 3.67 cycles under random banks and ways, 3.65 in the T2 loop and 3.63 in the power virus, with hits at 2.00, the same as with fills at 20. Without the read-ahead (``--no-read-ahead``) the same runs give 3.34, 3.88, 3.86, 3.83 and 3.85 cycles, and the two paragraphs below give figures without it.
 The registered prefetch request (see Pipeline) costs about 0.25 cycles of this rate on set-ghost misses and ghost hits. With the request taken straight from the decision unit the same runs gave 3.34, 3.63, 3.59, 3.56 and 3.58 cycles, and at 32 cycles the cost falls to about 0.05 cycles, because the pending table is then the bound.
 With the 3-cycle directory update, a fill in the testbench's workload run reached the slice 16 to 46 cycles after its decision (31 on average), because the victim record waited about 11 cycles for the old tag from the directory queue before the scheduler's delay of 6 to 24 cycles. These delays were not measured again after the change.
-With that spread (``--fill-delay 16-46``) the model gives 4.25, 4.30 and 4.30 under random banks and ways, 4.32 in the T2 loop and 4.33 in the power virus.
+With that spread (``--fill-delay 16-46``) the model gives 4.25, 4.30 and 4.30 under random banks and ways, 4.32 in the T2 loop and 4.33 in the power virus. With the read-ahead it gives 4.13, 4.28, 4.34, 4.25 and 4.27, since the pending table is then the bound and the order in which random fills retire moves each figure by a few hundredths.
 If the request's own directory word were written without a read, since its lookup has read it (``--plain-own``), the misses would take 3.28 to 3.88 cycles with fills after 24 cycles and 4.18 to 4.38 with the workload run's spread.
-For the workload run's misses the model gives 4.09 cycles, where the RTL gives 4.555 (see Measured rates, which traces the difference to the fill delay).
+For the workload run's misses the model gave 4.09 cycles without the read-ahead, where the RTL gave 4.555 (see Measured rates, which traces the difference to the fill delay), and it gives 4.08 with it.
 
 Two worst cases cannot reach the goals.
 
