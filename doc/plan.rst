@@ -389,10 +389,19 @@ The sizing rule takes the setting nearest the planned size, which is 8.
      - 57,687
      - 64,714
      - 5,645
+   * - bundle sequencer with all thirteen measures, 8 pending entries
+     - 56,844
+     - 63,358
+     - 5,982
+   * - the same with the read-ahead of the tails
+     - 60,902
+     - 68,005
+     - 6,144
 
 The bundle sequencer is about 3,000 logic cells smaller than the frozen micro-operation sequencer at equal table size, and 8 entries save a further 1,972 cells, 246 an entry.
 The timing changes of the sequencer (see List-update sequencer) add 4,181 logic cells, most of them in the compares of every staging slot with every bank queue entry.
 At 8 entries the slice is therefore about 57,700 logic cells before placement, close to the frozen RTL at 16 entries, and the placement adds its repair buffers to that.
+The last two rows were synthesized one after the other with the same tools. The read-ahead adds 162 flops (the four read-ahead nodes, words and states, and a third bit of each bank's read client) and 4,058 logic cells, about half of them in keeping the four words current and in their arrival selects.
 
 Timing targets
 --------------
@@ -592,8 +601,15 @@ The timing check below runs OpenSTA on the output of ``make LEVEL=pre_slice synt
    * - bundle sequencer with all thirteen measures
      - +279.1 ps
      - node bank addresses (+279.1 ps), L3 ghost word (+301.8 ps), tail states (+302.3 ps), bank queues (+310.3 ps), staging buffers (+313.2 ps)
+   * - the same, synthesized again
+     - +241.7 ps
+     - node bank addresses (+241.7 ps), L3 ghost word (+264.6 ps), tail states (+265.0 ps), bank queues (+273.4 ps), staging buffers (+276.6 ps)
+   * - the same with the read-ahead of the tails
+     - +264.9 ps
+     - node bank addresses (+264.9 ps), tail states (+265.4 ps), L3 ghost word (+271.6 ps), bank queues (+274.0 ps), tail words (+279.7 ps), read-ahead nodes (+280.7 ps)
 
-The last row is the RTL as it stands. Note that this check moves with the synthesis as much as with the logic. Two versions of the same RTL that differ only in the order of declarations and the grouping of two conditions gave +22.9 ps and -10.5 ps with the first four measures, so a change smaller than about 70 ps is not seen in one synthesis.
+The row with all thirteen measures is the RTL of run r8, and the last row the RTL as it stands. The last two rows come from one synthesis each, run one after the other with the same tools, and were timed by OpenSTA with the slow-corner views of the two synthesized flavours (RVT and LVT), the functional constraints and no wires. The first of them is 37.4 ps below the row of run r8 for the same RTL, so only the two rows together compare. The read-ahead leaves the worst endpoints where they were, and its own registers come at +280.7 ps.
+Note that this check moves with the synthesis as much as with the logic. Two versions of the same RTL that differ only in the order of declarations and the grouping of two conditions gave +22.9 ps and -10.5 ps with the first four measures, so a change smaller than about 70 ps is not seen in one synthesis.
 The same pair gave +225.1 ps and +223.5 ps with nine measures, and +230.8 ps and +217.6 ps for the RTL without the parallel tail compares.
 A version that selects the held head's word by the earlier priority chain gave +280.5 ps with twelve measures and +283.7 ps with thirteen, and its worst endpoints with thirteen are the tail states.
 The last four measures add the 120 flops of the held nodes and the read node copies and remove about 520 logic cells (63,358 cells in all against 63,998).
@@ -929,7 +945,7 @@ The testbench measures the rates in the top's workload and power-virus runs (``s
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 14 14 14 14 15
+   :widths: 20 6 12 12 12 12 13 13
 
    * - Figure
      - Goal
@@ -938,9 +954,11 @@ The testbench measures the rates in the top's workload and power-virus runs (``s
      - Bundle sequencer, 2-cycle directory update
      - Bundle sequencer, registered prefetch request
      - Same RTL, fills within the reach
+     - Read-ahead of the tails
    * - ``bench_hit_interval_cycles``
      - 2.0
      - 2.043
+     - 2.000
      - 2.000
      - 2.000
      - 2.000
@@ -952,6 +970,7 @@ The testbench measures the rates in the top's workload and power-virus runs (``s
      - 4.535
      - 4.555
      - 4.464
+     - 4.451
    * - ``bench_virus_miss_interval_cycles``
      - 4.0
      - 5.742
@@ -959,6 +978,7 @@ The testbench measures the rates in the top's workload and power-virus runs (``s
      - 4.203
      - 4.321
      - 4.230
+     - 4.122
 
 The frozen RTL's figures were taken at 16 pending entries.
 In the frozen RTL every decision stall of the hit run was a full micro-operation queue, because the sequencer ran one micro-operation a cycle and a hit needs two.
@@ -979,9 +999,12 @@ The check covers the whole power-virus run and the workload run up to its mixed 
 To see the check fail, add ``+late_fill=N`` to either run, which holds the Nth fill 8 cycles past its entry's reach (``+test=workload +late_fill=900`` fails with an entry of 41 cycles).
 The other runs keep their own fill delays, counted from the victim record.
 
-The last column comes from ``signoff run signoff/pre_top.toml --only design,bench -D slice_model=rtl/pre_slice.sv`` with this timing.
+The column of the same RTL with fills within the reach comes from ``signoff run signoff/pre_top.toml --only design,bench -D slice_model=rtl/pre_slice.sv`` with this timing.
 The same command with the earlier timing, fills 4 to 20 cycles after their victim records, gave 2.003, 4.589 and 4.226 cycles on the same RTL, not the 4.555 and 4.321 of the column before.
 The slice's own run (``signoff run signoff/pre_slice.toml --only design,bench``) uses the same testbench and gives the same figures.
+The last column comes from the same two commands on the RTL with the read-ahead of the tails (see Read-ahead of the tails, and the model's figures under Cycle model), which agree, and every bench run passed in both (15 items at the top and 14 in the slice).
+The read-ahead takes 0.108 cycles off the power virus, whose misses waited mainly for the tails, and 0.013 off the workload run's misses, whose directory queues bind first (see the stall table below, which was traced before the read-ahead).
+The power virus stays 0.122 cycles over the goal. The model gives 4.03 for it with fills at 32 cycles, so about 0.09 cycles of the RTL's interval lie outside the model. The stalls were not traced again with the read-ahead.
 
 The life of an entry was measured in a trace of the slice's decision unit, pending table and sequencer, recorded by a probe bound into the RTL for this measurement only.
 The testbench's own count of the life agrees with it in the workload run and is up to 4 cycles longer in the power-virus run, where it allows for the merge.
