@@ -609,6 +609,7 @@ The timing check below runs OpenSTA on the output of ``make LEVEL=pre_slice synt
      - node bank addresses (+264.9 ps), tail states (+265.4 ps), L3 ghost word (+271.6 ps), bank queues (+274.0 ps), tail words (+279.7 ps), read-ahead nodes (+280.7 ps)
 
 The row with all thirteen measures is the RTL of run r8, and the last row the RTL as it stands. The last two rows come from one synthesis each, run one after the other with the same tools, and were timed by OpenSTA with the slow-corner views of the two synthesized flavours (RVT and LVT), the functional constraints and no wires. The first of them is 37.4 ps below the row of run r8 for the same RTL, so only the two rows together compare. The read-ahead leaves the worst endpoints where they were, and its own registers come at +280.7 ps.
+The same two netlists were placed with the flow (``make LEVEL=pre_slice place BUILD_ROOT=build THREADS=2``), which repairs setup to a margin of 0 ps there. The RTL with the read-ahead had 5 endpoints below zero before that repair, at worst -10.1 ps into the decision unit's registered count changes, which two cell swaps fixed, and it ends at +5.4 ps, against +5.6 ps and no repair for the unchanged RTL. Its worst paths run from the staging buffers into the bank queues, and those of the unchanged RTL from the bundle count into the bank queue counts. The read-ahead raises the utilisation of the slice's fixed outline from 54.0% to 56.7%. The read-ahead has not been taken through the tree, routing and extraction.
 Note that this check moves with the synthesis as much as with the logic. Two versions of the same RTL that differ only in the order of declarations and the grouping of two conditions gave +22.9 ps and -10.5 ps with the first four measures, so a change smaller than about 70 ps is not seen in one synthesis.
 The same pair gave +225.1 ps and +223.5 ps with nine measures, and +230.8 ps and +217.6 ps for the RTL without the parallel tail compares.
 A version that selects the held head's word by the earlier priority chain gave +280.5 ps with twelve measures and +283.7 ps with thirteen, and its worst endpoints with thirteen are the tail states.
