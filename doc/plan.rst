@@ -390,10 +390,19 @@ The sizing rule takes the setting nearest the planned size, which is 8.
      - 57,687
      - 64,714
      - 5,645
+   * - bundle sequencer with all thirteen measures, 8 pending entries
+     - 56,844
+     - 63,358
+     - 5,982
+   * - the same with the read-ahead of the tails
+     - 60,902
+     - 68,005
+     - 6,144
 
 The bundle sequencer is about 3,000 logic cells smaller than the frozen micro-operation sequencer at equal table size, and 8 entries save a further 1,972 cells, 246 an entry.
 The timing changes of the sequencer (see List-update sequencer) add 4,181 logic cells, most of them in the compares of every staging slot with every bank queue entry.
 At 8 entries the slice is therefore about 57,700 logic cells before placement, close to the frozen RTL at 16 entries, and the placement adds its repair buffers to that.
+The last two rows were synthesized one after the other with the same tools. The read-ahead adds 162 flops (the four read-ahead nodes, words and states, and a third bit of each bank's read client) and 4,058 logic cells, about half of them in keeping the four words current and in their arrival selects.
 
 Timing targets
 --------------
@@ -498,6 +507,8 @@ The decision waits until the prefetch slot holds that node's word, because the d
      - The head of each list. After a push the head word is held only here, and it is written whole to its bank when the next push displaces it, so a push costs one write. Every read of a held head is answered from the register.
    * - tail, tail word, state (4)
      - The tail of each list and a copy of its word. The bank copy of a tail is current except its ``next``, which is never written once the node is the tail, because heads and tails are recognised by their node numbers.
+   * - read-ahead node, word, state (4)
+     - The predecessor of each list's tail and a copy of its word, read ahead so that the next tail's word is held before the tail leaves (see Read-ahead of the tails).
    * - free top, free next, state
      - The top of FREE and its ``next``.
    * - prefetch slot
@@ -530,11 +541,11 @@ Cycles are counted from the decision cycle D, in which the decision unit fires f
    * - D
      - The decision's bundle is written into the bundle queue at edge D+1, with the prefetch slot's word and state.
    * - D+1
-     - The oldest bundle runs when its word is held, the tail it drops and the free next word it pops are valid, and the room flag shows an empty staging buffer. The new head, tail and free registers and the free staging buffer are written at edge D+2. The tail left by the victim or by the LRU drop is read in the same cycle, with an address taken from register fields.
+     - The oldest bundle runs when its word is held, the tail it drops and the free next word it pops are valid, and the room flag shows an empty staging buffer. The new head, tail and free registers and the free staging buffer are written at edge D+2. The tail left by the victim or by the LRU drop takes the read-ahead word as its word at edge D+2. Without a usable read-ahead word, the new tail is read in the same cycle, with an address taken from register fields.
    * - D+2
-     - The older staging buffer drains into the bank queues, one update a bank a cycle. The new tail's word arrives and is held at edge D+3.
+     - The older staging buffer drains into the bank queues, one update a bank a cycle. The read of the new tail's predecessor starts. A new tail that was read instead arrives and is held at edge D+3.
    * - D+3
-     - The next miss may be decided, because its counts and tails are settled.
+     - The next miss may be decided, because its counts and tails are settled. The new predecessor's word arrives and is held at edge D+4, in time for a bundle that runs at D+4.
 
 The bundle stage is the slice's critical loop.
 In one cycle it compares the unlinked node with its list's head and tail, selects the new heads and tails and forms the updates.
@@ -591,8 +602,16 @@ The timing check below runs OpenSTA on the output of ``make LEVEL=pre_slice synt
    * - bundle sequencer with all thirteen measures
      - +279.1 ps
      - node bank addresses (+279.1 ps), L3 ghost word (+301.8 ps), tail states (+302.3 ps), bank queues (+310.3 ps), staging buffers (+313.2 ps)
+   * - the same, synthesized again
+     - +241.7 ps
+     - node bank addresses (+241.7 ps), L3 ghost word (+264.6 ps), tail states (+265.0 ps), bank queues (+273.4 ps), staging buffers (+276.6 ps)
+   * - the same with the read-ahead of the tails
+     - +264.9 ps
+     - node bank addresses (+264.9 ps), tail states (+265.4 ps), L3 ghost word (+271.6 ps), bank queues (+274.0 ps), tail words (+279.7 ps), read-ahead nodes (+280.7 ps)
 
-The last row is the RTL as it stands. Note that this check moves with the synthesis as much as with the logic. Two versions of the same RTL that differ only in the order of declarations and the grouping of two conditions gave +22.9 ps and -10.5 ps with the first four measures, so a change smaller than about 70 ps is not seen in one synthesis.
+The row with all thirteen measures is the RTL of run r8, and the last row the RTL as it stands. The last two rows come from one synthesis each, run one after the other with the same tools, and were timed by OpenSTA with the slow-corner views of the two synthesized flavours (RVT and LVT), the functional constraints and no wires. The first of them is 37.4 ps below the row of run r8 for the same RTL, so only the two rows together compare. The read-ahead leaves the worst endpoints where they were, and its own registers come at +280.7 ps.
+The same two netlists were placed with the flow (``make LEVEL=pre_slice place BUILD_ROOT=build THREADS=2``), which repairs setup to a margin of 0 ps there. The RTL with the read-ahead had 5 endpoints below zero before that repair, at worst -10.1 ps into the decision unit's registered count changes, which two cell swaps fixed, and it ends at +5.4 ps, against +5.6 ps and no repair for the unchanged RTL. Its worst paths run from the staging buffers into the bank queues, and those of the unchanged RTL from the bundle count into the bank queue counts. The read-ahead raises the utilisation of the slice's fixed outline from 54.0% to 56.7%. The read-ahead has not been taken through the tree, routing and extraction.
+Note that this check moves with the synthesis as much as with the logic. Two versions of the same RTL that differ only in the order of declarations and the grouping of two conditions gave +22.9 ps and -10.5 ps with the first four measures, so a change smaller than about 70 ps is not seen in one synthesis.
 The same pair gave +225.1 ps and +223.5 ps with nine measures, and +230.8 ps and +217.6 ps for the RTL without the parallel tail compares.
 A version that selects the held head's word by the earlier priority chain gave +280.5 ps with twelve measures and +283.7 ps with thirteen, and its worst endpoints with thirteen are the tail states.
 The last four measures add the 120 flops of the held nodes and the read node copies and remove about 520 logic cells (63,358 cells in all against 63,998).
@@ -606,6 +625,47 @@ A run with twelve measures repaired to +0.03 ps but stopped in the incremental r
 Routed and extracted, that layout missed setup by 23.9 ps on 98 endpoints, and the ECO left -11.7 ps on 13.
 The flow therefore repairs the slice to a setup margin of 30 ps at global routing.
 In run r8 the same RTL then stood at +28.6 ps after the repair at global routing, +4.7 ps after detailed routing and +13.8 ps after the ECO, with no router markers.
+
+Read-ahead of the tails
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every evicting decision moves a list tail, and the next evicting decision needs the new tail's word, because the victim's ``prev``, set and way come from it.
+Without a copy in hand, the sequencer reads that word in the bundle's cycle, and a read that waits for its bank (the write half of a read-modify-write, or a read of higher priority) holds the next decision for as many cycles.
+Each list therefore keeps the word of its tail's predecessor in a register, the read-ahead word, beside the tail word.
+
+.. list-table:: Read-ahead word of one list
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Event
+     - Action
+   * - the tail word is held and its ``prev`` names another node than the read-ahead node
+     - The read-ahead node is set to that ``prev`` in the next cycle and its word is read. The read comes after the reads of tails and before those of the free stack, the walk, the bundle words and the prefetch slot. A tail without a predecessor leaves the read-ahead register empty.
+   * - a bundle unlinks the tail or drops it, and the read-ahead word serves (below)
+     - The tail takes the read-ahead word at the bundle's edge and is valid at once, so it needs no read. The read-ahead node becomes that word's ``prev``, and its read starts in the next cycle.
+   * - the same, but the read-ahead word does not serve
+     - The new tail is read in the bundle's cycle, as without the read-ahead, and the read-ahead word follows it once it is held.
+   * - a bundle changes a field of the read-ahead node
+     - The word takes the change one cycle late from the register of the last bundle's updates, as the other held words do (see Forwarding).
+   * - the read-ahead word arrives from its bank
+     - It is patched as every arriving word is and then held.
+
+The read-ahead word serves a leaving tail when all of these hold:
+
+* its node is the one that the bundle makes the tail, which is the leaving tail's ``prev``,
+* its word is held, or arrives from its bank in the bundle's cycle,
+* that node is not the head of the list, because a held head's word is changed in the head register without a node update,
+* and on the ghost side, the bundle unlinks no other node of the same list, because the unlink of the node in front of it would change its ``prev``.
+
+A bundle changes no other field of the new tail, since a tail's ``next`` is never written, the pushes of the bundle change only the old head and the other lists' nodes are disjoint from it.
+In every case that is left out, the sequencer falls back to the read of the new tail, which costs the cycles that it always cost.
+Every condition is formed from registers, so the choice between the read-ahead word and the read adds nothing to the bundle stage. Only the selects of the tail word and its state take one more input, whose select is known early in the cycle.
+
+Three cases show the rules at work.
+
+* In the power virus, each ghost hit unlinks the tail ``t`` of T1 or T2, whose predecessor ``u`` has been held since it was read after the previous eviction from that list. The tail becomes ``u`` with that word at edge D+2. The read of ``u.prev`` starts at D+2, its word arrives at D+3 and is held at edge D+4. The next ghost hit is decided at D+3 at the earliest and its bundle runs at D+4, so the word is in time, and a read that waited a cycle for its bank still serves, because it arrives in the bundle's cycle.
+* A hit in T1 on ``u`` itself unlinks ``u`` and rewrites ``t.prev``. The tail is read again, as a tail whose word a bundle changes always is, and the read-ahead register follows the new ``prev`` once the tail is held. An evicting decision waits for the tail in any case, so it never meets the stale copy of ``u``.
+* A miss that drops B1's LRU entry while its own set's ghost ``g`` is in B1 unlinks two nodes of B1. The drop then reads the new tail, because ``g`` may be the node in front of it.
 
 Forwarding
 ~~~~~~~~~~
@@ -626,6 +686,7 @@ Stalls
 
 A hit waits only for room in the bundle queue, the response queue and, for a T1 hit, the directory queue.
 A miss, ghost hit or set eviction also waits for two cycles after the last decision, until the list counts and the target comparisons have settled, and for the tails of T1 and T2 to be final: no queued bundle touches the list, the tail did not move at the last edge and its word is held.
+A tail that takes its read-ahead word is final at D+3, together with the counts, so this wait costs a cycle only when the read-ahead word does not serve or when the bundle starts late.
 A miss that drops the LRU ghost waits for that ghost list's tail in the same way, and one that pops FREE for the free top.
 A miss or ghost hit also waits for a pending entry, for room for three directory updates and for room in the victim record queue, and a victim walk starts only with an empty sequencer.
 In the sequencer, the oldest bundle waits for its word, for the tail word and the free next word it uses, and for the room flag.
@@ -645,7 +706,8 @@ When a lookup takes the write cycle, the word is held in a capture register and 
 The staging buffers move as the RTL moves them, and the prefetch slot's read waits for its bank queue's head.
 A fill retires its pending entry a fixed or random number of cycles after the decision.
 The model reports the cycles a decision from the fifth decision of every five to the last, with the drain of the queues printed beside it.
-It does not model the second read of a tail whose word a bundle changes as it arrives, which is rare, nor the lost cycle after a bundle that stages no update.
+It models the read-ahead words with their reads, their use by a leaving tail and the cases in which the new tail is read instead, and ``--no-read-ahead`` gives the earlier wait for that read.
+It does not model the second read of a tail whose word a bundle changes as it arrives, which is rare, nor the lost cycle after a bundle that stages no update. After such a change it reads the read-ahead word again 4 cycles after the bundle, where the RTL first reads the tail again.
 The late update of the held words costs no cycle, because of the bypass, so the model needs no change for it.
 
 .. list-table::
@@ -666,7 +728,7 @@ The late update of the held words costs no cycle, because of the bypass, so the 
 Random banks and ways come from the policy itself.
 In the one-bank row every node is mapped to bank 0, and in the one-SRAM row every way to directory SRAM 0, to bound the worst case.
 
-.. list-table:: Cycles a decision, ``python3 model/cycle_model.py --depths 2,4,8 --jobs 2`` (seed 1, 1,600 hit requests and 800 of each other kind, 8 pending entries, fills retired 32 cycles after the decision)
+.. list-table:: Cycles a decision with the read-ahead, ``python3 model/cycle_model.py --depths 2,4,8 --jobs 2`` (seed 1, 1,600 hit requests and 800 of each other kind, 8 pending entries, fills retired 32 cycles after the decision)
    :header-rows: 1
    :widths: 30 10 15 15 15 15
 
@@ -680,20 +742,20 @@ In the one-bank row every node is mapped to bank 0, and in the one-SRAM row ever
      - 2
      - 2.20
      - 4.00
-     - 4.08
-     - 4.07
+     - 4.05
+     - 4.04
    * -
      - 4
      - 2.01
      - 4.00
-     - 4.08
-     - 4.06
+     - 4.04
+     - 4.03
    * -
      - 8
      - 2.00
      - 4.00
-     - 4.08
-     - 4.06
+     - 4.04
+     - 4.03
    * -
      - goal met at
      - 6
@@ -704,38 +766,38 @@ In the one-bank row every node is mapped to bank 0, and in the one-SRAM row ever
      - 2
      - 2.14
      -
-     - 4.08
+     - 4.03
      -
    * -
      - 4
      - 2.00
      -
-     - 4.08
+     - 4.03
      -
    * -
      - 8
      - 2.00
      -
-     - 4.08
+     - 4.03
      -
    * - power virus
      - 8
      -
      -
      -
-     - 4.08
+     - 4.03
    * - workload run's misses
      - 8
      -
      -
-     - 4.09
+     - 4.08
      -
    * - one node bank
      - 8
      - 5.88
      - 4.01
      - 7.85
-     - 7.90
+     - 7.91
    * - one directory SRAM
      - 8
      - 2.00
@@ -749,13 +811,129 @@ At depth 8 a bundle queue of 2 gives the same figures, and an intake of 2 staged
 With depth 8 a hit costs 5.9 node accesses under random banks and 4.9 in the T2 loop, a miss 4.0 with an LRU ghost drop and 7.9 with a set ghost drop, and a ghost hit 8.0.
 The slice therefore uses bank queues of 8.
 
+The read-ahead words were added to the model before the RTL, and the table compares them with the earlier wait for a new tail's read.
+The runs without the read-ahead were made on the model before the option existed, and ``--no-read-ahead`` gives the same figures.
+
+.. list-table:: Cycles a decision at bank queue depth 8 without and with the read-ahead, ``python3 model/cycle_model.py --stalls --jobs 4`` with ``--no-read-ahead`` for the earlier wait and ``--fill-delay 20`` for the right-hand pair
+   :header-rows: 1
+   :widths: 28 18 13 13 14 14
+
+   * - Pattern
+     - Request
+     - Fills at 32, wait
+     - Fills at 32, read-ahead
+     - Fills at 20, wait
+     - Fills at 20, read-ahead
+   * - random banks and ways
+     - hit
+     - 2.00
+     - 2.00
+     - 2.00
+     - 2.00
+   * - random banks and ways
+     - miss, LRU ghost
+     - 4.00
+     - 4.00
+     - 3.34
+     - 3.14
+   * - random banks and ways
+     - miss, set ghost
+     - 4.08
+     - 4.04
+     - 3.88
+     - 3.69
+   * - random banks and ways
+     - ghost hit
+     - 4.06
+     - 4.03
+     - 3.86
+     - 3.67
+   * - T2 loop
+     - hit
+     - 2.00
+     - 2.00
+     - 2.00
+     - 2.00
+   * - T2 loop
+     - miss, set ghost
+     - 4.08
+     - 4.03
+     - 3.83
+     - 3.65
+   * - power virus
+     - ghost hit
+     - 4.08
+     - 4.03
+     - 3.85
+     - 3.63
+   * - workload run's misses
+     - miss, set ghost
+     - 4.09
+     - 4.08
+     - 3.81
+     - 3.71
+   * - one node bank
+     - hit
+     - 5.88
+     - 5.88
+     - 5.88
+     - 5.88
+   * - one node bank
+     - miss, LRU ghost
+     - 4.01
+     - 4.01
+     - 4.01
+     - 4.00
+   * - one node bank
+     - miss, set ghost
+     - 7.85
+     - 7.85
+     - 7.85
+     - 7.85
+   * - one node bank
+     - ghost hit
+     - 7.90
+     - 7.91
+     - 7.90
+     - 7.91
+   * - one directory SRAM
+     - hit
+     - 2.00
+     - 2.00
+     - 2.00
+     - 2.00
+   * - one directory SRAM
+     - miss, LRU ghost
+     - 7.00
+     - 7.00
+     - 7.00
+     - 7.00
+   * - one directory SRAM
+     - miss, set ghost
+     - 4.98
+     - 4.98
+     - 4.98
+     - 4.98
+   * - one directory SRAM
+     - ghost hit
+     - 5.00
+     - 5.00
+     - 5.00
+     - 5.00
+
+With fills at 32 cycles the pending table bounds every miss row at 4.00, and the read-ahead removes up to 0.05 cycles of the rest.
+With fills at 20 cycles the sequencer sets the rate, and the read-ahead gains 0.19 to 0.22 cycles on the random, T2-loop and power-virus patterns and 0.10 on the workload run's misses, whose directory queues bind as well.
+In every run of the table a leaving tail takes the read-ahead word, with at most 4 reads of a new tail in a run. The wait for the counts to settle is now the first stall of every miss and ghost-hit run.
+The one-bank and one-SRAM rows do not move, because their banks and SRAMs are the bound.
+
+
 With 8 pending entries and fills back after exactly 32 cycles, the table lets at most 8 misses start in any 32 cycles, so every miss row is at least 4.00 and any other stall adds to it.
-The sequencer's own rate shows with fills back after 24 cycles (``--no-search --depths 8 --fill-delay 24``): 3.34, 3.88 and 3.86 cycles under random banks and ways, 3.83 in the T2 loop and 3.85 in the power virus, with hits at 2.00.
+The sequencer's own rate shows with fills back after 24 cycles (``--no-search --depths 8 --fill-delay 24``): 3.14, 3.69 and 3.67 cycles under random banks and ways, 3.65 in the T2 loop and 3.63 in the power virus, with hits at 2.00, the same as with fills at 20. Without the read-ahead (``--no-read-ahead``) the same runs give 3.34, 3.88, 3.86, 3.83 and 3.85 cycles, and the two paragraphs below give figures without it.
 The registered prefetch request (see Pipeline) costs about 0.25 cycles of this rate on set-ghost misses and ghost hits. With the request taken straight from the decision unit the same runs gave 3.34, 3.63, 3.59, 3.56 and 3.58 cycles, and at 32 cycles the cost falls to about 0.05 cycles, because the pending table is then the bound.
 With the 3-cycle directory update, a fill in the testbench's workload run reached the slice 16 to 46 cycles after its decision (31 on average), because the victim record waited about 11 cycles for the old tag from the directory queue before the scheduler's delay of 6 to 24 cycles. These delays were not measured again after the change.
-With that spread (``--fill-delay 16-46``) the model gives 4.25, 4.30 and 4.30 under random banks and ways, 4.32 in the T2 loop and 4.33 in the power virus.
+With that spread (``--fill-delay 16-46``) the model gives 4.25, 4.30 and 4.30 under random banks and ways, 4.32 in the T2 loop and 4.33 in the power virus. With the read-ahead it gives 4.13, 4.28, 4.34, 4.25 and 4.27, since the pending table is then the bound and the order in which random fills retire moves each figure by a few hundredths.
 If the request's own directory word were written without a read, since its lookup has read it (``--plain-own``), the misses would take 3.28 to 3.88 cycles with fills after 24 cycles and 4.18 to 4.38 with the workload run's spread.
-For the workload run's misses the model gives 4.09 cycles, where the RTL gives 4.555 (see Measured rates, which traces the difference to the fill delay).
+For the workload run's misses the model gave 4.09 cycles without the read-ahead, where the RTL gave 4.555 (see Measured rates, which traces the difference to the fill delay), and it gives 4.08 with it.
 
 Two worst cases cannot reach the goals.
 
@@ -769,7 +947,7 @@ The testbench measures the rates in the top's workload and power-virus runs (``s
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 14 14 14 14 15
+   :widths: 20 6 12 12 12 12 13 13
 
    * - Figure
      - Goal
@@ -778,9 +956,11 @@ The testbench measures the rates in the top's workload and power-virus runs (``s
      - Bundle sequencer, 2-cycle directory update
      - Bundle sequencer, registered prefetch request
      - Same RTL, fills within the reach
+     - Read-ahead of the tails
    * - ``bench_hit_interval_cycles``
      - 2.0
      - 2.043
+     - 2.000
      - 2.000
      - 2.000
      - 2.000
@@ -792,6 +972,7 @@ The testbench measures the rates in the top's workload and power-virus runs (``s
      - 4.535
      - 4.555
      - 4.464
+     - 4.451
    * - ``bench_virus_miss_interval_cycles``
      - 4.0
      - 5.742
@@ -799,6 +980,7 @@ The testbench measures the rates in the top's workload and power-virus runs (``s
      - 4.203
      - 4.321
      - 4.230
+     - 4.122
 
 The frozen RTL's figures were taken at 16 pending entries.
 In the frozen RTL every decision stall of the hit run was a full micro-operation queue, because the sequencer ran one micro-operation a cycle and a hit needs two.
@@ -819,9 +1001,12 @@ The check covers the whole power-virus run and the workload run up to its mixed 
 To see the check fail, add ``+late_fill=N`` to either run, which holds the Nth fill 8 cycles past its entry's reach (``+test=workload +late_fill=900`` fails with an entry of 41 cycles).
 The other runs keep their own fill delays, counted from the victim record.
 
-The last column comes from ``signoff run signoff/pre_top.toml --only design,bench -D slice_model=rtl/pre_slice.sv`` with this timing.
+The column of the same RTL with fills within the reach comes from ``signoff run signoff/pre_top.toml --only design,bench -D slice_model=rtl/pre_slice.sv`` with this timing.
 The same command with the earlier timing, fills 4 to 20 cycles after their victim records, gave 2.003, 4.589 and 4.226 cycles on the same RTL, not the 4.555 and 4.321 of the column before.
 The slice's own run (``signoff run signoff/pre_slice.toml --only design,bench``) uses the same testbench and gives the same figures.
+The last column comes from the same two commands on the RTL with the read-ahead of the tails (see Read-ahead of the tails, and the model's figures under Cycle model), which agree, and every bench run passed in both (15 items at the top and 14 in the slice).
+The read-ahead takes 0.108 cycles off the power virus, whose misses waited mainly for the tails, and 0.013 off the workload run's misses, whose directory queues bind first (see the stall table below, which was traced before the read-ahead).
+The power virus stays 0.122 cycles over the goal. The model gives 4.03 for it with fills at 32 cycles, so about 0.09 cycles of the RTL's interval lie outside the model. The stalls were not traced again with the read-ahead.
 
 The life of an entry was measured in a trace of the slice's decision unit, pending table and sequencer, recorded by a probe bound into the RTL for this measurement only.
 The testbench's own count of the life agrees with it in the workload run and is up to 4 cycles longer in the power-virus run, where it allows for the merge.
