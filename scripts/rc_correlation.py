@@ -6,6 +6,7 @@ import bisect
 import collections
 import json
 import math
+import os
 import re
 import statistics
 import sys
@@ -294,7 +295,7 @@ def report(args):
 
     route_paths = [path for path in parse_paths(folder / "route_paths.txt") if path["group"] == args.group]
     forced = parse_paths(folder / f"forced_{args.estimate}.txt")
-    groute_slacks = parse_endpoints(folder / f"{args.estimate}_endpoints.txt")
+    estimate_slacks = parse_endpoints(folder / f"{args.estimate}_endpoints.txt")
     route_slacks = parse_endpoints(folder / "route_endpoints.txt")
     if args.paths:
         route_paths = route_paths[:args.paths]
@@ -305,12 +306,12 @@ def report(args):
 
     # endpoint slack
     say(f"Level {folder.name}, estimate '{args.estimate}' against the routed extraction")
-    say(f"worst setup slack: estimate {min(groute_slacks.values()):+.2f} ps, routed {min(route_slacks.values()):+.2f} ps")
+    say(f"worst setup slack: estimate {min(estimate_slacks.values()):+.2f} ps, routed {min(route_slacks.values()):+.2f} ps")
     worst_routed = sorted(route_slacks, key=route_slacks.get)[:args.count]
-    deltas = [groute_slacks[end] - route_slacks[end] for end in worst_routed if end in groute_slacks]
+    deltas = [estimate_slacks[end] - route_slacks[end] for end in worst_routed if end in estimate_slacks]
     say(f"slack estimate minus routed, worst {args.count} routed endpoints: {stats(deltas)}")
-    worst_estimated = sorted(groute_slacks, key=groute_slacks.get)[:args.count]
-    deltas_estimated = [groute_slacks[end] - route_slacks[end] for end in worst_estimated if end in route_slacks]
+    worst_estimated = sorted(estimate_slacks, key=estimate_slacks.get)[:args.count]
+    deltas_estimated = [estimate_slacks[end] - route_slacks[end] for end in worst_estimated if end in route_slacks]
     say(f"slack estimate minus routed, worst {args.count} estimated endpoints: {stats(deltas_estimated)}")
 
     # split each path's change into clock and data parts
@@ -440,6 +441,35 @@ def report(args):
 
     for line in fit_text(fit_rows, routed_spef, layers)[0]:
         say(line)
+
+    # long nets mostly on one layer
+    kit = read_kit(args.kit or Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/setRC.tcl")
+    say()
+    say("Nets of 50 um or more with at least 70% of their routed length on one layer (medians; 90th percentile of "
+        "extracted over estimated C)")
+    say(f"    {'layer':6s} {'nets':>5s} {'clock':>5s} {'ext fF/um':>9s} {'kit fF/um':>9s} {'coupling':>8s} "
+        f"{'ext/est':>7s} {'p90':>6s} {'GR/DR':>6s}")
+    for layer in layers:
+        chosen = [(net, global_net, routed_net) for net, global_net, routed_net in fit_rows
+                  if routed_net["length"] >= 50 and routed_net["layers"].get(layer, 0.0) >= 0.7 * routed_net["length"]]
+        if not chosen:
+            continue
+        ratios = sorted(routed_spef[net]["total"] / estimate_spef[net]["total"] for net, _, _ in chosen)
+        say(f"    {layer:6s} {len(chosen):5d} {sum('clk' in net for net, _, _ in chosen):5d} "
+            f"{statistics.median(routed_spef[net]['total'] / routed['length'] for net, _, routed in chosen):9.3f} "
+            f"{kit[layer][1]:9.3f} "
+            f"{statistics.median(routed_spef[net]['coupling'] / routed_spef[net]['total'] for net, _, _ in chosen):8.2f} "
+            f"{statistics.median(ratios):7.3f} {ratios[int(0.9 * (len(ratios) - 1))]:6.3f} "
+            f"{statistics.median(g['length'] / r['length'] for _, g, r in chosen):6.3f}")
+
+    # the longest clock nets
+    say()
+    say("Longest clock nets")
+    clock_rows = sorted((row for row in fit_rows if "clk" in row[0]), key=lambda row: -row[2]["length"])
+    for net, global_net, routed_net in clock_rows[:args.top]:
+        say(f"    {net:40s} GR {global_net['length']:6.1f} um, DR {routed_net['length']:6.1f} um, "
+            f"C {estimate_spef[net]['total']:6.2f} -> {routed_spef[net]['total']:6.2f} fF, "
+            f"R {estimate_spef[net]['resistance']:5.0f} -> {routed_spef[net]['resistance']:5.0f} ohm")
     (folder / f"report_{args.estimate}.txt").write_text("\n".join(out) + "\n")
     progress(f"report written to {folder / f'report_{args.estimate}.txt'}")
 
@@ -468,9 +498,9 @@ def fit_text(fit_rows, routed_spef, layers):
     return lines, fits
 
 
-def both_routes(folder, source):
+def both_routes(folder, source, estimate):
     """Nets with global and detailed routes and both parasitics, and the extracted parasitics."""
-    estimate_spef = parse_spef(folder / "groute.spef")
+    estimate_spef = parse_spef(folder / f"{estimate}.spef")
     routed_spef = parse_spef(routed_spef_of(source, folder))
     global_lengths, detailed_lengths = parse_wire_length(folder / "wire_length.csv")
     rows = []
@@ -493,22 +523,27 @@ def read_kit(path):
     return kit
 
 
-def scale_fit(rows, routed_spef, estimate_spef, kit, layers):
-    """Factors on each layer's share of the estimated capacitance that best give the extracted capacitance."""
+def scale_fit(rows, routed_spef, estimate_spef, kit, layers, fitted):
+    """Factors on the fitted layers' shares of the estimated capacitance that best give the extracted capacitance.
+    The other layers keep their share unscaled."""
     shares = []
     targets = []
+    fixed = []
     for net, global_net, routed_net in rows:
         weights = [kit[layer][1] * global_net["layers"].get(layer, 0.0) for layer in layers]
         total = sum(weights)
         if total <= 0:
             continue
-        shares.append([estimate_spef[net]["total"] * weight / total for weight in weights])
+        share = [estimate_spef[net]["total"] * weight / total for weight in weights]
+        shares.append([value for layer, value in zip(layers, share) if layer in fitted])
+        fixed.append(sum(value for layer, value in zip(layers, share) if layer not in fitted))
         targets.append(routed_spef[net]["total"])
-    factors = least_squares(shares, targets)
-    error = [100 * (sum(a * b for a, b in zip(factors, share)) / target - 1)
-             for share, target in zip(shares, targets) if target > 2.0]
-    before = [100 * (sum(share) / target - 1) for share, target in zip(shares, targets) if target > 2.0]
-    return dict(zip(layers, factors)), before, error
+    factors = least_squares(shares, [target - rest for target, rest in zip(targets, fixed)])
+    error = [100 * ((sum(a * b for a, b in zip(factors, share)) + rest) / target - 1)
+             for share, rest, target in zip(shares, fixed, targets) if target > 2.0]
+    before = [100 * ((sum(share) + rest) / target - 1)
+              for share, rest, target in zip(shares, fixed, targets) if target > 2.0]
+    return dict(zip([layer for layer in layers if layer in fitted], factors)), before, error
 
 
 def fit(args):
@@ -517,7 +552,7 @@ def fit(args):
     estimated = {}
     for name in args.folders:
         folder = Path(name)
-        level_rows, routed_spef, estimate_spef = both_routes(folder, args.source)
+        level_rows, routed_spef, estimate_spef = both_routes(folder, args.source, args.estimate)
         if args.path_nets:
             drivers = parse_driver_nets(folder / "driver_nets.txt")
             paths = [path for path in parse_paths(folder / "route_paths.txt") if path["group"] == args.group]
@@ -528,14 +563,16 @@ def fit(args):
         estimated.update({f"{folder.name}:{net}": value for net, value in estimate_spef.items()})
         progress(f"{len(level_rows)} nets from {folder}")
     layers = [layer for layer in LAYERS if any(row[1]["layers"].get(layer, 0) > 0 for row in rows)]
-    kit = read_kit(args.kit)
-    factors, before, after = scale_fit(rows, routed, estimated, kit, layers)
+    kit = read_kit(args.kit or Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/setRC.tcl")
+    fitted = [layer for layer in layers if layer in (args.layers or layers)
+              and sum(row[1]["layers"].get(layer, 0.0) for row in rows) >= args.min_length]
+    factors, before, after = scale_fit(rows, routed, estimated, kit, layers, fitted)
     print(f"  estimate against extraction, error on nets over 2 fF in %: {stats(before)}")
     print(f"  after the layer factors: {stats(after)}")
     print("  factors: " + ", ".join(f"{layer} {value:.3f}" for layer, value in factors.items()))
     text = ["# Global-route layer capacitance scaled to extraction", ""]
     for layer in layers:
-        factor = factors[layer] if args.min_length <= sum(row[1]["layers"].get(layer, 0.0) for row in rows) else 1.0
+        factor = factors.get(layer, 1.0)
         text.append(f"set_layer_rc -layer {layer} -resistance {kit[layer][0]:.5E} "
                     f"-capacitance {kit[layer][1] * factor:.5E}")
     Path(args.out).write_text("\n".join(text) + "\n")
@@ -573,19 +610,22 @@ def main():
     report_parser = commands.add_parser("report", help="compare the estimate with the extraction")
     for sub in (force_parser, report_parser):
         sub.add_argument("folder")
-        sub.add_argument("--estimate", default="groute")
+        sub.add_argument("--estimate", default="kit", help="label of the estimate session")
         sub.add_argument("--group", default="clk_core")
     report_parser.add_argument("--source", required=True, help="build folder of the routed databases")
+    report_parser.add_argument("--kit", help="the kit's layer values (default: the ASAP7 platform under FLOW_HOME)")
     report_parser.add_argument("--paths", type=int, help="compare only the worst routed paths, this many")
     report_parser.add_argument("--count", type=int, default=500)
     report_parser.add_argument("--top", type=int, default=25)
     fit_parser = commands.add_parser("fit", help="fit layer values on the nets of one or more levels")
     fit_parser.add_argument("folders", nargs="+")
     fit_parser.add_argument("--source", required=True, help="build folder of the routed databases")
-    fit_parser.add_argument("--kit", required=True, help="the kit's layer values")
+    fit_parser.add_argument("--kit", help="the kit's layer values (default: the ASAP7 platform under FLOW_HOME)")
     fit_parser.add_argument("--out", required=True)
+    fit_parser.add_argument("--estimate", default="kit", help="label of the estimate session on the kit's values")
     fit_parser.add_argument("--min-length", type=float, default=1000.0,
                             help="keep the kit's value on a layer with less global route than this (um)")
+    fit_parser.add_argument("--layers", nargs="+", help="scale only these layers")
     fit_parser.add_argument("--path-nets", action="store_true", help="fit only the nets of the worst routed paths")
     fit_parser.add_argument("--group", default="clk_core")
     compare_parser = commands.add_parser("compare", help="endpoint slack of several estimates against extraction")

@@ -38,22 +38,31 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc flow/constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 if {![grt::have_routes]} {
   fail "$database holds no global routes"
 }
 progress "loaded $database"
 
-# Annotate the wires: the global-route estimate, or the extraction of the routed wires. A layer file given in
-# RC_FILE replaces the kit's values of the estimate.
+# Annotate the wires: the global-route estimate, or the extraction of the routed wires. LAYER_RC picks the
+# estimate's layer values: the flow's (flow), the kit's alone (kit), or a file of set_layer_rc commands read over
+# the kit's.
+set layer_rc [expr {[info exists ::env(LAYER_RC)] && $::env(LAYER_RC) ne "" ? $::env(LAYER_RC) : "flow"}]
 if {$stage eq "groute"} {
-  if {[info exists ::env(RC_FILE)] && $::env(RC_FILE) ne ""} {
-    source $::env(RC_FILE)
-    progress "layer values from $::env(RC_FILE)"
+  if {$layer_rc eq "flow"} {
+    read_global_route_rc
+  } elseif {$layer_rc eq "kit"} {
+    source $platform/setRC.tcl
+  } elseif {[file readable $layer_rc]} {
+    source $platform/setRC.tcl
+    source $layer_rc
+  } else {
+    fail "LAYER_RC must be flow, kit or a readable file, not '$layer_rc'"
   }
+  progress "layer values: $layer_rc"
   estimate_parasitics -global_routing -spef_file $out/$label.spef
   progress "estimated from the global routes, written to $out/$label.spef"
 } else {
+  source $platform/setRC.tcl
   read_spef $routed_spef
   progress "read $routed_spef"
 }
