@@ -9,7 +9,7 @@ read_db $out/5_2_cts.odb
 set ::clock_tree_built 1
 read_sdc flow/constraints/$level.flow.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+read_global_route_rc
 set block [ord::get_db_block]
 set_flow_dont_use
 set_dont_use *_ASAP7_75t_SL

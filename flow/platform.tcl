@@ -70,6 +70,18 @@ proc load_checkpoint {odb {corners {slow fast}}} {
   source $platform/setRC.tcl
 }
 
+# Layer values for the global-route estimate: the kit's, with the capacitance of M4 to M6 scaled to run r8's
+# extraction. The values below are written by scripts/rc_correlation.py (fit over both levels, M4 to M6). With the
+# kit's values alone the estimate put the top's long M6 nets 24% (median) under their extracted capacitance, most
+# of it coupling, and its endpoint slack exceeded the routed slack by up to 68 ps.
+proc read_global_route_rc {} {
+  global platform
+  source $platform/setRC.tcl
+  set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 1.99181E-01
+  set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.73031E-01
+  set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.16846E-01
+}
+
 # Cells the repair steps must not pick
 proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFL* SDFL* DHL* DLL* DFFASR*}
