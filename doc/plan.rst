@@ -452,6 +452,223 @@ These budgets are estimates until the top is placed, and the slice constraints h
 
 Every path between ``clk_ring`` and ``clk_core`` passes a toggle synchroniser or holds data stable while a request is open, and is bounded by a maximum delay of one core period.
 
+Timing margin at global routing
+-------------------------------
+
+The flow repairs setup on the wires of the global routes (``estimate_parasitics -global_routing``), and detailed routing follows without a timing repair until the ECO.
+The repair margin must therefore cover the amount by which the estimate is more optimistic than the extraction of the routed wires.
+In run r8 both levels were repaired to 30 ps on the kit's layer values, and the extraction of the routed level took 24 ps from the slice's worst slack and 33 ps from the top's.
+
+.. list-table:: Worst setup slack at SS in run r8, functional mode
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Global-route estimate (``6_1_groute.odb``)
+     - Detailed routes, extracted (``6_2_route.odb``)
+   * - slice
+     - +28.6 ps
+     - +4.7 ps
+   * - top
+     - +3.0 ps
+     - -29.9 ps
+
+Every figure in this section comes from ``scripts/rc_correlation.sh build build/rc`` run on the databases of run r8 in ``build``.
+The script times each routed level on its extraction and takes its 500 worst setup paths.
+It then loads the global-routed database with the estimate, times each of these paths again through the same pins and edges, and compares every net's capacitance and resistance in both SPEFs with its length by layer in the global and in the detailed routes.
+The reports are ``build/rc/<level>/report_kit.txt`` for the kit's layer values and the output of ``rc_correlation.py compare`` for the flow's.
+
+Where the difference lies
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slack of the same path changes as follows between the estimate and the extraction (mean over the 500 worst routed paths, estimate minus routed, so a positive figure means the estimate is optimistic).
+
+.. list-table:: Slack change of the same path, kit's layer values
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Slice (ps)
+     - Top (ps)
+   * - clock, launch and capture
+     - -0.5
+     - +6.1
+   * - data path, wire arcs
+     - +8.3
+     - +17.1
+   * - data path, cell arcs
+     - +1.9
+     - +1.3
+   * - setup time
+     - +0.3
+     - +0.1
+   * - path slack
+     - +10.0
+     - +24.6
+
+The error sits on the long nets of the upper layers, whose capacitance the estimate puts too low, and it is partly offset on the short nets of M2 and M3, whose capacitance the estimate puts too high.
+In the slice, the stages that drive nets of 20 um or more, mostly on M5 and M4, are 2 to 4 ps slower once routed, and the stages on nets under 5 um are 0.6 ps faster.
+The largest single stage (``_090719_``, 72 um on M5 to four loads) is 26 ps slower, with 16.7 fF extracted against 13.0 fF estimated.
+In the top, the 32 stages on M6 nets of the worst paths are 9.5 ps slower on average.
+Two M6 nets of 103 um and 117 um (driven by ``_14917_`` and ``place5927``) lie on 148 of the 500 paths, carry 47% and 44% more capacitance than estimated, and cost 28 ps and 25 ps.
+The top's clock trunk runs on M6 too, where ``clk_trunk_root_net`` is extracted at 70.0 fF against 49.8 fF estimated.
+One half of the register trunk is extracted 47% over its estimate and the other 17%, so a launch clock arrives 10 to 30 ps later once routed and a capture clock 6 to 16 ps later.
+The slice's tree lies on M2 and M3 and is about 29 ps faster once routed at both ends of a path, so it cancels.
+
+.. list-table:: Nets of 50 um or more with at least 70% of their routed length on one layer
+   :header-rows: 1
+   :widths: 14 10 10 16 12 14 24
+
+   * - Level
+     - Layer
+     - Nets
+     - Extracted C (fF/um)
+     - Kit's C (fF/um)
+     - Coupling share
+     - Extracted over estimated C (median, 90th percentile)
+   * - slice
+     - M5
+     - 239
+     - 0.193
+     - 0.172
+     - 0.69
+     - 1.09, 1.22
+   * - slice
+     - M6
+     - 5
+     - 0.171
+     - 0.176
+     - 0.41
+     - 0.97, 1.02
+   * - top
+     - M4
+     - 546
+     - 0.199
+     - 0.189
+     - 0.72
+     - 1.06, 1.26
+   * - top
+     - M6
+     - 433
+     - 0.222
+     - 0.176
+     - 0.68
+     - 1.24, 1.46
+
+The excess is coupling capacitance on densely used upper layers, the top's M6 spine bundles above all, which the kit's single value a layer does not follow.
+Resistance, detours and vias are not the cause.
+On these nets the global routes are 2% to 7% longer than the detailed routes, and over all nets of either level the extracted resistance is 0.85 times the estimated.
+The layer assignment moves little length between the upper layers.
+Between global and detailed routing the slice moves about a fifth of its M2 length to M4, and the top keeps each of M2 to M6 within 7%.
+
+.. list-table:: Wire length by layer, global routes and detailed routes (um, ``report_wire_length -summary``)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - Slice, global
+     - Slice, detailed
+     - Top, global
+     - Top, detailed
+   * - M2
+     - 98,042
+     - 79,473
+     - 83,539
+     - 80,044
+   * - M3
+     - 156,630
+     - 164,991
+     - 56,223
+     - 60,127
+   * - M4
+     - 73,544
+     - 94,484
+     - 111,592
+     - 114,845
+   * - M5
+     - 107,874
+     - 108,129
+     - 22,492
+     - 22,498
+   * - M6
+     - 14,184
+     - 14,608
+     - 72,445
+     - 72,393
+   * - M7
+     -
+     -
+     - 1,634
+     - 1,458
+
+Corrected layer values
+~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route stage reads the kit's layer values and then scales the capacitance of M4, M5 and M6 by 1.051, 1.008 and 1.231 (``read_global_route_rc`` in the flow's platform script).
+The factors scale each layer's share of every net's estimated capacitance to fit the extracted capacitance by least squares, over all 72,423 nets of both levels that have global and detailed routes (``rc_correlation.py fit --layers M4 M5 M6``).
+M2 and M3 keep the kit's values.
+A fit over all layers puts M2 16% lower, but that made both levels' estimates more optimistic on their worst endpoints (largest error 43 ps in the top and 42 ps in the slice against 35 ps and 35 ps).
+Resistance keeps the kit's values.
+
+The table compares the estimate's endpoint slack with the routed slack over the 500 worst routed endpoints, with each set of layer values applied to the same global-routed database.
+The factors in brackets are those of M4, M5 and M6.
+The rows fitted over one level come from ``rc_correlation.py fit`` on that level's folder alone (``--layers M4 M5 M6 --min-length 5000``), whose output is read by a session of ``scripts/rc_correlation.tcl`` with ``STAGE=groute`` and ``LAYER_RC`` set to that file.
+A fit on one level alone corrects that level but not the other, since the slice's error lies on M5 and the top's on M6.
+
+.. list-table:: Estimated minus routed endpoint slack over the 500 worst routed endpoints (ps)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Layer values
+     - Slice WNS
+     - Slice mean, largest
+     - Slice 90th percentile
+     - Top WNS
+     - Top mean, largest
+     - Top 90th percentile
+   * - kit
+     - +28.6
+     - +6.0, +38.1
+     - +18.7
+     - +3.0
+     - +8.8, +68.4
+     - +59.6
+   * - flow, fit over both levels (1.051, 1.008, 1.231)
+     - +18.2
+     - +0.3, +34.5
+     - +13.0
+     - -34.8
+     - -4.0, +35.2
+     - +25.4
+   * - fit over the slice alone (1.007, 1.112, 1.000)
+     - +16.1
+     - -2.3, +30.6
+     - +10.3
+     - +1.3
+     - +8.1, +67.1
+     - +58.5
+   * - fit over the top alone (1.060, 0.894, 1.253)
+     - +25.1
+     - +6.2, +38.8
+     - +20.6
+     - -38.4
+     - -5.3, +31.5
+     - +22.1
+
+The routed WNS is +4.7 ps in the slice and -29.9 ps in the top, so with the flow's values the estimate lies 13.5 ps above the routed WNS in the slice and 4.9 ps below it in the top.
+
+Margin
+~~~~~~
+
+With the flow's layer values, the estimate's slack exceeds the routed slack by at most 34.5 ps in the slice and 35.2 ps in the top, over the 500 worst endpoints of either the routed or the estimated timing.
+A repair margin of 35 ps at global routing therefore covers run r8 at both levels.
+With the kit's values the same data needs 38 ps in the slice and 68 ps in the top.
+The level settings still repair to 30 ps.
+
+These figures rest on run r8's netlists, which were repaired on the kit's values.
+A run with the scaled values repairs other paths, and its own comparison must confirm the margin.
+Hold timing, the FF corner, the placement estimate and the ECO's estimate of the nets that it repairs were not compared.
+
 List-update sequencer
 ---------------------
 
@@ -605,6 +822,7 @@ A run with twelve measures repaired to +0.03 ps but stopped in the incremental r
 Routed and extracted, that layout missed setup by 23.9 ps on 98 endpoints, and the ECO left -11.7 ps on 13.
 The flow therefore repairs the slice to a setup margin of 30 ps at global routing.
 In run r8 the same RTL then stood at +28.6 ps after the repair at global routing, +4.7 ps after detailed routing and +13.8 ps after the ECO, with no router markers.
+Timing margin at global routing gives the measured margin.
 
 Forwarding
 ~~~~~~~~~~
