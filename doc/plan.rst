@@ -555,7 +555,7 @@ The slice's tree lies on M2 and M3 and is about 29 ps faster once routed at both
      - 0.68
      - 1.24, 1.46
 
-The excess is coupling capacitance on densely used upper layers, the top's M6 spine bundles above all, which the kit's single value a layer does not follow.
+The excess is coupling capacitance on densely used upper layers, on the top's M6 above all, which the kit's single value a layer does not follow.
 Resistance, detours and vias are not the cause.
 On these nets the global routes are 2% to 7% longer than the detailed routes, and over all nets of either level the extracted resistance is 0.85 times the estimated.
 The layer assignment moves little length between the upper layers.
