@@ -512,7 +512,8 @@ The largest single stage (``_090719_``, 72 um on M5 to four loads) is 26 ps slow
 In the top, the 32 stages on M6 nets of the worst paths are 9.5 ps slower on average.
 Two M6 nets of 103 um and 117 um (driven by ``_14917_`` and ``place5927``) lie on 148 of the 500 paths, carry 47% and 44% more capacitance than estimated, and cost 28 ps and 25 ps.
 The top's clock trunk runs on M6 too, where ``clk_trunk_root_net`` is extracted at 70.0 fF against 49.8 fF estimated.
-One half of the register trunk is extracted 47% over its estimate and the other 17%, so a launch clock arrives 10 to 30 ps later once routed and a capture clock 6 to 16 ps later.
+One half of the register trunk is extracted 47% over its estimate and the other 17%.
+Once routed, a launch clock of the worst paths arrives 10 to 30 ps later and a capture clock 6 to 16 ps later.
 The slice's tree lies on M2 and M3 and is about 29 ps faster once routed at both ends of a path, so it cancels.
 
 .. list-table:: Nets of 50 um or more with at least 70% of their routed length on one layer
