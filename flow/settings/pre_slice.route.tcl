@@ -21,9 +21,10 @@ set cts_extra_args {}
 set slew_margin_percent 0
 set cap_margin_percent 0
 set repair_free_ports {}
-# repair: setup margin at global routing. The bundle sequencer met setup by 0.14 ps on global-route wires and
-# missed by 23.9 ps on 98 endpoints once extracted after detailed routing, and the ECO recovered only half.
-set groute_setup_margin_ps 30
+# repair: setup margin at global routing. With the scaled M4 to M6 capacitance of the global-route estimate,
+# the estimated slack of run r8's 500 worst endpoints exceeded the routed and extracted slack by at most
+# 34.5 ps in the slice and 35.2 ps in the top (plan, Timing margin at global routing).
+set groute_setup_margin_ps 35
 
 # Reroute only the nets that repair changed
 set groute_incremental 1

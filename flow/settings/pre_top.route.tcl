@@ -30,10 +30,10 @@ set cap_margin_percent 10
 # test_mode reached the eight slice reset gates across the die from one INVx1, at 1.16 ns of slew.
 set repair_free_ports {test_mode 0}
 
-# repair: setup margin at global routing. In run r6 the worst paths, within slice column 0 from host port 0's
-# head to host port 1's skid register, met setup by 5 ps on global-route wires and missed by 35 ps once
-# extracted after detailed routing.
-set groute_setup_margin_ps 30
+# repair: setup margin at global routing. With the scaled M4 to M6 capacitance of the global-route estimate,
+# the estimated slack of run r8's 500 worst endpoints exceeded the routed and extracted slack by at most
+# 34.5 ps in the slice and 35.2 ps in the top (plan, Timing margin at global routing).
+set groute_setup_margin_ps 35
 
 # Route the top again in full after repair. In run r3 the incremental router was still in its maze
 # iterations after 55 minutes, where the whole first global route took 96 s.
