@@ -32,6 +32,7 @@ module pre_top_test
 
   typedef enum logic [1:0] {
     BIST_IDLE,
+    BIST_BLOCK,
     BIST_DRAIN,
     BIST_STARTED
   } bist_state_t;
@@ -148,8 +149,13 @@ module pre_top_test
       case (bist_state_q)
         BIST_IDLE: begin
           if (bist_request && !(|in_bist_q)) begin
-            bist_state_q <= BIST_DRAIN;
+            bist_state_q <= BIST_BLOCK;
           end
+        end
+        // A host port may accept a request at the edge that leaves IDLE, after path_empty_q was sampled, so
+        // wait one cycle for a sample that sees it.
+        BIST_BLOCK: begin
+          bist_state_q <= BIST_DRAIN;
         end
         BIST_DRAIN: begin
           if (path_empty_q && !busy_any_q) begin
