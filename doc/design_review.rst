@@ -5,6 +5,7 @@ The plan was checked against its requirements by working concrete cases through 
 Rows R1 to R12 come from the check of the plan before any design work.
 Rows C1 to C6 come from a second check, made once the policy, ordering and reset rules of the interface guide were written.
 Rows S1 to S6 come from a check of the bundle sequencer (plan, List-update sequencer), made against the interface guide's policy before its RTL was written.
+Rows V1 to V5 come from a check of three later changes before their RTL was merged: the directory mapping that turns each word's SRAM with the set (interface guide, Directory), the read-ahead of the list tails (plan, Read-ahead of the tails) and the credited request distribution at the top (plan, Request distribution).
 A later change of the architecture is checked the same way and added here.
 
 .. list-table::
@@ -136,3 +137,28 @@ A later change of the architecture is checked the same way and added here.
      - minor
      - The sequencer is drained only with an empty bundle queue, empty staging slots and bank queues, no read in flight and valid tail and free copies. Held head words need no write-back, because BIST reruns the initialisation.
      - ``test=bist`` (started in mid-traffic)
+   * - V1
+     - The read-ahead adds 162 flops, so a slice holds 6,144. Twelve chains would then hold 512 flops each, over the limit of 500, and the stitch of the flow stops.
+     - serious
+     - The slice has 14 chains, which the flow stitches to at most 475 flops each (plan, Test).
+     - ``flow/scan_stitch.tcl`` (stops on a chain over 475 flops), ``scripts/check_chains.tcl`` on the final netlists
+   * - V2
+     - The interface guide's port tables still gave 12 slice chains and 104 top chains after the change to 14 and 120, so an integrator who wired ``scan_in[103:0]`` would leave 16 chains unconnected.
+     - minor
+     - Both tables, the chain rule and the integration notes give 14 and 120 chains.
+     - ``scripts/check_chains.tcl``, which expects those widths
+   * - V3
+     - The plan still said that both directory updates of a workload miss go to SRAM 2, which the new mapping no longer does, and gave no measured rate for the change.
+     - minor
+     - The plan's measured rates give the figures of the changed RTL.
+     - ``test=workload`` (``FIGURE miss_interval_cycles``)
+   * - V4
+     - A set eviction whose chosen way is T1's tail carries the tail's prefetched word, so the bundle exposes nothing, and the new tail's word is read after the bundle instead of being taken from the read-ahead. The next evicting decision then comes a cycle later than the plan's pipeline table shows. No outcome changes.
+     - minor
+     - None. The case is listed among the fall-backs (plan, Read-ahead of the tails), because it costs one cycle only after a set eviction.
+     - No test forces the case or measures the cycle.
+   * - V5
+     - A BIST request in the cycle in which a host port accepts a request. The drain trusted the request path's empty flag registered in the cycle before, started the test, and answered the request only after the test.
+     - minor
+     - The BIST control blocks requests for one cycle before the drain reads the empty flag. The fault was in the top's BIST control before these changes.
+     - ``test=bist``
