@@ -667,7 +667,35 @@ With the kit's values the same data needs 38 ps in the slice and 68 ps in the to
 The level settings still repair to 30 ps.
 
 These figures rest on run r8's netlists, which were repaired on the kit's values.
-A run with the scaled values repairs other paths, and its own comparison must confirm the margin.
+A run with the scaled values repairs other paths, so the top was routed again from run r8's clock-tree database (``5_2_cts.odb``) with the flow's global-route and detailed-route stages (``flow/global_route.tcl``, ``flow/detail_route.tcl``, four threads), extracted with ``ECO_STEP=extract flow/eco.tcl``, and compared with the correlation script's ``route`` and ``flow`` sessions.
+The slice was not routed again.
+
+.. list-table:: The top with the scaled layer values, routed again from run r8's clock tree (SS, functional mode)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run r8, kit's values
+     - Scaled values
+   * - WNS after the repair at global routing
+     - +34.1 ps
+     - +30.5 ps
+   * - WNS on the estimate after the reroute
+     - +3.0 ps
+     - +10.1 ps
+   * - WNS routed and extracted
+     - -29.9 ps (101 endpoints failing)
+     - -0.35 ps (1 endpoint failing)
+   * - estimated minus routed endpoint slack, mean and largest (500 worst routed endpoints)
+     - +8.8 ps, +68.4 ps
+     - +0.7 ps, +42.0 ps
+   * - the same over the 500 worst estimated endpoints
+     - +2.4 ps, +68.4 ps
+     - -2.8 ps, +27.1 ps
+
+On its own netlist the scaled estimate's largest error is 42.0 ps, above the 35.2 ps that run r8's netlist gives, so 35 ps is a lower bound for the margin and the run's own comparison decides it.
+Note also that the top routes again in full after its repair, and this reroute took 31 ps of the repaired slack in run r8 and 20 ps with the scaled values, while the slice's incremental reroute took 1.4 ps.
+A margin at global routing counts only what the estimate still shows after the reroute.
 Hold timing, the FF corner, the placement estimate and the ECO's estimate of the nets that it repairs were not compared.
 
 List-update sequencer
