@@ -72,9 +72,9 @@ Units
    * - Unit
      - Content
    * - host ports (2)
-     - Port registers at the west edge, skid buffers, and the hash to slice, set and tag.
+     - Port registers at the west edge, skid buffers, the hash to slice, set and tag, and a credit count for each slice column.
    * - request distribution
-     - Per slice, a round-robin between the two ports and one register stage at the slice column.
+     - At each slice column, one entry for each port, a round-robin between the ports, and the register that drives the slice's request pins.
    * - response merge
      - A two-entry link buffer at each slice column, whose ready to the slice comes straight from a register, then per port a round-robin among the eight buffer heads into the host output register at the west edge.
    * - victim arbiters (2)
@@ -100,10 +100,10 @@ The lookup latency is counted from the edge that accepts a request at a host por
      - Work in the cycle before the edge
    * - 0
      - host port register
-     - The host drives the request.
+     - The host drives the request, and the port hashes it to slice, set and tag.
    * - 1
      - distribution register at the slice column
-     - Hash to slice, set and tag, per-slice round-robin between the ports, and the spine wire (up to about 380 um).
+     - The port's credit check for the slice, the spine wire (up to about 380 um) and the round-robin between the ports.
    * - 2
      - slice L1 (request register)
      - Pin to register inside the slice.
@@ -132,6 +132,29 @@ Inside the slice a response is valid 4 edges after the slice takes its request.
 A request's decision at L4 must see every decision made before it.
 Decided but unwritten way words stay in the per-SRAM queues, together with the words written in the last two cycles, and L3 patches the eight ways with every match.
 A word decided at the edge just before a request's own decision is patched again at L4.
+
+Request distribution
+--------------------
+
+A host port sends its head request to a slice column only while it holds a credit for that column, so the port decides on its own and no signal runs from the west edge to a column and back in one cycle.
+Each column holds one entry for each port and the register that drives the slice's request pins.
+Each port keeps one credit for each of the eight columns, set at reset.
+The column returns a port's credit from a register in the cycle after that port's request moves on into the slice's register.
+The port may spend a returning credit in the cycle it arrives, so it sends to a column whose credit is set or returning.
+That path starts at the column's register and crosses the spine once.
+
+The column decides the same transfer on its own, by taking a port's head whenever that port's entry is empty.
+The two decisions agree because, at every edge, exactly one of the port's credit, the column's credit register for that port and the port's entry is set.
+Reset sets the credit alone.
+A transfer moves the unit from the credit into the entry, the move into the slice's register moves it from the entry into the credit register, and the returning credit moves it back into the port's credit, so exactly one stays set.
+A set or returning credit therefore means exactly that the entry is empty.
+
+The slice's register loads when it is empty or the slice takes its request.
+It takes the oldest request of each port, from the port's entry or, when the entry is empty, straight from the spine, and alternates between the two ports while both offer one.
+A request that goes straight on still frees its credit at the next edge, so one port can send one request a cycle into a slice that takes one a cycle.
+When both ports send to one slice, the entries hold the request that waits, and the slice still gets one request a cycle.
+The arbitration uses both ports' requests as they arrive over the spine, which is a single crossing forward into the column's registers.
+The request pins are driven straight from the slice's register, as in the earlier design, so their arrival stays within the slice's input budget of 300 ps.
 
 Address mapping
 ---------------
@@ -328,8 +351,8 @@ Chains hold at most 500 flops, stay within one clock domain, and are stitched by
        Eight chains, as first planned, would hold about 690 flops each.
    * - top
      - 8
-     - Bits 96 to 103 for the top's own flops, the core domain's (about 2,600, half of them in the link buffers at
-       the slice columns) on seven chains and the ring domain's (about 120) on one.
+     - Bits 96 to 103 for the top's own flops, the core domain's (about 2,850, of which about 1,300 are in the link
+       buffers and about 750 in the request distribution at the slice columns) on seven chains and the ring domain's (about 120) on one.
 
 Memory BIST runs at core speed from ``bist_en`` or a ring register, and must pass in simulation on the final netlist.
 

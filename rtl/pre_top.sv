@@ -79,9 +79,9 @@ module pre_top
   logic [1:0][SET_BITS-1:0]             head_set;
   logic [1:0][DTAG_BITS-1:0]            head_tag;
   logic [1:0][HOST_TAG_BITS-1:0]        head_host_tag;
-  logic [1:0]                           head_taken;
   logic [1:0]                           host_empty;
-  logic [SLICES-1:0][1:0]               distribute_taken;
+  logic [SLICES-1:0][1:0]               distribute_credit;
+  logic [1:0][SLICES-1:0]               slice_credit;
   logic [SLICES-1:0]                    distribute_empty;
   logic                                 request_path_empty;
 
@@ -194,7 +194,7 @@ module pre_top
     .head_set     (head_set[0]),
     .head_tag     (head_tag[0]),
     .head_host_tag(head_host_tag[0]),
-    .head_taken   (head_taken[0]),
+    .slice_credit (slice_credit[0]),
     .empty        (host_empty[0])
   );
 
@@ -211,11 +211,11 @@ module pre_top
     .head_set     (head_set[1]),
     .head_tag     (head_tag[1]),
     .head_host_tag(head_host_tag[1]),
-    .head_taken   (head_taken[1]),
+    .slice_credit (slice_credit[1]),
     .empty        (host_empty[1])
   );
 
-  // request distribution, one stage at each slice column
+  // request distribution, an entry for each port and the slice's register at each slice column
   for (genvar n = 0; n < SLICES; n++) begin : g_distribute
     pre_top_distribute u_distribute (
       .clk          (clk_core),
@@ -225,7 +225,7 @@ module pre_top
       .port_set     (head_set),
       .port_tag     (head_tag),
       .port_host_tag(head_host_tag),
-      .port_taken   (distribute_taken[n]),
+      .port_credit  (distribute_credit[n]),
       .req_valid    (req_valid[n]),
       .req_ready    (req_ready[n]),
       .req_set      (req_set[n]),
@@ -236,12 +236,10 @@ module pre_top
     );
   end
 
-  // release a host port entry when its slice's distribution takes it
-  always_comb begin
-    head_taken = '0;
-    for (int n = 0; n < SLICES; n++) begin
-      head_taken = head_taken | distribute_taken[n];
-    end
+  // return the freed column entries to their host ports
+  for (genvar n = 0; n < SLICES; n++) begin : g_credit
+    assign slice_credit[0][n] = distribute_credit[n][0];
+    assign slice_credit[1][n] = distribute_credit[n][1];
   end
 
   assign request_path_empty = (&host_empty) && (&distribute_empty);

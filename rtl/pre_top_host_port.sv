@@ -16,13 +16,13 @@ module pre_top_host_port
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [HOST_TAG_BITS-1:0] req_tag,
 
-  // head request towards the slices
+  // head request towards the slice columns, and the entries they free
   output logic                     head_valid,
   output logic [SLICES-1:0]        head_slice,
   output logic [SET_BITS-1:0]      head_set,
   output logic [DTAG_BITS-1:0]     head_tag,
   output logic [HOST_TAG_BITS-1:0] head_host_tag,
-  input  logic                     head_taken,
+  input  logic [SLICES-1:0]        slice_credit,
   output logic                     empty
 );
 
@@ -43,6 +43,10 @@ module pre_top_host_port
   logic                    skid_valid_q;
   logic                    accept;
   logic                    head_free;
+  logic                    head_taken;
+  logic [SLICES-1:0]       credit_q;
+  logic [SLICES-1:0]       has_credit;
+  logic [SLICES-1:0]       sent;
 
   // hash the segment before the port register
   assign segment = req_addr[ADDR_BITS-1:ADDR_BITS-SEGMENT_BITS];
@@ -55,6 +59,21 @@ module pre_top_host_port
     incoming.set = set_and_slice[9:SLICE_BITS];
     incoming.tag = segment_tag;
     incoming.host_tag = req_tag;
+  end
+
+  // Send the head while its column's entry for this port is free. A credit that the column returns arrives
+  // from a register there and is spent in the same cycle, so head_taken crosses the spine once, never there
+  // and back.
+  assign has_credit = credit_q | slice_credit;
+  assign head_taken = head_valid_q && |(head_q.slice & has_credit);
+  assign sent = head_taken ? head_q.slice : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= '1;
+    end else begin
+      credit_q <= has_credit & ~sent;
+    end
   end
 
   // hold requests in the port register and a skid entry, so ready comes from flops
