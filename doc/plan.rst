@@ -146,7 +146,7 @@ That path starts at the column's register and crosses the spine once.
 The column decides the same transfer on its own, by taking a port's head whenever that port's entry is empty.
 The two decisions agree because, at every edge, exactly one of the port's credit, the column's credit register for that port and the port's entry is set.
 Reset sets the credit alone.
-A transfer moves the unit from the credit into the entry, the move into the slice's register moves it from the entry into the credit register, and the returning credit moves it back into the port's credit, so exactly one stays set.
+A transfer moves the unit from the credit into the entry, the move into the slice's register moves it from the entry into the credit register (both in one cycle when the request goes straight on), and the returning credit moves it back into the port's credit, so exactly one stays set.
 A set or returning credit therefore means exactly that the entry is empty.
 
 The slice's register loads when it is empty or the slice takes its request.
@@ -154,7 +154,7 @@ It takes the oldest request of each port, from the port's entry or, when the ent
 A request that goes straight on still frees its credit at the next edge, so one port can send one request a cycle into a slice that takes one a cycle.
 When both ports send to one slice, the entries hold the request that waits, and the slice still gets one request a cycle.
 The arbitration uses both ports' requests as they arrive over the spine, which is a single crossing forward into the column's registers.
-The request pins are driven straight from the slice's register, as in the earlier design, so their arrival stays within the slice's input budget of 300 ps.
+The request pins are driven straight from the slice's register, so their arrival stays within the slice's input budget of 300 ps.
 
 Address mapping
 ---------------
