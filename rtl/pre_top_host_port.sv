@@ -93,11 +93,12 @@ module pre_top_host_port
     end
   end
 
+  // The skid entry copies every request while it is empty, so its enable waits for no credit from the spine.
   always_ff @(posedge clk) begin
     if (head_free) begin
       head_q <= skid_valid_q ? skid_q : incoming;
     end
-    if (!head_free && accept) begin
+    if (!skid_valid_q) begin
       skid_q <= incoming;
     end
   end
