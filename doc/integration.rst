@@ -182,13 +182,13 @@ Positions are y on the west and east edges and x on the south edge, in um, and P
      - M5
      - 289.884 to 300.924
    * - south
-     - ``scan_in[103:0]``
+     - ``scan_in[119:0]``
      - in
      - 104
      - M5 (69), M7 (bits 24 to 47 and 72 to 82)
      - 289.788 to 345.468
    * - south
-     - ``scan_out[103:0]``
+     - ``scan_out[119:0]``
      - out
      - 104
      - M5
@@ -288,7 +288,7 @@ The ``bist`` constraints are the ``func`` constraints, because BIST runs at core
      - 3,200
      - The same with 3,200 ps.
    * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``, ``bist_done``, ``bist_fail``
-     - ``clk_core`` (chain 103 on ``clk_ring``)
+     - ``clk_core`` (chain 119 on ``clk_ring``)
      - 333
      - 30% of the core period on each side. In ``shift`` this is 3,000 ps of the 10 ns period.
 
@@ -495,9 +495,9 @@ Scan
 
 ``test_mode`` must be a static 1 for scan test and 0 otherwise.
 In test mode the reset synchronisers are forced inactive, and ``scan_en`` opens every clock gate.
-``scan_in`` and ``scan_out`` carry 104 chains of at most 500 flops, each in one clock domain.
-Chain k of slice n is bit ``n*12 + k``, and bits 96 to 103 are the top's own chains.
-Chain 103 holds the ring node's flops and shifts on ``clk_ring``, and all other chains shift on ``clk_core``, so drive both clocks at 100 MHz during shift.
+``scan_in`` and ``scan_out`` carry 120 chains of at most 500 flops, each in one clock domain.
+Chain k of slice n is bit ``n*14 + k``, and bits 112 to 119 are the top's own chains.
+Chain 119 holds the ring node's flops and shifts on ``clk_ring``, and all other chains shift on ``clk_core``, so drive both clocks at 100 MHz during shift.
 
 .. list-table:: Scan chains (``scripts/check_chains.tcl``)
    :header-rows: 1
@@ -507,18 +507,18 @@ Chain 103 holds the ring node's flops and shifts on ``clk_ring``, and all other 
      - Domain
      - Flops a chain
      - Run
-   * - 0 to 95, 12 a slice
+   * - 0 to 111, 14 a slice
      - ``clk_core``
-     - 498 or 499
-     - slice r8 (460 or 461 in r3 to r7)
-   * - 96 to 102
+     - 435 or 436
+     - slice r9 (498 or 499 in 12 chains in r8)
+   * - 112 to 118
      - ``clk_core``
-     - 369 or 370
-     - top r8 (r5 and r7 the same)
-   * - 103
+     - 405 or 406
+     - top trial of r9 (369 or 370 in r8)
+   * - 119
      - ``clk_ring``
      - 114
-     - top r8 (r7 the same, 117 in r5)
+     - top trial of r9 (r8 the same)
 
 The RTL ties ``scan_out`` low, and the flow stitches the chains by location after placement (``flow/scan_stitch.tcl``), so scan patterns come from the stitched netlist.
 Some chains return the inverse of their input, and the check writes each chain's length, domain and inversion to ``build/<level>/reports/chain_check.txt``.
