@@ -47,6 +47,8 @@ module pre_tb;
   int        trace_slice;
   // a bad input for the tail ghost case: its set evictions are left out
   bit        skip_set_eviction;
+  // largest mean interval of slice 0's evicting misses that passes; +miss_limit_cycles moves it to show the check live
+  real       miss_limit;
 
   // clocks, resets and pins
   logic clk_core;
@@ -2232,6 +2234,12 @@ module pre_tb;
     miss_interval = mean_interval(0, 100);
     $display("cycle %0d: slice 0 sustained %0d evicting misses, %0.3f cycles apart", cycle, response_edges[0].size(),
              miss_interval);
+
+    // The goal is one evicting miss every 4 cycles, so a slower stream fails the run.
+    if (miss_interval > miss_limit) begin
+      fail($sformatf("slice 0 answered its evicting misses %0.3f cycles apart, slower than one every %0.3f cycles",
+                     miss_interval, miss_limit));
+    end
     wait_quiet();
     report_life("slice 0 misses");
     reg_read(slice_register(0, 15), value);
@@ -2348,6 +2356,13 @@ module pre_tb;
                   $sformatf("every virus request on slice %0d an evicting ghost hit", slice));
     end
     $display("mean over slices %0.3f cycles", total / real'(SLICES));
+
+    // slice 0 must take one evicting ghost hit every 4 cycles
+    interval = mean_interval(0, 20);
+    if (interval > miss_limit) begin
+      fail($sformatf("slice 0 answered its evicting ghost hits %0.3f cycles apart, slower than one every %0.3f cycles",
+                     interval, miss_limit));
+    end
     wait_quiet();
     report_life("virus");
     waits = "";
@@ -4206,6 +4221,10 @@ module pre_tb;
     late_fill = 0;
     void'($value$plusargs("late_fill=%d", late_fill));
     skip_set_eviction = $test$plusargs("skip_set_eviction");
+    miss_limit = 4.0;
+    if ($value$plusargs("miss_limit_cycles=%f", miss_limit)) begin
+      $display("miss checks at %0.3f cycles a miss, not the goal of 4.0", miss_limit);
+    end
     tail_ghost_drop_cases = 0;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
     foreach (test_name[index]) begin
