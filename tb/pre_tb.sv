@@ -267,6 +267,7 @@ module pre_tb;
   int         life_to_fill [$];
   int         life_total [$];
   bit         stray_stream;
+  bit         stray_every_cycle;
   int         stray_slice;
   fill_item_t fill_direct [$];
   bit         fill_auto;
@@ -296,6 +297,10 @@ module pre_tb;
   longint last_progress;
   bit     bist_done_expected;
   realtime core_reset_assert_time;
+  // BIST length from the fall of host port 0's ready to bist_done
+  logic    ready_seen;
+  longint  ready_fall_cycle;
+  longint  bist_span;
   realtime ring_reset_assert_time;
 
   // measurements
@@ -687,7 +692,7 @@ module pre_tb;
       if (!fill_present_valid[link] && rst_core_n && link == 1 && stray_stream) begin
         // five strays and a gap in every six cycles: the slice drains in a gap, and the run of fills after
         // it is in flight when its fill ready drops
-        if (cycle % 6 != 5) begin
+        if (stray_every_cycle || cycle % 6 != 5) begin
           fill_present_frame[link] = {stray_slice[2:0], 9'(500 + rand_range(0, 11))};
           fill_present_stray[link] = 1'b1;
           fill_present_valid[link] = 1'b1;
@@ -1494,6 +1499,10 @@ module pre_tb;
     if (outstanding.size() == 0) begin
       last_progress = cycle;
     end
+    if (ready_seen === 1'b1 && host_req_ready[0] === 1'b0) begin
+      ready_fall_cycle = cycle;
+    end
+    ready_seen = host_req_ready[0];
     -> core_tick;
   endfunction
 
@@ -2442,6 +2451,7 @@ module pre_tb;
       @(core_tick);
     end
     done_cycle = cycle;
+    bist_span = done_cycle - ready_fall_cycle;
     if (bist_done !== 1'b1) begin
       fail("BIST did not finish");
       return;
@@ -2488,17 +2498,122 @@ module pre_tb;
     end
   endtask
 
+  // Hits on sixteen resident nodes of one node bank in each of two slices, first in a pass that moves them to T2,
+  // then in passes in the same order. Each hit unlinks T2's tail and displaces a held head of the same bank.
+  task automatic bank_rate(int first, int second, int bank);
+    bit [18:0] working [2][$];
+    int slices [2];
+    real interval [2];
+    slices[0] = first;
+    slices[1] = second;
+    for (int port = 0; port < 2; port++) begin
+      for (int node = bank; node < RESIDENT_NODES && working[port].size() < 16; node += 4) begin
+        if (models[slices[port]].node_list[node] == T1 && !models[slices[port]].pending[node]) begin
+          working[port].push_back(models[slices[port]].node_segment(node));
+        end
+      end
+      foreach (working[port][index]) begin
+        send_segment(port, working[port][index]);
+      end
+    end
+    wait_quiet();
+    clear_edges();
+    record_edges = 1'b1;
+    for (int pass = 0; pass < 6; pass++) begin
+      for (int port = 0; port < 2; port++) begin
+        foreach (working[port][index]) begin
+          send_segment(port, working[port][index]);
+        end
+      end
+    end
+    wait_answered();
+    record_edges = 1'b0;
+    for (int port = 0; port < 2; port++) begin
+      interval[port] = mean_interval(slices[port], 16);
+      $display("cycle %0d: bank %0d loop on slice %0d, hits %0.3f cycles apart", cycle, bank, slices[port],
+               interval[port]);
+      if (interval[port] > 2.001) begin
+        fail($sformatf("slice %0d answered hits on bank %0d %0.3f cycles apart, slower than one hit every 2 cycles",
+                       slices[port], bank, interval[port]));
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // list ends and bank queues of every slice
+  task automatic list_hazards();
+    set_policy(100, 100, 4, 30);
+    warm_all();
+
+    // The entry in front of each T1 tail moves to T2, so the slice reads the tail's word again, and the next
+    // miss evicts that tail by the word it read.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      send(slice / 4, segment_request(models[slice].node_segment(models[slice].newer[models[slice].tail[T1]])));
+    end
+    wait_quiet();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      send(slice / 4, fresh_request(slice));
+    end
+    wait_quiet();
+    $display("cycle %0d: T1 tails read again and evicted", cycle);
+
+    // hits in a fixed cycle over sixteen T2 nodes of one bank, two slices at a time, one a port
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_rate(slice, slice + 4, bank);
+      end
+    end
+
+    // bank loops on two slices at a time, one a port
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_loop(slice, bank, 0, 12);
+        bank_loop(slice + 4, bank, 1, 12);
+      end
+      wait_quiet();
+    end
+    $display("cycle %0d: bank loops done", cycle);
+
+    // Misses then evict every resident entry from its list's tail, and every ghost from B1's, so each node's
+    // links are read and checked through the victim records.
+    start_generator(0, GEN_FRESH, 8'h0f, 4 * RESIDENT_NODES);
+    start_generator(1, GEN_FRESH, 8'hf0, 4 * RESIDENT_NODES);
+    wait_quiet();
+    $display("cycle %0d: eviction sweep done", cycle);
+    check_some_registers(5);
+  endtask
+
+  // Stray fills stream to slice 7 without a gap as BIST starts. The slice drains only once the fill stage
+  // behind its ports is empty, so BIST takes longer than on the idle engine.
+  task automatic bist_stray_drain(longint idle_span);
+    stray_slice = 7;
+    stray_every_cycle = 1'b1;
+    stray_stream = 1'b1;
+    wait_cycles(20);
+    run_bist(1'b1, 1'b0);
+    stray_stream = 1'b0;
+    stray_every_cycle = 1'b0;
+    wait_quiet();
+    check_stray_counts();
+    $display("cycle %0d: BIST took %0d cycles on the idle engine and %0d with strays to slice 7", cycle, idle_span,
+             bist_span);
+    expect_true(bist_span > idle_span, "BIST drain of slice 7 waits for its stray fills");
+    reg_expect(8'h01, 16'h0002, 16'h000f, "STATUS after BIST");
+  endtask
+
   task automatic test_bist();
     bit [15:0] value;
     start_up();
+    list_hazards();
     set_policy(100, 100, 4, 40);
     foreign_enable = 1'b1;
 
-    // idle engine, from the pin
+    // idle engine, from the pin, then with stray fills in flight
     reg_expect(8'h01, 16'h0000, 16'h000f, "STATUS before BIST");
     run_bist(1'b0, 1'b0);
     reg_expect(8'h01, 16'h0002, 16'h000f, "STATUS after BIST");
     check_slice_registers(0);
+    bist_stray_drain(bist_span);
 
     // traffic with slow fills, BIST from the ring in the middle. Slice 0 takes no requests but a stream of
     // stray fills on link 1, so it drains first and drops fill ready with fills still in flight to it.
@@ -4149,6 +4264,7 @@ module pre_tb;
     fill_random_order = 1'b0;
     fill_links = 2'b11;
     stray_stream = 1'b0;
+    stray_every_cycle = 1'b0;
     foreach (spare_tag[slice, set_index]) begin
       spare_tag[slice][set_index] = 511;
     end
