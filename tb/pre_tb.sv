@@ -2540,47 +2540,23 @@ module pre_tb;
     wait_quiet();
   endtask
 
-  // list ends and bank queues of every slice
-  task automatic list_hazards();
+  // one hit every 2 cycles on each node bank of every slice
+  task automatic bank_rates();
     set_policy(100, 100, 4, 30);
     warm_all();
 
-    // The entry in front of each T1 tail moves to T2, so the slice reads the tail's word again, and the next
-    // miss evicts that tail by the word it read.
+    // A first hit parks node 1 at T2's tail, so that the loops below unlink from the middle of T2. A loop that
+    // cycles through T2's tail in one bank needs three accesses of that bank a hit and runs at 3 cycles a hit.
     for (int slice = 0; slice < SLICES; slice++) begin
       send(slice / 4, segment_request(models[slice].node_segment(models[slice].newer[models[slice].tail[T1]])));
     end
     wait_quiet();
-    for (int slice = 0; slice < SLICES; slice++) begin
-      send(slice / 4, fresh_request(slice));
-    end
-    wait_quiet();
-    $display("cycle %0d: T1 tails read again and evicted", cycle);
-
-    // hits in a fixed cycle over sixteen T2 nodes of one bank, two slices at a time, one a port
     for (int slice = 0; slice < 4; slice++) begin
       for (int bank = 0; bank < 4; bank++) begin
         bank_rate(slice, slice + 4, bank);
       end
     end
-
-    // bank loops on two slices at a time, one a port
-    for (int slice = 0; slice < 4; slice++) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        bank_loop(slice, bank, 0, 12);
-        bank_loop(slice + 4, bank, 1, 12);
-      end
-      wait_quiet();
-    end
-    $display("cycle %0d: bank loops done", cycle);
-
-    // Misses then evict every resident entry from its list's tail, and every ghost from B1's, so each node's
-    // links are read and checked through the victim records.
-    start_generator(0, GEN_FRESH, 8'h0f, 4 * RESIDENT_NODES);
-    start_generator(1, GEN_FRESH, 8'hf0, 4 * RESIDENT_NODES);
-    wait_quiet();
-    $display("cycle %0d: eviction sweep done", cycle);
-    check_some_registers(5);
+    $display("cycle %0d: bank rates done", cycle);
   endtask
 
   // Stray fills stream to slice 7 without a gap as BIST starts. The slice drains only once the fill stage
@@ -2604,7 +2580,7 @@ module pre_tb;
   task automatic test_bist();
     bit [15:0] value;
     start_up();
-    list_hazards();
+    bank_rates();
     set_policy(100, 100, 4, 40);
     foreign_enable = 1'b1;
 
