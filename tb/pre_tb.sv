@@ -2499,7 +2499,8 @@ module pre_tb;
   endtask
 
   // Hits on sixteen resident nodes of one node bank in each of two slices, first in a pass that moves them to T2,
-  // then in passes in the same order. Each hit unlinks T2's tail and displaces a held head of the same bank.
+  // then in passes in the same order. Each hit moves a node of the bank to T2's head and displaces a held head of
+  // the same bank.
   task automatic bank_rate(int first, int second, int bank);
     bit [18:0] working [2][$];
     int slices [2];
