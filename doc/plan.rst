@@ -755,7 +755,7 @@ Cycles are counted from the decision cycle D, in which the decision unit fires f
    * - Cycle
      - Work
    * - L3 entry
-     - The decision unit's request for the word of the hit way's node, or of the lowest ghost way of a full set, is registered. From the next cycle the prefetch slot reads that word in the first cycle in which its bank has no other read and no queued update. The cost of this later start is given under Cycle model.
+     - The decision unit's request for the word of the hit way's node, or of the lowest ghost way of a full set, is registered. From the next cycle the prefetch slot reads that word in the first cycle in which its bank has no other read and no read-modify-write to finish. It goes ahead of the bank queue's head, which waits a cycle. The cost of this later start is given under Cycle model.
    * - D
      - The decision's bundle is written into the bundle queue at edge D+1, with the prefetch slot's word and state.
    * - D+1
@@ -776,7 +776,7 @@ Four measures keep the staging buffers and the bank queues off that loop.
 * The room for the next bundle is a register, set from the next state of the staging buffers. A bundle counts as a full buffer even when it stages no update.
 * The newer staging buffer moves into the older one in the same cycle only when the older one surely drains, which needs at most one update a bank, room in each of those queues and no update for a queue head that is being written. Otherwise it moves in the cycle after the older one has drained, so the bank takes steer only the valid flags.
 * Every staging slot is compared with every entry of the bank queues while each bank chooses its slot, and the choice then selects the compare results.
-* The prefetch slot's read yields to the bank queue's head, so a queue write does not wait for the decision unit's prefetch request.
+* The prefetch slot's read goes ahead of the bank queue's head and is selected by registers only (the registered request and the slot's node), so the queue head's path into the bank gains no logic depth. When the slot yielded to the queue head instead, the word of a ghost hit was read only after its decision in 344 of 879 decisions of slice 0 in the power-virus run, and each of them held the next decision 5 to 7 cycles behind it.
 
 Five more measures shorten the loop itself and the paths beside it.
 
@@ -784,7 +784,7 @@ Five more measures shorten the loop itself and the paths beside it.
 * The held words take a bundle's updates in the next cycle, so the edit no longer drives their inputs.
 * A tail's move is flagged by the edit step that moves it instead of a compare of the old and new tail. An arriving tail word is taken without waiting for the edit, and the tail state decides whether it is kept.
 * The edit compares the unlinked node's neighbours with the head and the tail as they were before the LRU drop, and with the drop's new tail, in parallel, and then chooses. A drop can only empty the head, so the head needs no second compare.
-* The prefetch request is registered in the sequencer, and the slot's bank address is taken from that register without waiting for the read select, because the slot is the last choice in its bank. The slot's read therefore starts a cycle later. When the set's own ghost is B1's tail and B1's LRU entry is dropped as well, the decision unit finds the case from its registered count comparisons instead of the selected ghost source.
+* The prefetch request is registered in the sequencer, and the slot's bank address is taken from that register without waiting for the read select, because only the other reads come before it in its bank. The slot's read therefore starts a cycle later. When the set's own ghost is B1's tail and B1's LRU entry is dropped as well, the decision unit finds the case from its registered count comparisons instead of the selected ghost source.
 
 Four more measures shorten the paths into the held words, the tail words and the staging buffers, whose node compares fan out widely and lose the most to wiring.
 

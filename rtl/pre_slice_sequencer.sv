@@ -608,7 +608,7 @@ module pre_slice_sequencer
       issue_entry[b] = '0;
       issue_slot[b] = 1'b0;
       if (!rmw[b]) begin
-        if (slot_want && slot_request_node[1:0] == 2'(b) && !queue_head[b].valid) begin
+        if (slot_want && slot_request_node[1:0] == 2'(b)) begin
           issue[b] = 1'b1;
           issue_client[b] = CLIENT_WORD;
           issue_node[b] = slot_request_node;
@@ -674,8 +674,7 @@ module pre_slice_sequencer
     end
   end
 
-  // The word at L3 is read only in a bank with no queued update, so the queue writes do not wait for the
-  // decision unit's prefetch request. These are the other reads.
+  // reads other than the word at L3
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       issue_other[b] = 1'b0;
@@ -731,7 +730,8 @@ module pre_slice_sequencer
     end
   end
 
-  // bank access: finish a read-modify-write, else a read for a held word, else the queue head, else the word at L3
+  // The word at L3 is read ahead of the queue head, because the next miss waits for its bundle to run and a
+  // queue write loses only a cycle. Its select comes from registers, so the queue head path gains no depth.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_enable[b] = 1'b0;
@@ -747,6 +747,9 @@ module pre_slice_sequencer
       end else if (issue_other[b]) begin
         bank_enable[b] = 1'b1;
         bank_addr[b] = issue_node[b][9:2];
+      end else if (slot_want && slot_request_node[1:0] == 2'(b)) begin
+        bank_enable[b] = 1'b1;
+        bank_addr[b] = slot_request_node[9:2];
       end else if (queue_head[b].valid) begin
         bank_enable[b] = 1'b1;
         if (queue_head[b].write_prev && queue_head[b].write_next && queue_head[b].write_location) begin
@@ -757,10 +760,6 @@ module pre_slice_sequencer
         end else begin
           start_rmw[b] = 1'b1;
         end
-      end else begin
-        // only the word at L3 is left, so its address needs no wait for the read select
-        bank_enable[b] = issue[b];
-        bank_addr[b] = slot_request_node[9:2];
       end
     end
   end
