@@ -101,6 +101,7 @@ module pre_slice_sequencer
   ptr_t [3:0]                         ahead;
   node_t [3:0]                        ahead_word;
   (* fsm_encoding = "none" *) copy_t [3:0] ahead_state;
+  logic [3:0]                         ahead_urgent;
   ptr_t                               free_top;
   ptr_t                               free_next;
   (* fsm_encoding = "none" *) copy_t free_state;
@@ -179,6 +180,7 @@ module pre_slice_sequencer
   ptr_t [3:0]                         ahead_next;
   node_t [3:0]                        ahead_word_next;
   copy_t [3:0]                        ahead_state_next;
+  logic [3:0]                         ahead_urgent_next;
   logic [3:0]                         ahead_issue;
   node_t [3:0]                        fetched;
   logic [3:0]                         issue;
@@ -608,6 +610,15 @@ module pre_slice_sequencer
       issue_entry[b] = '0;
       issue_slot[b] = 1'b0;
       if (!rmw[b]) begin
+        for (int x = 3; x >= 0; x--) begin
+          if (ahead_state[x] == COPY_NEED && !ahead_urgent[x] && ahead[x].id[1:0] == 2'(b)
+              && !queue_head[b].valid) begin
+            issue[b] = 1'b1;
+            issue_client[b] = CLIENT_AHEAD;
+            issue_index[b] = 2'(x);
+            issue_node[b] = ahead[x].id;
+          end
+        end
         if (slot_want && slot_request_node[1:0] == 2'(b)) begin
           issue[b] = 1'b1;
           issue_client[b] = CLIENT_WORD;
@@ -640,7 +651,7 @@ module pre_slice_sequencer
           issue_slot[b] = 1'b0;
         end
         for (int x = 3; x >= 0; x--) begin
-          if (ahead_state[x] == COPY_NEED && ahead[x].id[1:0] == 2'(b)) begin
+          if (ahead_state[x] == COPY_NEED && ahead_urgent[x] && ahead[x].id[1:0] == 2'(b)) begin
             issue[b] = 1'b1;
             issue_client[b] = CLIENT_AHEAD;
             issue_index[b] = 2'(x);
@@ -691,7 +702,7 @@ module pre_slice_sequencer
         end
         for (int x = 0; x < 4; x++) begin
           if ((tail_state[x] == COPY_NEED && tail[x].id[1:0] == 2'(b))
-              || (ahead_state[x] == COPY_NEED && ahead[x].id[1:0] == 2'(b))
+              || (ahead_state[x] == COPY_NEED && ahead_urgent[x] && ahead[x].id[1:0] == 2'(b))
               || (expose_read[x] && expose_node[x][1:0] == 2'(b))) begin
             issue_other[b] = 1'b1;
           end
@@ -760,6 +771,9 @@ module pre_slice_sequencer
         end else begin
           start_rmw[b] = 1'b1;
         end
+      end else if (issue[b]) begin
+        bank_enable[b] = 1'b1;
+        bank_addr[b] = issue_node[b][9:2];
       end
     end
   end
@@ -926,6 +940,7 @@ module pre_slice_sequencer
       ahead_next[x] = ahead[x];
       ahead_word_next[x] = ahead_current[x];
       ahead_state_next[x] = ahead_state[x];
+      ahead_urgent_next[x] = ahead_urgent[x];
       if (ahead_arrive[x]) begin
         ahead_word_next[x] = arriving;
         ahead_state_next[x] = COPY_VALID;
@@ -938,12 +953,14 @@ module pre_slice_sequencer
       if (tail_state[x] == COPY_VALID && target != ahead[x]) begin
         ahead_next[x] = target;
         ahead_state_next[x] = target.none ? COPY_VALID : COPY_NEED;
+        ahead_urgent_next[x] = 1'b0;
       end
 
       // the word just taken as the tail names the next predecessor
       if (take[x]) begin
         ahead_next[x] = taken_word[x].prev;
         ahead_state_next[x] = taken_word[x].prev.none ? COPY_VALID : COPY_NEED;
+        ahead_urgent_next[x] = 1'b1;
       end
     end
   end
@@ -970,6 +987,7 @@ module pre_slice_sequencer
       ahead <= {4{PTR_NONE}};
       ahead_word <= '0;
       ahead_state <= {4{COPY_VALID}};
+      ahead_urgent <= '0;
       free_top <= PTR_NONE;
       free_next <= PTR_NONE;
       free_state <= COPY_VALID;
@@ -1015,6 +1033,7 @@ module pre_slice_sequencer
       ahead <= ahead_next;
       ahead_word <= ahead_word_next;
       ahead_state <= ahead_state_next;
+      ahead_urgent <= ahead_urgent_next;
       free_top <= free_top_next;
       free_next <= free_next_next;
       free_state <= free_state_next;
