@@ -385,6 +385,7 @@ class Slice:
         self.head_known = [policy.head[lst] != NONE for lst in range(4)]
         self.bundles = []
         self.prefetch = None
+        self.slot_owner = None
 
         # directory SRAMs: entries of [role, read_at, record]
         self.dir_queues = [[] for _ in range(4)]
@@ -572,7 +573,10 @@ class Slice:
             plain = self.plain_own and role == "own"
             self.dir_queues[self.sram(set_index, way)].append([role, "plain" if plain else None,
                                                     record if role == "victim" else None, now + 2])
-        self.prefetch = None
+
+        # The slot's request stays registered through the decision cycle, so a read that it starts there is kept
+        # and serves the bundle, as in the RTL.
+        self.slot_owner = bundle
         return True
 
     # run the oldest bundle when its words are held and the staging registers can take its updates
@@ -648,13 +652,33 @@ class Slice:
                     self.ahead[lst][1] = now + 2
                 else:
                     self.free_ready = now + 2
+
+        # a bundle reads its word from the cycle after its decision, once it is queued
         for bundle in self.bundles:
-            if bundle.fetch is not None and bundle.word_ready is None:
+            if bundle.fetch is not None and bundle.word_ready is None and now > bundle.decided:
                 bank = self.bank(bundle.fetch)
                 if not busy[bank]:
                     busy[bank] = True
                     self.node_accesses += 1
                     bundle.word_ready = now + 2
+
+        # the word at L3 goes after the other reads and ahead of the bank queue's head
+        slot = self.prefetch
+        if slot is not None and slot[1] is None and slot[2] <= now:
+            bank = self.bank(slot[0])
+            if not busy[bank]:
+                busy[bank] = True
+                self.node_accesses += 1
+                slot[1] = now + 2
+                owner = self.slot_owner
+                if owner is not None and owner.fetch == slot[0] and owner.word_ready is None:
+                    owner.word_ready = now + 2
+
+        # drop the request of a decided bundle
+        if self.slot_owner is not None:
+            self.prefetch = None
+            self.slot_owner = None
+
         for bank in range(4):
             if busy[bank] or not self.queues[bank]:
                 continue
@@ -665,15 +689,6 @@ class Slice:
                 self.queues[bank].pop(0)
             else:
                 self.rmw[bank] = head
-
-        # the word at L3 waits for the bank queue's head
-        slot = self.prefetch
-        if slot is not None and slot[1] is None and slot[2] <= now:
-            bank = self.bank(slot[0])
-            if not busy[bank]:
-                busy[bank] = True
-                self.node_accesses += 1
-                slot[1] = now + 2
 
     # staged updates of the older buffer fold into the entry of their node or take a new entry
     def drain(self):
