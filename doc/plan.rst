@@ -922,9 +922,11 @@ The cycle model ``model/cycle_model.py`` runs the policy of the interface guide 
 It models the lookup pipeline as the RTL builds it (one lookup every other cycle, L2 moving into an empty L3), the decision stalls above, the prefetch slot, the bundle queue, the one-cycle bundle stage, the two staging buffers, the bank queues with their folds and read-modify-writes, and the directory queues.
 A directory update is a read and, in the next cycle, the write of the word read, so it holds its SRAM for 2 cycles, and a lookup takes all four directory SRAMs.
 When a lookup takes the write cycle, the word is held in a capture register and written in the next free cycle.
-The staging buffers move as the RTL moves them, and the prefetch slot's read waits for its bank queue's head.
+The staging buffers move as the RTL moves them.
+The prefetch slot reads its word from the cycle after the request enters L3, after the other reads of its bank and ahead of the bank queue's head.
+A slot read that starts in the decision cycle serves the bundle, and a bundle whose word the slot has not read reads it from the cycle after its decision, once it is queued.
 A fill retires its pending entry a fixed or random number of cycles after the decision.
-The model reports the cycles a decision from the fifth decision of every five to the last, with the drain of the queues printed beside it.
+The model reports the mean cycles a decision over all decisions after the first fifth of the run, with the drain of the queues printed beside it.
 It models the read-ahead words with their reads, their use by a leaving tail and the cases in which the new tail is read instead, and ``--no-read-ahead`` gives the earlier wait for that read.
 It does not model the second read of a tail whose word a bundle changes as it arrives, which is rare, nor the lost cycle after a bundle that stages no update. After such a change it reads the read-ahead word again 4 cycles after the bundle, where the RTL first reads the tail again.
 The late update of the held words costs no cycle, because of the bypass, so the model needs no change for it.
@@ -947,7 +949,7 @@ The late update of the held words costs no cycle, because of the bypass, so the 
 Random banks and ways come from the policy itself.
 In the one-bank row every node is mapped to bank 0, and in the one-SRAM row every way to directory SRAM 0, to bound the worst case.
 
-.. list-table:: Cycles a decision with the read-ahead, ``python3 model/cycle_model.py --depths 2,4,8 --jobs 2`` (seed 1, 1,600 hit requests and 800 of each other kind, 8 pending entries, fills retired 32 cycles after the decision)
+.. list-table:: Cycles a decision with the read-ahead, ``python3 model/cycle_model.py --depths 2,4,8 --jobs 3`` (seed 1, 1,600 hit requests and 800 of each other kind, 8 pending entries, fills retired 32 cycles after the decision)
    :header-rows: 1
    :widths: 30 10 15 15 15 15
 
@@ -959,62 +961,68 @@ In the one-bank row every node is mapped to bank 0, and in the one-SRAM row ever
      - Ghost hit
    * - random banks and ways
      - 2
-     - 2.20
+     - 2.21
      - 4.00
-     - 4.05
-     - 4.04
+     - 4.01
+     - 4.00
    * -
      - 4
      - 2.01
      - 4.00
-     - 4.04
-     - 4.03
+     - 4.00
+     - 4.00
    * -
      - 8
      - 2.00
      - 4.00
-     - 4.04
-     - 4.03
+     - 4.00
+     - 4.00
    * -
      - goal met at
      - 6
      - 1
-     - not reached
-     - not reached
+     - 3
+     - 2
    * - T2 loop
      - 2
-     - 2.14
+     - 2.16
      -
-     - 4.03
+     - 4.00
      -
    * -
      - 4
      - 2.00
      -
-     - 4.03
+     - 4.00
      -
    * -
      - 8
      - 2.00
      -
-     - 4.03
+     - 4.00
+     -
+   * -
+     - goal met at
+     - 4
+     -
+     - 2
      -
    * - power virus
      - 8
      -
      -
      -
-     - 4.03
+     - 4.00
    * - workload run's misses
      - 8
      -
      -
-     - 4.08
+     - 4.00
      -
    * - one node bank
      - 8
-     - 5.88
-     - 4.01
+     - 5.89
+     - 4.00
      - 7.85
      - 7.91
    * - one directory SRAM
@@ -1026,16 +1034,14 @@ In the one-bank row every node is mapped to bank 0, and in the one-SRAM row ever
 
 The depth is that of every node bank queue, with a bundle queue of 4 and one staged update a bank a cycle.
 A goal counts as met within 0.005 cycles, and the depths searched are 1, 2, 3, 4, 6, 8, 12 and 16.
-At depth 8 a bundle queue of 2 gives the same figures, and an intake of 2 staged updates a bank a cycle changes none by more than 0.01.
+At depth 8 a bundle queue of 2 adds at most 0.006 cycles to a hit, and an intake of 2 staged updates a bank a cycle changes no figure by more than 0.02 (``--no-search --depths 8 --jobs 3`` with ``--bundles 2`` or ``--intake 2``).
 With depth 8 a hit costs 5.9 node accesses under random banks and 4.9 in the T2 loop, a miss 4.0 with an LRU ghost drop and 7.9 with a set ghost drop, and a ghost hit 8.0.
 The slice therefore uses bank queues of 8.
+With 8 pending entries and fills back after exactly 32 cycles, the table lets at most 8 misses start in any 32 cycles, so every miss row is at least 4.00 and any other stall adds to it.
 
-The read-ahead words were added to the model before the RTL, and the table compares them with the earlier wait for a new tail's read.
-The runs without the read-ahead were made on the model before the option existed, and ``--no-read-ahead`` gives the same figures.
-
-.. list-table:: Cycles a decision at bank queue depth 8 without and with the read-ahead, ``python3 model/cycle_model.py --stalls --jobs 4`` with ``--no-read-ahead`` for the earlier wait and ``--fill-delay 20`` for the right-hand pair
+.. list-table:: Cycles a decision at bank queue depth 8 without and with the read-ahead, ``python3 model/cycle_model.py --stalls --jobs 3`` for fills at 32, the same with ``--fill-delay 20`` for fills at 20 and with ``--no-search --depths 8 --fill-delay 14-31`` for fills at 14 to 31 cycles, each also with ``--no-read-ahead`` for the wait
    :header-rows: 1
-   :widths: 28 18 13 13 14 14
+   :widths: 22 16 10 10 10 10 11 11
 
    * - Pattern
      - Request
@@ -1043,8 +1049,12 @@ The runs without the read-ahead were made on the model before the option existed
      - Fills at 32, read-ahead
      - Fills at 20, wait
      - Fills at 20, read-ahead
+     - Fills at 14 to 31, wait
+     - Fills at 14 to 31, read-ahead
    * - random banks and ways
      - hit
+     - 2.00
+     - 2.00
      - 2.00
      - 2.00
      - 2.00
@@ -1055,53 +1065,71 @@ The runs without the read-ahead were made on the model before the option existed
      - 4.00
      - 3.34
      - 3.14
+     - 3.44
+     - 3.31
    * - random banks and ways
      - miss, set ghost
-     - 4.08
-     - 4.04
-     - 3.88
-     - 3.69
+     - 4.00
+     - 4.00
+     - 3.66
+     - 3.61
+     - 3.67
+     - 3.62
    * - random banks and ways
      - ghost hit
-     - 4.06
-     - 4.03
-     - 3.86
-     - 3.67
+     - 4.00
+     - 4.00
+     - 3.69
+     - 3.62
+     - 3.70
+     - 3.64
    * - T2 loop
      - hit
      - 2.00
      - 2.00
      - 2.00
      - 2.00
+     - 2.00
+     - 2.00
    * - T2 loop
      - miss, set ghost
-     - 4.08
-     - 4.03
-     - 3.83
-     - 3.65
+     - 4.00
+     - 4.00
+     - 3.68
+     - 3.61
+     - 3.69
+     - 3.63
    * - power virus
      - ghost hit
-     - 4.08
-     - 4.03
-     - 3.85
-     - 3.63
+     - 4.00
+     - 4.00
+     - 3.66
+     - 3.61
+     - 3.67
+     - 3.62
    * - workload run's misses
      - miss, set ghost
-     - 4.09
-     - 4.08
-     - 3.81
-     - 3.71
+     - 4.00
+     - 4.00
+     - 3.48
+     - 3.24
+     - 3.55
+     - 3.36
    * - one node bank
      - hit
-     - 5.88
-     - 5.88
-     - 5.88
-     - 5.88
+     - 5.89
+     - 5.89
+     - 5.89
+     - 5.89
+     - 5.89
+     - 5.89
    * - one node bank
      - miss, LRU ghost
-     - 4.01
-     - 4.01
-     - 4.01
+     - 4.00
+     - 4.00
+     - 4.00
+     - 4.00
+     - 4.00
      - 4.00
    * - one node bank
      - miss, set ghost
@@ -1109,8 +1137,12 @@ The runs without the read-ahead were made on the model before the option existed
      - 7.85
      - 7.85
      - 7.85
+     - 7.85
+     - 7.85
    * - one node bank
      - ghost hit
+     - 7.90
+     - 7.91
      - 7.90
      - 7.91
      - 7.90
@@ -1121,8 +1153,12 @@ The runs without the read-ahead were made on the model before the option existed
      - 2.00
      - 2.00
      - 2.00
+     - 2.00
+     - 2.00
    * - one directory SRAM
      - miss, LRU ghost
+     - 7.00
+     - 7.00
      - 7.00
      - 7.00
      - 7.00
@@ -1133,30 +1169,75 @@ The runs without the read-ahead were made on the model before the option existed
      - 4.98
      - 4.98
      - 4.98
+     - 4.98
+     - 4.98
    * - one directory SRAM
      - ghost hit
      - 5.00
      - 5.00
      - 5.00
      - 5.00
+     - 5.00
+     - 5.00
 
-With fills at 32 cycles the pending table bounds every miss row at 4.00, and the read-ahead removes up to 0.05 cycles of the rest.
-With fills at 20 cycles the sequencer sets the rate, and the read-ahead gains 0.19 to 0.22 cycles on the random, T2-loop and power-virus patterns and 0.10 on the workload run's misses, whose directory queues bind as well.
-In every run of the table a leaving tail takes the read-ahead word, with at most 4 reads of a new tail in a run. The wait for the counts to settle is now the first stall of every miss and ghost-hit run.
+With fills at 32 cycles the pending table bounds every miss row at 4.00, with or without the read-ahead.
+With fills at 20 cycles the sequencer sets the rate. The read-ahead then gains 0.05 to 0.07 cycles on the set-ghost misses and ghost hits and 0.20 and 0.24 cycles on the LRU-ghost misses and the workload run's misses.
+Fills back after 24 cycles (``--no-search --depths 8 --jobs 3 --fill-delay 24``, with and without ``--no-read-ahead``) give exactly the figures of fills at 20, so these columns show the sequencer's own rate.
+Fills at 14 to 31 cycles are the testbench's fill timing (see Measured rates). They add up to 0.17 cycles to the LRU-ghost misses and 0.12 to the workload run's misses, and at most 0.02 to the others.
+In every run of the table a leaving tail takes the read-ahead word, with at most 4 reads of a new tail in a run. With fills at 20 or 14 to 31 cycles the wait for the counts to settle is the first stall of every miss and ghost-hit run outside the one-bank and one-SRAM rows.
 The one-bank and one-SRAM rows do not move, because their banks and SRAMs are the bound.
+``--no-read-ahead`` gives exactly the figures of the model from before the read-ahead words with the corrections below applied to it, compared row by row to three decimals at depths 4 and 8 with fills at 32, at 20 and at 16 to 46 cycles.
 
+A stall census of the RTL's power-virus run found two differences in the model's prefetch slot, which have been corrected. The earlier model let a decided bundle read its word in the decision cycle itself, where the RTL queues the bundle first and reads from the next cycle, and it lost a slot read started in the decision cycle, which the RTL keeps.
+The RTL then moved the slot's read ahead of the bank queue's head, and the model follows it.
+The table below gives the power virus and the workload run's misses at depth 8 with the read-ahead (``--no-search --depths 8 --jobs 3 --scenarios virus,workload`` with ``--fill-delay 32``, ``20`` and ``14-31``).
+The middle row comes from a copy of the model in which the slot's read comes after the bank queue's head, as in the RTL before the slot was moved.
 
-With 8 pending entries and fills back after exactly 32 cycles, the table lets at most 8 misses start in any 32 cycles, so every miss row is at least 4.00 and any other stall adds to it.
-The sequencer's own rate shows with fills back after 24 cycles (``--no-search --depths 8 --fill-delay 24``): 3.14, 3.69 and 3.67 cycles under random banks and ways, 3.65 in the T2 loop and 3.63 in the power virus, with hits at 2.00, the same as with fills at 20. Without the read-ahead (``--no-read-ahead``) the same runs give 3.34, 3.88, 3.86, 3.83 and 3.85 cycles, and the two paragraphs below give figures without it.
-The registered prefetch request (see Pipeline) costs about 0.25 cycles of this rate on set-ghost misses and ghost hits. With the request taken straight from the decision unit the same runs gave 3.34, 3.63, 3.59, 3.56 and 3.58 cycles, and at 32 cycles the cost falls to about 0.05 cycles, because the pending table is then the bound.
-With the 3-cycle directory update, a fill in the testbench's workload run reached the slice 16 to 46 cycles after its decision (31 on average), because the victim record waited about 11 cycles for the old tag from the directory queue before the scheduler's delay of 6 to 24 cycles. These delays were not measured again after the change.
-With that spread (``--fill-delay 16-46``) the model gives 4.25, 4.30 and 4.30 under random banks and ways, 4.32 in the T2 loop and 4.33 in the power virus. With the read-ahead it gives 4.13, 4.28, 4.34, 4.25 and 4.27, since the pending table is then the bound and the order in which random fills retire moves each figure by a few hundredths.
-If the request's own directory word were written without a read, since its lookup has read it (``--plain-own``), the misses would take 3.28 to 3.88 cycles with fills after 24 cycles and 4.18 to 4.38 with the workload run's spread.
-For the workload run's misses the model gave 4.09 cycles without the read-ahead, where the RTL gave 4.555 (see Measured rates, which traces the difference to the fill delay), and it gives 4.08 with it.
+.. list-table:: Cycles a decision of the power virus and the workload run's misses, before and after the model's corrections
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Model
+     - Virus, fills at 32
+     - Virus, fills at 20
+     - Virus, fills at 14 to 31
+     - Workload, fills at 32
+     - Workload, fills at 20
+     - Workload, fills at 14 to 31
+   * - decided bundle reads at once, decision cycle's slot read lost, slot after the queue head
+     - 4.034
+     - 3.626
+     - 3.646
+     - 4.005
+     - 3.246
+     - 3.360
+   * - corrected, slot after the queue head
+     - 4.189
+     - 4.138
+     - 4.138
+     - 4.016
+     - 3.321
+     - 3.426
+   * - corrected, slot ahead of the queue head (the model as it stands)
+     - 4.002
+     - 3.606
+     - 3.618
+     - 4.002
+     - 3.243
+     - 3.358
+
+The two errors of the earlier model nearly cancelled, so its figures hid the cost of a slot that yields to the queue head, which the corrected model puts at 0.53 cycles of the virus's own rate with fills at 20 cycles.
+The RTL's quick bench build gave 4.125 and 3.482 cycles before the slot was moved and 4.002 and 3.416 after (see Measured rates).
+The workload run's misses in the model stay about 0.06 cycles under the RTL in both versions.
+The power virus in the RTL is now bound by the testbench, which offers each slice a ghost hit every 4.001 cycles, so the model's 3.618 is not seen there.
+
+The registered prefetch request (see Pipeline) costs about 0.35 cycles of the sequencer's rate on set-ghost misses and ghost hits. A copy of the model that starts the slot's read in the cycle in which the request enters L3 gives 3.25 and 3.27 cycles under random banks and ways, 3.27 in the T2 loop, 3.24 in the power virus and 3.16 for the workload run's misses with fills at 24 cycles (``--no-search --depths 8 --jobs 3 --fill-delay 24``). With fills at 32 cycles it gives 4.00 in each of these rows, because the pending table is then the bound.
+With fills 16 to 46 cycles after the decision, the spread that the testbench's workload run gave with the 3-cycle directory update (``--no-search --depths 8 --jobs 3 --fill-delay 16-46``), the model gives 4.20, 4.25 and 4.36 under random banks and ways, 4.23 in the T2 loop, 4.22 in the power virus and 4.12 for the workload run's misses, since the pending table is then the bound.
+If the request's own directory word were written without a read, since its lookup has read it (``--no-search --depths 8 --jobs 3 --plain-own`` with ``--fill-delay 24`` or ``14-31``), only the rows whose directory queues bind would gain. With fills at 24 cycles the LRU-ghost misses would take 3.04 cycles and the workload run's misses 3.20, and with fills at 14 to 31 cycles 3.23 and 3.34. The one-SRAM row would fall to 6.00, 3.98 and 4.00 cycles.
 
 Two worst cases cannot reach the goals.
 
-* When every node a slice touches is in one bank, a hit costs about 6 accesses of that bank and an evicting miss or ghost hit 4 to 8, so the slice takes about 6 cycles a hit and 4.2 to 7.9 a miss. A host can produce this by touching only frames with equal low two bits, since it sees the frames. Reaching 2 cycles would need node pointers in flops or multi-ported register files (1,024 x 20 bits of prev and next), or a policy whose hit changes one word.
+* When every node a slice touches is in one bank, a hit costs about 6 accesses of that bank and an evicting miss or ghost hit 4 to 8, so the slice takes about 6 cycles a hit and 4.0 to 7.9 a miss. A host can produce this by touching only frames with equal low two bits, since it sees the frames. Reaching 2 cycles would need node pointers in flops or multi-ported register files (1,024 x 20 bits of prev and next), or a policy whose hit changes one word.
 * When a miss's new way, victim way and dropped ghost way all sit in one directory SRAM, the miss needs the lookup and three read-modify-writes of 2 cycles each, and the model gives 7.00 cycles. A directory SRAM with a per-way write mask would turn the read-modify-writes into writes. The ``fakeram7_128x64`` has no write mask.
 
 Measured rates
@@ -1166,7 +1247,7 @@ The testbench measures the rates in the top's workload and power-virus runs (``s
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 6 12 12 12 12 13 13
+   :widths: 16 5 9 9 9 9 10 10 11 12
 
    * - Figure
      - Goal
@@ -1176,9 +1257,13 @@ The testbench measures the rates in the top's workload and power-virus runs (``s
      - Bundle sequencer, registered prefetch request
      - Same RTL, fills within the reach
      - Read-ahead of the tails
+     - Turned directory mapping, quick build
+     - Prefetch slot ahead of the queue head, quick build
    * - ``bench_hit_interval_cycles``
      - 2.0
      - 2.043
+     - 2.000
+     - 2.000
      - 2.000
      - 2.000
      - 2.000
@@ -1192,6 +1277,8 @@ The testbench measures the rates in the top's workload and power-virus runs (``s
      - 4.555
      - 4.464
      - 4.451
+     - 3.482
+     - 3.416
    * - ``bench_virus_miss_interval_cycles``
      - 4.0
      - 5.742
@@ -1200,11 +1287,15 @@ The testbench measures the rates in the top's workload and power-virus runs (``s
      - 4.321
      - 4.230
      - 4.122
+     - 4.125
+     - 4.002
 
 The frozen RTL's figures were taken at 16 pending entries.
 In the frozen RTL every decision stall of the hit run was a full micro-operation queue, because the sequencer ran one micro-operation a cycle and a hit needs two.
 With the bundle sequencer no hit waits.
-In the workload run's misses every new way is way 4 or 5 of its set, and after the first hundred misses every victim is too, so both directory updates of a miss go to SRAM 2.
+In the workload run's misses every new way is way 4 or 5 of its set, and after the first hundred misses every victim is too.
+With the directory mapping of the first six columns, both directory updates of such a miss went to SRAM 2.
+Ways w and w+4 of set S now share the word of SRAM (w + S) mod 4, so the SRAM of each update turns with its set, and the two updates of a miss share an SRAM only when their ways and sets line up.
 With a read-modify-write of 3 cycles a miss waited for room in that SRAM's queue about 4 cycles after the previous one, and the misses came 3, 6 or 9 cycles apart.
 The directory update now writes the word it read in the cycle after the read, so it holds the SRAM for 2 cycles, and the miss interval falls to 4.535 cycles.
 The registered prefetch request, a timing measure (see Pipeline), starts the prefetch slot's read a cycle later and raises the two miss intervals to 4.555 and 4.321 cycles.
@@ -1223,9 +1314,15 @@ The other runs keep their own fill delays, counted from the victim record.
 The column of the same RTL with fills within the reach comes from ``signoff run signoff/pre_top.toml --only design,bench -D slice_model=rtl/pre_slice.sv`` with this timing.
 The same command with the earlier timing, fills 4 to 20 cycles after their victim records, gave 2.003, 4.589 and 4.226 cycles on the same RTL, not the 4.555 and 4.321 of the column before.
 The slice's own run (``signoff run signoff/pre_slice.toml --only design,bench``) uses the same testbench and gives the same figures.
-The last column comes from the same two commands on the RTL with the read-ahead of the tails (see Read-ahead of the tails, and the model's figures under Cycle model), which agree, and every bench run passed in both (15 items at the top and 14 in the slice).
+The column of the read-ahead comes from the same two commands on the RTL with the read-ahead of the tails (see Read-ahead of the tails, and the model's figures under Cycle model), which agree, and every bench run passed in both (15 items at the top and 14 in the slice).
 The read-ahead takes 0.108 cycles off the power virus, whose misses waited mainly for the tails, and 0.013 off the workload run's misses, whose directory queues bind first (see the stall table below, which was traced before the read-ahead).
-The power virus stays 0.122 cycles over the goal. The model gives 4.03 for it with fills at 32 cycles, so about 0.09 cycles of the RTL's interval lie outside the model. The stalls were not traced again with the read-ahead.
+The power virus stayed 0.122 cycles over the goal there. The stall census of that run led to the corrections of the cycle model and to the prefetch slot's read ahead of the bank queue's head (see Cycle model).
+
+The last two columns come from a quick Verilator build of the testbench with seed 1, not from the sign-off command, whose figures are to follow.
+The first of them is the RTL with the turned directory mapping and the read-ahead of the tails, and the second the same RTL with the prefetch slot's read ahead of the bank queue's head.
+In the second, slices 0 to 3 take 4.000 cycles a ghost hit in the power virus and the worst slice 4.002, which is the figure, while the testbench's pattern offers each slice a request every 4.001 cycles.
+The virus is therefore bound by the offer, not by the slice.
+Both builds give a lookup latency of 8 cycles (``bench_lookup_latency_cycles``).
 
 The life of an entry was measured in a trace of the slice's decision unit, pending table and sequencer, recorded by a probe bound into the RTL for this measurement only.
 The testbench's own count of the life agrees with it in the workload run and is up to 4 cycles longer in the power-virus run, where it allows for the merge.
@@ -1302,6 +1399,6 @@ The lookup pipeline leaves its decision stage empty for about a cycle after ever
      - 0.01, 0.00
      - 0, 0
 
-In the workload run's misses the directory queues bind, because both updates of a miss go to SRAM 2 (see above), and the directory queue was the only open condition in the cycle before 372 of the 699 measured decisions.
+In the workload run's misses the directory queues bound, because both updates of a miss went to SRAM 2 with the directory mapping of that trace, and the directory queue was the only open condition in the cycle before 372 of the 699 measured decisions.
 In the power virus the list tails bind in the cycle before 7,099 of 7,192 decisions. After each ghost hit the victim's list tail moves, and the next decision waits until no queued bundle touches that list, the tail has not moved at the last edge and its new word has been read.
 The victim links took every record at once in both runs and never held a decision.
