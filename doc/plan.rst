@@ -1375,6 +1375,11 @@ In the second, slices 0 to 3 take 4.000 cycles a ghost hit in the power virus an
 The virus is therefore bound by the offer, not by the slice.
 Both builds give a lookup latency of 8 cycles (``bench_lookup_latency_cycles``).
 
+In the second build every read of a read-ahead word went ahead of the bank queues' heads, and the testbench's hit loop over sixteen T2 nodes of node bank 0 (``test=bist``) ran at 2.911 cycles a hit, because each hit changed the predecessor of T2's tail and its word was read again in that bank.
+A read-ahead word that follows a changed predecessor is now read only in a bank with no queued update, and one that follows a taken tail keeps its place ahead of the queue, since the next evicting decision waits for it.
+With that change, in the same quick build, every bench run passes, every bank loop takes 2.000 cycles a hit, slice 0 takes 4.000 cycles a ghost hit in the power virus, and the figures stay at 2.000, 3.416 and 4.002.
+The cycle model still reads every read-ahead word ahead of the queue heads.
+
 The life of an entry was measured in a trace of the slice's decision unit, pending table and sequencer, recorded by a probe bound into the RTL for this measurement only.
 The testbench's own count of the life agrees with it in the workload run and is up to 4 cycles longer in the power-virus run, where it allows for the merge.
 
