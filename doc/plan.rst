@@ -910,9 +910,9 @@ Each list therefore keeps the word of its tail's predecessor in a register, the 
    * - Event
      - Action
    * - the tail word is held and its ``prev`` names another node than the read-ahead node
-     - The read-ahead node is set to that ``prev`` in the next cycle and its word is read. The read comes after the reads of tails and before those of the free stack, the walk, the bundle words and the prefetch slot. A tail without a predecessor leaves the read-ahead register empty.
+     - The read-ahead node is set to that ``prev`` in the next cycle and its word is read, but only in a cycle in which its bank has no other read and no queued update, so that a stream of hits that keeps changing the tail's ``prev`` does not take the bank from the list updates. A tail without a predecessor leaves the read-ahead register empty.
    * - a bundle unlinks the tail or drops it, and the read-ahead word serves (below)
-     - The tail takes the read-ahead word at the bundle's edge and is valid at once, so it needs no read. The read-ahead node becomes that word's ``prev``, and its read starts in the next cycle.
+     - The tail takes the read-ahead word at the bundle's edge and is valid at once, so it needs no read. The read-ahead node becomes that word's ``prev``, and its read starts in the next cycle. This read comes after the reads of tails and before those of the free stack, the walk, the bundle words, the prefetch slot and the bank queue, because the next evicting decision may need it.
    * - the same, but the read-ahead word does not serve
      - The new tail is read in the bundle's cycle, as without the read-ahead, and the read-ahead word follows it once it is held.
    * - a bundle changes a field of the read-ahead node
