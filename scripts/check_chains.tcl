@@ -173,7 +173,7 @@ proc clock_root {iterm} {
   return $root
 }
 
-# Chains of the level: the top passes the first 96 to the slices
+# Chains of the level: the top passes the first 112 to the slices
 set widths {scan_in 0 scan_out 0}
 foreach bterm [$block getBTerms] {
   if {[regexp {^(scan_in|scan_out)\[(\d+)\]$} [$bterm getName] -> bus bit]} {

@@ -28,7 +28,7 @@ if {$scan_en_value == 0} {
   if {[info exists shift_paths_at_shift_period]} {
 
     # Time the core scan paths in the flow at the shift period, nine core periods (9.999 ns against 10 ns),
-    # with the hold check at the launch edge; chain 103 keeps the ring period. With scan_en low they carry nothing, for the reasons given below, so
+    # with the hold check at the launch edge; chain 119 keeps the ring period. With scan_en low they carry nothing, for the reasons given below, so
     # only shift mode uses them, and sign-off times them there at 10 ns. Repair then serves that mode alone.
     set_multicycle_path -setup 9 -from [get_ports scan_in*] -to [get_clocks clk_core]
     set_multicycle_path -hold 8 -from [get_ports scan_in*] -to [get_clocks clk_core]
@@ -99,8 +99,8 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 # controls get the same budget.
 set test_budget [expr {0.3 * $core_period}]
 
-# Time chain 103 against clk_ring, since it runs through the ring node's flops. Every other chain is on clk_core.
-set ring_chain 103
+# Time chain 119 against clk_ring, since it runs through the ring node's flops. Every other chain is on clk_core.
+set ring_chain 119
 set core_scan_inputs [get_ports {test_mode scan_en}]
 set core_scan_outputs [get_ports {bist_done bist_fail}]
 for {set chain 0} {$chain < $ring_chain} {incr chain} {
