@@ -1,0 +1,113 @@
+r9: turned directory, tail read-ahead and credited distribution
+===============================================================
+
+Run r8 left the miss interval at 4.464 cycles in the workload run and 4.230 in the power virus, against the goal of 4.0, and the top with 1.1 ps of setup slack after its ECO.
+Run r8's record named the causes: both directory updates of a workload miss went to SRAM 2, each evicting decision of the power virus waited for the new list tail's read, and the host ports' head-to-skid paths crossed the spine and came back in one cycle.
+Run r9 changes the RTL at those three causes and the flow's wire estimate at global routing, and tries each change at the stage where it can be judged.
+It is a set of trials, not one ``make signoff``, and no level of this RTL reached the sign-off command.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Commit
+     - Change
+   * - 46eb7b8
+     - Ways w and w+4 of set S share the word at address S of directory SRAM (w + S) mod 4, so a miss's two updates, often of the same way number in two sets, go to two SRAMs. A slice has 14 scan chains, stitched to at most 475 flops.
+   * - c7f5336
+     - Each list keeps its tail's predecessor word read ahead, so that an evicting decision no longer waits for the new tail's read.
+   * - 14c2c3c
+     - The prefetch slot reads the word at L3 ahead of its bank queue's head.
+   * - d382390
+     - A read-ahead word that follows a changed predecessor is read only in a bank with no queued update.
+   * - 5b2eb12, 7e4b7a9
+     - The host ports send on a credit of each slice column, which keeps one entry a port, so ``head_taken`` crosses the spine once. The skid entry loads whenever it is empty.
+   * - ae8ea66
+     - The BIST control blocks requests for a cycle before it trusts the request path's empty flag (review row V5).
+   * - 0e490c2, 42e0514
+     - Global routing estimates wires with the kit's layer values and M4, M5 and M6 capacitance scaled by 1.051, 1.008 and 1.231, fitted to run r8's extraction, and repairs to 35 ps of setup margin at both levels (plan, Timing margin at global routing).
+
+The design review's rows V1 to V5 come from a check of the first three changes and the credited distribution before they were merged.
+
+Throughput
+----------
+
+The stall census of the power virus, taken with a probe bound into a copy of the RTL with the turned directory and the read-ahead, counted where the 2,729 cycles without a decision of slice 0 went.
+The bubble of L3 after each decision and the settling of the counts cost one cycle each, and the tails took the rest.
+In 344 of 879 decisions the ghost hit's own node word was read only after the decision, because the prefetch slot waited for its bank queue, so the bundle ran a cycle or two later and the next decision came 5 to 7 cycles after the last.
+Commit 14c2c3c gives the slot the bank ahead of the queue's head.
+
+That change first let every read-ahead read go ahead of the queue, and the testbench's hit loop over sixteen T2 nodes of node bank 0 fell to 2.911 cycles a hit, since each hit changes the predecessor of T2's tail.
+Commit d382390 keeps only the read that follows a taken tail ahead of the queue.
+
+.. list-table:: Bench figures (``FIGURE`` lines of ``tb/pre_tb.sv``)
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Run r8
+     - Turned directory and read-ahead (46eb7b8 with c7f5336)
+     - Run r9 (d382390)
+   * - ``hit_interval_cycles``
+     - 2.0
+     - 2.000
+     - 2.000
+     - 2.000
+   * - ``miss_interval_cycles``
+     - 4.0
+     - 4.464
+     - 3.482
+     - 3.416
+   * - ``virus_miss_interval_cycles``
+     - 4.0
+     - 4.230
+     - 4.125
+     - 4.002
+   * - ``lookup_latency_cycles``
+     - 9
+     - 8
+     - 8
+     - 8
+
+The middle column comes from a quick Verilator build of the bench (``-O0``, seed 1).
+The last column is the sign-off command's bench on commit 3277c4c, run by ``.ci/run`` on a clean clone (``bench_miss_interval_cycles=3.416``), and a quick build of d382390 gives the same figures.
+In the power virus slices 0 to 3 take 4.000 cycles a ghost hit and slices 4 to 7 4.001 or 4.002, while the testbench's pattern offers each slice a request every 4.001 cycles, so the figure is bound by the offer.
+The workload and power-virus runs now fail when slice 0 averages more than 4.0 cycles a miss. On d382390, ``+miss_limit_cycles=3.4`` fails the workload run at 3.416 cycles and ``+miss_limit_cycles=3.99`` the power virus at 4.000, which shows both checks live.
+
+Top with the credited distribution
+----------------------------------
+
+The top of commit 5b2eb12 was built from synthesis through detailed routing on run r8's slice views, with 6 flow threads, the kit's layer values and the 30 ps margin of that time.
+The host port's ``head_taken`` now comes from its own credit register and the credit register of the head's column, so the path crosses the spine once.
+
+.. list-table:: Top, setup at SS and hold at FF, functional mode
+   :header-rows: 1
+
+   * - Stage
+     - Run r8
+     - Run r9 top
+   * - placement, ideal clocks
+     - +7.3 ps (round trip +20.3 ps), hold +10.5 ps
+     - +69.6 ps (credit return +155.1 ps), hold +16.9 ps
+   * - global route, after repair
+     - +3.0 ps, hold +10.5 ps
+     - +35.2 ps, hold +11.4 ps
+   * - routed and extracted, before any ECO
+     - -29.9 ps on 101 endpoints, hold +7.2 ps
+     - +25.6 ps, no failing endpoint, hold +6.4 ps
+
+The routed worst paths are now inside the host port, from its head's slice bits through ``head_taken`` to its skid entry, which commit 7e4b7a9 takes off ``head_taken`` (not yet placed).
+Detailed routing left no marker and no antenna violation. The ECO and the sign-off command were not run on this top.
+The top has 18,154 cells at global routing (run r8: 16,789), of them 2,951 flops (2,703), and its seven core chains hold 405 or 406 flops.
+Slice 3's ``req_valid`` pin is reached 310.1 ps after the launching clock edge, against the 300 ps planned for the request pins, while the slice view still gives +393.6 ps at that pin.
+
+Wire estimate at global routing
+-------------------------------
+
+``scripts/rc_correlation.sh`` timed run r8's 500 worst routed setup paths of each level again on its global-route estimate.
+Most of the difference is wire delay on long upper-layer nets, whose coupling capacitance the kit's layer values leave out: the top's long M6 nets were extracted 24% above the estimate in the median, and the slice's long M5 nets 9%.
+With M4 to M6 capacitance scaled by 1.051, 1.008 and 1.231, the largest excess of estimated over routed endpoint slack falls from 68.4 to 35.2 ps in the top and from 38.1 to 34.5 ps in the slice, so the flow repairs to 35 ps at both levels (plan, Timing margin at global routing).
+The top routed again from run r8's tree with these values missed setup by 0.35 ps on one endpoint, against 29.9 ps on 101 in run r8, and its full reroute after repair took 20 to 31 ps of the margin.
