@@ -6,6 +6,9 @@ That run rebuilt both levels from synthesis to GDS, signed off each level, ran t
 The design is **not signed off**: the slice gives SIGNOFF PASS, and the top gives SIGNOFF OPEN, because a slice sustains 2.011 cycles a hit and 5.629 cycles a miss against goals of 2.0 and 4.0.
 Use this release to plan the chip's floorplan, grid, clocks and timing around the engine. A later release that meets the goals is planned within the same outlines, pins, budgets and bumps.
 
+Release 1.1 is planned from one ``make signoff`` of the RTL after run r9, and has not been declared, because no clean run of that RTL has been made.
+The section Since release 1.0 lists what it changes.
+
 Contents
 --------
 
@@ -109,3 +112,17 @@ Open at release
 * The SRAM views are the kit's typical-only models, so sign-off estimates the paths that touch them.
 
 ``signoff/pending`` lists the open sign-off items with their figures.
+
+Since release 1.0
+-----------------
+
+These changes are in the repository after release 1.0 and will be in release 1.1. Each has its reason in the README's freeze table.
+
+* The bundle sequencer, a 2-cycle directory update and ``PENDING_FILLS`` of 8 (run r8), which also handle review row S1's case, the fault that release 1.0's decision unit has by the review's reasoning.
+* Directory words whose SRAM turns with the set, the read-ahead of the list tails and the prefetch slot's read ahead of the bank queue (run r9). The sign-off command's bench gives 2.000 cycles a hit and 3.416 a miss against 2.0 and 4.0, and 4.002 in the power virus, where the testbench offers each slice a request every 4.001 cycles.
+* 14 scan chains a slice and 120 at the top, so the scan pins differ from release 1.0's 12 and 104.
+* The credited request distribution at the top, which keeps the lookup latency at 8 cycles.
+* A cycle of blocked requests before a BIST drain trusts the request path's empty flag (review row V5).
+* Global routing repairs to 35 ps of setup margin on a wire estimate fitted to run r8's extraction.
+
+Run r8 signed off its slice and, with the miss goal open, its top. Run r9 built neither level of the newer RTL to GDS, so none of its figures is a sign-off figure yet.
