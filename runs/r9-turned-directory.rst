@@ -111,3 +111,45 @@ Wire estimate at global routing
 Most of the difference is wire delay on long upper-layer nets, whose coupling capacitance the kit's layer values leave out: the top's long M6 nets were extracted 24% above the estimate in the median, and the slice's long M5 nets 9%.
 With M4 to M6 capacitance scaled by 1.051, 1.008 and 1.231, the largest excess of estimated over routed endpoint slack falls from 68.4 to 35.2 ps in the top and from 38.1 to 34.5 ps in the slice, so the flow repairs to 35 ps at both levels (plan, Timing margin at global routing).
 The top routed again from run r8's tree with these values missed setup by 0.35 ps on one endpoint, against 29.9 ps on 101 in run r8, and its full reroute after repair took 20 to 31 ps of the margin.
+
+Bench and mutants
+-----------------
+
+The bench gained four cases (commits fc46a7c, e16138b, a07f41e).
+The workload and power-virus runs fail when slice 0 averages more than 4.0 cycles a miss, which catches run r8's slice mutants 15, 16 and 106, since they only slow the rates.
+``test=bist`` first checks one hit every 2 cycles in a loop over sixteen T2 nodes of each node bank of every slice, and after the idle BIST runs a second BIST while stray fills stream to slice 7, which must take longer than the idle one.
+These caught run r8's top mutants 22 (the BIST drain not waiting for the fill stage), 91 and 103, and run r8's 1, 5 and 27 were argued equivalent.
+
+The draw changed with the RTL. The top's mutant check in ``.ci/run`` on a clean clone of commit 3277c4c (RTL and bench of d382390) caught 26 of 30 and 16 of 20 in control, and took 858 s of the trial's 1,170 s.
+
+.. list-table:: Survivors of that draw
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Mutant
+     - Change
+     - Finding
+   * - 1
+     - ``execute`` stuck at 1 in the free stack's push (slice 3)
+     - Equivalent. Entries at or above the queue count are zero and a bundle never both pushes and pops the free stack, so the only bundle that can see the changed ``free_next`` is that same bundle, which overwrites it with the free stack's top before any pop reads it.
+   * - 4
+     - write data bit 58 of directory SRAM 1 inverted (slice 6)
+     - Equivalent. Bit 58 is a pad bit of a way slot: the lookup reads only bits 53:32 and 21:0, the directory update writes the bit back as read, and BIST's first March element writes every address before its first read.
+   * - 27
+     - the tail arrival's match stuck at 1 (slice 3)
+     - Equivalent. A tail read is among the reads ahead of the slot and the queue, so in the one cycle of its reading state its bank already returns it with that client and index, and no other bank can match its node.
+   * - 28
+     - one bit of T1's read-ahead target stuck at 0 (slice 7)
+     - Only a slowdown: the wrong read-ahead word never serves, and the tail is read as without the read-ahead. Slice 7 took 4.000 cycles a ghost hit with it and 4.001 without, and a stream of 300 evicting misses on slice 7 gave 3.345 cycles in both. No test catches it.
+   * - 90
+     - the read-ahead node's empty flag ignored where the word serves (slice 5)
+     - Argued equivalent: an evicting decision needs a held, settled tail with no queued bundle on its list, so when the bundle exposes the tail, the read-ahead node equals the tail's ``prev``, which is not empty.
+   * - 91
+     - a bundle's entry takes an arriving word again after it is held (slice 0)
+     - Argued equivalent: the arriving word, patched with the queue and both staging buffers, equals the held word with the last bundle's updates. The argument was reasoned, not checked.
+   * - 97
+     - the bank take's match with the queue head stuck at 0 (slice 2)
+     - A real fault: a staged update of the node whose read-modify-write is being written merges into the entry being popped and is lost, and it shows only when T2 is later evicted through the broken links. A directed hit loop followed by T2 evictions did not catch it. No test catches it.
+   * - 99
+     - a bundle entry's own read left out of the issue choice (slice 3)
+     - A real fault that would hang the bank: it needs the prefetch slot's read to miss the decision cycle because its bank is taken by a read or a read-modify-write. No test reaches that case on slice 3.
