@@ -141,12 +141,12 @@ A later change of the architecture is checked the same way and added here.
      - The read-ahead adds 162 flops, so a slice holds 6,144. Twelve chains would then hold 512 flops each, over the limit of 500, and the stitch of the flow stops.
      - serious
      - The slice has 14 chains, which the flow stitches to at most 475 flops each (plan, Test).
-     - ``flow/scan_stitch.tcl`` (stops on a chain over 475 flops), ``scripts/check_chains.tcl`` on the final netlists
+     - ``flow/scan_stitch.tcl``, which stops on a chain over 475 flops (run r9's slice: 14 chains of 435 or 436 flops). ``scripts/check_chains.tcl`` on the final netlists, not yet run on this RTL
    * - V2
      - The interface guide's port tables still gave 12 slice chains and 104 top chains after the change to 14 and 120, so an integrator who wired ``scan_in[103:0]`` would leave 16 chains unconnected.
      - minor
      - Both tables, the chain rule and the integration notes give 14 and 120 chains.
-     - ``scripts/check_chains.tcl``, which expects those widths
+     - ``scripts/check_chains.tcl``, which expects those widths, not yet run on this RTL. The top's early constraint check in ``.ci/run`` found the ring chain's constraint still on chain 103, now 119.
    * - V3
      - The plan still said that both directory updates of a workload miss go to SRAM 2, which the new mapping no longer does, and gave no measured rate for the change.
      - minor
