@@ -169,3 +169,23 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - 0
      - 2,391.4 (own logic cells)
      - :doc:`r8-bundle-sequencer`
+   * - r9
+     - pre_slice
+     - global routing of commit 42e0514 (turned directory, read-ahead, 14 chains, fitted wire estimate), stopped in repair
+     - -436.3 before repair
+     - not reached
+     - -29.9 before repair
+     - 0
+     - not run
+     - 8,637.3
+     - :doc:`r9-turned-directory`
+   * - r9
+     - pre_top
+     - detailed route of commit 5b2eb12 (credited distribution) on run r8's slice views, no ECO
+     - +25.6
+     - 0.0
+     - 6.4
+     - 0
+     - 0
+     - 2,970.7 (all own cells)
+     - :doc:`r9-turned-directory`
