@@ -153,3 +153,23 @@ The draw changed with the RTL. The top's mutant check in ``.ci/run`` on a clean 
    * - 99
      - a bundle entry's own read left out of the issue choice (slice 3)
      - A real fault that would hang the bank: it needs the prefetch slot's read to miss the decision cycle because its bank is taken by a read or a read-modify-write. No test reaches that case on slice 3.
+
+Slice
+-----
+
+The slice of commit 42e0514 (turned directory, read-ahead and 14 chains, without 14c2c3c and d382390) was built with ``make LEVEL=pre_slice THREADS=6`` in a checkout of its own.
+Placement met setup by 5.4 ps after repair and the tree by 0.2 ps, as the read-ahead's own trial placement had (+5.4 ps, utilisation 56.7% against 54.0% for run r8's RTL).
+The slice has 69,933 cells after the tree (62,659 logic cells without buffers, 6,096 flops, utilisation 58.4%), against 63,389 cells and 55.0% in run r8, and its 14 chains were stitched to 435 or 436 flops.
+
+Global routing found no overflow, but its wires are 720,750 um against 581,807 um in run r8, with M3 at 70.6% of its capacity (59.4%) and M6 at 14.1% (6.6%).
+On its estimate the slice missed setup by 436.3 ps and hold by 29.9 ps before repair, against 105.8 ps and 13.6 ps in run r8.
+The repair had not finished after 70 minutes, when run r8's whole stage took 19 minutes, and the run was stopped.
+A second trial with commit 14c2c3c placed and built its tree (+0.4 ps) and then failed global routing with an overflow of 2 on M3 and M5 (``GRT-0116``), on 739,270 um of wire.
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 720750 um
+   worst slack max -436.32
+   worst slack min -29.93
+
+So the changed slice does not yet route to timing in its outline, and neither slice trial reached detailed routing.
