@@ -154,7 +154,7 @@ The draw changed with the RTL. The top's mutant check in ``.ci/run`` on a clean 
      - a bundle entry's own read left out of the issue choice (slice 3)
      - A real fault that would hang the bank: it needs the prefetch slot's read to miss the decision cycle because its bank is taken by a read or a read-modify-write. No test reaches that case on slice 3.
 
-The slice's own mutant check on commit e559950's RTL (``signoff run signoff/pre_slice.toml --only mutants``, 884 s) caught 28 of 30, two more proved equivalent by the command, and 16 of 20 in control.
+The slice's own mutant check on the RTL of d382390 (``signoff run signoff/pre_slice.toml --only mutants``, 884 s) caught 28 of 30, two more proved equivalent by the command, and 16 of 20 in control.
 Its survivors were not analysed: 14 (the read-ahead's priority flag set from an inverted take), 23 (one bit of the last bundle's updates lost for the read-ahead word), 92 (an exposed tail's read issued on every bank), 94 (a changed predecessor's read-ahead read issued whatever the bank queue holds), 101 (one bit of a list's pending mask) and 103 (a bundle entry's count compare off by one).
 14 and 94 change only which read goes first, so they can only slow the rates.
 
