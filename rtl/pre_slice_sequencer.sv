@@ -67,12 +67,11 @@ module pre_slice_sequencer
   } copy_t;
 
   // who asked for a node read
-  typedef enum logic [2:0] {
-    CLIENT_TAIL = 3'd0,
-    CLIENT_FREE = 3'd1,
-    CLIENT_WALK = 3'd2,
-    CLIENT_WORD = 3'd3,
-    CLIENT_AHEAD = 3'd4
+  typedef enum logic [1:0] {
+    CLIENT_TAIL = 2'd0,
+    CLIENT_FREE = 2'd1,
+    CLIENT_WALK = 2'd2,
+    CLIENT_WORD = 2'd3
   } client_t;
 
   // one list following a bundle
@@ -97,11 +96,6 @@ module pre_slice_sequencer
   // keep synthesis from re-encoding these flags as state machines, which multiplies their logic
   (* fsm_encoding = "none" *) copy_t [3:0] tail_state;
   logic [3:0]                         tail_moved;
-  // read-ahead word of each tail's predecessor, kept current like the other held words
-  ptr_t [3:0]                         ahead;
-  node_t [3:0]                        ahead_word;
-  (* fsm_encoding = "none" *) copy_t [3:0] ahead_state;
-  logic [3:0]                         ahead_urgent;
   ptr_t                               free_top;
   ptr_t                               free_next;
   (* fsm_encoding = "none" *) copy_t free_state;
@@ -170,18 +164,6 @@ module pre_slice_sequencer
   copy_t                              free_state_next;
   logic [3:0]                         expose;
   logic [3:0][9:0]                    expose_node;
-  logic [3:0]                         expose_read;
-  logic [3:0]                         ahead_arrive;
-  node_t [3:0]                        ahead_arriving;
-  node_t [3:0]                        ahead_current;
-  logic [3:0]                         ahead_serves;
-  logic [3:0]                         take;
-  node_t [3:0]                        taken_word;
-  ptr_t [3:0]                         ahead_next;
-  node_t [3:0]                        ahead_word_next;
-  copy_t [3:0]                        ahead_state_next;
-  logic [3:0]                         ahead_urgent_next;
-  logic [3:0]                         ahead_issue;
   node_t [3:0]                        fetched;
   logic [3:0]                         issue;
   logic [3:0]                         issue_other;
@@ -548,20 +530,6 @@ module pre_slice_sequencer
         expose_node[x] = tail_word[x].prev.id;
       end
     end
-
-    // The held predecessor serves a leaving tail unless this bundle changes its word: the node is the head, or
-    // the ghost side unlinks another node of the same list. The condition uses registers only.
-    for (int x = 0; x < 4; x++) begin
-      ahead_serves[x] = !ahead[x].none && ahead[x].id == expose_node[x]
-                      && (ahead_state[x] == COPY_VALID || ahead_arrive[x])
-                      && !(!head[x].none && head[x].id == expose_node[x]);
-      if (x >= 2 && current.ghost_remove && current.ghost_list == x[0]) begin
-        ahead_serves[x] = 1'b0;
-      end
-      take[x] = expose[x] & ahead_serves[x];
-      expose_read[x] = expose[x] & ~ahead_serves[x];
-      taken_word[x] = (ahead_state[x] == COPY_VALID) ? ahead_current[x] : ahead_arriving[x];
-    end
     free_top_next = free_top;
     free_next_exec = free_next;
     free_state_exec = free_state;
@@ -598,8 +566,8 @@ module pre_slice_sequencer
   assign drop_word_ready = slot_busy && slot_word_valid && !tail_word[2].prev.none
                          && slot_node == tail_word[2].prev.id;
 
-  // one read per bank: a tail exposed by this bundle, held tails, read-ahead words and the free stack, the walk,
-  // bundle words, then the word at L3 after the queue head
+  // one read per bank: a tail exposed by this bundle, held tails and the free stack, the walk, bundle words,
+  // then the word at L3 after the queue head
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       issue[b] = 1'b0;
@@ -610,15 +578,6 @@ module pre_slice_sequencer
       issue_entry[b] = '0;
       issue_slot[b] = 1'b0;
       if (!rmw[b]) begin
-        for (int x = 3; x >= 0; x--) begin
-          if (ahead_state[x] == COPY_NEED && !ahead_urgent[x] && ahead[x].id[1:0] == 2'(b)
-              && !queue_head[b].valid) begin
-            issue[b] = 1'b1;
-            issue_client[b] = CLIENT_AHEAD;
-            issue_index[b] = 2'(x);
-            issue_node[b] = ahead[x].id;
-          end
-        end
         if (slot_want && slot_request_node[1:0] == 2'(b)) begin
           issue[b] = 1'b1;
           issue_client[b] = CLIENT_WORD;
@@ -651,16 +610,6 @@ module pre_slice_sequencer
           issue_slot[b] = 1'b0;
         end
         for (int x = 3; x >= 0; x--) begin
-          if (ahead_state[x] == COPY_NEED && ahead_urgent[x] && ahead[x].id[1:0] == 2'(b)) begin
-            issue[b] = 1'b1;
-            issue_client[b] = CLIENT_AHEAD;
-            issue_index[b] = 2'(x);
-            issue_node[b] = ahead[x].id;
-            issue_entry[b] = '0;
-            issue_slot[b] = 1'b0;
-          end
-        end
-        for (int x = 3; x >= 0; x--) begin
           if (tail_state[x] == COPY_NEED && tail[x].id[1:0] == 2'(b)) begin
             issue[b] = 1'b1;
             issue_client[b] = CLIENT_TAIL;
@@ -671,7 +620,7 @@ module pre_slice_sequencer
           end
         end
         for (int x = 3; x >= 0; x--) begin
-          if (expose_read[x] && expose_node[x][1:0] == 2'(b)) begin
+          if (expose[x] && expose_node[x][1:0] == 2'(b)) begin
             issue[b] = 1'b1;
             issue_client[b] = CLIENT_TAIL;
             issue_index[b] = 2'(x);
@@ -702,8 +651,7 @@ module pre_slice_sequencer
         end
         for (int x = 0; x < 4; x++) begin
           if ((tail_state[x] == COPY_NEED && tail[x].id[1:0] == 2'(b))
-              || (ahead_state[x] == COPY_NEED && ahead_urgent[x] && ahead[x].id[1:0] == 2'(b))
-              || (expose_read[x] && expose_node[x][1:0] == 2'(b))) begin
+              || (expose[x] && expose_node[x][1:0] == 2'(b))) begin
             issue_other[b] = 1'b1;
           end
         end
@@ -771,9 +719,6 @@ module pre_slice_sequencer
         end else begin
           start_rmw[b] = 1'b1;
         end
-      end else if (issue[b]) begin
-        bank_enable[b] = 1'b1;
-        bank_addr[b] = issue_node[b][9:2];
       end
     end
   end
@@ -888,14 +833,6 @@ module pre_slice_sequencer
       walk_pending_next = 1'b1;
     end
 
-    // a tail taken from the read-ahead word is held at once and needs no read
-    for (int x = 0; x < 4; x++) begin
-      if (take[x]) begin
-        tail_word_next[x] = taken_word[x];
-        tail_state_next[x] = COPY_VALID;
-      end
-    end
-
     // the slot's word goes with its bundle
     incoming_word = slot_word_next;
     incoming_state = COPY_VALID;
@@ -910,58 +847,6 @@ module pre_slice_sequencer
     end
     if (bundle_write) begin
       slot_busy_next = 1'b0;
-    end
-  end
-
-  // Read-ahead words. Each follows the predecessor of its list's held tail: it is read again once the tail word
-  // names another node, and after a taken word it follows that word's prev. Bundle updates reach it one cycle
-  // late like the other held words; a held head's word is never served from it.
-  always_comb begin
-    for (int x = 0; x < 4; x++) begin
-      automatic node_t arriving = '0;
-      automatic ptr_t  target = tail[x].none ? PTR_NONE : tail_word[x].prev;
-      ahead_arrive[x] = 1'b0;
-      for (int b = 0; b < 4; b++) begin
-        if (fetch_valid[b] && fetch_client[b] == CLIENT_AHEAD && fetch_index[b] == 2'(x)
-            && ahead_state[x] == COPY_READING && ahead[x].id == fetch_node[b]) begin
-          ahead_arrive[x] = 1'b1;
-          arriving = arriving | fetched[b];
-        end
-      end
-      ahead_arriving[x] = arriving;
-      ahead_current[x] = apply_made(ahead_word[x], ahead[x].id, made_last);
-      ahead_issue[x] = 1'b0;
-      for (int b = 0; b < 4; b++) begin
-        if (issue[b] && issue_client[b] == CLIENT_AHEAD && issue_index[b] == 2'(x)) begin
-          ahead_issue[x] = 1'b1;
-        end
-      end
-
-      ahead_next[x] = ahead[x];
-      ahead_word_next[x] = ahead_current[x];
-      ahead_state_next[x] = ahead_state[x];
-      ahead_urgent_next[x] = ahead_urgent[x];
-      if (ahead_arrive[x]) begin
-        ahead_word_next[x] = arriving;
-        ahead_state_next[x] = COPY_VALID;
-      end
-      if (ahead_issue[x]) begin
-        ahead_state_next[x] = COPY_READING;
-      end
-
-      // follow a held tail whose predecessor has changed
-      if (tail_state[x] == COPY_VALID && target != ahead[x]) begin
-        ahead_next[x] = target;
-        ahead_state_next[x] = target.none ? COPY_VALID : COPY_NEED;
-        ahead_urgent_next[x] = 1'b0;
-      end
-
-      // the word just taken as the tail names the next predecessor
-      if (take[x]) begin
-        ahead_next[x] = taken_word[x].prev;
-        ahead_state_next[x] = taken_word[x].prev.none ? COPY_VALID : COPY_NEED;
-        ahead_urgent_next[x] = 1'b1;
-      end
     end
   end
 
@@ -984,10 +869,6 @@ module pre_slice_sequencer
       tail_word <= '0;
       tail_state <= {4{COPY_VALID}};
       tail_moved <= '0;
-      ahead <= {4{PTR_NONE}};
-      ahead_word <= '0;
-      ahead_state <= {4{COPY_VALID}};
-      ahead_urgent <= '0;
       free_top <= PTR_NONE;
       free_next <= PTR_NONE;
       free_state <= COPY_VALID;
@@ -1030,10 +911,6 @@ module pre_slice_sequencer
       for (int x = 0; x < 4; x++) begin
         tail_moved[x] <= touched[x];
       end
-      ahead <= ahead_next;
-      ahead_word <= ahead_word_next;
-      ahead_state <= ahead_state_next;
-      ahead_urgent <= ahead_urgent_next;
       free_top <= free_top_next;
       free_next <= free_next_next;
       free_state <= free_state_next;
@@ -1208,7 +1085,7 @@ module pre_slice_sequencer
       end
     end
     for (int x = 0; x < 4; x++) begin
-      if (tail_state[x] != COPY_VALID || ahead_state[x] != COPY_VALID) begin
+      if (tail_state[x] != COPY_VALID) begin
         drained = 1'b0;
       end
     end
