@@ -49,6 +49,7 @@ module pre_tb;
   bit        skip_set_eviction;
   // largest mean interval of slice 0's evicting misses that passes; +miss_limit_cycles moves it to show the check live
   real       miss_limit;
+  bit        miss_limit_given;
 
   // clocks, resets and pins
   logic clk_core;
@@ -2302,6 +2303,7 @@ module pre_tb;
     real total;
     real offered_rate;
     real pattern_interval;
+    real virus_limit;
     bit [15:0] value;
     string waits;
     start_up();
@@ -2366,11 +2368,19 @@ module pre_tb;
     end
     $display("mean over slices %0.3f cycles", total / real'(SLICES));
 
-    // slice 0 must take one evicting ghost hit every 4 cycles
+    // Slice 0 must take one evicting ghost hit every 4 cycles, or as often as the pattern offers one where the
+    // pattern is slower. One cycle over the measured decisions is allowed, since the decisions and the offer are
+    // counted over windows whose ends differ. A limit given with +miss_limit_cycles is used as it is.
     interval = mean_interval(0, 20);
-    if (interval > miss_limit) begin
+    virus_limit = miss_limit;
+    if (!miss_limit_given) begin
+      virus_limit = (pattern_interval > miss_limit ? pattern_interval : miss_limit) + 1.0 / real'(GHOST_HITS - 21);
+    end
+    $display("slice 0 ghost hit limit %0.4f cycles, pattern %0.4f, slice 0 %0.4f", virus_limit, pattern_interval,
+             interval);
+    if (interval > virus_limit) begin
       fail($sformatf("slice 0 answered its evicting ghost hits %0.3f cycles apart, slower than one every %0.3f cycles",
-                     interval, miss_limit));
+                     interval, virus_limit));
     end
     wait_quiet();
     report_life("virus");
@@ -4315,7 +4325,8 @@ module pre_tb;
     void'($value$plusargs("late_fill=%d", late_fill));
     skip_set_eviction = $test$plusargs("skip_set_eviction");
     miss_limit = 4.0;
-    if ($value$plusargs("miss_limit_cycles=%f", miss_limit)) begin
+    miss_limit_given = $value$plusargs("miss_limit_cycles=%f", miss_limit);
+    if (miss_limit_given) begin
       $display("miss checks at %0.3f cycles a miss, not the goal of 4.0", miss_limit);
     end
     tail_ghost_drop_cases = 0;
