@@ -138,7 +138,7 @@ A later change of the architecture is checked the same way and added here.
      - The sequencer is drained only with an empty bundle queue, empty staging slots and bank queues, no read in flight and valid tail and free copies. Held head words need no write-back, because BIST reruns the initialisation.
      - ``test=bist`` (started in mid-traffic)
    * - V1
-     - The read-ahead adds 162 flops, so a slice holds 6,144. Twelve chains would then hold 512 flops each, over the limit of 500, and the stitch of the flow stops.
+     - The read-ahead adds 162 flops, so a slice holds 6,144. Twelve chains would then hold 512 flops each, over the limit of 500, and the stitch of the flow stops. Without the read-ahead a slice still holds 5,982 flops in 12 chains of 498 or 499.
      - serious
      - The slice has 14 chains, which the flow stitches to at most 475 flops each (plan, Test).
      - ``flow/scan_stitch.tcl``, which stops on a chain over 475 flops (run r9's slice: 14 chains of 435 or 436 flops). ``scripts/check_chains.tcl`` on the final netlists, not yet run on this RTL
@@ -155,7 +155,7 @@ A later change of the architecture is checked the same way and added here.
    * - V4
      - A set eviction whose chosen way is T1's tail carries the tail's prefetched word, so the bundle exposes nothing, and the new tail's word is read after the bundle instead of being taken from the read-ahead. The next evicting decision then comes a cycle later than the plan's pipeline table shows. No outcome changes.
      - minor
-     - None. The case is listed among the fall-backs (plan, Read-ahead of the tails), because it costs one cycle only after a set eviction.
+     - None. The case is listed among the fall-backs (plan, Read-ahead of the tails), because it costs one cycle only after a set eviction. The read-ahead was later taken out of the RTL.
      - No test forces the case or measures the cycle.
    * - V5
      - A BIST request in the cycle in which a host port accepts a request. The drain trusted the request path's empty flag registered in the cycle before, started the test, and answered the request only after the test.

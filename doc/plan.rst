@@ -899,6 +899,9 @@ Timing margin at global routing gives the measured margin.
 Read-ahead of the tails
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+The RTL does not hold the read-ahead described here. It was built and then taken out (commit 65b284b), because it made the slice 57.4% full against the floorplan's 54% and its wires missed setup by 436 ps on the global-route estimate of run r9, while the prefetch slot's read ahead of the bank queue alone brings the power virus to the testbench's own offer of 4.001 cycles (see Measured rates).
+The section stays as the design of the change and of its review.
+
 Every evicting decision moves a list tail, and the next evicting decision needs the new tail's word, because the victim's ``prev``, set and way come from it.
 Without a copy in hand, the sequencer reads that word in the bundle's cycle, and a read that waits for its bank (the write half of a read-modify-write, or a read of higher priority) holds the next decision for as many cycles.
 Each list therefore keeps the word of its tail's predecessor in a register, the read-ahead word, beside the tail word.
@@ -1379,6 +1382,10 @@ In the second build every read of a read-ahead word went ahead of the bank queue
 A read-ahead word that follows a changed predecessor is now read only in a bank with no queued update, and one that follows a taken tail keeps its place ahead of the queue, since the next evicting decision waits for it.
 With that change, in the same quick build, every bench run passes, every bank loop takes 2.000 cycles a hit, slice 0 takes 4.000 cycles a ghost hit in the power virus, and the figures stay at 2.000, 3.416 and 4.002.
 The cycle model still reads every read-ahead word ahead of the queue heads.
+
+The read-ahead was then taken out, keeping the prefetch slot's read ahead of the bank queue (commit 65b284b).
+In the same quick build every bench run passes, with 2.000 cycles a hit, 3.456 a miss in the workload run and 4.001 in the power virus, where slice 0 takes exactly the pattern's interval of 4.0011 cycles.
+The cycle model's rows without the read-ahead (``--no-read-ahead``) describe this RTL.
 
 The life of an entry was measured in a trace of the slice's decision unit, pending table and sequencer, recorded by a probe bound into the RTL for this measurement only.
 The testbench's own count of the life agrees with it in the workload run and is up to 4 cycles longer in the power-virus run, where it allows for the merge.
