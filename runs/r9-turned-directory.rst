@@ -18,11 +18,13 @@ Changes
    * - 46eb7b8
      - Ways w and w+4 of set S share the word at address S of directory SRAM (w + S) mod 4, so a miss's two updates, often of the same way number in two sets, go to two SRAMs. A slice has 14 scan chains, stitched to at most 475 flops.
    * - c7f5336
-     - Each list keeps its tail's predecessor word read ahead, so that an evicting decision no longer waits for the new tail's read.
+     - Each list keeps its tail's predecessor word read ahead, so that an evicting decision no longer waits for the new tail's read. Taken out again in 65b284b.
    * - 14c2c3c
      - The prefetch slot reads the word at L3 ahead of its bank queue's head.
    * - d382390
-     - A read-ahead word that follows a changed predecessor is read only in a bank with no queued update.
+     - A read-ahead word that follows a changed predecessor is read only in a bank with no queued update. Taken out with the read-ahead.
+   * - 799f371
+     - The power virus holds slice 0 to the pattern's own interval where that is longer than 4 cycles, with one cycle for the ends of the measured windows.
    * - 5b2eb12, 7e4b7a9
      - The host ports send on a credit of each slice column, which keeps one entry a port, so ``head_taken`` crosses the spine once. The skid entry loads whenever it is empty.
    * - ae8ea66
@@ -50,9 +52,11 @@ Commit d382390 keeps only the read that follows a taken tail ahead of the queue.
      - Goal
      - Run r8
      - Turned directory and read-ahead (46eb7b8 with c7f5336)
-     - Run r9 (d382390)
+     - With the slot ahead of the queue (d382390)
+     - Without the read-ahead (799f371)
    * - ``hit_interval_cycles``
      - 2.0
+     - 2.000
      - 2.000
      - 2.000
      - 2.000
@@ -61,19 +65,23 @@ Commit d382390 keeps only the read that follows a taken tail ahead of the queue.
      - 4.464
      - 3.482
      - 3.416
+     - 3.456
    * - ``virus_miss_interval_cycles``
      - 4.0
      - 4.230
      - 4.125
      - 4.002
+     - 4.001
    * - ``lookup_latency_cycles``
      - 9
      - 8
      - 8
      - 8
+     - 8
 
-The middle column comes from a quick Verilator build of the bench (``-O0``, seed 1).
-The last column is the sign-off command's bench on commit 3277c4c, run by ``.ci/run`` on a clean clone (``bench_miss_interval_cycles=3.416``), and a quick build of d382390 gives the same figures.
+The third column comes from a quick Verilator build of the bench (``-O0``, seed 1).
+The fourth is the sign-off command's bench on commit 3277c4c, run by ``.ci/run`` on a clean clone (``bench_miss_interval_cycles=3.416``), and a quick build of d382390 gives the same figures.
+The last comes from a quick build of 799f371.
 In the power virus slices 0 to 3 take 4.000 cycles a ghost hit and slices 4 to 7 4.001 or 4.002, while the testbench's pattern offers each slice a request every 4.001 cycles, so the figure is bound by the offer.
 The workload and power-virus runs now fail when slice 0 averages more than 4.0 cycles a miss. On d382390, ``+miss_limit_cycles=3.4`` fails the workload run at 3.416 cycles and ``+miss_limit_cycles=3.99`` the power virus at 4.000, which shows both checks live.
 
