@@ -185,3 +185,16 @@ A second trial with commit 14c2c3c placed and built its tree (+0.4 ps) and then 
    worst slack min -29.93
 
 So the changed slice does not yet route to timing in its outline, and neither slice trial reached detailed routing.
+
+Read-ahead taken out
+--------------------
+
+The floorplan check of ``.ci/run`` on a clean clone of commit e559950 placed the slice with the read-ahead at 57.4% utilisation, outside the floorplan's 54% with its 3% allowance.
+
+.. code-block:: text
+
+   check_floorplan: FAIL floorplan_utilisation: 57.4% against 54%
+
+With the global-route misses above, the read-ahead costs more than it gives: the stall census had shown that the power virus was bound by the prefetch slot, not by the tails.
+A quick build of the RTL without the read-ahead and with the slot ahead of the queue (commit 65b284b) gives 2.000 cycles a hit, 3.456 a miss in the workload run and 4.001 in the power virus, where slice 0 takes exactly the pattern's interval of 4.0011 cycles.
+The power-virus check then needed the pattern's own interval as its bar where that is longer than 4 cycles (commit 799f371): a strict 4.0 failed slice 0 at 4.0011 while the pattern offered nothing faster.
