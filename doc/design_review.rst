@@ -141,7 +141,7 @@ A later change of the architecture is checked the same way and added here.
      - The read-ahead adds 162 flops, so a slice holds 6,144. Twelve chains would then hold 512 flops each, over the limit of 500, and the stitch of the flow stops. Without the read-ahead a slice still holds 5,982 flops in 12 chains of 498 or 499.
      - serious
      - The slice has 14 chains, which the flow stitches to at most 475 flops each (plan, Test).
-     - ``flow/scan_stitch.tcl``, which stops on a chain over 475 flops (run r9's slice: 14 chains of 435 or 436 flops). ``scripts/check_chains.tcl`` on the final netlists, not yet run on this RTL
+     - ``flow/scan_stitch.tcl``, which stops on a chain over 475 flops (run r9's slice of commit 799f371: 14 chains of 423 or 424 flops). ``scripts/check_chains.tcl`` on the final netlists, not yet run on this RTL
    * - V2
      - The interface guide's port tables still gave 12 slice chains and 104 top chains after the change to 14 and 120, so an integrator who wired ``scan_in[103:0]`` would leave 16 chains unconnected.
      - minor

@@ -509,8 +509,8 @@ Chain 119 holds the ring node's flops and shifts on ``clk_ring``, and all other 
      - Run
    * - 0 to 111, 14 a slice
      - ``clk_core``
-     - 435 or 436
-     - slice r9 (498 or 499 in 12 chains in r8)
+     - 423 or 424
+     - slice r9, commit 799f371 (498 or 499 in 12 chains in r8)
    * - 112 to 118
      - ``clk_core``
      - 405 or 406
