@@ -119,7 +119,7 @@ Since release 1.0
 These changes are in the repository after release 1.0 and will be in release 1.1. Each has its reason in the README's freeze table.
 
 * The bundle sequencer, a 2-cycle directory update and ``PENDING_FILLS`` of 8 (run r8), which also handle review row S1's case, the fault that release 1.0's decision unit has by the review's reasoning.
-* Directory words whose SRAM turns with the set and the prefetch slot's read ahead of the bank queue (run r9). The bench gives 2.000 cycles a hit and 3.456 a miss against 2.0 and 4.0, and 4.001 in the power virus, where the testbench offers each slice a request every 4.001 cycles.
+* Directory words whose SRAM turns with the set and the prefetch slot's read ahead of the bank queue (run r9). The sign-off command's bench gives 2.000 cycles a hit and 3.456 a miss against 2.0 and 4.0, and 4.001 in the power virus, where the testbench offers each slice a request every 4.001 cycles.
 * 14 scan chains a slice and 120 at the top, so the scan pins differ from release 1.0's 12 and 104.
 * The credited request distribution at the top, which keeps the lookup latency at 8 cycles.
 * A cycle of blocked requests before a BIST drain trusts the request path's empty flag (review row V5).

@@ -81,7 +81,7 @@ Commit d382390 keeps only the read that follows a taken tail ahead of the queue.
 
 The third column comes from a quick Verilator build of the bench (``-O0``, seed 1).
 The fourth is the sign-off command's bench on commit 3277c4c, run by ``.ci/run`` on a clean clone (``bench_miss_interval_cycles=3.416``), and a quick build of d382390 gives the same figures.
-The last comes from a quick build of 799f371.
+The last is the sign-off command's bench in ``.ci/run`` on a clean clone of 799f371 (``bench_miss_interval_cycles=3.456 bench_virus_miss_interval_cycles=4.001``), and a quick build gives the same.
 In the power virus slices 0 to 3 take 4.000 cycles a ghost hit and slices 4 to 7 4.001 or 4.002, while the testbench's pattern offers each slice a request every 4.001 cycles, so the figure is bound by the offer.
 The workload and power-virus runs now fail when slice 0 averages more than 4.0 cycles a miss. On d382390, ``+miss_limit_cycles=3.4`` fails the workload run at 3.416 cycles and ``+miss_limit_cycles=3.99`` the power virus at 4.000, which shows both checks live.
 
@@ -198,3 +198,6 @@ The floorplan check of ``.ci/run`` on a clean clone of commit e559950 placed the
 With the global-route misses above, the read-ahead costs more than it gives: the stall census had shown that the power virus was bound by the prefetch slot, not by the tails.
 A quick build of the RTL without the read-ahead and with the slot ahead of the queue (commit 65b284b) gives 2.000 cycles a hit, 3.456 a miss in the workload run and 4.001 in the power virus, where slice 0 takes exactly the pattern's interval of 4.0011 cycles.
 The power-virus check then needed the pattern's own interval as its bar where that is longer than 4 cycles (commit 799f371): a strict 4.0 failed slice 0 at 4.0011 while the pattern offered nothing faster.
+
+That ``.ci/run`` passed on a clean clone of 799f371 with an empty HOME in 1,228 s, of which the top's mutant check took 1,014 s.
+Its draw caught 27 of 30 and 17 of 20 in control. The survivors are 1, 4 and 27, the equivalent mutants of the table above in this draw's numbering, and in control 90 (a bundle entry taking an arriving word again), 95 (the bank take's match with the queue head) and 97 (a bundle entry's read left out of the issue choice), which are 91, 97 and 99 of the earlier draw.
