@@ -201,3 +201,19 @@ The power-virus check then needed the pattern's own interval as its bar where th
 
 That ``.ci/run`` passed on a clean clone of 799f371 with an empty HOME in 1,228 s, of which the top's mutant check took 1,014 s.
 Its draw caught 27 of 30 and 17 of 20 in control. The survivors are 1, 4 and 27, the equivalent mutants of the table above in this draw's numbering, and in control 90 (a bundle entry taking an arriving word again), 95 (the bank take's match with the queue head) and 97 (a bundle entry's read left out of the issue choice), which are 91, 97 and 99 of the earlier draw.
+
+The slice of the final RTL (commit 799f371, without the read-ahead) was then built through global routing in the same way.
+It placed with +2.05 ps of setup slack after repair at 55.5% utilisation (64,667 cells, 58,258 logic cells without buffers, 5,934 flops), and its 14 chains hold 423 or 424 flops.
+Global routing took 2 minutes 34 seconds with no overflow, on 610,764 um of wire at 38.9% of the capacity (run r8: 581,807 um, 37.1%).
+On its estimate it missed setup by 179.6 ps and hold by 15.1 ps before repair, and after the repair it stood at -0.09 ps of setup and +3.43 ps of hold, with 65,051 cells.
+
+.. code-block:: text
+
+   [INFO GRT-0303] Global routing runtime = 00:02:34
+   worst slack max -179.55
+   worst slack min -15.12
+   worst slack max -0.09
+   worst slack min 3.43
+
+The repair fell 35 ps short of its margin, so this slice would miss setup once routed, by about the 35 ps that the margin is meant to cover.
+The worst paths were not read, and detailed routing was not run.

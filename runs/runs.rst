@@ -180,6 +180,16 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - 8,637.3
      - :doc:`r9-turned-directory`
    * - r9
+     - pre_slice
+     - global routing of commit 799f371 (without the read-ahead), after repair
+     - -0.1
+     - -0.1
+     - 3.4
+     - 0
+     - not run
+     - 8,119.7
+     - :doc:`r9-turned-directory`
+   * - r9
      - pre_top
      - detailed route of commit 5b2eb12 (credited distribution) on run r8's slice views, no ECO
      - +25.6
