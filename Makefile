@@ -195,18 +195,22 @@ clean:
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
 CI_OUT := build/signoff-ci
-.PHONY: ci ci-bench ci-implementation ci-early ci-checks
+.PHONY: ci ci-bench ci-bench-slice ci-bench-top ci-implementation ci-early ci-checks
 
-# The bench and the implementation part share no files, so they run side by side.
+# The benches of both levels and the implementation part share no files, so they run side by side.
 ci:
-	$(MAKE) -j 2 ci-bench ci-implementation
+	$(MAKE) -j 3 ci-bench-top ci-bench-slice ci-implementation
 
 ci-implementation:
 	$(MAKE) ci-early
 	$(MAKE) ci-checks
 
-ci-bench:
+ci-bench: ci-bench-slice ci-bench-top
+
+ci-bench-slice:
 	$(SIGNOFF) run signoff/pre_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/pre_slice -j 8
+
+ci-bench-top:
 	$(SIGNOFF) run signoff/pre_top.toml --only lock,design,bench,coverage,mutants -D slice_model=rtl/pre_slice.sv --out $(CI_OUT)/pre_top -j 8
 
 ci-early: ci-flow
