@@ -3234,6 +3234,42 @@ module pre_tb;
     check_slice_registers(slice);
   endtask
 
+  // Hits on the entries above the one next to T1's tail, oldest first, so that each hit rewrites that entry's
+  // prev pointer while the rewrite before may still be written in its bank. Three misses then evict the tail,
+  // that entry and the entry that its last rewrite names. The rewritten entry is kept off the tail, because
+  // the held tail word would take a rewrite before the bank lost it.
+  task automatic directed_tail_rewrites(int slice, int port);
+    pre_request misses [3];
+    int node;
+    int expected [3];
+    for (int run_length = 2; run_length <= 9; run_length++) begin
+      expected[0] = models[slice].tail[T1];
+      expected[1] = models[slice].newer[expected[0]];
+      node = models[slice].newer[expected[1]];
+
+      // hit the run, oldest first
+      for (int index = 0; index < run_length && node != NONE; index++) begin
+        send_segment(port, models[slice].node_segment(node));
+        node = models[slice].newer[node];
+      end
+      expected[2] = node;
+      wait_answered();
+
+      // every miss evicts from T1, as p is 0
+      foreach (misses[index]) begin
+        misses[index] = fresh_request(slice);
+        send(port, misses[index]);
+      end
+      wait_quiet();
+      foreach (misses[index]) begin
+        expect_true(int'(misses[index].frame) == expected[index],
+                    $sformatf("miss %0d after %0d rewrites takes node %0d of slice %0d", index, run_length,
+                              expected[index], slice));
+      end
+    end
+    $display("cycle %0d: prev rewrites above T1's tail on slice %0d done", cycle, slice);
+  endtask
+
   // first eviction of a full slice takes the oldest T1 entry; its frame then becomes the T2 tail and is
   // evicted again once T1 is empty, so both tails are held for a long run of other list changes
   task automatic directed_oldest_victim(int slice);
@@ -3856,6 +3892,8 @@ module pre_tb;
     directed_no_wait(0);
     $display("cycle %0d: isolated misses on slice 0 done", cycle);
     directed_adjacent(2);
+    fill_slice(2, 0);
+    directed_tail_rewrites(2, 0);
     directed_oldest_victim(2);
     $display("cycle %0d: oldest victim done", cycle);
     directed_stray(1);
