@@ -302,6 +302,8 @@ module pre_tb;
   logic    ready_seen;
   longint  ready_fall_cycle;
   longint  bist_span;
+  // hits offered so that a host port accepts them at the edge at which a BIST start from the pin leaves idle
+  pre_request bist_timed [$];
   realtime ring_reset_assert_time;
 
   // measurements
@@ -2413,6 +2415,18 @@ module pre_tb;
     if (from_ring) begin
       reg_write(8'h02, 16'h0001);
       $display("cycle %0d: BIST started from the ring", cycle);
+    end else if (bist_timed.size() > 0) begin
+      // Raise bist_en just after a sample, so that the synchroniser's second stage takes it two edges later
+      // and host ready falls after the third. A request offered from the cycle before that edge is the last
+      // one accepted.
+      @(core_tick);
+      bist_en = 1'b1;
+      wait_cycles(1);
+      foreach (bist_timed[index]) begin
+        send(bist_timed[index].port, bist_timed[index]);
+      end
+      wait_cycles(7);
+      $display("cycle %0d: BIST started from bist_en with %0d hits offered at its start", cycle, bist_timed.size());
     end else begin
       #(real'(rand_range(0, 999)) / 1000.0);
       bist_en = 1'b1;
@@ -2588,6 +2602,40 @@ module pre_tb;
     reg_expect(8'h01, 16'h0002, 16'h000f, "STATUS after BIST");
   endtask
 
+  // Hits from both host ports to one slice, accepted at the edge at which a BIST start from the pin leaves
+  // idle. The request path's empty flag registered at that edge does not show them, and the second one waits a
+  // cycle at the slice column, so a drain that trusts that flag starts the test with it still in the path.
+  task automatic bist_timed_hits();
+    pre_request misses [2];
+
+    // make two segments of slice 1 resident
+    for (int index = 0; index < 2; index++) begin
+      misses[index] = fresh_request(1);
+      send(0, misses[index]);
+    end
+    wait_quiet();
+
+    // hit both, one from each port, in either order
+    for (int port = 0; port < 2; port++) begin
+      bist_timed.push_back(segment_request(misses[port].address[39:21]));
+      bist_timed[port].port = port;
+    end
+    allow_shared = 1'b1;
+    pair_armed = 1'b1;
+    pair_slice = 1;
+    pair_count = 0;
+    run_bist(1'b0, 1'b0);
+    allow_shared = 1'b0;
+    foreach (bist_timed[index]) begin
+      expect_true(bist_timed[index].accept_cycle == ready_fall_cycle - 1,
+                  $sformatf("hit on host %0d accepted in the last cycle of ready before BIST", index));
+    end
+    bist_timed.delete();
+    wait_quiet();
+    reg_expect(8'h01, 16'h0002, 16'h000f, "STATUS after BIST with hits at its start");
+    $display("cycle %0d: BIST with hits at its start done", cycle);
+  endtask
+
   task automatic test_bist();
     bit [15:0] value;
     start_up();
@@ -2601,6 +2649,7 @@ module pre_tb;
     reg_expect(8'h01, 16'h0002, 16'h000f, "STATUS after BIST");
     check_slice_registers(0);
     bist_stray_drain(bist_span);
+    bist_timed_hits();
 
     // traffic with slow fills, BIST from the ring in the middle. Slice 0 takes no requests but a stream of
     // stray fills on link 1, so it drains first and drops fill ready with fills still in flight to it.
