@@ -3355,6 +3355,50 @@ module pre_tb;
     expect_true(int'(request.frame) == oldest, "T2 tail evicted with T1 empty");
   endtask
 
+  // Hits in a fixed cycle over nodes of one node bank, above a node of the same bank parked in T2, while the
+  // hosts take a response in about one cycle of five. A hit then sometimes waits a cycle at the decision stage
+  // and is decided in the cycle in which its word's read loses the bank to an older bundle's word. A node comes
+  // back only after the whole cycle, so a hit whose word is never read stops the slice for good.
+  task automatic directed_late_slot_read(int slice, int port, int bank, int nodes, int passes);
+    bit [18:0] working [$];
+    int node;
+    int parked;
+
+    // park the oldest T1 node of the bank above the tail
+    node = models[slice].newer[models[slice].tail[T1]];
+    while (node != NONE && node % 4 != bank) begin
+      node = models[slice].newer[node];
+    end
+    parked = node;
+    send_segment(port, models[slice].node_segment(parked));
+    wait_quiet();
+
+    // move the next nodes of the bank to T2 above it, oldest first
+    node = models[slice].tail[T1];
+    while (node != NONE && working.size() < nodes) begin
+      if (node % 4 == bank && node != parked && !models[slice].pending[node]) begin
+        working.push_back(models[slice].node_segment(node));
+      end
+      node = models[slice].newer[node];
+    end
+    expect_true(working.size() == nodes, $sformatf("%0d T1 nodes of bank %0d in slice %0d", nodes, bank, slice));
+    foreach (working[index]) begin
+      send_segment(port, working[index]);
+    end
+    wait_quiet();
+
+    // loop with slow responses
+    set_policy(20, 100, 4, 30);
+    for (int pass = 0; pass < passes; pass++) begin
+      foreach (working[index]) begin
+        send_segment(port, working[index]);
+      end
+    end
+    wait_quiet();
+    set_policy(100, 100, 4, 30);
+    $display("cycle %0d: hit loop with slow responses on slice %0d bank %0d done", cycle, slice, bank);
+  endtask
+
   // T1 emptied, fills held: misses until one walks past two pending entries
   task automatic directed_walk(int slice, int port, bit with_loops);
     pre_request request;
@@ -3953,6 +3997,8 @@ module pre_tb;
     $display("cycle %0d: pairs done", cycle);
     directed_set_eviction(3);
     $display("cycle %0d: set eviction done", cycle);
+    fill_slice(3, 0);
+    directed_late_slot_read(3, 0, 0, 32, 28);
     directed_walk(3, 0, 1'b0);
     $display("cycle %0d: walk on slice 3 done", cycle);
     directed_walk(1, 1, 1'b0);
