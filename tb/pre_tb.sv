@@ -302,6 +302,8 @@ module pre_tb;
   logic    ready_seen;
   longint  ready_fall_cycle;
   longint  bist_span;
+  // hits offered so that a host port accepts them at the edge at which a BIST start from the pin leaves idle
+  pre_request bist_timed [$];
   realtime ring_reset_assert_time;
 
   // measurements
@@ -2413,6 +2415,18 @@ module pre_tb;
     if (from_ring) begin
       reg_write(8'h02, 16'h0001);
       $display("cycle %0d: BIST started from the ring", cycle);
+    end else if (bist_timed.size() > 0) begin
+      // Raise bist_en just after a sample, so that the synchroniser's second stage takes it two edges later
+      // and host ready falls after the third. A request offered from the cycle before that edge is the last
+      // one accepted.
+      @(core_tick);
+      bist_en = 1'b1;
+      wait_cycles(1);
+      foreach (bist_timed[index]) begin
+        send(bist_timed[index].port, bist_timed[index]);
+      end
+      wait_cycles(7);
+      $display("cycle %0d: BIST started from bist_en with %0d hits offered at its start", cycle, bist_timed.size());
     end else begin
       #(real'(rand_range(0, 999)) / 1000.0);
       bist_en = 1'b1;
@@ -2588,6 +2602,40 @@ module pre_tb;
     reg_expect(8'h01, 16'h0002, 16'h000f, "STATUS after BIST");
   endtask
 
+  // Hits from both host ports to one slice, accepted at the edge at which a BIST start from the pin leaves
+  // idle. The request path's empty flag registered at that edge does not show them, and the second one waits a
+  // cycle at the slice column, so a drain that trusts that flag starts the test with it still in the path.
+  task automatic bist_timed_hits();
+    pre_request misses [2];
+
+    // make two segments of slice 1 resident
+    for (int index = 0; index < 2; index++) begin
+      misses[index] = fresh_request(1);
+      send(0, misses[index]);
+    end
+    wait_quiet();
+
+    // hit both, one from each port, in either order
+    for (int port = 0; port < 2; port++) begin
+      bist_timed.push_back(segment_request(misses[port].address[39:21]));
+      bist_timed[port].port = port;
+    end
+    allow_shared = 1'b1;
+    pair_armed = 1'b1;
+    pair_slice = 1;
+    pair_count = 0;
+    run_bist(1'b0, 1'b0);
+    allow_shared = 1'b0;
+    foreach (bist_timed[index]) begin
+      expect_true(bist_timed[index].accept_cycle == ready_fall_cycle - 1,
+                  $sformatf("hit on host %0d accepted in the last cycle of ready before BIST", index));
+    end
+    bist_timed.delete();
+    wait_quiet();
+    reg_expect(8'h01, 16'h0002, 16'h000f, "STATUS after BIST with hits at its start");
+    $display("cycle %0d: BIST with hits at its start done", cycle);
+  endtask
+
   task automatic test_bist();
     bit [15:0] value;
     start_up();
@@ -2601,6 +2649,7 @@ module pre_tb;
     reg_expect(8'h01, 16'h0002, 16'h000f, "STATUS after BIST");
     check_slice_registers(0);
     bist_stray_drain(bist_span);
+    bist_timed_hits();
 
     // traffic with slow fills, BIST from the ring in the middle. Slice 0 takes no requests but a stream of
     // stray fills on link 1, so it drains first and drops fill ready with fills still in flight to it.
@@ -3234,6 +3283,42 @@ module pre_tb;
     check_slice_registers(slice);
   endtask
 
+  // Hits on the entries above the one next to T1's tail, oldest first, so that each hit rewrites that entry's
+  // prev pointer while the rewrite before may still be written in its bank. Three misses then evict the tail,
+  // that entry and the entry that its last rewrite names. The rewritten entry is kept off the tail, because
+  // the held tail word would take a rewrite before the bank lost it.
+  task automatic directed_tail_rewrites(int slice, int port);
+    pre_request misses [3];
+    int node;
+    int expected [3];
+    for (int run_length = 2; run_length <= 9; run_length++) begin
+      expected[0] = models[slice].tail[T1];
+      expected[1] = models[slice].newer[expected[0]];
+      node = models[slice].newer[expected[1]];
+
+      // hit the run, oldest first
+      for (int index = 0; index < run_length && node != NONE; index++) begin
+        send_segment(port, models[slice].node_segment(node));
+        node = models[slice].newer[node];
+      end
+      expected[2] = node;
+      wait_answered();
+
+      // every miss evicts from T1, as p is 0
+      foreach (misses[index]) begin
+        misses[index] = fresh_request(slice);
+        send(port, misses[index]);
+      end
+      wait_quiet();
+      foreach (misses[index]) begin
+        expect_true(int'(misses[index].frame) == expected[index],
+                    $sformatf("miss %0d after %0d rewrites takes node %0d of slice %0d", index, run_length,
+                              expected[index], slice));
+      end
+    end
+    $display("cycle %0d: prev rewrites above T1's tail on slice %0d done", cycle, slice);
+  endtask
+
   // first eviction of a full slice takes the oldest T1 entry; its frame then becomes the T2 tail and is
   // evicted again once T1 is empty, so both tails are held for a long run of other list changes
   task automatic directed_oldest_victim(int slice);
@@ -3268,6 +3353,50 @@ module pre_tb;
     send(0, request);
     wait_quiet();
     expect_true(int'(request.frame) == oldest, "T2 tail evicted with T1 empty");
+  endtask
+
+  // Hits in a fixed cycle over nodes of one node bank, above a node of the same bank parked in T2, while the
+  // hosts take a response in about one cycle of five. A hit then sometimes waits a cycle at the decision stage
+  // and is decided in the cycle in which its word's read loses the bank to an older bundle's word. A node comes
+  // back only after the whole cycle, so a hit whose word is never read stops the slice for good.
+  task automatic directed_late_slot_read(int slice, int port, int bank, int nodes, int passes);
+    bit [18:0] working [$];
+    int node;
+    int parked;
+
+    // park the oldest T1 node of the bank above the tail
+    node = models[slice].newer[models[slice].tail[T1]];
+    while (node != NONE && node % 4 != bank) begin
+      node = models[slice].newer[node];
+    end
+    parked = node;
+    send_segment(port, models[slice].node_segment(parked));
+    wait_quiet();
+
+    // move the next nodes of the bank to T2 above it, oldest first
+    node = models[slice].tail[T1];
+    while (node != NONE && working.size() < nodes) begin
+      if (node % 4 == bank && node != parked && !models[slice].pending[node]) begin
+        working.push_back(models[slice].node_segment(node));
+      end
+      node = models[slice].newer[node];
+    end
+    expect_true(working.size() == nodes, $sformatf("%0d T1 nodes of bank %0d in slice %0d", nodes, bank, slice));
+    foreach (working[index]) begin
+      send_segment(port, working[index]);
+    end
+    wait_quiet();
+
+    // loop with slow responses
+    set_policy(20, 100, 4, 30);
+    for (int pass = 0; pass < passes; pass++) begin
+      foreach (working[index]) begin
+        send_segment(port, working[index]);
+      end
+    end
+    wait_quiet();
+    set_policy(100, 100, 4, 30);
+    $display("cycle %0d: hit loop with slow responses on slice %0d bank %0d done", cycle, slice, bank);
   endtask
 
   // T1 emptied, fills held: misses until one walks past two pending entries
@@ -3856,6 +3985,8 @@ module pre_tb;
     directed_no_wait(0);
     $display("cycle %0d: isolated misses on slice 0 done", cycle);
     directed_adjacent(2);
+    fill_slice(2, 0);
+    directed_tail_rewrites(2, 0);
     directed_oldest_victim(2);
     $display("cycle %0d: oldest victim done", cycle);
     directed_stray(1);
@@ -3866,6 +3997,8 @@ module pre_tb;
     $display("cycle %0d: pairs done", cycle);
     directed_set_eviction(3);
     $display("cycle %0d: set eviction done", cycle);
+    fill_slice(3, 0);
+    directed_late_slot_read(3, 0, 0, 32, 28);
     directed_walk(3, 0, 1'b0);
     $display("cycle %0d: walk on slice 3 done", cycle);
     directed_walk(1, 1, 1'b0);
