@@ -161,4 +161,4 @@ A later change of the architecture is checked the same way and added here.
      - A BIST request in the cycle in which a host port accepts a request. The drain trusted the request path's empty flag registered in the cycle before, started the test, and answered the request only after the test.
      - minor
      - The BIST control blocks requests for one cycle before the drain reads the empty flag. The fault was in the top's BIST control before these changes.
-     - No test times a request into that cycle. ``test=bist`` passes with the change.
+     - ``test=bist`` accepts a hit from each host port to slice 1 at the edge at which BIST leaves idle, and checks that both are answered before the test. With the BIST control going straight to the drain, the run fails with a request unanswered at BIST.
