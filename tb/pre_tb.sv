@@ -3356,10 +3356,10 @@ module pre_tb;
   endtask
 
   // Hits in a fixed cycle over nodes of one node bank, above a node of the same bank parked in T2, while the
-  // hosts take a response in about one cycle of five. A hit then sometimes waits a cycle at the decision stage
+  // hosts take a response in the given share of cycles. A hit then sometimes waits a cycle at the decision stage
   // and is decided in the cycle in which its word's read loses the bank to an older bundle's word. A node comes
   // back only after the whole cycle, so a hit whose word is never read stops the slice for good.
-  task automatic directed_late_slot_read(int slice, int port, int bank, int nodes, int passes);
+  task automatic directed_late_slot_read(int slice, int port, int bank, int nodes, int passes, int rsp_percent = 20);
     bit [18:0] working [$];
     int node;
     int parked;
@@ -3388,7 +3388,7 @@ module pre_tb;
     wait_quiet();
 
     // loop with slow responses
-    set_policy(20, 100, 4, 30);
+    set_policy(rsp_percent, 100, 4, 30);
     for (int pass = 0; pass < passes; pass++) begin
       foreach (working[index]) begin
         send_segment(port, working[index]);
@@ -4041,6 +4041,14 @@ module pre_tb;
     directed_tail_ghost_drop(0, 0);
     expect_true(tail_ghost_drop_cases == 2, "two misses that free B1's tail and drop the entry in front of it");
     $display("cycle %0d: B1 tail as set ghost with |T1| + |B1| at 513 done", cycle);
+
+    // Repeat the hit loop over node bank 2 on a fresh slice 3, where the parked node becomes T2's tail and every
+    // hit re-reads it in that bank. A hit is then sometimes decided while three bundles are queued and the third
+    // one's word still waits for the bank.
+    core_reset_pulse(64.0);
+    wait_host_ready();
+    fill_slice(3, 0);
+    directed_late_slot_read(3, 0, 2, 32, 40, 28);
   endtask
 
   // pending table full
