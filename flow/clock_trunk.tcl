@@ -177,6 +177,26 @@ proc build_clock_trunk {block} {
     set side [expr {$cluster_y < $spine_y ? "south" : "north"}]
     set group _$side[dict get $side_count $side]
     dict incr side_count $side
+
+    # Move a tap whose centre falls on a slice into the channel beside it, with room for the tree's root
+    # buffers that go to its right. A cluster of three registers at a slice's west edge put its tap at the
+    # end of a row, and its root buffer then overlapped the row's end cap and the slice.
+    global halo_um
+    set room [expr {int(($halo_um + 5.0) * $dbu)}]
+    foreach macro [$block getInsts] {
+      if {![[$macro getMaster] isBlock]} {
+        continue
+      }
+      set box [$macro getBBox]
+      if {$cluster_x > [$box xMin] - $room && $cluster_x < [$box xMax] + $room &&
+          $cluster_y > [$box yMin] && $cluster_y < [$box yMax]} {
+        if {$cluster_x - [$box xMin] < [$box xMax] - $cluster_x} {
+          set cluster_x [expr {[$box xMin] - $room}]
+        } else {
+          set cluster_x [expr {[$box xMax] + $room}]
+        }
+      }
+    }
     set tap [trunk_buffer $block $trunk_master clk_trunk_registers$group $cluster_x $cluster_y]
 
     # Feed the tap through a buffer at the nearest column leaf, as the column taps are fed, so that the H-tree's
