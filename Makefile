@@ -136,7 +136,10 @@ $(BUILD_ROOT)/$(1)/stamps/final.sha: $(BUILD_ROOT)/$(1)/6_3_eco.odb flow/finish.
 $(BUILD_ROOT)/$(1)/final.odb: $(BUILD_ROOT)/$(1)/stamps/final.sha
 	$$(call run_stage,$(1),final,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/final.log flow/finish.tcl)
 
-$(BUILD_ROOT)/$(1)/final.gds: $(BUILD_ROOT)/$(1)/final.odb flow/gds.sh $(if $(filter pre_top,$(1)),$(BUILD_ROOT)/pre_slice/final.gds $(SLICE_VIEWS)/pre_slice.lef)
+$(BUILD_ROOT)/$(1)/stamps/gds.sha: $(BUILD_ROOT)/$(1)/final.odb flow/gds.sh $(if $(filter pre_top,$(1)),$(BUILD_ROOT)/pre_slice/final.gds $(SLICE_VIEWS)/pre_slice.lef) FORCE
+	$$(stamp)
+
+$(BUILD_ROOT)/$(1)/final.gds: $(BUILD_ROOT)/$(1)/stamps/gds.sha
 	$$(call run_stage,$(1),gds,flow/gds.sh $(1) $(BUILD_ROOT)/$(1) $(GDS_LEFS_$(1)) -- $(GDS_CELLS_$(1)) > $(BUILD_ROOT)/$(1)/logs/gds.log)
 
 $(BUILD_ROOT)/$(1)/reports/final_timing_%.txt: $(BUILD_ROOT)/$(1)/final.odb flow/report_timing.tcl
@@ -154,17 +157,23 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 
 # The slice's mean register clock arrival, which the top's tree meets
-$(BUILD_ROOT)/pre_slice/reports/clock_latency.txt: $(BUILD_ROOT)/pre_slice/final.odb flow/clock_latency.tcl
+$(BUILD_ROOT)/pre_slice/stamps/latency.sha: $(BUILD_ROOT)/pre_slice/final.odb flow/clock_latency.tcl FORCE
+	$(stamp)
+
+$(BUILD_ROOT)/pre_slice/reports/clock_latency.txt: $(BUILD_ROOT)/pre_slice/stamps/latency.sha
 	$(call run_stage,pre_slice,latency_slow,CORNER=slow $(OPENROAD) -exit -no_init -log $(BUILD_ROOT)/pre_slice/logs/latency_slow.log flow/clock_latency.tcl)
 	$(call run_stage,pre_slice,latency_fast,CORNER=fast $(OPENROAD) -exit -no_init -log $(BUILD_ROOT)/pre_slice/logs/latency_fast.log flow/clock_latency.tcl)
 	cat $(BUILD_ROOT)/pre_slice/reports/clock_latency_slow.txt $(BUILD_ROOT)/pre_slice/reports/clock_latency_fast.txt > $@
 
 # Abstract and timing views of the routed slice, one session a corner
 SLICE_VIEW_DB ?= final.odb
-$(SLICE_VIEWS)/pre_slice.lef: $(BUILD_ROOT)/pre_slice/$(SLICE_VIEW_DB) flow/views.tcl
+$(BUILD_ROOT)/pre_slice/stamps/views.sha: $(BUILD_ROOT)/pre_slice/$(SLICE_VIEW_DB) flow/views.tcl FORCE
+	$(stamp)
+
+$(SLICE_VIEWS)/pre_slice.lef: $(BUILD_ROOT)/pre_slice/stamps/views.sha
 	$(call run_stage,pre_slice,views_lef,VIEW=lef VIEW_DB=$(SLICE_VIEW_DB) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/pre_slice/logs/views_lef.log flow/views.tcl)
 
-$(SLICE_VIEWS)/pre_slice_%.lib: $(BUILD_ROOT)/pre_slice/$(SLICE_VIEW_DB) flow/views.tcl
+$(SLICE_VIEWS)/pre_slice_%.lib: $(BUILD_ROOT)/pre_slice/stamps/views.sha
 	$(call run_stage,pre_slice,views_$*,VIEW=$* VIEW_DB=$(SLICE_VIEW_DB) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/pre_slice/logs/views_$*.log flow/views.tcl)
 
 # Floorplan and scan targets of the placed level; PLACED=3_global.odb checks the CI's global placement
