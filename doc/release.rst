@@ -6,7 +6,8 @@ That run rebuilt both levels from synthesis to GDS, signed off each level, ran t
 The design is **not signed off**: the slice gives SIGNOFF PASS, and the top gives SIGNOFF OPEN, because a slice sustains 2.011 cycles a hit and 5.629 cycles a miss against goals of 2.0 and 4.0.
 Use this release to plan the chip's floorplan, grid, clocks and timing around the engine. A later release that meets the goals is planned within the same outlines, pins, budgets and bumps.
 
-Release 1.1 is planned from one ``make signoff`` of the RTL after run r9, and has not been declared, because no clean run of that RTL has been made.
+Release 1.1 is planned from one ``make signoff`` of the RTL after run r9, and has not been declared.
+Run r10 started that ``make signoff`` on a clean clone of commit 43b2007. Its slice gives SIGNOFF PASS, but its top stopped in the tree stage and, after a fix of the clock trunk script, in the global router (``runs/r10-rebuild.rst``), so neither a whole clean run nor a top of this RTL exists yet.
 The section Since release 1.0 lists what it changes.
 
 Contents
@@ -125,4 +126,6 @@ These changes are in the repository after release 1.0 and will be in release 1.1
 * A cycle of blocked requests before a BIST drain trusts the request path's empty flag (review row V5).
 * Global routing repairs to 35 ps of setup margin on a wire estimate fitted to run r8's extraction.
 
-Run r8 signed off its slice and, with the miss goal open, its top. Run r9 built neither level of the newer RTL to GDS, so none of its figures is a sign-off figure yet.
+* A channel tap of the top's clock trunk whose cluster centre falls on a slice moves into the channel beside it.
+
+Run r8 signed off its slice and, with the miss goal open, its top. Run r10 signed off the slice of the newer RTL (setup +18.4 ps at SS, hold +8.0 ps at FF, IR drop 0.237% and 0.267%), and no top of that RTL has been routed.

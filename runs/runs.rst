@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the full design.
 Timing is setup at SS and hold at FF in the functional mode, with the specification's uncertainty and 5% derates: at placement with ideal clocks in r1, with the built trees and extracted parasitics from r2 on.
 Overflow is global routing's, and DRC is the detailed router's marker count.
-``runs/signoff.csv`` holds the main figures of each level's last full sign-off run, written by ``signoff run --record`` (run r8 at both levels).
+``runs/signoff.csv`` holds the main figures of each level's last full sign-off run, written by ``signoff run --record`` (run r10 for the slice, run r8 for the top).
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +199,23 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - 0
      - 2,970.7 (all own cells)
      - :doc:`r9-turned-directory`
+   * - r10
+     - pre_slice
+     - sign-off of commit 43b2007 from a clean clone (SIGNOFF PASS)
+     - +18.4
+     - 0.0
+     - 8.0
+     - 0
+     - 0
+     - 8,037.7
+     - :doc:`r10-rebuild`
+   * - r10
+     - pre_top
+     - global routing of commit 8fe5312 on run r10's slice views, stopped in repair (``GRT-0183``)
+     - -101.5 before repair
+     - not reached
+     - 4.7 before repair
+     - 0
+     - not run
+     - not reached
+     - :doc:`r10-rebuild`
