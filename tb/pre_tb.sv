@@ -3399,6 +3399,50 @@ module pre_tb;
     $display("cycle %0d: hit loop with slow responses on slice %0d bank %0d done", cycle, slice, bank);
   endtask
 
+  // Hits in turn over nodes of one node bank in T2, then a hit on T2's tail and a miss, all sent back to back
+  // with T1 empty. The loop's updates keep that bank busy, so the tail's hit may still be queued in the sequencer
+  // when the miss is decided. The miss must then take the node in front of the old tail, because the hit has
+  // made the tail T2's MRU entry.
+  task automatic directed_queued_t2_tail(int slice, int port, int rounds);
+    bit [18:0] working [$];
+    pre_request request;
+    int bank;
+    int node;
+    int tail_node;
+    int expected;
+    for (int round = 0; round < rounds; round++) begin
+      promote_all(slice, port);
+      tail_node = models[slice].tail[T2];
+      expected = models[slice].newer[tail_node];
+
+      // pick the loop's nodes above the two oldest
+      bank = round % 4;
+      working.delete();
+      node = models[slice].newer[expected];
+      while (node != NONE && working.size() < 8) begin
+        if (node % 4 == bank) begin
+          working.push_back(models[slice].node_segment(node));
+        end
+        node = models[slice].newer[node];
+      end
+
+      // send the loop, the tail's hit and the miss
+      for (int pass = 0; pass < 1 + round / 4; pass++) begin
+        foreach (working[index]) begin
+          send_segment(port, working[index]);
+        end
+      end
+      send_segment(port, models[slice].node_segment(tail_node));
+      request = fresh_request(slice);
+      send(port, request);
+      wait_quiet();
+      expect_true(request.kind == KIND_FULL_MISS && int'(request.frame) == expected,
+                  $sformatf("miss behind a hit on T2's tail %0d takes node %0d of slice %0d", tail_node, expected,
+                            slice));
+    end
+    $display("cycle %0d: misses behind hits on T2's tail on slice %0d done", cycle, slice);
+  endtask
+
   // T1 emptied, fills held: misses until one walks past two pending entries
   task automatic directed_walk(int slice, int port, bit with_loops);
     pre_request request;
@@ -4049,6 +4093,12 @@ module pre_tb;
     wait_host_ready();
     fill_slice(3, 0);
     directed_late_slot_read(3, 0, 2, 32, 40, 28);
+
+    // misses behind hits on T2's tail on a fresh slice 0
+    core_reset_pulse(64.0);
+    wait_host_ready();
+    fill_slice(0, 0);
+    directed_queued_t2_tail(0, 0, 16);
   endtask
 
   // pending table full
