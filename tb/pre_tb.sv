@@ -2189,6 +2189,45 @@ module pre_tb;
     end
   endtask
 
+  // T1 cut down to the nodes of node bank 0, then a stream of evicting misses. Every victim is T1's tail and
+  // leaves a new tail in bank 0, whose word the next miss needs, and the slice must still take one evicting
+  // miss every 4 cycles.
+  task automatic one_bank_misses(int slice, int port, int count);
+    bit [18:0] segments [$];
+    int node;
+    real interval;
+
+    // move the other banks' nodes to T2
+    node = models[slice].tail[T1];
+    while (node != NONE) begin
+      if (node % 4 != 0) begin
+        segments.push_back(models[slice].node_segment(node));
+      end
+      node = models[slice].newer[node];
+    end
+    foreach (segments[index]) begin
+      send_segment(port, segments[index]);
+    end
+    wait_quiet();
+    expect_true(models[slice].count[T1] > RESIDENT_NODES / 8 && models[slice].target == 0,
+                $sformatf("T1 of slice %0d holds node bank 0 only, with p at 0", slice));
+
+    // measured stream
+    clear_edges();
+    record_edges = 1'b1;
+    start_generator(port, GEN_FRESH, 8'(1 << slice), count);
+    wait_answered();
+    record_edges = 1'b0;
+    interval = mean_interval(slice, 20);
+    $display("cycle %0d: slice %0d sustained %0d evicting misses from a T1 in node bank 0, %0.3f cycles apart",
+             cycle, slice, response_edges[slice].size(), interval);
+    if (interval > miss_limit) begin
+      fail($sformatf("slice %0d took evicting misses from a T1 in node bank 0 %0.3f cycles apart, over %0.3f cycles",
+                     slice, interval, miss_limit));
+    end
+    wait_quiet();
+  endtask
+
   // sustained workload and the performance figures
   task automatic test_workload();
     int latency;
@@ -2266,6 +2305,10 @@ module pre_tb;
     end
     wait_quiet();
     $display("cycle %0d: worst uncontended latency %0d cycles", cycle, worst);
+
+    // evicting misses whose new T1 tails all lie in one node bank
+    fill_slice(1, 0);
+    one_bank_misses(1, 0, 400);
 
     // Mixed traffic sends requests to segments whose fills are in flight, and the bench holds such a fill until
     // those pending hits are answered, so fills stay timed for the reach but the check ends here.
