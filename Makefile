@@ -230,9 +230,24 @@ ci-early: ci-flow
 
 ci-checks: ci-flow
 	$(MAKE) BUILD_ROOT=build/ci LEVEL=pre_slice PLACED=3_global.odb check-floorplan check-floorplan-cases
+	$(MAKE) BUILD_ROOT=build/ci proof proof-cases
 	scripts/check_reset_x.sh build/ci/checks/reset_x
 	! scripts/check_reset_x.sh build/ci/checks/reset_x_bad tests/cases/reset_x_unreset_skid.patch > build/ci/checks/reset_x_bad.log 2>&1
 	@echo "check_reset_x: tests/cases/reset_x_unreset_skid.patch fails as it must"
+
+# Entry-count proof of the sequencer, and its case without the room assumption, which must fail
+.PHONY: proof proof-cases
+proof:
+	@rm -rf $(BUILD_ROOT)/formal/seq_entry*
+	@mkdir -p $(BUILD_ROOT)/formal
+	sby -f tb/pre_seq_entry.sby --prefix $(BUILD_ROOT)/formal/seq_entry
+
+proof-cases:
+	@rm -rf $(BUILD_ROOT)/formal/no_room
+	@mkdir -p $(BUILD_ROOT)/formal
+	! sby -f tests/cases/pre_seq_entry.no_room.sby --prefix $(BUILD_ROOT)/formal/no_room > $(BUILD_ROOT)/formal/no_room.log 2>&1
+	grep -q "failed assertion" $(BUILD_ROOT)/formal/no_room.log
+	@echo "proof: tests/cases/pre_seq_entry.no_room.sby fails as it must"
 
 # Own checks of what sign-off does not measure
 .PHONY: check-chains check-chains-cases scan-sim scan-sim-cases power-sources combined-ir combined-ir-cases
