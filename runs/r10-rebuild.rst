@@ -4,8 +4,8 @@ r10: the RTL of run r9 from a clean checkout
 Run r10 is a ``make signoff RUN=r10`` on a fresh clone of commit 43b2007, with ``build/`` linked to an empty folder and 6 flow threads.
 It holds the RTL of run r9: the directory words whose SRAM turns with the set, the prefetch slot's read ahead of the bank queue head, 14 scan chains a slice and 120 at the top, the credited request distribution and the BIST control's blocked cycle before the drain.
 It started at 07:07 UTC, rebuilt the slice from synthesis to GDS and signed it off, but the top's tree stage then stopped on a placement error (below).
-The top was resumed from its scan-stitched database in a fresh clone of commit 8fe5312, which changes the top's clock trunk script and adds the bench cases of this landing, with the same build folder, and its sign-off and the own checks were then run target by target.
-So run r10 is not one clean ``make signoff``, and release 1.1 is not declared from it.
+The top was resumed with ``make LEVEL=pre_top final gds`` in a fresh clone of commit 8fe5312, which changes the top's clock trunk script and adds three bench cases, with the same build folder. It passed its tree stage and stopped again in global routing, on an error of the router.
+So run r10 is not one clean ``make signoff``, its top has no layout or sign-off, and release 1.1 is not declared from it.
 
 Slice
 -----
@@ -50,7 +50,7 @@ Detailed routing peaked at 21.5 GB.
 
 Stage times (seconds): place 652, tree 235, global route 2,028, detailed route 3,702, ECO 1,885.
 
-Before routing, a global route of the repaired database without its repair put the worst endpoints at the write data of node bank 2 (-88.0 ps, from a bank queue's read pointer through the 8:1 head select and the word update), then the bank queue entries and the tail words (about -5 ps).
+Before routing, a fresh global route of the repaired database, with no second repair, put the worst endpoints at the write data of node bank 2 (-88.0 ps, from a bank queue's read pointer through the 8:1 head select and the word update), then the bank queue entries and the tail words (about -5 ps).
 A trial on a branch of its own registers the head entry of a read-modify-write in its read cycle, so that the bank's write data starts at a register.
 It gave +6.19 ps after repair at global routing (this run: -0.09 ps) and passed the ten bench runs with unchanged figures, but its worst endpoints moved to the tail and entry words from the staging slots, so it is not in the RTL.
 
@@ -69,7 +69,29 @@ The slice's sign-off ran beside the top's flow with ``--record`` and gave SIGNOF
 
 Its bench gives 2.000 cycles a hit, 3.456 a miss and 4.001 in the power virus, as in run r9, so the IR check now sees the power virus at the rate that the testbench offers (4.001 cycles a ghost hit against 4.230 in run r8), and the slice's power at SS is 44.60 mW (44.32 mW in run r8).
 The mutant survivors are 15 (an exposed tail's read issued on no bank), and in control 92 (the same read issued on every bank), 100 (the bundle count compare of the read issue off by one) and 101 (one bit of a list's pending mask).
-@@SLICE_MUTANTS@@
+Each was traced to its instance in the command's mutated netlist and applied by hand to a copy of the RTL (the slice's netlist carries it in all eight slices):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Instance
+     - Finding
+   * - 15
+     - T1's exposed tail on node bank 0 not flagged as being read
+     - Only a slowdown: the word is dropped and read again a cycle later. Slice 0's workload misses go from 3.456 to 3.545 cycles apart, and the power virus stays at the pattern's 4.001. A new stream in ``test=workload`` of 400 evicting misses on slice 1, with T1 held to node bank 0, must keep one miss every 4 cycles. It runs at 3.412 cycles and at 4.011 with the mutant, which fails the run. The margin is thin: the mutant cannot go below 4 cycles a miss in that stream, so it fails only by the stalls that add to it.
+   * - 92
+     - B2's exposed tail read issued on every bank
+     - Equivalent, reasoned and checked in simulation: the decision drops B2's tail only when the valid ways exceed what a full miss's set allows, so ``expose[3]`` is never set (zero times in the ten runs against 1,424 B1 drops). The argument rests on the list counts equalling the valid directory ways, which the bench checks against its model but which is not proved.
+   * - 100
+     - entry 1's read on node bank 3 compared with ``0 < count`` instead of ``1 < count``
+     - Equivalent, proved: ``tb/pre_seq_entry.sby`` shows by k-induction that every entry waiting for its word lies below the bundle count, and a second task that the decision unit writes a bundle only with room. Without that room assumption the proof fails at step 6 (``make proof-cases``).
+   * - 101
+     - T2's pending flag left out of its tail-valid term
+     - A real fault: a miss can take T2's tail while a queued hit is still moving it to the head. ``test=directed`` now ends with misses sent right behind a hit on T2's tail on a fresh slice 0, and each must take the node in front of the old tail. The case alone fails in its first round with the mutant. In the whole run the directed target cases on slice 7 already fail first, which run r10's draw, on the older bench, did not show.
+
+The sign-off command's own mutant check was not run again with these cases.
 
 The slice's IR drop at power-virus power is 0.237% on VDD and 0.267% on VSS (run r8: 0.232% and 0.358%), both worst at clock buffers at the west edge of the node banks.
 
@@ -98,6 +120,7 @@ Its tree stage then stopped in the legality check after the tree was built:
 A new cluster of three registers at slice 6's west edge put its channel tap 0.7 um inside the slice (which starts at x = 284.3 um). The legaliser moved the tap to the end of the row beside the slice, and the tree's root buffer, which the flow fixes to the right of its tap, landed on the row's end cap and the slice.
 Commit 8fe5312 moves a channel tap whose cluster centre falls on a slice 6 um into the channel beside it, on the side nearer the centre.
 With it the tree stage passed (+4.5 ps of setup and +10.3 ps of hold after its repair).
+The resumed ``make`` also wrote the slice's four views, its clock latency and its GDS again, because those rules then went by file dates. The views came out the same, since the stamp of the top's floorplan, which hashes them, did not change. Commit f2fcf6c makes those rules go by content.
 
 Global routing found no overflow on 439,983 um of wire and missed setup by 101.5 ps before repair. The repair then stopped in the router:
 
@@ -111,12 +134,15 @@ Global routing found no overflow on 439,983 um of wire and missed setup by 101.5
 A second run of the stage with the same inputs stopped at the same net, so the failure repeats.
 The net is the repair's new segment of ``scan_out[9]`` (slice 0's chain 9), from a wire buffer in the channel west of slice 5 at (146.8, 38.1) um to a placement buffer at (275.6, 21.1) um in the channel east of it, which drives the port at (296.2, 0.0) um among the south edge's test pins under slice 6. The segment has to pass under or over slice 5.
 OpenROAD's issue tracker lists the same error on other designs, and a later version of the router restores the edge and goes on instead of stopping. The version on this machine stops.
-@@E1@@
+The same stage with ``groute_incremental`` set to 1, so that the repair's reroutes go through the router's incremental mode, stopped at the same net in the same way.
+As a diagnosis only, the stage without ``-resistance_aware`` went through the repair (buffering, setup repair and 333 hold buffers) with no router error. Without it the top missed setup by 679.2 ps and hold by 279.2 ps before the repair (run r6 found the clock trunk on M4 without it), so it is no setting for the flow. It places the error in the router's resistance-aware 3D maze search, for which OpenROAD's tracker also reports edges skipped.
+The likely cause on the design's side is the test pin window: all 240 scan pins sit in 0.52 to 0.62 of the south edge, under slice 6, so the chains of the west slices run under or over slice 5 to reach them, and the repair splits such long nets.
+Pins for each column's chains at the foot of its own channel would take those nets off the slices, but they change the pin map of the integration notes, and no trial of them was run.
 
 Bench and mutants
 -----------------
 
-Three bench cases came after commit 43b2007, so run r10's slice sign-off ran without them.
+Five bench cases came after commit 43b2007, so run r10's slice sign-off ran without them.
 
 .. list-table::
    :header-rows: 1
@@ -134,11 +160,18 @@ Three bench cases came after commit 43b2007, so run r10's slice sign-off ran wit
    * - ``test=bist``
      - a hit from each host port to slice 1 is accepted at the edge at which BIST leaves idle
      - the BIST drain trusting the empty flag of the cycle before (review row V5)
+   * - ``test=workload``, slice 1
+     - 400 evicting misses with T1 held to node bank 0, at one miss every 4 cycles at most
+     - a slower T1 tail read (slice mutant 15 of run r10's draw)
+   * - ``test=directed``, slice 0
+     - misses right behind a hit on T2's tail, after a hit loop on one node bank
+     - a miss taking T2's tail while a queued hit moves it (slice control mutant 101)
 
 Each case was seen to fail with its fault applied by hand to a copy of the RTL.
 The case for mutant 97 reaches its instance twice in the run, on timing that depends on the seed, so a later bench change can lose it.
-``.ci/run`` on a clean clone of commit e962ddc (with these cases) passed in 1,202 s, and its top mutant check caught 27 of 30 and 19 of 20 in control.
+``.ci/run`` on a clean clone of commit 9de7363 (with all five cases and the proof), with an empty HOME and beside two global-routing trials of the top, passed in 1,074 s. Its top mutant check caught 27 of 30 and 19 of 20 in control.
 The survivors are 1, 4 and 27, argued equivalent in run r9's record, and control mutant 90 (a bundle entry taking an arriving word again), whose equivalence is reasoned, not checked.
+The bench's runs now take 71 s in the command's build, against 55 s before these cases, and the command notes that over 40 s slows gatesim and the mutant checks.
 
 Not run
 -------
