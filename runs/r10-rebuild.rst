@@ -91,7 +91,8 @@ Each was traced to its instance in the command's mutated netlist and applied by 
      - T2's pending flag left out of its tail-valid term
      - A real fault: a miss can take T2's tail while a queued hit is still moving it to the head. ``test=directed`` now ends with misses sent right behind a hit on T2's tail on a fresh slice 0, and each must take the node in front of the old tail. The case alone fails in its first round with the mutant. In the whole run the directed target cases on slice 7 already fail first, which run r10's draw, on the older bench, did not show.
 
-The sign-off command's own mutant check was not run again with these cases.
+The sign-off command's slice mutant check on a clean clone of commit 9de7363 (with the new cases; ``signoff run signoff/pre_slice.toml --only mutants``, 675 s) then caught 30 of 30 (one proved equivalent by the command) and 17 of 20 in control.
+Its survivors are 92 and 100, and control mutant 90 (``head_writes`` stuck at 1 in the bank take's match with the queue head, so a staged update for the head's node waits until the head is written). Run r10's draw, on the older bench, caught 90 in ``test=bist``, so the new cases' change of timing lost that kill. It is a listed miss: no test now catches it.
 
 The slice's IR drop at power-virus power is 0.237% on VDD and 0.267% on VSS (run r8: 0.232% and 0.358%), both worst at clock buffers at the west edge of the node banks.
 
