@@ -136,7 +136,7 @@ A second run of the stage with the same inputs stopped at the same net, so the f
 The net is the repair's new segment of ``scan_out[9]`` (slice 0's chain 9), from a wire buffer in the channel west of slice 5 at (146.8, 38.1) um to a placement buffer at (275.6, 21.1) um in the channel east of it, which drives the port at (296.2, 0.0) um among the south edge's test pins under slice 6. The segment has to pass under or over slice 5.
 OpenROAD's issue tracker lists the same error on other designs, and a later version of the router restores the edge and goes on instead of stopping. The version on this machine stops.
 The same stage with ``groute_incremental`` set to 1, so that the repair's reroutes go through the router's incremental mode, stopped at the same net in the same way.
-As a diagnosis only, the stage without ``-resistance_aware`` went through the repair (buffering, setup repair and 333 hold buffers) with no router error. Without it the top missed setup by 679.2 ps and hold by 279.2 ps before the repair (run r6 found the clock trunk on M4 without it), so it is no setting for the flow. It places the error in the router's resistance-aware 3D maze search, for which OpenROAD's tracker also reports edges skipped.
+As a diagnosis only, the stage without ``-resistance_aware`` went through the repair (buffering, setup repair and 333 hold buffers) with no router error. Without it the top missed setup by 679.2 ps and hold by 279.2 ps before the repair (run r6 found the clock trunk on M4 without it), and -182.5 ps and -38.8 ps after the repair and the full reroute, so it is no setting for the flow. It places the error in the router's resistance-aware 3D maze search, for which OpenROAD's tracker also reports edges skipped.
 The likely cause on the design's side is the test pin window: all 240 scan pins sit in 0.52 to 0.62 of the south edge, under slice 6, so the chains of the west slices run under or over slice 5 to reach them, and the repair splits such long nets.
 Pins for each column's chains at the foot of its own channel would take those nets off the slices, but they change the pin map of the integration notes, and no trial of them was run.
 
