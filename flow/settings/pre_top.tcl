@@ -35,7 +35,23 @@ set pin_groups {
   right  0.40 0.60 {fill0_* fill1_* victim0_* victim1_*}
   bottom 0.40 0.48 {ring_* clk_ring rst_ring_n}
   bottom 0.49 0.51 {clk_core rst_core_n}
-  bottom 0.52 0.62 {test_mode scan_en scan_in* scan_out* bist_*}
+  bottom 0.52 0.62 {test_mode scan_en bist_*}
+}
+
+# scan pins of each slice column at the foot of a channel beside it, and the top's own chains with column 2
+foreach {column from to} {0 0.002 0.019  1 0.246 0.263  2 0.52 0.62  3 0.735 0.755} {
+  set names {}
+  foreach slice [list $column [expr {$column + 4}]] {
+    for {set chain [expr {14 * $slice}]} {$chain < 14 * $slice + 14} {incr chain} {
+      lappend names scan_in\[$chain\] scan_out\[$chain\]
+    }
+  }
+  if {$column == 2} {
+    for {set chain 112} {$chain < 120} {incr chain} {
+      lappend names scan_in\[$chain\] scan_out\[$chain\]
+    }
+  }
+  lappend pin_groups bottom $from $to $names
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
