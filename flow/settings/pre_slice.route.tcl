@@ -29,6 +29,9 @@ set groute_setup_margin_ps 35
 # Reroute only the nets that repair changed
 set groute_incremental 1
 
+# repair: full reroutes allowed where the router stops in its 3D maze during a repair step
+set repair_reroutes 0
+
 # routing: capacity left on each layer for global routing, router iterations, filler cells
 set route_adjustments {M2-M3 0.4 M4-M6 0.2}
 set route_iterations 64

@@ -39,6 +39,10 @@ set groute_setup_margin_ps 35
 # iterations after 55 minutes, where the whole first global route took 96 s.
 set groute_incremental 0
 
+# repair: full reroutes allowed where the router stops in its 3D maze during a repair step. Run r10's
+# top stopped there while repair_design buffered a scan net.
+set repair_reroutes 3
+
 # routing: capacity left on each layer for global routing, router iterations, filler cells
 set route_adjustments {M2-M3 0.4 M4-M7 0.2}
 set route_iterations 64
