@@ -4,7 +4,7 @@ LEVEL ?= pre_slice
 LEVELS := pre_slice pre_top
 BUILD_ROOT ?= build
 FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 6
+THREADS ?= 12
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -312,7 +312,7 @@ combined-ir-cases:
 
 # Full rebuild to GDS, sign-off of both levels, the own checks, the IR maps and the hand-off set; failures are the
 # next work. The slice's sign-off and checks run beside the top's flow, whose grid they need only for the feed
-# points.
+# points, and the top's own checks, flat timing and skew beside the top's sign-off.
 .PHONY: signoff signoff-slice signoff-top
 signoff:
 	$(MAKE) LEVEL=pre_slice final gds
@@ -323,7 +323,7 @@ signoff:
 	$(MAKE) signoff-slice > $(BUILD_ROOT)/signoff_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) signoff-top || status=1; \
 	wait $$slice || { status=1; echo "signoff: the slice's part failed, see $(BUILD_ROOT)/signoff_slice.log"; }; \
-	$(MAKE) -k flat-timing clock-skew combined-ir || status=1; \
+	$(MAKE) -k combined-ir || status=1; \
 	$(MAKE) ir-maps || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
@@ -337,8 +337,11 @@ signoff-slice:
 signoff-top:
 	$(MAKE) LEVEL=pre_top final gds
 	@status=0; \
-	$(SIGNOFF) run signoff/pre_top.toml --out $(SIGNOFF_OUT)/pre_top -j 8 --record || status=1; \
-	$(MAKE) LEVEL=pre_top check-chains scan-sim area-vt reset-x || status=1; \
+	$(SIGNOFF) run signoff/pre_top.toml --out $(SIGNOFF_OUT)/pre_top -j 10 --record > $(BUILD_ROOT)/signoff_top.log 2>&1 & top=$$!; \
+	$(MAKE) -o $(BUILD_ROOT)/pre_top/final.odb LEVEL=pre_top check-chains scan-sim area-vt reset-x || status=1; \
+	$(MAKE) -k -o $(BUILD_ROOT)/pre_top/final.odb -o $(BUILD_ROOT)/pre_slice/final.odb flat-timing clock-skew || status=1; \
+	wait $$top || status=1; \
+	cat $(BUILD_ROOT)/signoff_top.log; \
 	exit $$status
 
 # Flat timing of the engine, one corner a session, and clock skew at both levels and through the hierarchy
