@@ -3362,6 +3362,55 @@ module pre_tb;
     $display("cycle %0d: prev rewrites above T1's tail on slice %0d done", cycle, slice);
   endtask
 
+  // Runs of five hits from both host ports, so one hit every 2 cycles, on the T1 entries above the one next to
+  // T1's tail. Each hit rewrites a word whose earlier rewrite may still wait in its bank queue, and the misses
+  // after a run must evict in list order. Ten runs start in each node bank, more than a bank queue's eight
+  // entries, so that the rewrites meet the queue's head at most of its positions.
+  task automatic directed_paired_rewrites(int slice);
+    pre_request misses [$];
+    int expected [$];
+    int node;
+    int bank;
+    int guard;
+    for (int run = 0; run < 40; run++) begin
+      bank = run / 10;
+      expected.delete();
+      misses.delete();
+
+      // evict T1's tail until the entry in front of it lies in this node bank
+      guard = 0;
+      while (models[slice].newer[models[slice].tail[T1]] % 4 != bank && guard < 4) begin
+        send(0, fresh_request(slice));
+        wait_quiet();
+        guard++;
+      end
+      expected.push_back(models[slice].tail[T1]);
+      expected.push_back(models[slice].newer[expected[0]]);
+
+      // hit the run, oldest first, the ports taking turns
+      node = models[slice].newer[expected[1]];
+      for (int index = 0; index < 5 && node != NONE; index++) begin
+        send_segment(index % 2, models[slice].node_segment(node));
+        node = models[slice].newer[node];
+      end
+      expected.push_back(node);
+      wait_answered();
+
+      // every miss evicts from T1, as p is 0
+      foreach (expected[index]) begin
+        misses.push_back(fresh_request(slice));
+        send(0, misses[index]);
+      end
+      wait_quiet();
+      foreach (misses[index]) begin
+        expect_true(int'(misses[index].frame) == expected[index],
+                    $sformatf("miss %0d after run %0d of paired hits takes node %0d of slice %0d", index, run,
+                              expected[index], slice));
+      end
+    end
+    $display("cycle %0d: paired hit runs above T1's tail on slice %0d done", cycle, slice);
+  endtask
+
   // first eviction of a full slice takes the oldest T1 entry; its frame then becomes the T2 tail and is
   // evicted again once T1 is empty, so both tails are held for a long run of other list changes
   task automatic directed_oldest_victim(int slice);
@@ -4074,6 +4123,7 @@ module pre_tb;
     directed_adjacent(2);
     fill_slice(2, 0);
     directed_tail_rewrites(2, 0);
+    directed_paired_rewrites(2);
     directed_oldest_victim(2);
     $display("cycle %0d: oldest victim done", cycle);
     directed_stray(1);
