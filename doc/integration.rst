@@ -70,12 +70,15 @@ Pins
 ----
 
 Each signal pin is on the edge named below, 0.24 um long, with at least 0.096 um between pins.
-The settings give each group a range of its edge (fractions 0.40 to 0.60 on the west and east edges, 0.40 to 0.62 on the south edge), and the pin placer chooses positions inside it.
+The settings give each group a range of its edge, fractions 0.40 to 0.60 on the west and east edges and 0.40 to 0.62 on the south edge.
+The scan pins are the exception. Those of each slice column (slices n and n+4) stand on the south edge at the foot of a channel beside that column, at fractions 0.002 to 0.019, 0.246 to 0.263, 0.52 to 0.62 and 0.735 to 0.755 for columns 0 to 3, and the top's own chains stand with column 2's.
+This keeps each chain's wires off the other slices.
+The pin placer chooses positions inside each range.
 Positions can therefore move from one run to the next, and the abstract of the hand-off set is the reference for the run it comes from.
-The table gives run r4's floorplan, read from ``build/pre_top/2_floorplan.odb``.
+The table gives run r12's floorplan, read from ``build/pre_top/2_floorplan.odb``.
 Positions are y on the west and east edges and x on the south edge, in um, and P is 0 or 1.
 
-.. list-table:: Pins of run r4's floorplan
+.. list-table:: Pins of run r12's floorplan
    :header-rows: 1
    :widths: 10 34 8 10 10 28
 
@@ -150,7 +153,7 @@ Positions are y on the west and east edges and x on the south edge, in um, and P
      - in
      - 1, 1
      - M5
-     - 264.060, 264.156
+     - 264.060 to 264.156
    * - south
      - ``ring_out_valid``, ``ring_out_data[15:0]``
      - out
@@ -178,23 +181,71 @@ Positions are y on the west and east edges and x on the south edge, in um, and P
    * - south
      - ``test_mode``, ``scan_en``, ``bist_en``, ``bist_done``, ``bist_fail``
      - in, out
-     - 5
+     - 3, 2
      - M5
-     - 289.884 to 300.924
+     - 290.076 to 291.708
    * - south
-     - ``scan_in[119:0]``
+     - ``scan_in``, bits 0 to 13 and 56 to 69 (slices 0 and 4)
      - in
-     - 104
-     - M5 (69), M7 (bits 24 to 47 and 72 to 82)
-     - 289.788 to 345.468
+     - 28
+     - M7
+     - 3.536 to 10.576
    * - south
-     - ``scan_out[119:0]``
+     - ``scan_out``, bits 0 to 13 and 56 to 69 (slices 0 and 4)
      - out
-     - 104
+     - 28
+     - M7
+     - 3.664 to 7.120
+   * - south
+     - ``scan_in``, bits 14 to 27 and 70 to 83 (slices 1 and 5)
+     - in
+     - 28
      - M5
-     - 289.980 to 344.316
+     - 141.276 to 146.556
+   * - south
+     - ``scan_out``, bits 14 to 27 and 70 to 83 (slices 1 and 5)
+     - out
+     - 28
+     - M5
+     - 141.372 to 143.964
+   * - south
+     - ``scan_in``, bits 28 to 41 and 84 to 97 (slices 2 and 6)
+     - in
+     - 28
+     - M7
+     - 341.072 to 345.424
+   * - south
+     - ``scan_out``, bits 28 to 41 and 84 to 97 (slices 2 and 6)
+     - out
+     - 28
+     - M5 (21), M7 (7)
+     - 342.352 to 345.468
+   * - south
+     - ``scan_in``, bits 112 to 119 (the top)
+     - in
+     - 8
+     - M5
+     - 290.940 to 291.612
+   * - south
+     - ``scan_out``, bits 112 to 119 (the top)
+     - out
+     - 8
+     - M5
+     - 289.788 to 290.556
+   * - south
+     - ``scan_in``, bits 42 to 55 and 98 to 111 (slices 3 and 7)
+     - in
+     - 28
+     - M7
+     - 413.648 to 420.688
+   * - south
+     - ``scan_out``, bits 42 to 55 and 98 to 111 (slices 3 and 7)
+     - out
+     - 28
+     - M7
+     - 413.776 to 417.232
 
-The block has 541 signal pins: 162 on the west edge, 128 on the east edge and 251 on the south edge.
+The block has 573 signal pins: 162 on the west edge, 128 on the east edge and 283 on the south edge.
 Its supply pins are the top grid's M9 straps (see Power).
 
 Clocks
