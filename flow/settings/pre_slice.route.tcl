@@ -29,8 +29,8 @@ set groute_setup_margin_ps 35
 # Reroute only the nets that repair changed
 set groute_incremental 1
 
-# repair: full reroutes allowed where the router stops in its 3D maze during a repair step
-set repair_reroutes 0
+# repair: slew and capacitance repaired on the global-route parasitics
+set repair_design_estimate global_routing
 
 # routing: capacity left on each layer for global routing, router iterations, filler cells
 set route_adjustments {M2-M3 0.4 M4-M6 0.2}

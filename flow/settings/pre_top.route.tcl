@@ -39,9 +39,11 @@ set groute_setup_margin_ps 35
 # iterations after 55 minutes, where the whole first global route took 96 s.
 set groute_incremental 0
 
-# repair: full reroutes allowed where the router stops in its 3D maze during a repair step. Run r10's
-# top stopped there while repair_design buffered a scan net.
-set repair_reroutes 3
+# repair: slew and capacitance repaired on the placement estimate, then a full reroute. On global-route
+# parasitics OpenROAD 26Q2 reroutes each buffered net in its 3D maze, which stopped run r10's top (GRT-0183,
+# heap underflow) on a scan net that the repair had cut in two on either side of slice 5. Later versions
+# restore the edge and go on.
+set repair_design_estimate placement
 
 # routing: capacity left on each layer for global routing, router iterations, filler cells
 set route_adjustments {M2-M3 0.4 M4-M7 0.2}
