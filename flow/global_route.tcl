@@ -15,6 +15,21 @@ set_flow_dont_use
 set_dont_use *_ASAP7_75t_SL
 set_routing_layers -signal M2-$max_signal_layer -clock $clock_layers
 
+# Repair slew and capacitance before routing where the level's settings ask for the placement estimate, and
+# legalise the new buffers before the router sees them. The test pins that the level lists lose their case
+# values meanwhile, because repair passes over constant nets and sign-off checks their slew in every mode.
+if {$repair_design_estimate eq "placement"} {
+  foreach {port value} $repair_free_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
+  foreach {port value} $repair_free_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+  detailed_placement
+}
+
 # Route with reduced capacity on the crowded lower layers
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
@@ -25,27 +40,18 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on global-route parasitics, then reroute what moved, or everything where the incremental router
-# does not converge. The test pins that the level lists lose their case values while slew and capacitance are
-# repaired, because repair passes over constant nets and sign-off checks their slew in every mode.
+# does not converge
 if {$groute_incremental} {
   global_route -start_incremental
 }
-foreach {port value} $repair_free_ports {
-  unset_case_analysis [get_ports $port]
-}
-if {$repair_design_estimate eq "placement"} {
-  estimate_parasitics -placement
-}
-repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
-foreach {port value} $repair_free_ports {
-  set_case_analysis $value [get_ports $port]
-}
-
-# Route the buffered nets in full before the timing repair where slew and capacitance were repaired on the
-# placement estimate
-if {$repair_design_estimate eq "placement"} {
-  global_route -congestion_iterations 50 {*}$groute_args
-  estimate_parasitics -global_routing
+if {$repair_design_estimate eq "global_routing"} {
+  foreach {port value} $repair_free_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
+  foreach {port value} $repair_free_ports {
+    set_case_analysis $value [get_ports $port]
+  }
 }
 unset_dont_use *_ASAP7_75t_SL
 set_flow_dont_use

@@ -39,10 +39,10 @@ set groute_setup_margin_ps 35
 # iterations after 55 minutes, where the whole first global route took 96 s.
 set groute_incremental 0
 
-# repair: slew and capacitance repaired on the placement estimate, then a full reroute. On global-route
-# parasitics OpenROAD 26Q2 reroutes each buffered net in its 3D maze, which stopped run r10's top (GRT-0183,
-# heap underflow) on a scan net that the repair had cut in two on either side of slice 5. Later versions
-# restore the edge and go on.
+# repair: slew and capacitance repaired on the placement estimate and the buffers legalised before global
+# routing. On global-route parasitics OpenROAD 26Q2 reroutes each net that the repair buffers, before the
+# buffers are legalised, and stopped there in run r10's top (GRT-0183, heap underflow) on a scan net cut in
+# two on either side of slice 5. Later versions restore the edge and go on.
 set repair_design_estimate placement
 
 # routing: capacity left on each layer for global routing, router iterations, filler cells
