@@ -35,9 +35,10 @@ set repair_free_ports {test_mode 0}
 # 34.5 ps in the slice and 35.2 ps in the top (plan, Timing margin at global routing).
 set groute_setup_margin_ps 35
 
-# Route the top again in full after repair. In run r3 the incremental router was still in its maze
-# iterations after 55 minutes, where the whole first global route took 96 s.
-set groute_incremental 0
+# Reroute only the nets that the timing repair changed. A full reroute after it moved the worst slack from
+# +38.1 ps to -180.6 ps in a trial of run r12's top, where the incremental router kept +38.1 ps. Run r3's
+# incremental router had not converged after 55 minutes, with the slew repair on global-route parasitics.
+set groute_incremental 1
 
 # repair: slew and capacitance repaired on the placement estimate and the buffers legalised before global
 # routing. On global-route parasitics OpenROAD 26Q2 reroutes each net that the repair buffers, before the
