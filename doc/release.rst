@@ -4,10 +4,10 @@ Piautos-PRE release 1.0
 Release 1.0 is the engine as one ``make signoff`` builds it from a clean checkout of commit a726056 (run r7, ``runs/r7-release.rst``).
 That run rebuilt both levels from synthesis to GDS, signed off each level, ran the project's own checks, drew the IR maps and built the hand-off set.
 The design is **not signed off**: the slice gives SIGNOFF PASS, and the top gives SIGNOFF OPEN, because a slice sustains 2.011 cycles a hit and 5.629 cycles a miss against goals of 2.0 and 4.0.
-Use this release to plan the chip's floorplan, grid, clocks and timing around the engine. A later release that meets the goals is planned within the same outlines, pins, budgets and bumps.
+Use this release to plan the chip's floorplan, grid, clocks and timing around the engine. A later release that meets the goals is planned within the same outlines, budgets and bumps, and with the same pins apart from the scan pins (see Since release 1.0).
 
 Release 1.1 is planned from one ``make signoff`` of the RTL after run r9, and has not been declared.
-Run r10 started that ``make signoff`` on a clean clone of commit 43b2007. Its slice gives SIGNOFF PASS, but its top stopped in the tree stage and, after a fix of the clock trunk script, in the global router (``runs/r10-rebuild.rst``), so neither a whole clean run nor a top of this RTL exists yet.
+Runs r10 and r12 rebuilt and signed off the slice of that RTL (SIGNOFF PASS, byte-identical databases), but in both the top stopped in OpenROAD's global router or was stopped before it (``runs/r10-rebuild.rst``, ``runs/r12-top-repair.rst``). The flow's repair of the top was changed, and the top was then built from run r12's placement, but no single clean run of one commit holds both levels yet.
 The section Since release 1.0 lists what it changes.
 
 Contents
@@ -125,7 +125,9 @@ These changes are in the repository after release 1.0 and will be in release 1.1
 * The credited request distribution at the top, which keeps the lookup latency at 8 cycles.
 * A cycle of blocked requests before a BIST drain trusts the request path's empty flag (review row V5).
 * Global routing repairs to 35 ps of setup margin on a wire estimate fitted to run r8's extraction.
-
 * A channel tap of the top's clock trunk whose cluster centre falls on a slice moves into the channel beside it.
+* The scan pins of each slice column stand at the foot of a channel beside it, so the pin map differs from release 1.0's (integration notes, Pins).
+* The top repairs slew and capacitance on the placement estimate and legalises the new buffers before global routing, and reroutes only what the timing repair changed, because OpenROAD's global router stopped in the repair on global-route parasitics (``GRT-0183``).
+* The flow runs 12 threads, and the top's own checks run beside its sign-off.
 
-Run r8 signed off its slice and, with the miss goal open, its top. Run r10 signed off the slice of the newer RTL (setup +18.4 ps at SS, hold +8.0 ps at FF, IR drop 0.237% and 0.267%), and no top of that RTL has been routed.
+Run r8 signed off its slice and, with the miss goal open, its top. Run r10 signed off the slice of the newer RTL (setup +18.4 ps at SS, hold +8.0 ps at FF, IR drop 0.237% and 0.267%), and the top of that RTL, built from run r12's placement with the new repair, met setup by 40.3 ps once routed, before its ECO.

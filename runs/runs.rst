@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the full design.
 Timing is setup at SS and hold at FF in the functional mode, with the specification's uncertainty and 5% derates: at placement with ideal clocks in r1, with the built trees and extracted parasitics from r2 on.
 Overflow is global routing's, and DRC is the detailed router's marker count.
-``runs/signoff.csv`` holds the main figures of each level's last full sign-off run, written by ``signoff run --record`` (run r10 for the slice, run r8 for the top).
+``runs/signoff.csv`` holds the main figures of each level's last full sign-off run, written by ``signoff run --record`` (runs r10 and r12, whose figures are equal, for the slice, run r8 for the top).
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +219,23 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - not run
      - not reached
      - :doc:`r10-rebuild`
+   * - r12
+     - pre_slice
+     - sign-off of commit 749dca3 from a clean clone at 12 threads, byte-identical to r10 (SIGNOFF PASS)
+     - +18.4
+     - 0.0
+     - 8.0
+     - 0
+     - 0
+     - 8,037.7
+     - :doc:`r12-top-repair`
+   * - r12
+     - pre_top
+     - detailed route of commit 64a0154 on run r12's placement and run r10's slice views, before the ECO
+     - +40.3
+     - 0.0
+     - -0.1
+     - 0
+     - 0
+     - 2,902.6 (all own cells, at global routing)
+     - :doc:`r12-top-repair`
