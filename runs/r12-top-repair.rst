@@ -103,6 +103,7 @@ The slice's mutant check on that bench (``signoff run signoff/pre_slice.toml --o
 ``.ci/run`` on a clean clone of commit cc28e13, with an empty HOME, passed in 1,356 s.
 Its top mutant check caught 27 of 30 and 18 of 20 in control. The survivors are 1, 4 and 27 (argued equivalent in run r9's record), control 90 (a bundle entry taking an arriving word again, reasoned equivalent, not checked) and control 97, the prefetch slot taking the read of bundle entry 2 on node bank 2 of slice 3 as its own.
 Run r10's record noted that the case for 97 reached that instance only on timing that depends on what runs before it, and the new directed case shifted that timing, so 97 is a listed miss again.
+The instance hangs slice 3 only when four conditions meet in one cycle: three bundle entries, entry 2 waiting two cycles for node bank 2, a hit held the cycle before for lack of response room, and room again in the decision cycle. A trial that reseeded the bench's random generator at the start of the case, with a seed that reached the instance when the case ran alone, did not reach it in the whole directed run. The top's mutant check of that trial left the same survivors, so it was not merged. No stimulus yet reaches the instance by construction.
 
 Top
 ---
