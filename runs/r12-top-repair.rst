@@ -123,7 +123,16 @@ Routed and extracted, the top met setup by 40.3 ps at SS, where the estimate at 
 The ECO added 54 cells and moved or resized 48 for the slew pins and the hold endpoint, and rerouted 203 nets.
 Its first routing attempt stopped on a pin without an access point (``u_ring_core.slice_target_q[1]_reg/SE``), and the flow dropped the wires of that scan-enable leaf net and routed again. The second attempt left 63 markers, and the flow dropped the wires of the 39 nets that they name for a third attempt.
 The third attempt left the same 63 markers: 29 between the top's clock trunk nets and the supply nets, 13 of V5 cut spacing on four buffered nets, 6 between three nets and slice 6's obstruction, and 15 shorts, spacing and cut markers on scan and buffered nets. Detailed routing before the ECO had left none.
-The flow allows four attempts, and at this landing the fourth was running. With the same markers the stage fails, so the top has no final database. The markers' cause was not traced.
+The fourth and last attempt left them too, so the stage failed and the top has no final database. The markers' cause was not traced.
+
+.. code-block:: text
+
+   eco: after: setup WNS -36.3 ps TNS -36.3 ps at SS, 1 endpoints failing
+   eco: after: hold WNS 5.6 ps TNS 0.0 ps at FF, 35.6 ps at SS, 0 endpoints failing
+   eco: after: slew misses on 11 pins at SS, 5 at TT, 5 at FF
+   Error: eco.tcl, 425 eco: 63 router markers (see build/pre_top/reports/eco_drc.rpt) and 0 nets without wires ()
+
+After the four attempts one endpoint missed setup by 36.3 ps and 11 pins still missed their slew limit at SS, so the reroutes of the dropped nets also cost timing.
 
 Not run
 -------
