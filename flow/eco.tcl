@@ -188,11 +188,44 @@ foreach {port value} $repair_free_ports {
   set_case_analysis $value [get_ports $port]
 }
 
+# Drive each net that still misses its slew limit harder: a buffer driver takes the level's drive buffer, and a
+# block's pin or any other cell gets that buffer beside it, in front of all its loads. Repair judges a net by its
+# Steiner estimate, which runs straight across the slices where the top's routed net goes round them; in a trial
+# on run r12's routed top, nets that repair had passed still missed the limit at a port's BUFx3, at a slice's
+# scan output and at a BUFx6f.
+set drive_nets [expr {$eco_drive_buffer eq "" ? {} : [slew_nets]}]
+foreach net $drive_nets {
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  if {[llength $driver] != 1 || ![llength $loads]} {
+    puts "eco: [get_full_name $net] has no single driver pin and loads to drive, left to the split"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $driver]
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$master ne $eco_drive_buffer} {
+      replace_cell [$inst getName] $eco_drive_buffer
+      puts "eco: [get_full_name $net] driver [$inst getName] resized from $master to $eco_drive_buffer"
+    }
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $eco_drive_buffer -load_pins $loads -location [list [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}]] -buffer_name eco_drive -net_name eco_drive_net
+  puts "eco: [get_full_name $net] driven by a new $eco_drive_buffer beside [$inst getName] ($master)"
+}
+
 # Split the loads of each net that still misses its slew limit into groups along the net's longer side, each
-# behind a buffer of its own. Repair judges a net by its Steiner estimate, which puts the long scan enable nets
+# behind a buffer of its own, where it has more loads than one group holds. Repair judges a net by its Steiner estimate, which puts the long scan enable nets
 # (70 loads over 57 um) under the limit that their extracted wires miss by half. Buffers and nets take different
 # names, because both get the same counter and Verilog gives nets and instances one namespace.
 foreach net [slew_nets] {
+  if {[llength [get_pins -of_objects $net -filter "direction==input"]] <= $eco_split_loads} {
+    puts "eco: [get_full_name $net] still misses its slew limit, with no more loads than one group"
+    continue
+  }
   set loads {}
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -324,6 +357,25 @@ global_route -end_incremental -congestion_report_file $out/reports/eco_congestio
 filler_placement $filler_cells
 global_connect
 check_supplies $block
+
+# Where the level's settings ask for it, drop the wires of every signal net and route the whole level again
+# from its global routes, as the routing stage does. In a trial on run r12's routed top, the router kept the
+# wires around the edits and stopped on 63 markers that no later attempt cleared (clock trunk nets against the
+# rails, cut spacing beside the straps, pins at slice 6's edge), where the routing stage had met none.
+if {$eco_full_reroute} {
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  puts "eco: wires of all $dropped routed signal nets dropped for a full detailed route"
+}
 
 # Route, and where the router stops on a pin without an access point (DRT-1231), drop that pin's net's wires
 # too and route again. The stop comes on nets that the edits did not touch, next to new cells.

@@ -12,5 +12,11 @@ set eco_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BU
 set eco_split_loads 12
 set eco_split_buffer BUFx4_ASAP7_75t_R
 
+# the buffer that drives a net whose slew still misses after repair, as the driver's new size or beside it
+set eco_drive_buffer BUFx16f_ASAP7_75t_R
+
+# detailed routing of the whole top after the edits, from the global routes, as in the routing stage
+set eco_full_reroute 1
+
 # detailed routing attempts, each after dropping the wires of a net whose pin the router could not reach
 set eco_route_attempts 4
