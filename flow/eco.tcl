@@ -7,6 +7,28 @@ source flow/checks.tcl
 
 set routed_spef $out/objects/6_2_route.spef
 
+# Round of the ECO: the first repairs the routed database; a second, where the level's settings ask for one,
+# repairs what the first left on its own extracted wires, in a session of its own
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round > $eco_rounds} {
+  puts "eco: the level's settings ask for $eco_rounds round(s), round $round is left out"
+  exit
+}
+if {$round == 1} {
+  set eco_in 6_2_route
+  set eco_in_spef $routed_spef
+  set eco_in_drc $out/reports/route_drc.rpt
+  set tag eco
+} elseif {![file exists $out/objects/6_3_eco.spef]} {
+  puts "eco: the first round found nothing to repair, round $round is left out"
+  exit
+} else {
+  set eco_in 6_3_eco
+  set eco_in_spef $out/objects/6_3_eco.spef
+  set eco_in_drc $out/reports/eco_drc.rpt
+  set tag eco$round
+}
+
 # Extract the routed wires in a session of their own. Extraction drops the router's patches from the database
 # in memory, so the repair session must not extract before it writes.
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
@@ -66,6 +88,132 @@ proc slew_nets {} {
   return [dict values $nets]
 }
 
+# Split the loads of a net into groups along the net's longer side, each behind a buffer of its own. Buffers
+# and nets take different names, because both get the same counter and Verilog gives nets and instances one
+# namespace.
+proc split_net {net} {
+  global dbu eco_split_loads eco_split_buffer
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list $pin $x $y]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + $eco_split_loads - 1) / $eco_split_loads}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / [llength $group] / $dbu}]
+    set y [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]) / [llength $group] / $dbu}]
+    insert_buffer -buffer_cell $eco_split_buffer -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list $x $y] -buffer_name eco_split -net_name eco_split_net
+  }
+  puts "eco: [get_full_name $net] split into $groups groups of its [llength $loads] loads"
+}
+
+# Nets with a pin over its slew or capacitance limit at any corner, each as the net, whether its driver pin misses
+# (a driver too weak for its load) or only its loads do (a wire too long for one stage), and the worst ratio of
+# value to limit
+proc electrical_misses {} {
+  set misses [dict create]
+  foreach corner {slow typical fast} {
+    foreach check {-max_slew -max_capacitance} {
+      utl::redirectStringBegin
+      report_check_types $check -scenes $corner -violators -max_count 100000
+      set text [utl::redirectStringEnd]
+      foreach line [split $text \n] {
+        if {![string match "*VIOLATED*" $line]} {
+          continue
+        }
+        if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\(VIOLATED\)$} $line -> name limit value]} {
+          error "eco: unread line of the $check report: $line"
+        }
+        set pin [get_pins -quiet $name]
+        set at_driver 0
+        if {$pin eq ""} {
+          set pin [get_ports $name]
+        } elseif {[get_property $pin direction] eq "output"} {
+          set at_driver 1
+        }
+        if {$check eq "-max_capacitance"} {
+          set at_driver 1
+        }
+        set net [get_nets -of_objects $pin]
+        set key [get_full_name $net]
+        set ratio [expr {$value / $limit}]
+        if {[dict exists $misses $key]} {
+          lassign [dict get $misses $key] net was_driver was_ratio
+          set at_driver [expr {$at_driver || $was_driver}]
+          set ratio [expr {max($ratio, $was_ratio)}]
+        }
+        dict set misses $key [list $net $at_driver $ratio]
+      }
+    }
+  }
+  return [dict values $misses]
+}
+
+# Whether a point lies off every box of a list
+proc off_blocks {x y blocks} {
+  foreach box $blocks {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The point nearest halfway along either L-shaped path from one point to another that lies off the boxes, in
+# hundredths of the path, or an empty list where none does
+proc halfway_point {x0 y0 x1 y1 blocks} {
+  set best {}
+  set best_miss {}
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner cx cy
+    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+    set total [expr {$first + abs($x1 - $cx) + abs($y1 - $cy)}]
+    for {set step 1} {$step < 100} {incr step} {
+      set d [expr {$total * $step / 100.0}]
+      if {$d <= $first} {
+        set f [expr {$d / $first}]
+        set x [expr {$x0 + ($cx - $x0) * $f}]
+        set y [expr {$y0 + ($cy - $y0) * $f}]
+      } else {
+        set f [expr {($d - $first) / ($total - $first)}]
+        set x [expr {$cx + ($x1 - $cx) * $f}]
+        set y [expr {$cy + ($y1 - $cy) * $f}]
+      }
+      set miss [expr {abs($d - $total / 2.0)}]
+      if {[off_blocks $x $y $blocks] && ($best_miss eq "" || $miss < $best_miss)} {
+        set best_miss $miss
+        set best [list $x $y]
+      }
+    }
+  }
+  return $best
+}
+
+# Drop the wires of every signal net, and return how many had wires
+proc drop_all_wires {block} {
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  return $dropped
+}
+
 # Slack and electrical misses of one stage, printed and returned as report lines
 proc timing_summary {stage} {
   global eco_clock_slew_ps
@@ -120,7 +268,7 @@ set start [clock seconds]
 # held low as in sign-off. Left free, as in the earlier stages, it gives the buffered scan enable nets
 # core-speed setup paths that no mode has, and repair spends its moves on them.
 read_timing_views {slow fast typical}
-read_db $out/6_2_route.odb
+read_db $out/$eco_in.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set ::clock_tree_built 1
@@ -128,7 +276,7 @@ read_sdc_strict flow/constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 foreach corner {slow fast typical} {
-  read_spef -corner $corner $routed_spef
+  read_spef -corner $corner $eco_in_spef
 }
 set_routing_layers -signal M2-$max_signal_layer -clock $clock_layers
 foreach {layers adjustment} $route_adjustments {
@@ -136,17 +284,20 @@ foreach {layers adjustment} $route_adjustments {
 }
 
 # Record the starting point
-set markers_before [router_markers $out/reports/route_drc.rpt]
+set markers_before [router_markers $eco_in_drc]
 set report_lines [timing_summary before]
 lappend report_lines "before: $markers_before router markers"
 set clock_over [clock_slews_over $eco_clock_slew_ps]
 set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
-  + [slew_misses slow] + [slew_misses typical] + [slew_misses fast] + [llength $clock_over]}]
+  + [slew_misses slow] + [slew_misses typical] + [slew_misses fast] + [llength $clock_over]
+  + [llength [electrical_misses]]}]
 set setup_before [sta::worst_slack -scene slow -max]
 set hold_before [sta::worst_slack -scene fast -min]
 if {!$failing && $setup_before >= $eco_setup_margin_ps && $hold_before >= $eco_hold_margin_ps} {
-  write_db $out/6_3_eco.odb
-  set file [open $out/reports/eco_timing.txt w]
+  if {$round == 1} {
+    write_db $out/6_3_eco.odb
+  }
+  set file [open $out/reports/${tag}_timing.txt w]
   puts $file [join [concat $report_lines [list "no repair: every endpoint and pin meets its limit"]] \n]
   close $file
   puts "eco: nothing to repair, the routed database is written unchanged"
@@ -177,75 +328,130 @@ global_route -start_incremental
 # with RSZ-0074. Nets that repair leaves alone keep their extracted parasitics.
 est::set_parasitics_src placement
 
-# Repair slew, capacitance and fanout without SLVT cells, with the listed test pins free as in global routing
-set_flow_dont_use
-set_dont_use *_ASAP7_75t_SL
-foreach {port value} $repair_free_ports {
-  unset_case_analysis [get_ports $port]
-}
-repair_design -slew_margin $eco_slew_margin_percent -cap_margin $eco_cap_margin_percent
-foreach {port value} $repair_free_ports {
-  set_case_analysis $value [get_ports $port]
-}
+set split_nets {}
+if {$round == 1} {
 
-# Drive each net that still misses its slew limit harder: a buffer driver takes the level's drive buffer, and a
-# block's pin or any other cell gets that buffer beside it, in front of all its loads. Repair judges a net by its
-# Steiner estimate, which runs straight across the slices where the top's routed net goes round them; in a trial
-# on run r12's routed top, nets that repair had passed still missed the limit at a port's BUFx3, at a slice's
-# scan output and at a BUFx6f.
-set drive_nets [expr {$eco_drive_buffer eq "" ? {} : [slew_nets]}]
-foreach net $drive_nets {
-  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-  if {[llength $driver] != 1 || ![llength $loads]} {
-    puts "eco: [get_full_name $net] has no single driver pin and loads to drive, left to the split"
-    continue
+  # Repair slew, capacitance and fanout without SLVT cells, with the listed test pins free as in global routing
+  set_flow_dont_use
+  set_dont_use *_ASAP7_75t_SL
+  foreach {port value} $repair_free_ports {
+    unset_case_analysis [get_ports $port]
   }
-  set iterm [sta::sta_to_db_pin $driver]
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {[string match BUF* $master] && [$inst getPlacementStatus] eq "PLACED"} {
-    if {$master ne $eco_drive_buffer} {
-      replace_cell [$inst getName] $eco_drive_buffer
-      puts "eco: [get_full_name $net] driver [$inst getName] resized from $master to $eco_drive_buffer"
+  repair_design -slew_margin $eco_slew_margin_percent -cap_margin $eco_cap_margin_percent
+  foreach {port value} $repair_free_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+
+  # Drive each net that still misses its slew limit harder: a buffer driver takes the level's drive buffer, and a
+  # block's pin or any other cell gets that buffer beside it, in front of all its loads. Repair judges a net by its
+  # Steiner estimate, which runs straight across the slices where the top's routed net goes round them; in a trial
+  # on run r12's routed top, nets that repair had passed still missed the limit at a port's BUFx3, at a slice's
+  # scan output and at a BUFx6f.
+  set drive_nets [expr {$eco_drive_buffer eq "" ? {} : [slew_nets]}]
+  foreach net $drive_nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $driver] != 1 || ![llength $loads]} {
+      puts "eco: [get_full_name $net] has no single driver pin and loads to drive, left to the split"
+      continue
     }
-    continue
+    set iterm [sta::sta_to_db_pin $driver]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && [$inst getPlacementStatus] eq "PLACED"} {
+      if {$master ne $eco_drive_buffer} {
+        replace_cell [$inst getName] $eco_drive_buffer
+        puts "eco: [get_full_name $net] driver [$inst getName] resized from $master to $eco_drive_buffer"
+      }
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $eco_drive_buffer -load_pins $loads -location [list [expr {double($x) / $dbu}] \
+      [expr {double($y) / $dbu}]] -buffer_name eco_drive -net_name eco_drive_net
+    puts "eco: [get_full_name $net] driven by a new $eco_drive_buffer beside [$inst getName] ($master)"
   }
-  lassign [$iterm getAvgXY] found x y
-  insert_buffer -buffer_cell $eco_drive_buffer -load_pins $loads -location [list [expr {double($x) / $dbu}] \
-    [expr {double($y) / $dbu}]] -buffer_name eco_drive -net_name eco_drive_net
-  puts "eco: [get_full_name $net] driven by a new $eco_drive_buffer beside [$inst getName] ($master)"
-}
 
-# Split the loads of each net that still misses its slew limit into groups along the net's longer side, each
-# behind a buffer of its own, where it has more loads than one group holds. Repair judges a net by its Steiner estimate, which puts the long scan enable nets
-# (70 loads over 57 um) under the limit that their extracted wires miss by half. Buffers and nets take different
-# names, because both get the same counter and Verilog gives nets and instances one namespace.
-foreach net [slew_nets] {
-  if {[llength [get_pins -of_objects $net -filter "direction==input"]] <= $eco_split_loads} {
-    puts "eco: [get_full_name $net] still misses its slew limit, with no more loads than one group"
-    continue
+  # Split each net that still misses its slew limit, where it has more loads than one group holds. Repair judges
+  # a net by its Steiner estimate, which puts the long scan enable nets (70 loads over 57 um) under the limit
+  # that their extracted wires miss by half.
+  foreach net [slew_nets] {
+    if {[llength [get_pins -of_objects $net -filter "direction==input"]] <= $eco_split_loads} {
+      puts "eco: [get_full_name $net] still misses its slew limit, with no more loads than one group"
+      continue
+    }
+    split_net $net
   }
-  set loads {}
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend loads [list $pin $x $y]
+
+} else {
+
+  # A later round drives the nets that still miss a slew or capacitance limit on the extracted wires. A buffer
+  # driver takes the drive buffer's size. A driver pin that misses itself (a block's pin or another cell) gets the
+  # drive buffer beside it. Where the loads miss by more than a fifth, the wire is too long for one stage: each
+  # load of a small net gets a buffer halfway along a path to it that stays off the slices, and a larger net is
+  # split into groups as in the first round.
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [expr {double([$box xMin]) / $dbu - $eco_block_clearance_um}] \
+        [expr {double([$box yMin]) / $dbu - $eco_block_clearance_um}] \
+        [expr {double([$box xMax]) / $dbu + $eco_block_clearance_um}] \
+        [expr {double([$box yMax]) / $dbu + $eco_block_clearance_um}]]
+    }
   }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set loads [lsort -integer -index $axis $loads]
-  set groups [expr {([llength $loads] + $eco_split_loads - 1) / $eco_split_loads}]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set x [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / [llength $group] / $dbu}]
-    set y [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]) / [llength $group] / $dbu}]
-    insert_buffer -buffer_cell $eco_split_buffer -load_pins [lmap load $group {lindex $load 0}] \
-      -location [list $x $y] -buffer_name eco_split -net_name eco_split_net
+  set_flow_dont_use
+  set_dont_use *_ASAP7_75t_SL
+  foreach item [electrical_misses] {
+    lassign $item net at_driver ratio
+    set name [get_full_name $net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $driver] != 1 || ![llength $loads]} {
+      puts "eco: $name has no single driver pin and loads to drive, left as it is"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $driver]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    lassign [$iterm getAvgXY] found dx dy
+    set dx [expr {double($dx) / $dbu}]
+    set dy [expr {double($dy) / $dbu}]
+    set upsized 0
+    if {[string match BUF* $master] && [$inst getPlacementStatus] eq "PLACED" && $master ne $eco_drive_buffer} {
+      replace_cell [$inst getName] $eco_drive_buffer
+      puts [format "eco: %s driver %s resized from %s to %s (%.2f of its limit)" $name [$inst getName] $master \
+        $eco_drive_buffer $ratio]
+      set upsized 1
+    } elseif {$at_driver} {
+      insert_buffer -buffer_cell $eco_drive_buffer -load_pins $loads -location [list $dx $dy] \
+        -buffer_name eco_drive -net_name eco_drive_net
+      puts [format "eco: %s driven by a new %s beside %s (%s, %.2f of its limit)" $name $eco_drive_buffer \
+        [$inst getName] $master $ratio]
+      continue
+    }
+    if {$at_driver || ($upsized && $ratio <= 1.2)} {
+      continue
+    }
+    if {[llength $loads] > $eco_split_loads} {
+      lappend split_nets $net
+      continue
+    }
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found lx ly
+      set point [halfway_point $dx $dy [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}] $blocks]
+      if {![llength $point]} {
+        puts "eco: $name has no point off the slices on the way to [get_full_name $load]"
+        continue
+      }
+      insert_buffer -buffer_cell $eco_drive_buffer -load_pins [list $load] -location $point \
+        -buffer_name eco_mid -net_name eco_mid_net
+      puts [format "eco: %s load %s gets a %s at %.1f %.1f (%.2f of its limit)" $name [get_full_name $load] \
+        $eco_drive_buffer {*}$point $ratio]
+    }
   }
-  puts "eco: [get_full_name $net] split into $groups groups of its [llength $loads] loads"
+  foreach net $split_nets {
+    split_net $net
+  }
 }
 
 # Repair setup, with SLVT cells allowed
@@ -351,7 +557,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/reports/${tag}_congestion.rpt
 
 # Fill the rows ahead of routing, as the routing stage does, then route
 filler_placement $filler_cells
@@ -362,28 +568,20 @@ check_supplies $block
 # from its global routes, as the routing stage does. In a trial on run r12's routed top, the router kept the
 # wires around the edits and stopped on 63 markers that no later attempt cleared (clock trunk nets against the
 # rails, cut spacing beside the straps, pins at slice 6's edge), where the routing stage had met none.
-if {$eco_full_reroute} {
-  set dropped 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr dropped
-    }
-  }
-  puts "eco: wires of all $dropped routed signal nets dropped for a full detailed route"
+# A later round routes around its edits first, and the whole level only where that leaves markers or stops.
+set full_route 0
+if {$eco_full_reroute && $round == 1} {
+  puts "eco: wires of all [drop_all_wires $block] routed signal nets dropped for a full detailed route"
+  set full_route 1
 }
 
 # Route, and where the router stops on a pin without an access point (DRT-1231), drop that pin's net's wires
 # too and route again. The stop comes on nets that the edits did not touch, next to new cells.
 for {set attempt 1} {1} {incr attempt} {
-  set route_log $out/logs/6_3_eco_route$attempt.log
+  set route_log $out/logs/6_3_${tag}_route$attempt.log
   utl::redirectFileBegin $route_log
   set failed [catch {
-    detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $route_iterations -or_seed 1 -verbose 1
+    detailed_route -output_drc $out/reports/${tag}_drc.rpt -droute_end_iter $route_iterations -or_seed 1 -verbose 1
   } message]
   utl::redirectFileEnd
   set file [open $route_log]
@@ -395,11 +593,16 @@ for {set attempt 1} {1} {incr attempt} {
   # top's second attempt kept 56 markers from its fourth iteration to its last, against the wires of nets
   # that the router does not rip up.
   if {!$failed} {
-    set markers [router_markers $out/reports/eco_drc.rpt]
+    set markers [router_markers $out/reports/${tag}_drc.rpt]
     if {!$markers || $attempt >= $eco_route_attempts} {
       break
     }
-    set file [open $out/reports/eco_drc.rpt]
+    if {$eco_full_reroute && !$full_route} {
+      puts "eco: attempt $attempt left $markers markers, wires of all [drop_all_wires $block] routed signal nets dropped"
+      set full_route 1
+      continue
+    }
+    set file [open $out/reports/${tag}_drc.rpt]
     set names [lsort -unique [regexp -all -inline {net:[^\s,]+} [read $file]]]
     close $file
     set dropped 0
@@ -424,6 +627,11 @@ for {set attempt 1} {1} {incr attempt} {
   if {![llength $pins] || $attempt >= $eco_route_attempts} {
     error "eco: detailed routing failed in attempt $attempt ($message)"
   }
+  if {$eco_full_reroute && !$full_route} {
+    puts "eco: attempt $attempt stopped on a pin without access, wires of all [drop_all_wires $block] routed signal nets dropped"
+    set full_route 1
+    continue
+  }
   foreach pin $pins {
     set inst [$block findInst [file dirname $pin]]
     if {$inst eq "NULL"} {
@@ -440,8 +648,8 @@ for {set attempt 1} {1} {incr attempt} {
 
 # Write, then count markers, antenna findings and nets left without wires
 write_db $out/6_3_eco.odb
-check_antennas -report_file $out/reports/eco_antennas.txt
-set markers [router_markers $out/reports/eco_drc.rpt]
+check_antennas -report_file $out/reports/${tag}_antennas.txt
+set markers [router_markers $out/reports/${tag}_drc.rpt]
 set unrouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -451,7 +659,7 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
   }
 }
-report_utilisation $block $out/reports/eco_area.txt
+report_utilisation $block $out/reports/${tag}_area.txt
 
 # Time the result on its own extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -463,17 +671,17 @@ lappend report_lines {*}[timing_summary after]
 lappend report_lines "after: $markers router markers, [llength $unrouted] nets without wires"
 lappend report_lines "edits: $edits"
 lappend report_lines "run time: [expr {[clock seconds] - $start}] s"
-set file [open $out/reports/eco_timing.txt w]
+set file [open $out/reports/${tag}_timing.txt w]
 puts $file [join $report_lines \n]
 close $file
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $out/reports/eco_timing.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $out/reports/eco_timing.txt
-report_check_types -max_slew -max_capacitance -violators >> $out/reports/eco_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $out/reports/${tag}_timing.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $out/reports/${tag}_timing.txt
+report_check_types -max_slew -max_capacitance -violators >> $out/reports/${tag}_timing.txt
 
 # Stop on a database that the router left unclean
 if {$markers || [llength $unrouted]} {
-  error "eco: $markers router markers (see $out/reports/eco_drc.rpt) and [llength $unrouted] nets without wires\
+  error "eco: $markers router markers (see $out/reports/${tag}_drc.rpt) and [llength $unrouted] nets without wires\
     ([join [lrange $unrouted 0 9] {, }])"
 }
 puts [format "eco: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, see %s" [sta::worst_slack -scene slow -max] \
-  [sta::worst_slack -scene fast -min] $out/reports/eco_timing.txt]
+  [sta::worst_slack -scene fast -min] $out/reports/${tag}_timing.txt]

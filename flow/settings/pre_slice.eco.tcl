@@ -21,3 +21,6 @@ set eco_full_reroute 0
 
 # detailed routing attempts, each after dropping the wires of a net whose pin the router could not reach
 set eco_route_attempts 4
+
+# rounds: one
+set eco_rounds 1

@@ -20,3 +20,8 @@ set eco_full_reroute 1
 
 # detailed routing attempts, each after dropping the wires of a net whose pin the router could not reach
 set eco_route_attempts 4
+
+# rounds: a second round drives, on the first round's extracted wires, the nets that still miss a slew or
+# capacitance limit; its halfway buffers keep this far off the slices
+set eco_rounds 2
+set eco_block_clearance_um 0.5
