@@ -7,8 +7,9 @@ source flow/checks.tcl
 
 set routed_spef $out/objects/6_2_route.spef
 
-# Round of the ECO: the first repairs the routed database; a second, where the level's settings ask for one,
-# repairs what the first left on its own extracted wires, in a session of its own
+# Round of the ECO: the first repairs the routed database; each later one, where the level's settings ask for
+# it, repairs what the last left on its own extracted wires, in a session of its own. A round that finds nothing
+# to repair writes nothing, and the rounds after it are left out.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$round > $eco_rounds} {
   puts "eco: the level's settings ask for $eco_rounds round(s), round $round is left out"
@@ -19,14 +20,20 @@ if {$round == 1} {
   set eco_in_spef $routed_spef
   set eco_in_drc $out/reports/route_drc.rpt
   set tag eco
-} elseif {![file exists $out/objects/6_3_eco.spef]} {
-  puts "eco: the first round found nothing to repair, round $round is left out"
-  exit
+  if {![info exists ::env(ECO_STEP)]} {
+    foreach file [glob -nocomplain $out/reports/eco\[0-9\]_* $out/objects/6_3_eco.spef] {
+      file delete $file
+    }
+  }
 } else {
   set eco_in 6_3_eco
   set eco_in_spef $out/objects/6_3_eco.spef
-  set eco_in_drc $out/reports/eco_drc.rpt
+  set eco_in_drc $out/reports/[expr {$round == 2 ? "eco" : "eco[expr {$round - 1}]"}]_drc.rpt
   set tag eco$round
+  if {![file exists $eco_in_spef] || ![file exists $eco_in_drc]} {
+    puts "eco: round [expr {$round - 1}] found nothing to repair, round $round is left out"
+    exit
+  }
 }
 
 # Extract the routed wires in a session of their own. Extraction drops the router's patches from the database
@@ -168,34 +175,119 @@ proc off_blocks {x y blocks} {
   return 1
 }
 
-# The point nearest halfway along either L-shaped path from one point to another that lies off the boxes, in
-# hundredths of the path, or an empty list where none does
-proc halfway_point {x0 y0 x1 y1 blocks} {
-  set best {}
-  set best_miss {}
-  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
-    lassign $corner cx cy
-    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
-    set total [expr {$first + abs($x1 - $cx) + abs($y1 - $cy)}]
-    for {set step 1} {$step < 100} {incr step} {
-      set d [expr {$total * $step / 100.0}]
-      if {$d <= $first} {
-        set f [expr {$d / $first}]
-        set x [expr {$x0 + ($cx - $x0) * $f}]
-        set y [expr {$y0 + ($cy - $y0) * $f}]
-      } else {
-        set f [expr {($d - $first) / ($total - $first)}]
-        set x [expr {$cx + ($x1 - $cx) * $f}]
-        set y [expr {$cy + ($y1 - $cy) * $f}]
-      }
-      set miss [expr {abs($d - $total / 2.0)}]
-      if {[off_blocks $x $y $blocks] && ($best_miss eq "" || $miss < $best_miss)} {
-        set best_miss $miss
-        set best [list $x $y]
-      }
+# Middles of the channels between the boxes along one axis (0 for x, 1 for y), within the core's span
+proc channel_levels {blocks axis lo hi} {
+  set spans [lsort -real -index 0 [lmap box $blocks {list [lindex $box $axis] [lindex $box [expr {$axis + 2}]]}]]
+  set levels {}
+  set top $lo
+  foreach span $spans {
+    lassign $span a b
+    if {$a > $top} {
+      lappend levels [expr {($top + $a) / 2.0}]
+    }
+    set top [expr {max($top, $b)}]
+  }
+  if {$hi > $top} {
+    lappend levels [expr {($top + $hi) / 2.0}]
+  }
+  return $levels
+}
+
+# The point at a distance along a path of corner points
+proc point_along {path d} {
+  foreach {xa ya} [lrange $path 0 1] {}
+  for {set i 2} {$i < [llength $path]} {incr i 2} {
+    lassign [lrange $path $i [expr {$i + 1}]] xb yb
+    set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$d <= $length && $length > 0} {
+      set f [expr {$d / $length}]
+      return [list [expr {$xa + ($xb - $xa) * $f}] [expr {$ya + ($yb - $ya) * $f}]]
+    }
+    set d [expr {$d - $length}]
+    set xa $xb
+    set ya $yb
+  }
+  return [list $xa $ya]
+}
+
+# Length of a path of corner points
+proc path_length {path} {
+  set length 0.0
+  for {set i 2} {$i < [llength $path]} {incr i 2} {
+    set length [expr {$length + abs([lindex $path $i] - [lindex $path $i-2])
+      + abs([lindex $path $i+1] - [lindex $path $i-1])}]
+  }
+  return $length
+}
+
+# A path's length, whether its horizontal runs stay off the boxes (the slices block the horizontal layers, so a
+# routed net crosses them only upright), and the longest stretch over the boxes, where no buffer can stand,
+# sampled every half micron with the ends aside
+proc path_cost {path blocks} {
+  set length [path_length $path]
+  set longest 0.0
+  set stretch 0.0
+  for {set d 1.0} {$d < $length - 1.0} {set d [expr {$d + 0.5}]} {
+    set point [point_along $path $d]
+    if {[off_blocks {*}$point $blocks]} {
+      set stretch 0.0
+      continue
+    }
+    set stretch [expr {$stretch + 0.5}]
+    set longest [expr {max($longest, $stretch)}]
+    set ahead [point_along $path [expr {$d + 0.5}]]
+    if {abs([lindex $ahead 1] - [lindex $point 1]) < 1e-6 && abs([lindex $ahead 0] - [lindex $point 0]) > 1e-6} {
+      return [list $length 0 $longest]
     }
   }
-  return $best
+  return [list $length 1 $longest]
+}
+
+# Buffer points from a driver to a load, returned from the driver's end. Of the two L-shaped paths, the paths
+# through each horizontal channel and those up each vertical channel, the one whose horizontal runs stay off the
+# boxes and whose length plus three times its longest stretch over them is least; then one stage a stage
+# length, each buffer at the point off the boxes nearest its share of the path.
+proc stage_points {x0 y0 x1 y1 blocks xlevels ylevels stage_um} {
+  set paths [list [list $x0 $y0 $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1 $x1 $y1]]
+  foreach yh $ylevels {
+    lappend paths [list $x0 $y0 $x0 $yh $x1 $yh $x1 $y1]
+  }
+  foreach xv $xlevels {
+    lappend paths [list $x0 $y0 $xv $y0 $xv $y1 $x1 $y1]
+  }
+  set best {}
+  foreach path $paths {
+    lassign [path_cost $path $blocks] length open longest
+    set cost [expr {$length + 3.0 * $longest}]
+    if {$open && (![llength $best] || $cost < [lindex $best 0])} {
+      set best [list $cost $length $path]
+    }
+  }
+  if {![llength $best]} {
+    set path [lindex $paths 0]
+    set best [list 0 [path_length $path] $path]
+  }
+  lassign $best cost length path
+  set stages [expr {max(1, int(ceil($length / $stage_um)) - 1)}]
+  set points {}
+  for {set k 1} {$k <= $stages} {incr k} {
+    set target [expr {$length * $k / ($stages + 1.0)}]
+    set found {}
+    for {set step 0.0} {$step <= $length / 2.0 && ![llength $found]} {set step [expr {$step + 0.5}]} {
+      foreach d [list [expr {$target - $step}] [expr {$target + $step}]] {
+        if {$d > 0 && $d < $length && ![llength $found]} {
+          set point [point_along $path $d]
+          if {[off_blocks {*}$point $blocks]} {
+            set found $point
+          }
+        }
+      }
+    }
+    if {[llength $found] && $found ne [lindex $points end]} {
+      lappend points $found
+    }
+  }
+  return $points
 }
 
 # Drop the wires of every signal net, and return how many had wires
@@ -387,8 +479,9 @@ if {$round == 1} {
   # A later round drives the nets that still miss a slew or capacitance limit on the extracted wires. A buffer
   # driver takes the drive buffer's size. A driver pin that misses itself (a block's pin or another cell) gets the
   # drive buffer beside it. Where the loads miss by more than a fifth, the wire is too long for one stage: each
-  # load of a small net gets a buffer halfway along a path to it that stays off the slices, and a larger net is
-  # split into groups as in the first round.
+  # load of a small net gets a chain of drive buffers, one a stage length, along a path to it whose horizontal
+  # runs stay off the slices, and a larger net is split into groups as in the first round. In a trial on run r12's
+  # top, buffers halfway along an L-shaped path left a net that runs across a slice at 499 ps against 320.
   set blocks {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -399,9 +492,37 @@ if {$round == 1} {
         [expr {double([$box yMax]) / $dbu + $eco_block_clearance_um}]]
     }
   }
+  set core [$block getCoreArea]
+  set xlevels [channel_levels $blocks 0 [expr {double([$core xMin]) / $dbu}] [expr {double([$core xMax]) / $dbu}]]
+  set ylevels [channel_levels $blocks 1 [expr {double([$core yMin]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
   set_flow_dont_use
   set_dont_use *_ASAP7_75t_SL
-  foreach item [electrical_misses] {
+
+  # Buffer drivers of nets within the level's near limit of the slew limit take the drive buffer's size too,
+  # since rerouting round the edits moves such nets over the limit (run r12's top, a trial of this round).
+  set misses [electrical_misses]
+  set missed [lmap item $misses {get_full_name [lindex $item 0]}]
+  set_max_transition $eco_near_slew_ps [current_design]
+  set near [electrical_misses]
+  set_max_transition 1e6 [current_design]
+  foreach item $near {
+    set net [lindex $item 0]
+    if {[get_full_name $net] in $missed} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && [$inst getPlacementStatus] eq "PLACED" && $master ne $eco_drive_buffer} {
+      replace_cell [$inst getName] $eco_drive_buffer
+      puts "eco: [get_full_name $net] driver [$inst getName] resized from $master to $eco_drive_buffer, near the limit"
+    }
+  }
+
+  foreach item $misses {
     lassign $item net at_driver ratio
     set name [get_full_name $net]
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -438,15 +559,21 @@ if {$round == 1} {
     }
     foreach load $loads {
       lassign [[sta::sta_to_db_pin $load] getAvgXY] found lx ly
-      set point [halfway_point $dx $dy [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}] $blocks]
-      if {![llength $point]} {
+      set points [stage_points $dx $dy [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}] $blocks $xlevels \
+        $ylevels $eco_stage_um]
+      if {![llength $points]} {
         puts "eco: $name has no point off the slices on the way to [get_full_name $load]"
         continue
       }
-      insert_buffer -buffer_cell $eco_drive_buffer -load_pins [list $load] -location $point \
-        -buffer_name eco_mid -net_name eco_mid_net
-      puts [format "eco: %s load %s gets a %s at %.1f %.1f (%.2f of its limit)" $name [get_full_name $load] \
-        $eco_drive_buffer {*}$point $ratio]
+      set target $load
+      foreach point [lreverse $points] {
+        insert_buffer -buffer_cell $eco_drive_buffer -load_pins [list $target] -location $point \
+          -buffer_name eco_mid -net_name eco_mid_net
+        set target [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects \
+          [get_nets -of_objects $target] -filter "direction==output"]] -filter "direction==input"]
+      }
+      puts [format "eco: %s load %s gets %d %s stages at %s (%.2f of its limit)" $name [get_full_name $load] \
+        [llength $points] $eco_drive_buffer [join [lmap point $points {format "%.1f %.1f" {*}$point}] ", "] $ratio]
     }
   }
   foreach net $split_nets {

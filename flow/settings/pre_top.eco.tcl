@@ -21,7 +21,13 @@ set eco_full_reroute 1
 # detailed routing attempts, each after dropping the wires of a net whose pin the router could not reach
 set eco_route_attempts 4
 
-# rounds: a second round drives, on the first round's extracted wires, the nets that still miss a slew or
-# capacitance limit; its halfway buffers keep this far off the slices
-set eco_rounds 2
+# rounds: each later round drives, on the last round's extracted wires, the nets that still miss a slew or
+# capacitance limit; its buffers for a long wire keep this far off the slices, one for each stage length. In a
+# trial on run r12's top, BUFx16f stages of 54 um met the slew limit and one of 169 um missed it by 12.6 ps.
+set eco_rounds 3
 set eco_block_clearance_um 0.5
+set eco_stage_um 100
+
+# later rounds: a buffer driver whose slew lies above this (95% of the kit's 320 ps at SS) takes the drive buffer's
+# size. In a trial on run r12's top, the second round's reroute put two such nets 1.8 and 9.3 ps over the limit.
+set eco_near_slew_ps 304
