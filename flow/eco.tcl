@@ -142,14 +142,18 @@ proc electrical_misses {} {
         set pin [get_pins -quiet $name]
         set at_driver 0
         if {$pin eq ""} {
-          set pin [get_ports $name]
-        } elseif {[get_property $pin direction] eq "output"} {
-          set at_driver 1
+          set bterm [[ord::get_db_block] findBTerm $name]
+          if {$bterm eq "NULL"} {
+            error "eco: no pin or port $name in the $check report"
+          }
+          set net [get_nets [[$bterm getNet] getName]]
+        } else {
+          set at_driver [expr {[get_property $pin direction] eq "output"}]
+          set net [get_nets -of_objects $pin]
         }
         if {$check eq "-max_capacitance"} {
           set at_driver 1
         }
-        set net [get_nets -of_objects $pin]
         set key [get_full_name $net]
         set ratio [expr {$value / $limit}]
         if {[dict exists $misses $key]} {
@@ -306,6 +310,14 @@ proc drop_all_wires {block} {
   return $dropped
 }
 
+# Whether a master is a buffer weaker than another, by the drive number in its name
+proc weaker_buffer {master than} {
+  if {![regexp {^BUFx(\d+)} $master -> drive] || ![regexp {^BUFx(\d+)} $than -> strongest]} {
+    return 0
+  }
+  return [expr {$drive < $strongest}]
+}
+
 # Slack and electrical misses of one stage, printed and returned as report lines
 proc timing_summary {stage} {
   global eco_clock_slew_ps
@@ -451,7 +463,7 @@ if {$round == 1} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master] && [$inst getPlacementStatus] eq "PLACED"} {
-      if {$master ne $eco_drive_buffer} {
+      if {[weaker_buffer $master $eco_drive_buffer]} {
         replace_cell [$inst getName] $eco_drive_buffer
         puts "eco: [get_full_name $net] driver [$inst getName] resized from $master to $eco_drive_buffer"
       }
@@ -516,7 +528,7 @@ if {$round == 1} {
     }
     set inst [[sta::sta_to_db_pin $driver] getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] && [$inst getPlacementStatus] eq "PLACED" && $master ne $eco_drive_buffer} {
+    if {[weaker_buffer $master $eco_drive_buffer] && [$inst getPlacementStatus] eq "PLACED"} {
       replace_cell [$inst getName] $eco_drive_buffer
       puts "eco: [get_full_name $net] driver [$inst getName] resized from $master to $eco_drive_buffer, near the limit"
     }
@@ -538,7 +550,7 @@ if {$round == 1} {
     set dx [expr {double($dx) / $dbu}]
     set dy [expr {double($dy) / $dbu}]
     set upsized 0
-    if {[string match BUF* $master] && [$inst getPlacementStatus] eq "PLACED" && $master ne $eco_drive_buffer} {
+    if {[weaker_buffer $master $eco_drive_buffer] && [$inst getPlacementStatus] eq "PLACED"} {
       replace_cell [$inst getName] $eco_drive_buffer
       puts [format "eco: %s driver %s resized from %s to %s (%.2f of its limit)" $name [$inst getName] $master \
         $eco_drive_buffer $ratio]
