@@ -131,6 +131,8 @@ $(BUILD_ROOT)/$(1)/6_3_eco.odb: $(BUILD_ROOT)/$(1)/stamps/eco.sha
 	$$(call run_stage,$(1),eco,$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/6_3_eco.log flow/eco.tcl)
 	$$(call run_stage,$(1),eco2,ECO_ROUND=2 $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/6_3_eco2.log flow/eco.tcl)
 	$$(call run_stage,$(1),eco3,ECO_ROUND=3 $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/6_3_eco3.log flow/eco.tcl)
+	$$(call run_stage,$(1),eco4,ECO_ROUND=4 $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/6_3_eco4.log flow/eco.tcl)
+	$$(call run_stage,$(1),eco5,ECO_ROUND=5 $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/6_3_eco5.log flow/eco.tcl)
 
 $(BUILD_ROOT)/$(1)/stamps/final.sha: $(BUILD_ROOT)/$(1)/6_3_eco.odb flow/finish.tcl flow/platform.tcl flow/checks.tcl FORCE
 	$$(stamp)

@@ -404,7 +404,7 @@ if {!$failing && $setup_before >= $eco_setup_margin_ps && $hold_before >= $eco_h
   set file [open $out/reports/${tag}_timing.txt w]
   puts $file [join [concat $report_lines [list "no repair: every endpoint and pin meets its limit"]] \n]
   close $file
-  puts "eco: nothing to repair, the routed database is written unchanged"
+  puts "eco: nothing to repair, the database is left unchanged"
   exit
 }
 
@@ -510,8 +510,10 @@ if {$round == 1} {
   set_flow_dont_use
   set_dont_use *_ASAP7_75t_SL
 
-  # Buffer drivers of nets within the level's near limit of the slew limit take the drive buffer's size too,
-  # since rerouting round the edits moves such nets over the limit (run r12's top, a trial of this round).
+  # The driver of a net that lies above the level's near limit without missing the slew limit takes its SLVT
+  # flavour, whose footprint and pins are the same, so that its wires stay. In a trial of this round on run
+  # r12's top, resizing such drivers moved them, and the reroute round them put another net 66.8 ps over the
+  # limit.
   set misses [electrical_misses]
   set missed [lmap item $misses {get_full_name [lindex $item 0]}]
   set_max_transition $eco_near_slew_ps [current_design]
@@ -528,10 +530,12 @@ if {$round == 1} {
     }
     set inst [[sta::sta_to_db_pin $driver] getInst]
     set master [[$inst getMaster] getName]
-    if {[weaker_buffer $master $eco_drive_buffer] && [$inst getPlacementStatus] eq "PLACED"} {
-      replace_cell [$inst getName] $eco_drive_buffer
-      puts "eco: [get_full_name $net] driver [$inst getName] resized from $master to $eco_drive_buffer, near the limit"
+    if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fast] || [$inst getPlacementStatus] ne "PLACED"
+        || [get_lib_cells -quiet $fast] eq ""} {
+      continue
     }
+    replace_cell [$inst getName] $fast
+    puts "eco: [get_full_name $net] driver [$inst getName] swapped from $master to $fast, near the limit"
   }
 
   foreach item $misses {

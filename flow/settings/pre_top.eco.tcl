@@ -24,10 +24,11 @@ set eco_route_attempts 4
 # rounds: each later round drives, on the last round's extracted wires, the nets that still miss a slew or
 # capacitance limit; its buffers for a long wire keep this far off the slices, one for each stage length. In a
 # trial on run r12's top, BUFx16f stages of 54 um met the slew limit and one of 169 um missed it by 12.6 ps.
-set eco_rounds 3
+set eco_rounds 5
 set eco_block_clearance_um 0.5
 set eco_stage_um 100
 
-# later rounds: a buffer driver whose slew lies above this (95% of the kit's 320 ps at SS) takes the drive buffer's
-# size. In a trial on run r12's top, the second round's reroute put two such nets 1.8 and 9.3 ps over the limit.
-set eco_near_slew_ps 304
+# later rounds: the driver of a net whose slew lies above this (90% of the kit's 320 ps at SS) takes its SLVT
+# flavour. In a trial on run r12's top, the second round's reroute put two nets that it had not changed 1.8 and
+# 9.3 ps over the limit.
+set eco_near_slew_ps 288
