@@ -7,7 +7,8 @@ The design is **not signed off**: the slice gives SIGNOFF PASS, and the top give
 Use this release to plan the chip's floorplan, grid, clocks and timing around the engine. A later release that meets the goals is planned within the same outlines, budgets and bumps, and with the same pins apart from the scan pins (see Since release 1.0).
 
 Release 1.1 is planned from one ``make signoff`` of the RTL after run r9, and has not been declared.
-Runs r10 and r12 rebuilt and signed off the slice of that RTL (SIGNOFF PASS, byte-identical databases), but in both the top stopped in OpenROAD's global router or was stopped before it (``runs/r10-rebuild.rst``, ``runs/r12-top-repair.rst``). The flow's repair of the top was changed, and the top was then built from run r12's placement, but no single clean run of one commit holds both levels yet.
+Runs r10 and r12 rebuilt and signed off the slice of that RTL (SIGNOFF PASS, byte-identical databases), but in both the top stopped in OpenROAD's global router or was stopped before it (``runs/r10-rebuild.rst``, ``runs/r12-top-repair.rst``). The flow's repair of the top was changed, and the top was then built from run r12's placement, but its ECO failed.
+The ECO now runs in rounds, and a trial of them on run r12's routed top gave a final top with no router marker and no slew pin (``runs/r13-top-eco.rst``). That trial top is not one clean run, and the trial's own checks found the slice's clock skew 0.8 ps over its limit, so no single clean run of one commit holds both levels yet.
 The section Since release 1.0 lists what it changes.
 
 Contents

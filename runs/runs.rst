@@ -239,3 +239,23 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - 0
      - 2,902.6 (all own cells, at global routing)
      - :doc:`r12-top-repair`
+   * - r13
+     - pre_slice
+     - clean ``make signoff`` of commit 87cf534, stopped after the ECO; every database byte-identical to r12
+     - +18.5 after the ECO
+     - 0.0
+     - 8.0
+     - 0
+     - 0
+     - 8,037.7
+     - :doc:`r13-top-eco`
+   * - r13
+     - pre_top
+     - ECO trial of commit 3f83254's rounds on run r12's routed top, then final, GDS and a trial sign-off
+     - +42.1
+     - 0.0
+     - 5.2
+     - 0
+     - 0
+     - 34,417.2 (with filler and decap cells)
+     - :doc:`r13-top-eco`
