@@ -101,7 +101,9 @@ The clock skew check failed:
    clock_skew: top    FF           17.1     none       25  info
    clock_skew: flat   FF           90.6      100       75  PASS
 
-The slice of runs r10 and r12 had not met this check before, since neither run reached the top's sign-off, where ``make signoff`` runs it. Its sinks' late clock arrivals at SS spread from 274.4 ps (``u_regs.count_misses[10]_reg``) to 355.2 ps (the node bank SRAM ``g_node[0].u_node.u_ram``), with registers of the sequencer's staging buffer at 350 to 352 ps, so the fix lies in the slice's clock tree, and it rebuilds both levels.
+The slice of runs r10 and r12 had not met this check before, since neither run reached the top's sign-off, where ``make signoff`` runs it. Its sinks' late clock arrivals at SS spread from 274.4 ps (``u_regs.count_misses[10]_reg``) to 355.2 ps (the node bank SRAM ``g_node[0].u_node.u_ram``), with registers of the sequencer's staging buffer at 350 to 352 ps.
+A reading of the same slice's final database with its parasitics at SS (one ``openroad`` session) found the 128 earliest sinks all behind the statistics counters' clock gate (``u_regs.counter_clk``), at 274.4 to 277.0 ps; the next earliest, behind the pending table's gate (``u_pending.frame_clk``), arrive at 289.3 ps, so without the counters' branch the spread would be 65.9 ps.
+The fix therefore lies in the slice's clock tree, where the tree builder leaves that gated branch about 15 ps early, and it rebuilds both levels.
 
 Run r13
 -------
