@@ -43,7 +43,7 @@ The 63 stuck markers of run r12's ECO sat where its router kept the old wires ar
      - the driver of a net above 288 ps (90% of the limit) takes its SLVT flavour in place, so that its cell and wires stay
      - round 2: 14 cells added, 12 resized or moved, 144 swapped in flavour, 45 nets rerouted; 0 markers on 372,201 um; setup +42.1 ps, hold +5.2 ps; no slew or capacitance pin at any corner; 2,722 s beside other runs. Round 3 found nothing to repair
 
-Round 1 of the trials ran with the script of commit 0656417. The later commits changed the first round's code without meaning to change what it does (a shared split procedure, a driver only ever resized upward, the count of capacitance misses), but the first round of commit 3f83254 was not run again.
+Round 1 of the trials ran with the script of commit 0656417. The later commits changed the first round's code without meaning to change what it does (one split procedure for both rounds, a driver only ever resized upward, the count of capacitance misses), but the first round of commit 3f83254 was not run again.
 
 .. code-block:: text
 
