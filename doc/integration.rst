@@ -447,6 +447,7 @@ Resets
 Hold each low for at least 8 ring cycles (64 ns) while both clocks run.
 Shorter pulses, or resets with a stopped clock, are not supported, because the ring handshake may then not clear.
 You may release the two resets in either order.
+Flits that enter before the fourth rising edge of ``clk_ring`` after ``rst_ring_n`` rises can be lost, foreign ones too, so keep the ring idle at the engine's input until then.
 
 After the core reset ends, each slice clears its directory in 128 core cycles, and the host and fill ports stay not ready until every slice has finished.
 Wait for ``hostP_req_ready`` rather than counting cycles, or poll the top register STATUS (bit 3) over the ring.
@@ -468,7 +469,7 @@ The scheduler must keep these rules.
 
 * Return exactly one fill for each victim record, carrying the record's global frame, once the incoming segment's data is in DRAM.
 * Never return a fill for a record issued before a core reset of the engine. After such a reset the frame may have been given out again, and the old fill would retire the new entry.
-* Return fills within about 20 core cycles of their records if you need the full miss rate. A pending entry is taken at the miss, up to about 14 cycles before its record, and freed 3 cycles after its fill is taken, and the 8 entries (``PENDING_FILLS``) cover 32 cycles at one miss every 4 cycles. Slower fills are correct, but a slice then makes at most 8 misses in the life of an entry.
+* Take each fill within 14 core cycles of its record if you need the full miss rate. The rates hold while a pending entry lives at most 32 cycles (interface guide, section Host ports). The entry is taken at the decision, a record is taken at most 15 cycles after its decision in the testbench's runs (plan, section Measured rates), and a fill retires its entry 3 cycles after it is taken, so a fill within 14 cycles of its record keeps the entry within 32 cycles (15 + 14 + 3). Slower fills are correct, but a slice then makes at most 8 misses in the life of an entry.
 * Either fill link may carry any frame, and both may be used in the same cycle. Never send the same frame on both links in one cycle.
 
 A fill that matches no pending entry is accepted, dropped and counted in the slice register STRAY_FILLS, so a nonzero count points to a broken rule.
@@ -509,10 +510,10 @@ The master must keep these rules.
 
 * Keep at most one packet for the engine outstanding.
 * Resend a packet that comes back not done. Not done is normal while the core is in reset, and for slice registers while a slice initialises or runs BIST.
-* After a ring reset, resend the packet that was in flight if the master itself was not reset. The engine may already have performed a lost write, so a resent write can take effect twice. Writes of SCRATCH and CONFIG are harmless to repeat, but check STATUS before you resend a BIST start or a CLEAR.
+* After a ring reset, send no flit before the edge that Resets above gives, and resend the packet that was in flight if the master itself was not reset. The engine may already have performed a lost write, so a resent write can take effect twice. Writes of SCRATCH and CONFIG are harmless to repeat, but check STATUS before you resend a BIST start or a CLEAR.
 
 Foreign packets pass through the engine 2 ring cycles after they enter, and up to 2 cycles later while the engine sends a packet of its own.
-Flits are never dropped or reordered.
+Outside a ring reset, flits are never dropped or reordered.
 
 Memory BIST
 -----------
@@ -520,7 +521,7 @@ Memory BIST
 Start BIST with a rising edge of ``bist_en`` or by writing 1 to bit 0 of the top register BIST, while STATUS bit 0 is clear.
 ``bist_en`` passes a two-stage synchroniser on ``clk_core``, and the testbench holds it high until BIST is running.
 The engine then stops accepting requests, finishes the requests it holds, keeps taking fills until none is pending, and runs March C- over all 64 SRAMs at core speed.
-``bist_done`` rises when every slice has finished, and ``bist_fail`` is then valid.
+``bist_done`` rises when every slice has finished its memory test, about 130 cycles before the slices have cleared their directories again and the host and fill ports are ready (STATUS bit 3), and ``bist_fail`` is then valid.
 Both stay until the next start or reset.
 
 .. list-table:: BIST length in the testbench's BIST run (RTL and final netlists alike)

@@ -129,7 +129,8 @@ Without contention a response is valid 8 core cycles after its request is accept
 Counting the accept edge as edge 0, the request reaches its slice's distribution register at edge 1, the slice takes it at edge 2, the slice answers at edge 6, the response buffer at the slice column holds it at edge 7 and the host output register at edge 8.
 A slice sustains one hit every 2 cycles and one miss, eviction included, every 4 cycles.
 These rates are goals that the testbench measures.
-In these measurements the testbench takes every victim record at once and returns each fill within 32 cycles of its victim record, because 8 pending entries at one miss every 4 cycles last 32 cycles.
+They hold while every pending entry lives at most 32 cycles, from the decision that allocates it (the edge at which the slice answers, edge 6 above) to the edge at which its fill retires it (edge a+3 under Fill links), because 8 pending entries at one miss every 4 cycles last 32 cycles.
+In these measurements the testbench takes every victim record at once and times each fill to keep that rule.
 
 Victim links
 ------------
@@ -402,7 +403,7 @@ A new write of slice 3's CONFIG register has header ``0x18b0``, which comes back
 
 The ring node registers ``ring_in`` and drives ``ring_out`` from a register.
 A flit that the engine does not take leaves ``ring_out`` unchanged 2 ring cycles after it entered, and flits leave in the order they arrived.
-While the engine sends a packet of its own, a passing flit can be delayed by up to 2 more cycles, but flits are never dropped or reordered.
+While the engine sends a packet of its own, a passing flit can be delayed by up to 2 more cycles, but outside a ring reset flits are never dropped or reordered.
 
 The engine takes off the ring every packet with node id 1 and status new.
 Packets with another node id or another status pass through unchanged.
@@ -468,7 +469,7 @@ Top registers are answered while slices initialise or run BIST, so you can poll 
    * - 0x0
      - CONFIG
      - rw
-     - Bits 5:0 PEND_LIMIT, reset to ``PENDING_FILLS``. A value of 0 reads and acts as 1, and a value above ``PENDING_FILLS`` acts as ``PENDING_FILLS``. Writing 1 to bit 15 (CLEAR) clears the counters 0x8 to 0xF, and bit 15 reads 0.
+     - Bits 5:0 PEND_LIMIT, reset to ``PENDING_FILLS``. A value of 0 reads and acts as 1, and a value above ``PENDING_FILLS`` reads as written and acts as ``PENDING_FILLS``. Bits 14:6 read 0. Writing 1 to bit 15 (CLEAR) clears the counters 0x8 to 0xF, and bit 15 reads 0.
    * - 0x1
      - STATUS
      - ro
@@ -528,7 +529,7 @@ Top registers are answered while slices initialise or run BIST, so you can poll 
    * - 0xF
      - WAITS
      - ro
-     - Cycles in which a decided request waited for a pending entry.
+     - Cycles in which a miss or ghost hit at the decision found the pending table full or at PEND_LIMIT, whatever else it waited for.
 
 The counters are 16 bits wide, wrap, and are cleared by reset and by CLEAR.
 Both fill links can count in the same cycle, so FILLS and STRAY_FILLS can step by 2.
@@ -664,7 +665,7 @@ Its ``rst_core_n`` is the top's synchronised core reset, active low.
    * - ``bist_done``
      - out
      - 1
-     - Set when a BIST run ends, cleared by ``bist_start`` and by reset.
+     - Set when the memory test ends, 129 cycles before ``busy`` falls after the closing initialisation, and cleared by ``bist_start`` and by reset.
    * - ``bist_fail``
      - out
      - 1
@@ -713,11 +714,11 @@ The table gives the outcome wherever requests, fills, tests and resets can meet 
    * - A fill accepted while its slice has no unanswered request
      - It takes effect before every request accepted at the same edge or later.
    * - A fill accepted while its slice has unanswered requests
-     - Its order against those requests is free. A request to that segment answers hit 0 or 1, and a victim choice that reaches that pending entry may take either outcome. Exact tests return fills only while the slice has no unanswered request, or keep every outcome independent of them (no requests to pending segments, no pending list tails).
+     - Its order against those requests is free. It takes effect before every request accepted at the same edge or later. A request to that segment answers hit 0 or 1, and a victim choice that reaches that pending entry may take either outcome. Exact tests return fills only while the slice has no unanswered request, or keep every outcome independent of them (no requests to pending segments, no pending list tails).
    * - A ghost hit against the eviction of the same entry
      - Both are decided in order, and the later request sees the earlier one's result. A ghost dropped by an earlier miss makes the later request a miss, and a ghost hit decided first keeps the segment from being dropped.
    * - A set whose 8 ways are all pending meets a miss
-     - The request waits until a fill retires one of the set's entries, and later requests of the slice wait behind it.
+     - The request waits until a fill retires one of the set's entries, and later requests of the slice wait behind it. WAITS counts these cycles only while the pending table is also full or at PEND_LIMIT.
    * - The pending table is full, or at PEND_LIMIT
      - A miss or ghost hit waits until a fill retires an entry, and every later request of the slice waits behind it. Fills are still accepted, and WAITS counts the waiting cycles.
    * - A fill for a frame that is not pending
@@ -738,6 +739,8 @@ Both reset pins are asynchronous and active low.
 Each is synchronised into its own clock domain by two stages, and each domain's synchronised reset is also synchronised into the other domain.
 Each reset must stay low for at least 8 ring cycles (64 ns), with both clocks running.
 This length covers the synchronisers of both domains and the clearing of the ring handshake.
+Flits that enter before the fourth rising edge of ``clk_ring`` after ``rst_ring_n`` rises can be lost, foreign ones too, and a data flit whose header was lost then passes as a header.
+Send the first flit no earlier.
 
 While the core side is in reset or initialisation, ``hostP_req_ready`` and ``fillF_ready`` are low.
 The response and victim links drain normally outside reset, and a core reset empties them.
@@ -777,7 +780,7 @@ It then runs March C- at core speed over its eight SRAMs through the wrappers' t
 The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and down(r0), with all-zeros and all-ones words.
 Finally the slice reruns the initialisation that follows a reset.
 
-``bist_done`` rises when every slice has finished, and ``bist_fail`` is the OR of the slices' results.
+``bist_done`` rises when every slice has finished its memory test, about 130 cycles before the closing initialisation ends (STATUS bit 3), and ``bist_fail`` is the OR of the slices' results.
 Both stay until the next start or reset, and both are core-domain levels.
 After BIST the lists, directory, pending tables and p are as after a reset, with empty lists.
 The counters, CONFIG and the other configuration registers keep their values through BIST, so clear the counters with CLEAR if a test needs them from zero.
@@ -800,7 +803,7 @@ The integration rule for fills still holds, because every pending fill was retur
    * - ``bist_done``
      - out
      - 1
-     - All slices have finished BIST.
+     - All slices have finished their memory test.
    * - ``bist_fail``
      - out
      - 1

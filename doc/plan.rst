@@ -324,7 +324,8 @@ The logic's share comes from the power-virus run (``test=virus``), in which ever
 Supply enters only at VDD and VSS bumps, each rail at 50 um pitch and staggered, about 50 bumps a rail over the die (estimate).
 The top grid is a mesh of M9 (vertical) and M8 (horizontal) straps, 2 um wide with one rail every 10 um, whose straps include those under the bump rows and columns.
 Because the two rails' bumps stand 25 um apart, an odd multiple of the 5 um between straps, every bump lies on straps of its own rail.
-M7 straps of 1.088 um at the strap pitch above (one rail every 5.056 um) go down onto the slices' M6 pins and the spine's grid.
+M7 straps go down onto the slices' M6 pins and the spine's grid, with two straps of each rail in every strap pitch of 5.056 um above.
+Each is 0.64 um wide, the widest that the kit allows on M7.
 The plan first had the mesh only under the bumps and M7 at one rail every 10 um. Run r2 dropped 4.35% there, and grid trials on its placement put most of the drop between the M7 landings on the slices, so both were made denser.
 The slice grid is M1 rails with M2 followpins, M5 straps over the SRAMs' M4 supply rails, and M6 straps that form the slice's supply pins.
 Over each SRAM its own M5 straps (0.12 um, one rail every 1.08 um) cross the M4 rails, because at the core pitch of 5.4 um each SRAM drew its several milliwatts through two or three crossings a rail, which gave run r2's worst slice drop (0.81% at the SRAMs).
