@@ -74,6 +74,7 @@ module pre_top
 
   // host ports
   logic                                 block_requests;
+  logic                                 hold_slice_registers;
   logic [1:0]                           head_valid;
   logic [1:0][SLICES-1:0]               head_slice;
   logic [1:0][SET_BITS-1:0]             head_set;
@@ -175,6 +176,7 @@ module pre_top
     .slice_fail          (slice_fail),
     .slice_bist_start    (bist_start),
     .block_requests      (block_requests),
+    .hold_slice_registers(hold_slice_registers),
     .bist_done           (bist_done),
     .bist_fail           (bist_fail),
     .status              (status)
@@ -411,6 +413,7 @@ module pre_top
     .reg_ok            (reg_ok),
     .reg_rdata         (reg_rdata),
     .status            (status),
+    .hold_slices       (hold_slice_registers),
     .bist_write        (bist_write)
   );
 

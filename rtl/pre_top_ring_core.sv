@@ -27,6 +27,7 @@ module pre_top_ring_core
 
   // top registers
   input  logic [3:0]                           status,
+  input  logic                                 hold_slices,
   output logic                                 bist_write
 );
 
@@ -73,7 +74,9 @@ module pre_top_ring_core
   end
 
   // Access sequence. The bus strobe goes out at the start edge and every answer
-  // is sampled three edges later, when the slices' reg_ack is valid.
+  // is sampled three edges later, when the slices' reg_ack is valid. While a BIST
+  // start waits for the request path to drain, no slice gets the strobe, so its
+  // access is answered not done, as it is during the slice's own BIST run.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_q <= 2'd0;
@@ -88,7 +91,7 @@ module pre_top_ring_core
         phase_q <= 2'd1;
         slice_target_q <= hold_addr[7] ? slice_decode : '0;
         top_target_q <= !hold_addr[7];
-        reg_valid_q <= hold_addr[7] ? slice_decode : '0;
+        reg_valid_q <= (hold_addr[7] && !hold_slices) ? slice_decode : '0;
         top_valid_q <= !hold_addr[7];
       end else if (phase_q != 2'd0) begin
         phase_q <= phase_q + 2'd1;

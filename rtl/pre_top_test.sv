@@ -25,6 +25,7 @@ module pre_top_test
   input  logic [SLICES-1:0] slice_fail,
   output logic              slice_bist_start,
   output logic              block_requests,
+  output logic              hold_slice_registers,
   output logic              bist_done,
   output logic              bist_fail,
   output logic [3:0]        status
@@ -55,6 +56,7 @@ module pre_top_test
   logic              initialising_q;
   logic              done_all_q;
   logic              fail_any_q;
+  logic              bist_starting;
 
   // synchronise each pin reset in its own domain
   pre_sync u_core_reset_sync (
@@ -176,7 +178,9 @@ module pre_top_test
   end
 
   assign slice_bist_start = start_q;
-  assign block_requests = busy_any_q || (bist_state_q != BIST_IDLE);
+  assign bist_starting = bist_state_q != BIST_IDLE;
+  assign block_requests = busy_any_q || bist_starting;
+  assign hold_slice_registers = bist_starting;
 
   // mark a slice initialising while it is busy outside its BIST run
   always_ff @(posedge clk_core) begin
@@ -189,8 +193,9 @@ module pre_top_test
     end
   end
 
-  assign bist_done = done_all_q;
-  assign bist_fail = fail_any_q;
-  assign status = {initialising_q, fail_any_q, done_all_q, busy_any_q};
+  // hide the last run's result from the start until the slices report busy
+  assign bist_done = done_all_q && !bist_starting;
+  assign bist_fail = fail_any_q && !bist_starting;
+  assign status = {initialising_q, bist_fail, bist_done, busy_any_q || bist_starting};
 
 endmodule
