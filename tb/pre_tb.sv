@@ -302,6 +302,10 @@ module pre_tb;
   logic    ready_seen;
   longint  ready_fall_cycle;
   longint  bist_span;
+  // cycles in which bist_done or bist_fail showed an earlier run's result after a new start
+  bit      stale_watch;
+  int      stale_done_cycles;
+  int      stale_fail_cycles;
   // hits offered so that a host port accepts them at the edge at which a BIST start from the pin leaves idle
   pre_request bist_timed [$];
   realtime ring_reset_assert_time;
@@ -1505,6 +1509,14 @@ module pre_tb;
     if (ready_seen === 1'b1 && host_req_ready[0] === 1'b0) begin
       ready_fall_cycle = cycle;
     end
+    if (stale_watch) begin
+      if (bist_done !== 1'b0) begin
+        stale_done_cycles++;
+      end
+      if (bist_fail !== 1'b0) begin
+        stale_fail_cycles++;
+      end
+    end
     ready_seen = host_req_ready[0];
     -> core_tick;
   endfunction
@@ -2443,7 +2455,7 @@ module pre_tb;
   endtask
 
   // memory BIST
-  task automatic run_bist(bit from_ring, bit in_traffic);
+  task automatic run_bist(bit from_ring, bit in_traffic, int hold_cycles = 0);
     longint start_cycle;
     longint done_cycle;
     bit [15:0] value;
@@ -2478,11 +2490,23 @@ module pre_tb;
     end
     expect_no_accept = 1'b1;
     expect_busy = 1'b1;
-    while (bist_done !== 1'b0 && cycle - start_cycle < 2000) begin
+    if (hold_cycles > 0) begin
+      held_start_checks(start_cycle, hold_cycles);
+    end
+    while (bist_done !== 1'b0 && cycle - start_cycle < 2000 + hold_cycles) begin
       @(core_tick);
     end
     if (bist_done !== 1'b0) begin
       fail("bist_done did not fall at the start of BIST");
+    end
+    if (hold_cycles > 0) begin
+      stale_watch = 1'b0;
+      $display("cycle %0d: bist_done fell %0d cycles after the start, high in %0d cycles and bist_fail in %0d cycles of the watch",
+               cycle, cycle - start_cycle, stale_done_cycles, stale_fail_cycles);
+      if (stale_done_cycles != 0 || stale_fail_cycles != 0) begin
+        fail($sformatf("the earlier BIST result stayed after a new start: bist_done high %0d cycles, bist_fail %0d cycles",
+                       stale_done_cycles, stale_fail_cycles));
+      end
     end
 
     // registers while BIST runs
@@ -2563,6 +2587,83 @@ module pre_tb;
     if (cycle - done_cycle < INIT_CYCLES - 8) begin
       fail($sformatf("host ready %0d cycles after bist_done, before initialisation could end", cycle - done_cycle));
     end
+  endtask
+
+  // From a new start until the test runs, with host port 0 holding its responses, nothing may show the earlier
+  // run's result. Poll the top STATUS and each slice's STATUS in turn, then release the responses.
+  task automatic held_start_checks(longint start_cycle, int hold_cycles);
+    bit [15:0] value;
+    bit [15:0] result;
+    int status;
+    int slice;
+    int reads;
+    int stale_top;
+    int stale_slice;
+    bit [15:0] first_top;
+    bit [15:0] first_slice;
+    realtime launched;
+
+    // watch the pins from the start on
+    stale_done_cycles = 0;
+    stale_fail_cycles = 0;
+    stale_watch = 1'b1;
+    reads = 0;
+    stale_top = 0;
+    stale_slice = 0;
+    slice = 0;
+    while (cycle - start_cycle < hold_cycles) begin
+      reg_read(8'h01, value);
+      if (value[0] !== 1'b1 || value[1] !== 1'b0 || value[2] !== 1'b0) begin
+        if (stale_top == 0) begin
+          first_top = value;
+        end
+        stale_top++;
+      end
+      ring_attempt(1'b0, slice_register(slice, 1), 16'h0000, result, status, launched);
+      if (status == RING_STATUS_DONE && (result[1] !== 1'b1 || result[2] !== 1'b0)) begin
+        if (stale_slice == 0) begin
+          first_slice = result;
+        end
+        stale_slice++;
+      end
+      reads++;
+      slice = (slice + 1) % SLICES;
+    end
+
+    $display("cycle %0d: BIST held %0d cycles behind host 0's responses, %0d of %0d top STATUS and %0d slice STATUS reads stale",
+             cycle, hold_cycles, stale_top, reads, stale_slice);
+    if (stale_top != 0) begin
+      fail($sformatf("top STATUS %04h after a new BIST start (%0d of %0d reads without busy set and done and failed clear)",
+                     first_top, stale_top, reads));
+    end
+    if (stale_slice != 0) begin
+      fail($sformatf("slice STATUS %04h answered done after a new BIST start (%0d of %0d reads not in BIST)",
+                     first_slice, stale_slice, reads));
+    end
+
+    // Release the responses and wait until the slices have them all out. The checks that follow expect every
+    // slice to refuse its registers, which only holds once the top's path is empty and the slices run.
+    rsp_ready_percent[0] = 100;
+    while (outstanding.size() != 0) begin
+      @(core_tick);
+    end
+    wait_cycles(20);
+  endtask
+
+  // New starts while host 0 holds its responses and slice 0's pipeline is full behind them, one from the pin
+  // and one from the ring. Each must hide the earlier run's result at once and then run and pass.
+  task automatic bist_held_responses(bit from_ring);
+    expect_true(bist_done === 1'b1 && bist_fail === 1'b0, "passed BIST before a held start");
+    rsp_ready_percent[0] = 0;
+    for (int index = 0; index < 40; index++) begin
+      send(0, fresh_request(0));
+    end
+    wait_cycles(60);
+    expect_true(host_req_ready[0] === 1'b0, "host 0 request ready low behind held responses");
+    run_bist(from_ring, 1'b0, 2000);
+    wait_quiet();
+    reg_expect(8'h01, 16'h0002, 16'h000f, "STATUS after BIST with held responses");
+    $display("cycle %0d: BIST from the %s with held responses done", cycle, from_ring ? "ring" : "pin");
   endtask
 
   // Hits on sixteen resident nodes of one node bank in each of two slices, first in a pass that moves them to T2,
@@ -2736,6 +2837,10 @@ module pre_tb;
     wait_quiet();
     reg_expect(8'h01, 16'h0002, 16'h000f, "STATUS after traffic");
     check_some_registers(1);
+
+    // new starts with responses held
+    bist_held_responses(1'b0);
+    bist_held_responses(1'b1);
   endtask
 
   // T1 + B1 reaches 512 in every slice, later misses drop B1's tail, and the dropped segments miss again
