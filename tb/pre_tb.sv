@@ -31,6 +31,7 @@ module pre_tb;
   localparam int GEN_HIT = 2;
   localparam int GEN_GHOST = 3;
   localparam int GEN_RANDOM = 4;
+  localparam int GEN_B2_TAIL = 5;
 
   // run options
   string     test_name;
@@ -252,6 +253,7 @@ module pre_tb;
 
   // direct fills reuse due as a flag: 1 = meant as a stray fill
   fill_item_t fill_pool [$];
+  bit         fill_held [bit [11:0]];
   longint     victim_seen [bit [11:0]];
   bit         reach_check;
   int         fill_lag_max;
@@ -565,6 +567,8 @@ module pre_tb;
           GEN_FRESH: request = fresh_request(slice);
           GEN_HIT: request = resident_request(slice);
           GEN_GHOST: request = open_ghost_request(slice);
+          GEN_B2_TAIL: request = (models[slice].count[B2] > 0) ?
+                                 segment_request(models[slice].node_segment(models[slice].tail[B2])) : null;
           default: request = random_request(slice);
         endcase
         if (request != null) begin
@@ -657,6 +661,9 @@ module pre_tb;
     int slice;
     slice = int'(frame[11:9]);
     if (pair_active && pair_slice == slice) begin
+      return 1'b0;
+    end
+    if (fill_held.exists(frame)) begin
       return 1'b0;
     end
     if (fill_quiet_only && slice_has_decided_unanswered(slice)) begin
@@ -754,6 +761,7 @@ module pre_tb;
     end
     fill_pool.delete();
     fill_direct.delete();
+    fill_held.delete();
     victim_seen.delete();
     entry_start.delete();
     fill_wants_answer.delete();
@@ -4218,7 +4226,65 @@ module pre_tb;
     $display("cycle %0d: walk on slice %0d done", cycle, slice);
   endtask
 
+  // A full slice at p = 0 whose only T1 entry waits for its fill, under a stream of B2 ghost hits with every
+  // other fill back 1 to 2 cycles after its record. Each ghost hit names T1, which is wholly pending, and must
+  // take T2's tail as fast as any eviction, one every 4 cycles. The held fill keeps T1 in that state, since
+  // a fill that the bench could not order against the decisions reading it would leave their outcome open.
+  task automatic pending_t1_ghost_hits(int slice, int port, int count, output real interval);
+    pre_request request;
+    int ghost_hits;
+
+    // move every T1 entry to T2, then misses with fills held send T2's tail to B2, and T1 is emptied again
+    promote_all(slice, port);
+    fill_auto = 1'b0;
+    for (int index = 0; index < models[slice].pend_limit(); index++) begin
+      send(port, fresh_request(slice));
+    end
+    wait_answered();
+    return_pending(slice);
+    fill_auto = 1'b1;
+    wait_quiet();
+    promote_all(slice, port);
+    expect_true(models[slice].target == 0 && models[slice].count[T1] == 0 && models[slice].count[B2] >= 8,
+                "p at 0, T1 empty and ghosts in B2");
+
+    // one miss leaves a single pending entry in T1, whose fill is held
+    request = fresh_request(slice);
+    send(port, request);
+    wait_accepted(request);
+    fill_held[request.global_frame()] = 1'b1;
+    wait_answered();
+    show_lists(slice);
+    expect_true(models[slice].count[T1] == 1 && models[slice].pending[models[slice].tail[T1]],
+                "T1 of one pending entry");
+
+    // measured stream
+    set_policy(100, 100, 1, 2);
+    ghost_hits = models[slice].ghost_hits;
+    clear_edges();
+    record_edges = 1'b1;
+    start_generator(port, GEN_B2_TAIL, 8'(1 << slice), count);
+    wait_answered();
+    record_edges = 1'b0;
+    interval = mean_interval(slice, 20);
+    show_lists(slice);
+    $display("cycle %0d: slice %0d took %0d B2 ghost hits with T1 wholly pending at p = 0, %0.3f cycles apart", cycle,
+             slice, response_edges[slice].size(), interval);
+    expect_true(models[slice].ghost_hits == 16'(ghost_hits + count) && models[slice].count[T1] == 1 &&
+                models[slice].target == 0, "every request an evicting B2 ghost hit past a pending T1");
+    if (interval > 4.0) begin
+      fail($sformatf("slice %0d took B2 ghost hits with T1 wholly pending %0.3f cycles apart, slower than one every 4 cycles",
+                     slice, interval));
+    end
+
+    // release the held fill
+    fill_held.delete();
+    set_policy(100, 100, 4, 30);
+    wait_quiet();
+  endtask
+
   task automatic test_directed();
+    real interval;
     start_up();
     set_policy(100, 100, 4, 30);
     directed_first_miss();
@@ -4297,6 +4363,10 @@ module pre_tb;
     wait_host_ready();
     fill_slice(0, 0);
     directed_queued_t2_tail(0, 0, 16);
+
+    // B2 ghost hits past a wholly pending T1 on the same full slice
+    pending_t1_ghost_hits(0, 0, 400, interval);
+    $display("FIGURE pinned_decision_interval_cycles %0.3f", interval);
   endtask
 
   // pending table full
