@@ -325,6 +325,7 @@ module pre_tb;
   longint probe_accept;
   longint probe_seen;
   longint response_edges [SLICES][$];
+  longint accept_edges [SLICES][$];
   bit     record_edges;
   int     tail_ghost_drop_cases;
 
@@ -1318,6 +1319,9 @@ module pre_tb;
     if (probe_active && probe_port == port) begin
       probe_accept = cycle;
     end
+    if (record_edges) begin
+      accept_edges[request.slice].push_back(cycle);
+    end
     if (pair_armed && request.slice == pair_slice) begin
       pair_real[pair_count] = request;
       pair_count++;
@@ -2056,7 +2060,18 @@ module pre_tb;
   function automatic void clear_edges();
     for (int slice = 0; slice < SLICES; slice++) begin
       response_edges[slice].delete();
+      accept_edges[slice].delete();
     end
+  endfunction
+
+  // mean spacing of a slice's acceptances from acceptance skip + 1 to the last
+  function automatic real accept_interval(int slice, int skip);
+    int size;
+    size = accept_edges[slice].size();
+    if (size < skip + 2) begin
+      return 0.0;
+    end
+    return real'(accept_edges[slice][size - 1] - accept_edges[slice][skip]) / real'(size - 1 - skip);
   endfunction
 
   // uncontended latency of one request, accept edge to response valid edge
@@ -2248,11 +2263,31 @@ module pre_tb;
     wait_quiet();
   endtask
 
+  // Hits to resident segments chosen at random, one offered a cycle while ready, timed from the 100th
+  // acceptance to the last. Runs of hits on one node bank fill the sequencer's queue, and the slice must still
+  // take one hit every 2 cycles.
+  task automatic random_hits(int slice, int port, int count, output real interval);
+    clear_edges();
+    record_edges = 1'b1;
+    start_generator(port, GEN_HIT, 8'(1 << slice), count);
+    wait_answered();
+    record_edges = 1'b0;
+    interval = accept_interval(slice, 99);
+    $display("cycle %0d: slice %0d accepted %0d random hits, %0.4f cycles apart", cycle, slice,
+             accept_edges[slice].size(), interval);
+    if (interval > 2.0) begin
+      fail($sformatf("slice %0d accepted random hits %0.4f cycles apart, slower than one hit every 2 cycles", slice,
+                     interval));
+    end
+    wait_quiet();
+  endtask
+
   // sustained workload and the performance figures
   task automatic test_workload();
     int latency;
     int worst;
     real hit_interval;
+    real random_hit_interval;
     real miss_interval;
     real interval;
     bit [15:0] value;
@@ -2326,6 +2361,9 @@ module pre_tb;
     wait_quiet();
     $display("cycle %0d: worst uncontended latency %0d cycles", cycle, worst);
 
+    // random hits last on slice 0, since they move most of T1 to T2
+    random_hits(0, 0, 3000, random_hit_interval);
+
     // evicting misses whose new T1 tails all lie in one node bank
     fill_slice(1, 0);
     one_bank_misses(1, 0, 400);
@@ -2335,6 +2373,7 @@ module pre_tb;
     reach_check = 1'b0;
 
     $display("FIGURE hit_interval_cycles %0.3f", hit_interval);
+    $display("FIGURE random_hit_interval_cycles %0.4f", random_hit_interval);
     $display("FIGURE miss_interval_cycles %0.3f", miss_interval);
     $display("FIGURE lookup_latency_cycles %0d", worst);
 
