@@ -368,6 +368,54 @@ proc net_pins {net} {
 
 set start [clock seconds]
 
+# Clock pins of a gated branch, through the tree's buffers below the gate
+proc gated_branch_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[gated_branch_sinks [$output getNet]]
+    } else {
+      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+# Clock gates whose branch starts more than the level's skew target before the latest sink of the clock, each
+# as the gate, its earliest and the latest arrival at SS in ps
+proc early_gated_branches {} {
+  global block eco_gated_clock eco_gated_skew_ps
+  if {$eco_gated_skew_ps eq ""} {
+    return {}
+  }
+  set latest [tcl::mathfunc::max {*}[lmap pin [all_registers -clock [get_clocks $eco_gated_clock] -clock_pins] \
+    {get_property $pin arrival_max_rise}]]
+  set early {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set sinks [gated_branch_sinks $gated]
+    if {![llength $sinks]} {
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
+    if {$latest - $earliest > $eco_gated_skew_ps} {
+      lappend early [list $gate $earliest $latest]
+    }
+  }
+  return $early
+}
+
 # Load the routed level in the functional mode at the three corners, on its extracted wires. Scan enable is
 # held low as in sign-off. Left free, as in the earlier stages, it gives the buffered scan enable nets
 # core-speed setup paths that no mode has, and repair spends its moves on them.
@@ -392,9 +440,10 @@ set markers_before [router_markers $eco_in_drc]
 set report_lines [timing_summary before]
 lappend report_lines "before: $markers_before router markers"
 set clock_over [clock_slews_over $eco_clock_slew_ps]
+set early_branches [expr {$round == 1 ? [early_gated_branches] : {}}]
 set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
   + [slew_misses slow] + [slew_misses typical] + [slew_misses fast] + [llength $clock_over]
-  + [llength [electrical_misses]]}]
+  + [llength [electrical_misses]] + [llength $early_branches]}]
 set setup_before [sta::worst_slack -scene slow -max]
 set hold_before [sta::worst_slack -scene fast -min]
 if {!$failing && $setup_before >= $eco_setup_margin_ps && $hold_before >= $eco_hold_margin_ps} {
@@ -595,6 +644,34 @@ if {$round == 1} {
   foreach net $split_nets {
     split_net $net
   }
+}
+
+# Delay each clock gate's branch that starts too early, one buffer at a time at the gate's output, ahead of the
+# timing repair. The tree builder balances gated branches only coarsely, and its placement estimate missed the
+# routed spread by over 30 ps: in run r12 the slice's 128 statistics counters behind one gate were clocked
+# 15 ps ahead of every other sink once routed, which alone took the slice's skew over its limit.
+foreach item $early_branches {
+  lassign $item gate earliest latest
+  set name [$gate getName]
+  lassign [$gate getLocation] gate_x gate_y
+  set location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]
+  set added 0
+  while {$latest - $earliest > $eco_gated_skew_ps && $added < $eco_gated_buffers} {
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads [get_pins -of_objects [get_nets [$gated getName]] -filter "direction==input"]
+    insert_buffer -buffer_cell $eco_gated_buffer -load_pins $loads -location $location \
+      -buffer_name ${name}_delay -net_name ${name}_delayed
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+      }
+    }
+    incr added
+    set earliest [tcl::mathfunc::min {*}[lmap pin [gated_branch_sinks [[$gate findITerm GCLK] getNet]] \
+      {get_property $pin arrival_max_rise}]]
+  }
+  puts [format "eco: clock gate %s branch delayed by %d %s, earliest sink at %.1f ps against the latest at %.1f ps" \
+    $name $added $eco_gated_buffer $earliest $latest]
 }
 
 # Repair setup, with SLVT cells allowed

@@ -24,3 +24,10 @@ set eco_route_attempts 4
 
 # rounds: one
 set eco_rounds 1
+
+# clock gates: a gated branch whose earliest sink comes more than 60 ps before the latest sink of the core clock
+# gets up to three delay buffers at its gate, so that the skew stays within the limit of 80 ps (plan, Clocking)
+set eco_gated_clock clk_core
+set eco_gated_skew_ps 60
+set eco_gated_buffers 3
+set eco_gated_buffer BUFx4_ASAP7_75t_L

@@ -32,3 +32,6 @@ set eco_stage_um 100
 # flavour. In a trial on run r12's top, the second round's reroute put two nets that it had not changed 1.8 and
 # 9.3 ps over the limit.
 set eco_near_slew_ps 288
+
+# clock gates: the top's trunk balances its gated branches
+set eco_gated_skew_ps ""
