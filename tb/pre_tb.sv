@@ -31,6 +31,7 @@ module pre_tb;
   localparam int GEN_HIT = 2;
   localparam int GEN_GHOST = 3;
   localparam int GEN_RANDOM = 4;
+  localparam int GEN_B2_TAIL = 5;
 
   // run options
   string     test_name;
@@ -252,6 +253,7 @@ module pre_tb;
 
   // direct fills reuse due as a flag: 1 = meant as a stray fill
   fill_item_t fill_pool [$];
+  bit         fill_held [bit [11:0]];
   longint     victim_seen [bit [11:0]];
   bit         reach_check;
   int         fill_lag_max;
@@ -302,6 +304,10 @@ module pre_tb;
   logic    ready_seen;
   longint  ready_fall_cycle;
   longint  bist_span;
+  // cycles in which bist_done or bist_fail showed an earlier run's result after a new start
+  bit      stale_watch;
+  int      stale_done_cycles;
+  int      stale_fail_cycles;
   // hits offered so that a host port accepts them at the edge at which a BIST start from the pin leaves idle
   pre_request bist_timed [$];
   realtime ring_reset_assert_time;
@@ -319,6 +325,7 @@ module pre_tb;
   longint probe_accept;
   longint probe_seen;
   longint response_edges [SLICES][$];
+  longint accept_edges [SLICES][$];
   bit     record_edges;
   int     tail_ghost_drop_cases;
 
@@ -561,6 +568,8 @@ module pre_tb;
           GEN_FRESH: request = fresh_request(slice);
           GEN_HIT: request = resident_request(slice);
           GEN_GHOST: request = open_ghost_request(slice);
+          GEN_B2_TAIL: request = (models[slice].count[B2] > 0) ?
+                                 segment_request(models[slice].node_segment(models[slice].tail[B2])) : null;
           default: request = random_request(slice);
         endcase
         if (request != null) begin
@@ -653,6 +662,9 @@ module pre_tb;
     int slice;
     slice = int'(frame[11:9]);
     if (pair_active && pair_slice == slice) begin
+      return 1'b0;
+    end
+    if (fill_held.exists(frame)) begin
       return 1'b0;
     end
     if (fill_quiet_only && slice_has_decided_unanswered(slice)) begin
@@ -750,6 +762,7 @@ module pre_tb;
     end
     fill_pool.delete();
     fill_direct.delete();
+    fill_held.delete();
     victim_seen.delete();
     entry_start.delete();
     fill_wants_answer.delete();
@@ -1306,6 +1319,9 @@ module pre_tb;
     if (probe_active && probe_port == port) begin
       probe_accept = cycle;
     end
+    if (record_edges) begin
+      accept_edges[request.slice].push_back(cycle);
+    end
     if (pair_armed && request.slice == pair_slice) begin
       pair_real[pair_count] = request;
       pair_count++;
@@ -1504,6 +1520,14 @@ module pre_tb;
     end
     if (ready_seen === 1'b1 && host_req_ready[0] === 1'b0) begin
       ready_fall_cycle = cycle;
+    end
+    if (stale_watch) begin
+      if (bist_done !== 1'b0) begin
+        stale_done_cycles++;
+      end
+      if (bist_fail !== 1'b0) begin
+        stale_fail_cycles++;
+      end
     end
     ready_seen = host_req_ready[0];
     -> core_tick;
@@ -2036,7 +2060,18 @@ module pre_tb;
   function automatic void clear_edges();
     for (int slice = 0; slice < SLICES; slice++) begin
       response_edges[slice].delete();
+      accept_edges[slice].delete();
     end
+  endfunction
+
+  // mean spacing of a slice's acceptances from acceptance skip + 1 to the last
+  function automatic real accept_interval(int slice, int skip);
+    int size;
+    size = accept_edges[slice].size();
+    if (size < skip + 2) begin
+      return 0.0;
+    end
+    return real'(accept_edges[slice][size - 1] - accept_edges[slice][skip]) / real'(size - 1 - skip);
   endfunction
 
   // uncontended latency of one request, accept edge to response valid edge
@@ -2228,11 +2263,31 @@ module pre_tb;
     wait_quiet();
   endtask
 
+  // Hits to resident segments chosen at random, one offered a cycle while ready, timed from the 100th
+  // acceptance to the last. Runs of hits on one node bank fill the sequencer's queue, and the slice must still
+  // take one hit every 2 cycles.
+  task automatic random_hits(int slice, int port, int count, output real interval);
+    clear_edges();
+    record_edges = 1'b1;
+    start_generator(port, GEN_HIT, 8'(1 << slice), count);
+    wait_answered();
+    record_edges = 1'b0;
+    interval = accept_interval(slice, 99);
+    $display("cycle %0d: slice %0d accepted %0d random hits, %0.4f cycles apart", cycle, slice,
+             accept_edges[slice].size(), interval);
+    if (interval > 2.0) begin
+      fail($sformatf("slice %0d accepted random hits %0.4f cycles apart, slower than one hit every 2 cycles", slice,
+                     interval));
+    end
+    wait_quiet();
+  endtask
+
   // sustained workload and the performance figures
   task automatic test_workload();
     int latency;
     int worst;
     real hit_interval;
+    real random_hit_interval;
     real miss_interval;
     real interval;
     bit [15:0] value;
@@ -2306,6 +2361,9 @@ module pre_tb;
     wait_quiet();
     $display("cycle %0d: worst uncontended latency %0d cycles", cycle, worst);
 
+    // random hits last on slice 0, since they move most of T1 to T2
+    random_hits(0, 0, 3000, random_hit_interval);
+
     // evicting misses whose new T1 tails all lie in one node bank
     fill_slice(1, 0);
     one_bank_misses(1, 0, 400);
@@ -2315,6 +2373,7 @@ module pre_tb;
     reach_check = 1'b0;
 
     $display("FIGURE hit_interval_cycles %0.3f", hit_interval);
+    $display("FIGURE random_hit_interval_cycles %0.4f", random_hit_interval);
     $display("FIGURE miss_interval_cycles %0.3f", miss_interval);
     $display("FIGURE lookup_latency_cycles %0d", worst);
 
@@ -2443,7 +2502,7 @@ module pre_tb;
   endtask
 
   // memory BIST
-  task automatic run_bist(bit from_ring, bit in_traffic);
+  task automatic run_bist(bit from_ring, bit in_traffic, int hold_cycles = 0);
     longint start_cycle;
     longint done_cycle;
     bit [15:0] value;
@@ -2478,11 +2537,23 @@ module pre_tb;
     end
     expect_no_accept = 1'b1;
     expect_busy = 1'b1;
-    while (bist_done !== 1'b0 && cycle - start_cycle < 2000) begin
+    if (hold_cycles > 0) begin
+      held_start_checks(start_cycle, hold_cycles);
+    end
+    while (bist_done !== 1'b0 && cycle - start_cycle < 2000 + hold_cycles) begin
       @(core_tick);
     end
     if (bist_done !== 1'b0) begin
       fail("bist_done did not fall at the start of BIST");
+    end
+    if (hold_cycles > 0) begin
+      stale_watch = 1'b0;
+      $display("cycle %0d: bist_done fell %0d cycles after the start, high in %0d cycles and bist_fail in %0d cycles of the watch",
+               cycle, cycle - start_cycle, stale_done_cycles, stale_fail_cycles);
+      if (stale_done_cycles != 0 || stale_fail_cycles != 0) begin
+        fail($sformatf("the earlier BIST result stayed after a new start: bist_done high %0d cycles, bist_fail %0d cycles",
+                       stale_done_cycles, stale_fail_cycles));
+      end
     end
 
     // registers while BIST runs
@@ -2563,6 +2634,83 @@ module pre_tb;
     if (cycle - done_cycle < INIT_CYCLES - 8) begin
       fail($sformatf("host ready %0d cycles after bist_done, before initialisation could end", cycle - done_cycle));
     end
+  endtask
+
+  // From a new start until the test runs, with host port 0 holding its responses, nothing may show the earlier
+  // run's result. Poll the top STATUS and each slice's STATUS in turn, then release the responses.
+  task automatic held_start_checks(longint start_cycle, int hold_cycles);
+    bit [15:0] value;
+    bit [15:0] result;
+    int status;
+    int slice;
+    int reads;
+    int stale_top;
+    int stale_slice;
+    bit [15:0] first_top;
+    bit [15:0] first_slice;
+    realtime launched;
+
+    // watch the pins from the start on
+    stale_done_cycles = 0;
+    stale_fail_cycles = 0;
+    stale_watch = 1'b1;
+    reads = 0;
+    stale_top = 0;
+    stale_slice = 0;
+    slice = 0;
+    while (cycle - start_cycle < hold_cycles) begin
+      reg_read(8'h01, value);
+      if (value[0] !== 1'b1 || value[1] !== 1'b0 || value[2] !== 1'b0) begin
+        if (stale_top == 0) begin
+          first_top = value;
+        end
+        stale_top++;
+      end
+      ring_attempt(1'b0, slice_register(slice, 1), 16'h0000, result, status, launched);
+      if (status == RING_STATUS_DONE && (result[1] !== 1'b1 || result[2] !== 1'b0)) begin
+        if (stale_slice == 0) begin
+          first_slice = result;
+        end
+        stale_slice++;
+      end
+      reads++;
+      slice = (slice + 1) % SLICES;
+    end
+
+    $display("cycle %0d: BIST held %0d cycles behind host 0's responses, %0d of %0d top STATUS and %0d slice STATUS reads stale",
+             cycle, hold_cycles, stale_top, reads, stale_slice);
+    if (stale_top != 0) begin
+      fail($sformatf("top STATUS %04h after a new BIST start (%0d of %0d reads without busy set and done and failed clear)",
+                     first_top, stale_top, reads));
+    end
+    if (stale_slice != 0) begin
+      fail($sformatf("slice STATUS %04h answered done after a new BIST start (%0d of %0d reads not in BIST)",
+                     first_slice, stale_slice, reads));
+    end
+
+    // Release the responses and wait until the slices have them all out. The checks that follow expect every
+    // slice to refuse its registers, which only holds once the top's path is empty and the slices run.
+    rsp_ready_percent[0] = 100;
+    while (outstanding.size() != 0) begin
+      @(core_tick);
+    end
+    wait_cycles(20);
+  endtask
+
+  // New starts while host 0 holds its responses and slice 0's pipeline is full behind them, one from the pin
+  // and one from the ring. Each must hide the earlier run's result at once and then run and pass.
+  task automatic bist_held_responses(bit from_ring);
+    expect_true(bist_done === 1'b1 && bist_fail === 1'b0, "passed BIST before a held start");
+    rsp_ready_percent[0] = 0;
+    for (int index = 0; index < 40; index++) begin
+      send(0, fresh_request(0));
+    end
+    wait_cycles(60);
+    expect_true(host_req_ready[0] === 1'b0, "host 0 request ready low behind held responses");
+    run_bist(from_ring, 1'b0, 2000);
+    wait_quiet();
+    reg_expect(8'h01, 16'h0002, 16'h000f, "STATUS after BIST with held responses");
+    $display("cycle %0d: BIST from the %s with held responses done", cycle, from_ring ? "ring" : "pin");
   endtask
 
   // Hits on sixteen resident nodes of one node bank in each of two slices, first in a pass that moves them to T2,
@@ -2736,6 +2884,10 @@ module pre_tb;
     wait_quiet();
     reg_expect(8'h01, 16'h0002, 16'h000f, "STATUS after traffic");
     check_some_registers(1);
+
+    // new starts with responses held
+    bist_held_responses(1'b0);
+    bist_held_responses(1'b1);
   endtask
 
   // T1 + B1 reaches 512 in every slice, later misses drop B1's tail, and the dropped segments miss again
@@ -4113,7 +4265,65 @@ module pre_tb;
     $display("cycle %0d: walk on slice %0d done", cycle, slice);
   endtask
 
+  // A full slice at p = 0 whose only T1 entry waits for its fill, under a stream of B2 ghost hits with every
+  // other fill back 1 to 2 cycles after its record. Each ghost hit names T1, which is wholly pending, and must
+  // take T2's tail as fast as any eviction, one every 4 cycles. The held fill keeps T1 in that state, since
+  // a fill that the bench could not order against the decisions reading it would leave their outcome open.
+  task automatic pending_t1_ghost_hits(int slice, int port, int count, output real interval);
+    pre_request request;
+    int ghost_hits;
+
+    // move every T1 entry to T2, then misses with fills held send T2's tail to B2, and T1 is emptied again
+    promote_all(slice, port);
+    fill_auto = 1'b0;
+    for (int index = 0; index < models[slice].pend_limit(); index++) begin
+      send(port, fresh_request(slice));
+    end
+    wait_answered();
+    return_pending(slice);
+    fill_auto = 1'b1;
+    wait_quiet();
+    promote_all(slice, port);
+    expect_true(models[slice].target == 0 && models[slice].count[T1] == 0 && models[slice].count[B2] >= 8,
+                "p at 0, T1 empty and ghosts in B2");
+
+    // one miss leaves a single pending entry in T1, whose fill is held
+    request = fresh_request(slice);
+    send(port, request);
+    wait_accepted(request);
+    fill_held[request.global_frame()] = 1'b1;
+    wait_answered();
+    show_lists(slice);
+    expect_true(models[slice].count[T1] == 1 && models[slice].pending[models[slice].tail[T1]],
+                "T1 of one pending entry");
+
+    // measured stream
+    set_policy(100, 100, 1, 2);
+    ghost_hits = models[slice].ghost_hits;
+    clear_edges();
+    record_edges = 1'b1;
+    start_generator(port, GEN_B2_TAIL, 8'(1 << slice), count);
+    wait_answered();
+    record_edges = 1'b0;
+    interval = mean_interval(slice, 20);
+    show_lists(slice);
+    $display("cycle %0d: slice %0d took %0d B2 ghost hits with T1 wholly pending at p = 0, %0.3f cycles apart", cycle,
+             slice, response_edges[slice].size(), interval);
+    expect_true(models[slice].ghost_hits == 16'(ghost_hits + count) && models[slice].count[T1] == 1 &&
+                models[slice].target == 0, "every request an evicting B2 ghost hit past a pending T1");
+    if (interval > 4.0) begin
+      fail($sformatf("slice %0d took B2 ghost hits with T1 wholly pending %0.3f cycles apart, slower than one every 4 cycles",
+                     slice, interval));
+    end
+
+    // release the held fill
+    fill_held.delete();
+    set_policy(100, 100, 4, 30);
+    wait_quiet();
+  endtask
+
   task automatic test_directed();
+    real interval;
     start_up();
     set_policy(100, 100, 4, 30);
     directed_first_miss();
@@ -4192,6 +4402,10 @@ module pre_tb;
     wait_host_ready();
     fill_slice(0, 0);
     directed_queued_t2_tail(0, 0, 16);
+
+    // B2 ghost hits past a wholly pending T1 on the same full slice
+    pending_t1_ghost_hits(0, 0, 400, interval);
+    $display("FIGURE pinned_decision_interval_cycles %0.3f", interval);
   endtask
 
   // pending table full
