@@ -6,7 +6,8 @@ module pre_slice
 #(
   parameter int DIR_QUEUE_DEPTH = 6,
   parameter int NODE_QUEUE_DEPTH = 8,
-  parameter int BUNDLE_QUEUE_DEPTH = 4
+  parameter int BUNDLE_QUEUE_DEPTH = 4,
+  parameter int HIT_QUEUE_DEPTH = 8
 ) (
   input  logic                    clk_core,
   input  logic                    rst_core_n,
@@ -162,6 +163,7 @@ module pre_slice
   logic                          bundle_write;
   node_t                         prefetch_word;
   logic                          seq_room;
+  logic                          seq_hit_room;
   logic                          seq_empty;
   ptr_t [3:0]                    tail;
   node_t [3:0]                   tail_word;
@@ -334,6 +336,7 @@ module pre_slice
     .b1_count       (b1_count),
     .b2_count       (b2_count),
     .seq_room       (seq_room),
+    .seq_hit_room   (seq_hit_room),
     .seq_empty      (seq_empty),
     .tail           (tail),
     .tail_word      (tail_word),
@@ -408,6 +411,7 @@ module pre_slice
 
   pre_slice_sequencer #(
     .BUNDLES   (BUNDLE_QUEUE_DEPTH),
+    .HIT_DEPTH (HIT_QUEUE_DEPTH),
     .BANK_DEPTH(NODE_QUEUE_DEPTH)
   ) u_sequencer (
     .clk            (clk_core),
@@ -419,6 +423,7 @@ module pre_slice
     .bundle_write   (bundle_write),
     .bundle         (bundle),
     .room           (seq_room),
+    .hit_room       (seq_hit_room),
     .empty          (seq_empty),
     .tail           (tail),
     .tail_word      (tail_word),

@@ -42,6 +42,7 @@ module pre_slice_decide
 
   // list-update sequencer
   input  logic                          seq_room,
+  input  logic                          seq_hit_room,
   input  logic                          seq_empty,
   input  ptr_t [3:0]                    tail,
   input  node_t [3:0]                   tail_word,
@@ -387,7 +388,7 @@ module pre_slice_decide
 
     fire = 1'b0;
     if (class_resident) begin
-      fire = rsp_room & seq_room & (hit_word.list == LIST_T2 || dir_room_one);
+      fire = rsp_room & seq_hit_room & (hit_word.list == LIST_T2 || dir_room_one);
     end else if (class_warm) begin
       fire = rsp_room & vic_room & table_ok & seq_room & dir_room_one;
     end else if (class_setev) begin

@@ -5,6 +5,7 @@ module pre_slice_sequencer
   import pre_slice_pkg::*;
 #(
   parameter int BUNDLES = 4,
+  parameter int HIT_DEPTH = 8,
   parameter int BANK_DEPTH = 8
 ) (
   input  logic                          clk,
@@ -20,6 +21,7 @@ module pre_slice_sequencer
   input  logic                          bundle_write,
   input  bundle_t                       bundle,
   output logic                          room,
+  output logic                          hit_room,
   output logic                          empty,
 
   // list ends for the decision
@@ -46,6 +48,8 @@ module pre_slice_sequencer
 );
 
   localparam int COUNT_BITS = $clog2(BUNDLES + 1);
+  localparam int HIT_COUNT_BITS = $clog2(HIT_DEPTH + 1);
+  localparam int HIT_POINTER_BITS = $clog2(HIT_DEPTH);
   localparam int BANK_COUNT_BITS = $clog2(BANK_DEPTH + 1);
   localparam int QUEUE_POINTER_BITS = $clog2(BANK_DEPTH);
   localparam int SLOTS = 7;
@@ -73,6 +77,13 @@ module pre_slice_sequencer
     CLIENT_WALK = 2'd2,
     CLIENT_WORD = 2'd3
   } client_t;
+
+  // a hit waiting behind a full bundle queue; the rest of its bundle is implied
+  typedef struct packed {
+    logic       list;
+    logic [9:0] node;
+    logic [9:0] location;
+  } hit_t;
 
   // one list following a bundle
   typedef struct packed {
@@ -114,6 +125,15 @@ module pre_slice_sequencer
   (* fsm_encoding = "none" *) copy_t [BUNDLES-1:0] entry_state;
   logic [COUNT_BITS-1:0]              count;
 
+  // Hits that find the bundle queue full wait here in decision order, without their words. A burst of hits on
+  // one node bank can hold its bank queue full for some tens of cycles, and a hit waits here in 21 flops
+  // against 160 for a bundle entry, which also holds the word and keeps it current.
+  hit_t [HIT_DEPTH-1:0]               hit_entry;
+  logic [HIT_COUNT_BITS-1:0]          hit_count;
+  logic [HIT_POINTER_BITS-1:0]        hit_read;
+  logic [HIT_POINTER_BITS-1:0]        hit_write;
+  logic                               hits_waiting;
+
   // updates of the last bundle, bank queues and reads in flight
   // staging buffers: 0 holds the older bundle's updates, 1 the newer one's
   node_update_t [1:0][SLOTS-1:0]      staged;
@@ -140,6 +160,10 @@ module pre_slice_sequencer
   logic [9:0]                         incoming_fetch_node;
   logic                               ready;
   logic                               execute;
+  logic                               divert;
+  logic                               promote;
+  logic [HIT_COUNT_BITS-1:0]          hit_count_next;
+  bundle_t                            promoted;
   logic [SLOTS-1:0]                   taken;
   logic [1:0]                         buffer_busy;
   logic [1:0]                         busy_next;
@@ -406,6 +430,48 @@ module pre_slice_sequencer
       ready = 1'b0;
     end
     execute = ready & staging_room;
+  end
+
+  // A hit goes to the hit queue while older hits wait there or the bundle queue stays full. The oldest waiting
+  // hit takes the bundle queue's free entry and reads its word again from there.
+  assign divert = bundle_write & (hits_waiting | (int'(count) == BUNDLES & ~execute));
+  assign promote = hits_waiting & ((int'(count) < BUNDLES) | execute);
+  assign hit_count_next = hit_count + HIT_COUNT_BITS'(divert) - HIT_COUNT_BITS'(promote);
+
+  // rebuild the oldest waiting hit's bundle
+  always_comb begin
+    automatic hit_t oldest = hit_entry[hit_read];
+    promoted = '0;
+    promoted.valid = 1'b1;
+    promoted.resident_remove = 1'b1;
+    promoted.resident_list = oldest.list;
+    promoted.resident_node = oldest.node;
+    promoted.resident_fetched = 1'b1;
+    promoted.resident_push = 1'b1;
+    promoted.resident_push_list = 1'b1;
+    promoted.resident_push_node = oldest.node;
+    promoted.resident_location = oldest.location;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_entry <= '0;
+      hit_count <= '0;
+      hit_read <= '0;
+      hit_write <= '0;
+      hits_waiting <= 1'b0;
+    end else begin
+      if (divert) begin
+        hit_entry[hit_write] <= '{list: bundle.resident_list, node: bundle.resident_node,
+                                  location: bundle.resident_location};
+        hit_write <= (int'(hit_write) == HIT_DEPTH - 1) ? '0 : hit_write + 1'b1;
+      end
+      if (promote) begin
+        hit_read <= (int'(hit_read) == HIT_DEPTH - 1) ? '0 : hit_read + 1'b1;
+      end
+      hit_count <= hit_count_next;
+      hits_waiting <= (hit_count_next != '0);
+    end
   end
 
   // Two staging buffers, the older one drained first. The newer buffer moves down in the same cycle only when
@@ -880,11 +946,13 @@ module pre_slice_sequencer
       for (int j = 0; j < BUNDLES; j++) begin
         automatic int from = execute ? j + 1 : j;
         automatic int arrival = int'(count) - int'(execute);
-        if (bundle_write && j == arrival) begin
-          entry[j] <= bundle;
+        // While hits wait, the oldest of them is the only arrival, and no entry matches while the queue stays
+        // full. A promoted hit takes whatever word the slot holds and reads its own, so the word path has no select.
+        if ((hits_waiting || bundle_write) && j == arrival) begin
+          entry[j] <= hits_waiting ? promoted : bundle;
           entry_word[j] <= incoming_word;
-          entry_node[j] <= incoming_fetch_node;
-          entry_state[j] <= incoming_state;
+          entry_node[j] <= hits_waiting ? promoted.resident_node : incoming_fetch_node;
+          entry_state[j] <= hits_waiting ? COPY_NEED : incoming_state;
         end else if (from < BUNDLES) begin
           entry[j] <= entry[from];
           entry_word[j] <= entry_word_next[from];
@@ -897,7 +965,7 @@ module pre_slice_sequencer
           entry_state[j] <= COPY_VALID;
         end
       end
-      count <= count + COUNT_BITS'(bundle_write) - COUNT_BITS'(execute);
+      count <= count + COUNT_BITS'(promote) + COUNT_BITS'(bundle_write && !divert) - COUNT_BITS'(execute);
       slot_busy <= slot_busy_next;
       slot_node <= slot_node_next;
       slot_word_valid <= slot_word_valid_next;
@@ -1063,6 +1131,10 @@ module pre_slice_sequencer
         pending_free = pending_free | entry[j].free_push | entry[j].free_pop;
       end
     end
+    // a waiting hit may unlink either resident tail
+    if (hits_waiting) begin
+      pending_lists[1:0] = 2'b11;
+    end
     for (int x = 0; x < 4; x++) begin
       tail_valid[x] = (tail_state[x] == COPY_VALID) & ~tail_moved[x] & ~pending_lists[x];
     end
@@ -1070,8 +1142,10 @@ module pre_slice_sequencer
   end
 
   assign free_top_id = free_top.id;
-  assign room = int'(count) < BUNDLES;
-  assign empty = (count == '0);
+  // Only a hit may wait in the hit queue, so any other decision needs a free bundle entry and no waiting hit.
+  assign room = (int'(count) < BUNDLES) & ~hits_waiting;
+  assign hit_room = int'(hit_count) < HIT_DEPTH;
+  assign empty = (count == '0) & ~hits_waiting;
 
   // nothing queued, staged, read or waiting for a word
   always_comb begin
