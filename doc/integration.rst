@@ -522,7 +522,7 @@ Start BIST with a rising edge of ``bist_en`` or by writing 1 to bit 0 of the top
 ``bist_en`` passes a two-stage synchroniser on ``clk_core``, and the testbench holds it high until BIST is running.
 The engine then stops accepting requests, finishes the requests it holds, keeps taking fills until none is pending, and runs March C- over all 64 SRAMs at core speed.
 ``bist_done`` rises when every slice has finished its memory test, about 130 cycles before the slices have cleared their directories again and the host and fill ports are ready (STATUS bit 3), and ``bist_fail`` is then valid.
-Both stay until the next start or reset.
+Both stay until the next start or reset, and a start clears both in the core cycle after it is taken, however long the top then waits for its request path to empty.
 
 .. list-table:: BIST length in the testbench's BIST run (RTL and final netlists alike)
    :header-rows: 1

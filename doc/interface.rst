@@ -445,7 +445,7 @@ Top addresses ``0x04`` to ``0x7f`` are reserved, and software must not access th
    * - 0x01
      - STATUS
      - ro
-     - Bit 0 any slice busy, bit 1 all slices' BIST done, bit 2 any slice's BIST failed, bit 3 any slice initialising.
+     - Bit 0 any slice busy or a BIST start waiting for the slices, bit 1 all slices' BIST done, bit 2 any slice's BIST failed, bit 3 any slice initialising.
    * - 0x02
      - BIST
      - wo
@@ -781,7 +781,9 @@ The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and down
 Finally the slice reruns the initialisation that follows a reset.
 
 ``bist_done`` rises when every slice has finished its memory test, about 130 cycles before the closing initialisation ends (STATUS bit 3), and ``bist_fail`` is the OR of the slices' results.
-Both stay until the next start or reset, and both are core-domain levels.
+Both are core-domain levels and stay until the next start or reset.
+A start clears both in the core cycle after it is taken, and from then on STATUS bit 0 reads 1, also while the top waits for its own request path to empty before the slices begin.
+In that wait every access to a slice register is answered not done, as during the slice's own test.
 After BIST the lists, directory, pending tables and p are as after a reset, with empty lists.
 The counters, CONFIG and the other configuration registers keep their values through BIST, so clear the counters with CLEAR if a test needs them from zero.
 Because ``fillF_ready`` is low while any slice is in BIST after its drain, a slice that still has fills in flight finishes its drain only after the slices that drained first have finished their test and initialisation.
