@@ -785,6 +785,8 @@ The decision waits until the prefetch slot holds that node's word, because the d
      - The word of the node that the request in L3 would unlink from the middle of a list.
    * - bundle queue (4)
      - Bundles in decision order, each with the word of its unlink.
+   * - hit queue (8)
+     - Hits that found the bundle queue full, in decision order, each as its list, node and way location. The oldest takes the next free bundle entry and reads its word from there.
    * - staging buffers (2 x 7 slots)
      - The node updates of the last two bundles: each side's previous and next neighbours, each side's displaced head and the free push.
    * - room flag
@@ -958,7 +960,9 @@ The victim walk reads ``prev`` pointers through the same port and forwarding.
 Stalls
 ~~~~~~
 
-A hit waits only for room in the bundle queue, the response queue and, for a T1 hit, the directory queue.
+A hit waits only for room in the hit queue, the response queue and, for a T1 hit, the directory queue.
+A run of random hits on one node bank can hold that bank's queue full for some tens of cycles, and the bundle queue behind it, so such hits wait in the hit queue and the decisions keep one hit every 2 cycles.
+Every other decision waits for a free bundle entry and an empty hit queue, so that no decision overtakes a waiting hit.
 A miss, ghost hit or set eviction also waits for two cycles after the last decision, until the list counts and the target comparisons have settled, and for the tails of T1 and T2 to be final: no queued bundle touches the list, the tail did not move at the last edge and its word is held.
 A tail that takes its read-ahead word is final at D+3, together with the counts, so this wait costs a cycle only when the read-ahead word does not serve or when the bundle starts late.
 A miss that drops the LRU ghost waits for that ghost list's tail in the same way, and one that pops FREE for the free top.
