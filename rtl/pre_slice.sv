@@ -191,9 +191,14 @@ module pre_slice
   logic [PENDING_FILLS-1:0]      entry_valid;
   logic [PENDING_FILLS-1:0][8:0] entry_frame;
   logic [5:0]                    pend_count;
+  logic [5:0]                    pend_count_t1;
+  logic [5:0]                    pend_count_t2;
   logic [5:0]                    pend_limit;
   logic                          alloc_valid;
   logic [8:0]                    alloc_frame;
+  logic                          alloc_t2;
+  logic                          promote_valid;
+  logic [8:0]                    promote_frame;
   logic                          fills_idle;
 
   // events
@@ -358,9 +363,14 @@ module pre_slice
     .walk_second    (walk_second),
     .walk_clear     (walk_clear),
     .pend_count     (pend_count),
+    .pend_count_t1  (pend_count_t1),
+    .pend_count_t2  (pend_count_t2),
     .pend_limit     (pend_limit),
     .alloc_valid    (alloc_valid),
     .alloc_frame    (alloc_frame),
+    .alloc_t2       (alloc_t2),
+    .promote_valid  (promote_valid),
+    .promote_frame  (promote_frame),
     .dir_room_one   (dir_room_one),
     .dir_room_three (dir_room_three),
     .update         (update),
@@ -462,21 +472,26 @@ module pre_slice
   );
 
   pre_slice_pending u_pending (
-    .clk        (clk_core),
-    .rst_n      (state_rst_n),
-    .test_enable(gate_test_enable),
-    .alloc_valid(alloc_valid),
-    .alloc_frame(alloc_frame),
-    .fill0_take (fill0_valid & fill0_ready),
-    .fill0_frame(fill0_frame),
-    .fill1_take (fill1_valid & fill1_ready),
-    .fill1_frame(fill1_frame),
-    .entry_valid(entry_valid),
-    .entry_frame(entry_frame),
-    .count      (pend_count),
-    .ev_fill    (ev_fill),
-    .ev_stray   (ev_stray),
-    .fills_idle (fills_idle)
+    .clk          (clk_core),
+    .rst_n        (state_rst_n),
+    .test_enable  (gate_test_enable),
+    .alloc_valid  (alloc_valid),
+    .alloc_frame  (alloc_frame),
+    .alloc_t2     (alloc_t2),
+    .promote_valid(promote_valid),
+    .promote_frame(promote_frame),
+    .fill0_take   (fill0_valid & fill0_ready),
+    .fill0_frame  (fill0_frame),
+    .fill1_take   (fill1_valid & fill1_ready),
+    .fill1_frame  (fill1_frame),
+    .entry_valid  (entry_valid),
+    .entry_frame  (entry_frame),
+    .count        (pend_count),
+    .count_t1     (pend_count_t1),
+    .count_t2     (pend_count_t2),
+    .ev_fill      (ev_fill),
+    .ev_stray     (ev_stray),
+    .fills_idle   (fills_idle)
   );
 
   pre_slice_bist u_bist (

@@ -70,9 +70,14 @@ module pre_slice_decide
 
   // pending-fill table
   input  logic [5:0]                    pend_count,
+  input  logic [5:0]                    pend_count_t1,
+  input  logic [5:0]                    pend_count_t2,
   input  logic [5:0]                    pend_limit,
   output logic                          alloc_valid,
   output logic [8:0]                    alloc_frame,
+  output logic                          alloc_t2,
+  output logic                          promote_valid,
+  output logic [8:0]                    promote_frame,
 
   // directory updates
   input  logic                          dir_room_one,
@@ -162,6 +167,9 @@ module pre_slice_decide
   logic        b1_ge1;
   logic        b1_ge2;
   logic        free_ge1;
+  logic        t1_spent;
+  logic        t2_spent;
+  logic        promote_hit;
 
   // response and victim queues
   response_t [1:0] rsp_entry;
@@ -209,6 +217,7 @@ module pre_slice_decide
   logic [1:0]      list_other;
   logic            any_named;
   logic            any_other;
+  logic            spent_named;
   logic            t1_any;
   logic            t2_any;
   logic            pending_named;
@@ -301,7 +310,7 @@ module pre_slice_decide
     class_full = l3_valid & ~l3_hit_any & ~set_full_resident & ~warm;
   end
 
-  // victim by REPLACE: tail of the named list, else the other list, else walk
+  // victim by REPLACE: tail of the named list, else the other list's once the named one is spent, else walk
   always_comb begin
     if (class_ghost) begin
       rule_t1 = (hit_word.list == LIST_B1) ? named_b1 : named_b2;
@@ -312,10 +321,11 @@ module pre_slice_decide
     list_other = rule_t1 ? LIST_T2 : LIST_T1;
     any_named = rule_t1 ? t1_any : t2_any;
     any_other = rule_t1 ? t2_any : t1_any;
+    spent_named = rule_t1 ? t1_spent : t2_spent;
     pending_named = rule_t1 ? tail_pending_t1 : tail_pending_t2;
     pending_other = rule_t1 ? tail_pending_t2 : tail_pending_t1;
     fast_named = any_named & ~pending_named;
-    fast_other = ~any_named & any_other & ~pending_other;
+    fast_other = spent_named & any_other & ~pending_other;
     fast = fast_named | fast_other;
     fast_list = fast_named ? list_named : list_other;
 
@@ -401,13 +411,15 @@ module pre_slice_decide
 
     // start a walk when only the victim is missing
     walk_start = (class_full | class_ghost) & ~fast & ~walk_busy & ~walk_done & settled & table_ok & tails_final;
-    walk_first = any_named ? list_named : list_other;
-    walk_second = any_named & any_other;
+    walk_first = spent_named ? list_other : list_named;
+    walk_second = ~spent_named & any_other;
     walk_clear = fire;
   end
 
   assign retire = fire;
   assign alloc_valid = fire & alloc_need;
+  assign alloc_t2 = class_ghost;
+  assign promote_valid = fired_delta & promote_hit;
 
   // outputs of the decision
   always_comb begin
@@ -654,10 +666,14 @@ module pre_slice_decide
       g_count <= 11'(RESIDENT_NODES);
       recent <= '0;
       update <= '0;
+      promote_hit <= 1'b0;
+      promote_frame <= '0;
     end else begin
       recent <= {recent[0], fire};
       update <= fire ? update_next : '0;
       fired_delta <= fire;
+      promote_hit <= class_resident & (hit_word.list == LIST_T1);
+      promote_frame <= hit_word.node[8:0];
       delta_t1_q <= delta_t1;
       delta_t2_q <= delta_t2;
       delta_b1_q <= delta_b1;
@@ -693,6 +709,8 @@ module pre_slice_decide
       t2_any <= 1'b0;
       b1_ge2 <= 1'b0;
       free_ge1 <= 1'b0;
+      t1_spent <= 1'b0;
+      t2_spent <= 1'b0;
     end else begin
       l1_sum <= {1'b0, t1_count} + {1'b0, b1_count};
       l2_sum <= {1'b0, t2_count} + {1'b0, b2_count};
@@ -705,6 +723,9 @@ module pre_slice_decide
       b1_ge1 <= b1_count >= 10'd1;
       b1_ge2 <= b1_count >= 10'd2;
       free_ge1 <= free_count >= 10'd1;
+      // a list is spent when it is empty or every entry of it is pending
+      t1_spent <= (t1_count == 10'd0) | (t1_count == 10'(pend_count_t1));
+      t2_spent <= (t2_count == 10'd0) | (t2_count == 10'(pend_count_t2));
     end
   end
 
