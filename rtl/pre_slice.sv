@@ -193,6 +193,8 @@ module pre_slice
   logic [5:0]                    pend_count;
   logic [5:0]                    pend_count_t1;
   logic [5:0]                    pend_count_t2;
+  logic                          pend_retiring_t1;
+  logic                          pend_retiring_t2;
   logic [5:0]                    pend_limit;
   logic                          alloc_valid;
   logic [8:0]                    alloc_frame;
@@ -365,6 +367,8 @@ module pre_slice
     .pend_count     (pend_count),
     .pend_count_t1  (pend_count_t1),
     .pend_count_t2  (pend_count_t2),
+    .pend_retiring_t1(pend_retiring_t1),
+    .pend_retiring_t2(pend_retiring_t2),
     .pend_limit     (pend_limit),
     .alloc_valid    (alloc_valid),
     .alloc_frame    (alloc_frame),
@@ -489,6 +493,8 @@ module pre_slice
     .count        (pend_count),
     .count_t1     (pend_count_t1),
     .count_t2     (pend_count_t2),
+    .retiring_t1  (pend_retiring_t1),
+    .retiring_t2  (pend_retiring_t2),
     .ev_fill      (ev_fill),
     .ev_stray     (ev_stray),
     .fills_idle   (fills_idle)

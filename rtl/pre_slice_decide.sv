@@ -72,6 +72,8 @@ module pre_slice_decide
   input  logic [5:0]                    pend_count,
   input  logic [5:0]                    pend_count_t1,
   input  logic [5:0]                    pend_count_t2,
+  input  logic                          pend_retiring_t1,
+  input  logic                          pend_retiring_t2,
   input  logic [5:0]                    pend_limit,
   output logic                          alloc_valid,
   output logic [8:0]                    alloc_frame,
@@ -723,9 +725,10 @@ module pre_slice_decide
       b1_ge1 <= b1_count >= 10'd1;
       b1_ge2 <= b1_count >= 10'd2;
       free_ge1 <= free_count >= 10'd1;
-      // a list is spent when it is empty or every entry of it is pending
-      t1_spent <= (t1_count == 10'd0) | (t1_count == 10'(pend_count_t1));
-      t2_spent <= (t2_count == 10'd0) | (t2_count == 10'(pend_count_t2));
+      // A list is spent when it is empty or every entry of it is pending. A fill that retires an entry of the
+      // list clears the flag at once, because a decision can fire in the next cycle after a wait on the table.
+      t1_spent <= ((t1_count == 10'd0) | (t1_count == 10'(pend_count_t1))) & ~pend_retiring_t1;
+      t2_spent <= ((t2_count == 10'd0) | (t2_count == 10'(pend_count_t2))) & ~pend_retiring_t2;
     end
   end
 

@@ -27,6 +27,8 @@ module pre_slice_pending
   output logic [5:0]                    count,
   output logic [5:0]                    count_t1,
   output logic [5:0]                    count_t2,
+  output logic                          retiring_t1,
+  output logic                          retiring_t2,
   output logic [1:0]                    ev_fill,
   output logic [1:0]                    ev_stray,
   output logic                          fills_idle
@@ -84,6 +86,8 @@ module pre_slice_pending
     allocated_t2 = allocated & alloc_t2_q;
     retire_t1 = 2'(|(match0 & ~entry_t2)) + 2'(|(match1 & ~entry_t2));
     retire_t2 = 2'(|(match0 & entry_t2)) + 2'(|(match1 & entry_t2));
+    retiring_t1 = |(retire & ~entry_t2);
+    retiring_t2 = |(retire & entry_t2);
   end
 
   // find the promoted node's entry, unless its fill retires it now
