@@ -967,6 +967,9 @@ A miss, ghost hit or set eviction also waits for two cycles after the last decis
 A tail that takes its read-ahead word is final at D+3, together with the counts, so this wait costs a cycle only when the read-ahead word does not serve or when the bundle starts late.
 A miss that drops the LRU ghost waits for that ghost list's tail in the same way, and one that pops FREE for the free top.
 A miss or ghost hit also waits for a pending entry, for room for three directory updates and for room in the victim record queue, and a victim walk starts only with an empty sequencer.
+A walk is needed only when the named list's tail is pending and some entry of that list is not.
+The pending table keeps a count of its entries in T1 and in T2, and a list whose count equals its length is spent, so a decision that names it takes the other list's tail at once, as for an empty list.
+The spent flags are registered from the counts and cleared at once by a fill that retires an entry of their list, which is safe because an evicting decision follows the last decision by at least three edges.
 In the sequencer, the oldest bundle waits for its word, for the tail word and the free next word it uses, and for the room flag.
 A cycle between bundles is lost only when an older staging buffer drains without having been sure to, or when a bundle staged no update.
 
