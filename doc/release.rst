@@ -130,5 +130,9 @@ These changes are in the repository after release 1.0 and will be in release 1.1
 * The scan pins of each slice column stand at the foot of a channel beside it, so the pin map differs from release 1.0's (integration notes, Pins).
 * The top repairs slew and capacitance on the placement estimate and legalises the new buffers before global routing, and reroutes only what the timing repair changed, because OpenROAD's global router stopped in the repair on global-route parasitics (``GRT-0183``).
 * The flow runs 12 threads, and the top's own checks run beside its sign-off.
+* A BIST start clears ``bist_done`` and ``bist_fail`` at once and sets STATUS bit 0, and slice register accesses are answered not done while the top empties its request path before the slices begin. Before, a host that held its responses kept the last run's result visible for thousands of cycles after a new start.
+* An evicting decision whose named list is empty or wholly pending takes the other list's tail at once (6.0 cycles a decision before, 4.0 after, in the testbench's case).
+* Hits that find the sequencer's bundle queue full wait in an 8-entry hit queue, so random hits keep one hit every 2 cycles (2.0028 before).
+* The slice's ECO delays a clock gate's branch whose earliest sink comes more than 60 ps before the clock's latest sink.
 
 Run r8 signed off its slice and, with the miss goal open, its top. Run r10 signed off the slice of the newer RTL (setup +18.4 ps at SS, hold +8.0 ps at FF, IR drop 0.237% and 0.267%), and the top of that RTL, built from run r12's placement with the new repair, met setup by 40.3 ps once routed, before its ECO.
