@@ -1,0 +1,80 @@
+r14: three RTL faults mended, and the slice's layout trial
+==========================================================
+
+Three faults of the RTL were found by running the engine at its ports against the interface guide and the requirements.
+Each has a test in the bench that failed before its mend and passes after it, and the README's freeze table lists each change with its reason.
+Run r14 then took the slice of the mended RTL (commit c3a100e) from synthesis through its ECO as a trial, with the ECO's new delay of early clock-gate branches.
+Neither level of this RTL has been signed off, and release 1.1 is not declared.
+
+Faults and tests
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 25 25
+
+   * - Fault
+     - Test
+     - Before (commit dbaaa81)
+     - After (commit c3a100e)
+   * - A new BIST start left the last run's ``bist_done``, ``bist_fail`` and STATUS bits visible while the top emptied its request path, which a host holding its responses delays at will.
+     - ``test=bist``: a start by the pin and one by the ring, each while host 0 holds 40 requests' responses, with ``bist_done``, ``bist_fail``, the top STATUS and each slice's STATUS watched for 2,000 cycles
+     - ``bist_done`` high for 2,115 cycles after the pin start and 2,067 after the ring start; top STATUS 0x0002, slice STATUS answered done with 0x0004
+     - low from the start, top STATUS bit 0 set, slice accesses answered not done; both second runs pass
+   * - An evicting decision whose named list was wholly pending waited for the counts to settle and walked past it.
+     - ``test=directed``: T1 cut to one entry whose fill is held, then 400 ghost hits to B2's tail, every other fill back 1 to 2 cycles after its record (``FIGURE pinned_decision_interval_cycles``)
+     - 6.000 cycles a decision
+     - 4.0
+   * - Random hits waited for room in the sequencer's bundle queue when a run of hits fell on one node bank.
+     - ``test=workload``: 3,000 random hits to resident segments of slice 0 on host 0, timed from the 100th acceptance (``FIGURE random_hit_interval_cycles``)
+     - 2.0028 cycles a hit
+     - 2.000
+
+The mends:
+
+* The top's BIST control masks the slices' done and fail and sets STATUS bit 0 from the edge that takes a start until the slices report busy, and the ring core strobes no slice register in that window, so each access is answered not done, as during a slice's own test (commit 6038384).
+* The pending table keeps a count of its entries in T1 and in T2, and the decision unit registers a spent flag for a list whose length equals its count, cleared at once by a fill that retires one of its entries (commits e859bad, 113b20d). A decision that names a spent list takes the other list's tail on the fast path, and a walk that is still needed starts on the other list. The victim is the one that the interface guide's rule gives, so only the timing changes.
+* The sequencer keeps an 8-entry hit queue of 21 bits an entry (list, node and way location) for hits that find the bundle queue full. The oldest waiting hit takes the next free bundle entry and reads its word there, and every other decision waits until no hit waits (commit 4c0701e). In 200 random streams of 3,000 hits, at ``PENDING_FILLS`` of 8 and of 32, the largest number waiting was 7.
+
+The sequencer's entry-count proof (``make proof``) passes with the hit queue, and its case without the room rule still fails.
+
+Bench and CI
+------------
+
+The sign-off command's bench on commit c3a100e passed all 15 items:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 841 s
+   figures: bench_hit_interval_cycles=2 bench_random_hit_interval_cycles=2 bench_miss_interval_cycles=3.456
+     bench_lookup_latency_cycles=8 bench_virus_miss_interval_cycles=4.001 bench_pinned_decision_interval_cycles=4
+
+Its 11 runs took 130 s together, against 71 s for the bench of run r12, partly from the new cases and partly from the layout runs beside it.
+``.ci/run`` on a clean clone of commit c3a100e with an empty HOME passed in 64 minutes 50 seconds, beside the layout trials and bench builds of this record.
+The top's mutants gave 26 of 30 and 18 of 20, at the bars.
+The survivors were 1, 4 and 27 (argued equivalent in earlier records), control 90 (reasoned only), and two new ones, 19 (the victim walk's state inverted) and control 108 (``settled`` stuck at 0, so no walk starts).
+With the fast path for a spent list no test reaches a victim walk, which needs a named list whose tail is pending while another of its entries is not.
+
+Slice trial
+-----------
+
+The trial ran ``make eco`` for the slice of commit c3a100e in a build folder of its own at 12 threads, beside other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run r12 (previous RTL)
+     - Run r14
+   * - Synthesis, chip area
+     - 10,182.2 um2
+     - 10,354.6 um2
+   * - Placement, utilisation and setup after repair
+     - 55.5%
+     - 55.7%, +1.03 ps
+   * - Scan chains
+     - 14 of 423 or 424 flops
+     - 14 of 439 flops
+   * - Global routing, setup before and after repair
+     - -179.6 ps, -0.09 ps
+     - -166.5 ps, +13.26 ps (hold +9.45 ps, utilisation 56.7%)
