@@ -4265,6 +4265,149 @@ module pre_tb;
     $display("cycle %0d: walk on slice %0d done", cycle, slice);
   endtask
 
+  // Victim walks past pending list tails, on every slice filled afresh at p = 0. Two entries whose fills are
+  // held are hit into T2 first, and two more stay at T1's tail once every older entry is promoted. Misses then
+  // walk T2 past its two pending entries while T1 is wholly pending, T1 past its own two once the entries in
+  // front of them are filled, and T2 again as the named list once T1 is emptied. Each step waits at most
+  // WALK_LIMIT cycles, so a walk that never finishes fails here rather than at the watchdog.
+  task automatic pending_walk_case();
+    localparam int WALK_LIMIT = 2000;
+    pre_request held [SLICES][$];
+    pre_request front [SLICES][$];
+    pre_request last [SLICES];
+    bit [18:0] segments [$];
+    int expected [SLICES];
+    int promoted [2];
+    int node;
+    warm_all();
+    fill_auto = 1'b0;
+
+    // hold two entries and hit them into T2
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < 2; index++) begin
+        held[slice].push_back(fresh_request(slice));
+        send(slice / 4, held[slice][index]);
+      end
+    end
+    wait_answered(WALK_LIMIT);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      foreach (held[slice][index]) begin
+        send_segment(slice / 4, address_segment(held[slice][index].address));
+      end
+    end
+    wait_answered(WALK_LIMIT);
+
+    // hold two more in T1 and promote every filled entry ahead of them
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 2; index < 4; index++) begin
+        held[slice].push_back(fresh_request(slice));
+        send(slice / 4, held[slice][index]);
+      end
+    end
+    wait_answered(WALK_LIMIT);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      segments.delete();
+      promoted = '{T2, T1};
+      foreach (promoted[list]) begin
+        node = models[slice].tail[promoted[list]];
+        while (node != NONE) begin
+          if (!models[slice].pending[node]) begin
+            segments.push_back(models[slice].node_segment(node));
+          end
+          node = models[slice].newer[node];
+        end
+      end
+      foreach (segments[index]) begin
+        send_segment(slice / 4, segments[index]);
+      end
+    end
+    wait_answered();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      node = models[slice].tail[T2];
+      expect_true(models[slice].target == 0 && models[slice].count[T1] == 2 &&
+                  models[slice].tail[T1] == int'(held[slice][2].frame) &&
+                  node == int'(held[slice][0].frame) && models[slice].newer[node] == int'(held[slice][1].frame),
+                  $sformatf("two pending entries at the tails of T1 and T2 of slice %0d", slice));
+    end
+
+    // walk T2 past its two pending entries while T1 is wholly pending
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < 2; index++) begin
+        front[slice].push_back(fresh_request(slice));
+        send(slice / 4, front[slice][index]);
+      end
+    end
+    wait_answered(WALK_LIMIT);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      foreach (front[slice][index]) begin
+        expect_true(front[slice][index].kind == KIND_FULL_MISS &&
+                    front[slice][index].depends_on(int'(held[slice][0].frame)) &&
+                    front[slice][index].depends_on(int'(held[slice][1].frame)),
+                    $sformatf("miss on slice %0d walks T2 past two pending entries with T1 wholly pending", slice));
+      end
+    end
+    $display("cycle %0d: misses walked T2 past two pending entries with T1 wholly pending on every slice", cycle);
+
+    // return the fills in front of T1's tail while no request is open
+    for (int slice = 0; slice < SLICES; slice++) begin
+      foreach (front[slice][index]) begin
+        fill_direct.push_back('{frame: front[slice][index].global_frame(), due: 0});
+      end
+    end
+    while (fill_direct.size() > 0 || fill_present_valid[0] || fill_present_valid[1]) begin
+      @(core_tick);
+    end
+    wait_cycles(8);
+
+    // walk T1 as the named list past its two pending entries
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expected[slice] = int'(front[slice][0].frame);
+      last[slice] = fresh_request(slice);
+      send(slice / 4, last[slice]);
+    end
+    wait_answered(WALK_LIMIT);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_true(last[slice].kind == KIND_FULL_MISS && int'(last[slice].frame) == expected[slice] &&
+                  last[slice].depends.size() == 2,
+                  $sformatf("miss on slice %0d names T1 and walks past its two pending entries", slice));
+    end
+    $display("cycle %0d: misses walked T1 past its two pending entries on every slice", cycle);
+
+    // empty T1, then walk T2 as the named list
+    for (int slice = 0; slice < SLICES; slice++) begin
+      segments.delete();
+      node = models[slice].tail[T1];
+      while (node != NONE) begin
+        segments.push_back(models[slice].node_segment(node));
+        node = models[slice].newer[node];
+      end
+      foreach (segments[index]) begin
+        send_segment(slice / 4, segments[index]);
+      end
+    end
+    wait_answered();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expected[slice] = models[slice].newer[models[slice].newer[models[slice].tail[T2]]];
+      expect_true(models[slice].count[T1] == 0, $sformatf("T1 of slice %0d emptied", slice));
+      last[slice] = fresh_request(slice);
+      send(slice / 4, last[slice]);
+    end
+    wait_answered(WALK_LIMIT);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_true(last[slice].kind == KIND_FULL_MISS && int'(last[slice].frame) == expected[slice] &&
+                  last[slice].depends.size() == 2,
+                  $sformatf("miss on slice %0d names T2 and walks past its two pending entries", slice));
+    end
+    $display("cycle %0d: misses walked T2 as the named list past two pending entries on every slice", cycle);
+
+    // release the held fills
+    for (int slice = 0; slice < SLICES; slice++) begin
+      return_pending(slice);
+    end
+    fill_auto = 1'b1;
+    wait_quiet();
+  endtask
+
   // A full slice at p = 0 whose only T1 entry waits for its fill, under a stream of B2 ghost hits with every
   // other fill back 1 to 2 cycles after its record. Each ghost hit names T1, which is wholly pending, and must
   // take T2's tail as fast as any eviction, one every 4 cycles. The held fill keeps T1 in that state, since
@@ -4406,6 +4549,12 @@ module pre_tb;
     // B2 ghost hits past a wholly pending T1 on the same full slice
     pending_t1_ghost_hits(0, 0, 400, interval);
     $display("FIGURE pinned_decision_interval_cycles %0.3f", interval);
+
+    // check walks past pending list tails after a core reset
+    core_reset_pulse(64.0);
+    wait_host_ready();
+    pending_walk_case();
+    $display("cycle %0d: walks past pending list tails done", cycle);
   endtask
 
   // pending table full
