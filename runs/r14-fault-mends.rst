@@ -53,7 +53,12 @@ Its 11 runs took 130 s together, against 71 s for the bench of run r12, partly f
 ``.ci/run`` on a clean clone of commit c3a100e with an empty HOME passed in 64 minutes 50 seconds, beside the layout trials and bench builds of this record.
 The top's mutants gave 26 of 30 and 18 of 20, at the bars.
 The survivors were 1, 4 and 27 (argued equivalent in earlier records), control 90 (reasoned only), and two new ones, 19 (the victim walk's state inverted) and control 108 (``settled`` stuck at 0, so no walk starts).
-With the fast path for a spent list no test reaches a victim walk, which needs a named list whose tail is pending while another of its entries is not.
+With the fast path for a spent list no test reached a victim walk any more, which needs a named list whose tail is pending while another of its entries is not.
+A directed case was added to ``test=directed`` (commit c1a901e): on every slice, with fills held, both lists get two pending entries at their tails, and misses must walk T2 while T1 is wholly pending, T1 past its two pending entries, and T2 past its two.
+Each walk has 2,000 cycles to finish before the bench fails.
+Applied by hand in a copy of the RTL, in the instance that the draw names, the case fails for mutant 108 (two requests unanswered after 2,000 cycles) and for mutant 19 (the walk stopped on the second pending entry, frame dfe where the model expects c01), and it passes on the unchanged RTL.
+It adds about 6,650 core cycles (1.8 s) to the directed run, and the whole bench passed 15 of 15 items with it.
+Its first walk on each slice is the one that both mutants break, so the T1-named and T2-named walks are checked only on correct RTL.
 
 Slice trial
 -----------
