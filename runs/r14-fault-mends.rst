@@ -83,3 +83,11 @@ The trial ran ``make eco`` for the slice of commit c3a100e in a build folder of 
    * - Global routing, setup before and after repair
      - -179.6 ps, -0.09 ps
      - -166.5 ps, +13.26 ps (hold +9.45 ps, utilisation 56.7%)
+
+Not run or not shown
+--------------------
+
+* The pinned-decision case holds one fill back on purpose, against the rule that an entry lives at most 32 cycles, because the bench's model holds any fill that an unanswered decision has read as pending. The alternating case of evicting misses and B2 ghost hits at p = 0 with one T1 entry and every fill back within 2 cycles was not reproduced at the ports. In a harness outside the repository, with the model's fill hold in place, that mix settled at about 8 pending T1 entries and gave 4.66 cycles a decision after the mend (11.70 before), bound by the pending table, and a random mix did not reach p = 0 with one or two T1 entries, so the 4.0 goal is shown only for the pinned case.
+* The random-hit figure depends on the seed: the same case before the misses gave 2.0003 on the unmended RTL.
+* The slice's own mutants (its sign-off draw) were not run on this RTL.
+* The top of this RTL was not built, and neither level was signed off.
