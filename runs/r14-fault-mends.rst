@@ -3,7 +3,7 @@ r14: three RTL faults mended, and the slice's layout trial
 
 Three faults of the RTL were found by running the engine at its ports against the interface guide and the requirements.
 Each has a test in the bench that failed before its mend and passes after it, and the README's freeze table lists each change with its reason.
-Run r14 then took the slice of the mended RTL (commit c3a100e) from synthesis through its ECO as a trial, with the ECO's new delay of early clock-gate branches.
+Run r14 then took the slice of the mended RTL (commit c3a100e) from synthesis into detailed routing as a trial.
 Neither level of this RTL has been signed off, and release 1.1 is not declared.
 
 Faults and tests
@@ -63,7 +63,7 @@ Its first walk on each slice is the one that both mutants break, so the T1-named
 Slice trial
 -----------
 
-The trial ran ``make eco`` for the slice of commit c3a100e in a build folder of its own at 12 threads, beside other runs.
+The trial ran ``make eco`` for the slice of commit c3a100e in a build folder of its own at 12 threads, beside the bench runs, the CI trials and a second layout run of the previous RTL that was stopped in its detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +83,18 @@ The trial ran ``make eco`` for the slice of commit c3a100e in a build folder of 
    * - Global routing, setup before and after repair
      - -179.6 ps, -0.09 ps
      - -166.5 ps, +13.26 ps (hold +9.45 ps, utilisation 56.7%)
+   * - Detailed routing
+     - 0 markers
+     - stopped in its third optimisation pass (22,399 violations after the first pass, 3,924 and 2,900 after the next two), so that the CI trial could finish
+
+Clock skew of the slice
+-----------------------
+
+The slice of runs r10 and r12 had 80.8 ps of clock skew at SS against 80 ps in the project's own check, on a trial top of run r13.
+Its 128 earliest sinks were the statistics counters behind the clock gate ``u_regs.u_counter_gate`` (274.4 to 277.0 ps), 15 ps ahead of the next, and the latest was a node bank's clock at 355.2 ps.
+The placement estimate after the tree stage put the same slice's spread at only 44.6 ps (counters at 297.1 ps, latest 341.7 ps), read again here on a rebuild of that RTL, so the tree stage cannot see the miss.
+The first ECO round, which reads the routed and extracted slice, therefore delays each clock gate's branch whose earliest sink comes more than 60 ps before the clock's latest sink, with up to three BUFx4 buffers at the gate, ahead of the timing repair, so hold is repaired with the buffers in place.
+The step ran without error on run r14's globally routed slice with its placement estimate and a target of 30 ps, where it gave the pending table's frame gate one buffer and the counter gate two, and left no branch early. It has not run on a routed slice, so the skew that it leaves is not measured.
 
 Not run or not shown
 --------------------
@@ -90,4 +102,4 @@ Not run or not shown
 * The pinned-decision case holds one fill back on purpose, against the rule that an entry lives at most 32 cycles, because the bench's model holds any fill that an unanswered decision has read as pending. The alternating case of evicting misses and B2 ghost hits at p = 0 with one T1 entry and every fill back within 2 cycles was not reproduced at the ports. In a harness outside the repository, with the model's fill hold in place, that mix settled at about 8 pending T1 entries and gave 4.66 cycles a decision after the mend (11.70 before), bound by the pending table, and a random mix did not reach p = 0 with one or two T1 entries, so the 4.0 goal is shown only for the pinned case.
 * The random-hit figure depends on the seed: the same case before the misses gave 2.0003 on the unmended RTL.
 * The slice's own mutants (its sign-off draw) were not run on this RTL.
-* The top of this RTL was not built, and neither level was signed off.
+* The slice's routing, ECO and sign-off, the top of this RTL and the project's own checks were not run, and neither level was signed off.

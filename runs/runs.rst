@@ -259,3 +259,13 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - 0
      - 34,417.2 (with filler and decap cells)
      - :doc:`r13-top-eco`
+   * - r14
+     - pre_slice
+     - trial of commit c3a100e, stopped in detailed routing
+     - +13.3 at global routing
+     - 0.0
+     - 9.5
+     - 0
+     - not reached
+     - 8,303.1 (at global routing)
+     - :doc:`r14-fault-mends`
