@@ -58,6 +58,7 @@ A directed case was added to ``test=directed`` (commit c1a901e): on every slice,
 Each walk has 2,000 cycles to finish before the bench fails.
 Applied by hand in a copy of the RTL, in the instance that the draw names, the case fails for mutant 108 (two requests unanswered after 2,000 cycles) and for mutant 19 (the walk stopped on the second pending entry, frame dfe where the model expects c01), and it passes on the unchanged RTL.
 It adds about 6,650 core cycles (1.8 s) to the directed run, and the whole bench passed 15 of 15 items with it.
+In a second CI trial, on a clean clone of commit 6f21aaa with the case, both benches, coverage, the proofs and the RTL reset check passed, and the top's mutants gave 27 of 30 and 19 of 20, with survivors 1, 4, 27 and control 90 (2,345 s). The trial's last step, the reset check's bad case, was still running when this record was written.
 Its first walk on each slice is the one that both mutants break, so the T1-named and T2-named walks are checked only on correct RTL.
 
 Slice trial
