@@ -3,7 +3,8 @@ r14: three RTL faults mended, and the slice's layout trial
 
 Three faults of the RTL were found by running the engine at its ports against the interface guide and the requirements.
 Each has a test in the bench that failed before its mend and passes after it, and the README's freeze table lists each change with its reason.
-Run r14 then took the slice of the mended RTL (commit c3a100e) from synthesis into detailed routing as a trial.
+Run r14 then took the slice of commit 2e55101 from synthesis into detailed routing as a trial.
+That commit has the BIST and hit-queue mends and the first commit of the spent-list mend (e859bad), but not its second (113b20d), in which a retiring fill clears a spent flag at once: the trial's netlist equals a synthesis of commit 2e55101 (66,573 cells), while commit c3a100e synthesises to 66,893 cells.
 Neither level of this RTL has been signed off, and release 1.1 is not declared.
 
 Faults and tests
@@ -64,7 +65,7 @@ Its first walk on each slice is the one that both mutants break, so the T1-named
 Slice trial
 -----------
 
-The trial ran ``make eco`` for the slice of commit c3a100e in a build folder of its own at 12 threads, beside the bench runs, the CI trials and a second layout run of the previous RTL that was stopped in its detailed routing.
+The trial ran ``make eco`` for the slice of commit 2e55101 in a build folder of its own at 12 threads, beside the bench runs, the CI trials and a second layout run of the previous RTL that was stopped in its detailed routing.
 
 .. list-table::
    :header-rows: 1

@@ -261,7 +261,7 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - :doc:`r13-top-eco`
    * - r14
      - pre_slice
-     - trial of commit c3a100e, stopped in detailed routing
+     - trial of commit 2e55101, stopped in detailed routing
      - +13.3 at global routing
      - 0.0
      - 9.5
