@@ -53,16 +53,28 @@ if {$repair_design_estimate eq "global_routing"} {
     set_case_analysis $value [get_ports $port]
   }
 }
-unset_dont_use *_ASAP7_75t_SL
-set_flow_dont_use
-repair_timing -setup -setup_margin $groute_setup_margin_ps -repair_tns 100
-set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin $hold_margin_ps
-detailed_placement
-if {$groute_incremental} {
-  global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
-} else {
-  global_route -congestion_iterations 50 {*}$groute_args -congestion_report_file $out/reports/congestion_repair.rpt
+# The incremental router can route a repaired net much longer than the repair estimated, so where it serves,
+# the repair runs a second time on the rerouted nets.
+set passes [expr {$groute_incremental ? 2 : 1}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  if {$pass > 1} {
+    estimate_parasitics -global_routing
+    puts "groute: repair pass $pass, after the reroute of pass [expr {$pass - 1}]:"
+    report_worst_slack -max
+    report_worst_slack -min
+    global_route -start_incremental
+  }
+  unset_dont_use *_ASAP7_75t_SL
+  set_flow_dont_use
+  repair_timing -setup -setup_margin $groute_setup_margin_ps -repair_tns 100
+  set_dont_use *_ASAP7_75t_SL
+  repair_timing -hold -hold_margin $hold_margin_ps
+  detailed_placement
+  if {$groute_incremental} {
+    global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+  } else {
+    global_route -congestion_iterations 50 {*}$groute_args -congestion_report_file $out/reports/congestion_repair.rpt
+  }
 }
 check_placement -verbose
 global_connect
