@@ -16,8 +16,10 @@ set eco_split_buffer BUFx4_ASAP7_75t_R
 # the buffer that drives a net whose slew still misses after repair, as the driver's new size or beside it
 set eco_drive_buffer BUFx16f_ASAP7_75t_R
 
-# detailed routing around the edits, keeping the other wires
-set eco_full_reroute 0
+# detailed routing of the whole slice after the edits, from the global routes, as in the routing stage: the clock
+# gates' delay buffers sit on clock nets, and routing around them alone left markers between the clock trunk's
+# wires and the rails
+set eco_full_reroute 1
 
 # detailed routing attempts, each after dropping the wires of a net whose pin the router could not reach
 set eco_route_attempts 4
