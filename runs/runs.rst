@@ -269,3 +269,13 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - not reached
      - 8,303.1 (at global routing)
      - :doc:`r14-fault-mends`
+   * - r15
+     - pre_slice
+     - release run of commits 80fabbf, f1734ba and 99c8548, detailed route done, ECO running
+     - +18.2 routed, before the ECO
+     - 0.0
+     - 0.7
+     - 0
+     - 0
+     - 8,398.6 (at global routing)
+     - :doc:`r15-release-run`

@@ -1,0 +1,129 @@
+r15: the release run of the mended RTL, up to the slice's ECO
+=============================================================
+
+Run r15 is a ``make signoff RUN=r15`` of the present RTL on fresh clones, with ``build/`` linked to a folder under ``/var/cache`` that was empty at the start, an empty HOME and 12 flow threads.
+It was meant to build and sign off both levels in one go, and it had not finished when this record was written: the slice's ECO stage was running, and the top had not started.
+Neither level of this RTL is signed off, and release 1.1 is not declared.
+
+The run was stopped twice, each time for a flow fault that the run itself showed, and went on from a fresh clone of the commit with the fix, in the same build folder.
+The stage stamps hash the content of each stage's inputs, so each restart ran only the stage whose inputs the fix changed and the stages after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Commit
+     - Time (UTC)
+     - What ran
+   * - 80fabbf
+     - 15:40 to 17:25
+     - synthesis (``make build/pre_slice/1_synth.v``, then ``make signoff``), floorplan, grid, placement, scan, tree and global routing of the slice; stopped 13 minutes into detailed routing, because global routing left -76.5 ps of setup
+   * - f1734ba
+     - 17:27 to 19:51
+     - the slice's global routing again, with a second repair pass, its detailed routing and its ECO; stopped in the ECO's second routing attempt, which held 63 markers
+   * - 99c8548
+     - from 19:52
+     - the slice's ECO again, with a detailed route of the whole slice after the edits
+
+Slice stages
+------------
+
+.. list-table:: Slice stage times in seconds, 12 threads
+   :header-rows: 1
+
+   * - Stage
+     - Run r12 (previous RTL)
+     - Run r15
+   * - synthesis
+     - not in the record
+     - 232
+   * - place
+     - 696
+     - 1,268
+   * - tree
+     - 180
+     - 366
+   * - global route
+     - 1,579
+     - 3,614 with one repair pass (80fabbf), 3,392 with two (f1734ba)
+   * - detailed route
+     - 2,382
+     - 2,740
+   * - ECO
+     - 1,190
+     - running
+
+Synthesis gave 66,893 cells, 60,179 logic cells without buffers and 6,146 flops.
+Placement met setup by 4.0 ps and hold by 13.8 ps on its estimate, at 56.0% utilisation against the floorplan check's 54% plus or minus 3; the tree stage left 56.9%.
+The scan stage stitched 14 chains of 439 flops (limit 475).
+
+Global routing
+--------------
+
+Global routing had no overflow on 635,433 um, with M3 the fullest layer at 64.8%, and read -245.9 ps of setup and -17.8 ps of hold before repair.
+The repair found 3,788 failing endpoints against its 35 ps margin and ended at +11.7 ps, and the hold repair added 331 buffers.
+Once the incremental router had routed the changed nets, the stage read **-76.5 ps** of setup (TNS -20.8 ns) and +5.8 ps of hold.
+
+The worst paths all ran through one placement buffer's net, ``net15619``, from a staging register of the sequencer at y = 137 um to ten loads at y = 35 to 68 um.
+Its 218 route guides lay on M1 to M6, most on M2 and M3, and the net took 145.6 ps of wire with a slew of 436.8 ps at its far load, where the placement estimate gave the same path 150.7 ps of slack.
+
+.. code-block:: text
+
+   50.4   26.0   30.0  432.3 v place15621/Y (BUFx6f_ASAP7_75t_SL)
+         436.8  145.6  577.8 v place15619/A (BUFx12f_ASAP7_75t_SL)
+   ...
+                       -76.5   slack (VIOLATED)
+
+A second repair pass on that database, in a session of its own, took 5 minutes: 622 endpoints below the margin, 5 buffers, 224 cells resized, 8 hold buffers, and +35.1 ps of setup, +10.0 ps of hold with TNS 0 after its reroute.
+Commit f1734ba therefore repeats the repair on the rerouted nets wherever the router is incremental, which is both levels.
+In the stage itself the second pass met 622 failing endpoints again and ended at **+11.7 ps** of setup and +10.0 ps of hold, TNS 0, at 57.2% utilisation and 3.5% SLVT cells.
+Why the pass in the stage ended 23 ps below the pass on the reloaded database was not traced; one difference is that the stage keeps the first pass's routing state in memory, which a reloaded database does not have.
+
+Detailed routing and ECO
+------------------------
+
+Detailed routing ended with no markers on 502,372 um of wire (run r12: 482,118 um), after 23,495 violations in its first pass.
+
+.. image:: ../doc/images/pre_slice_route_r15.png
+   :width: 480
+
+The picture shows the routed slice before its ECO.
+
+The ECO read the routed and extracted slice as follows:
+
+.. code-block:: text
+
+   eco: before: setup WNS 18.2 ps TNS 0.0 ps at SS, 0 endpoints failing
+   eco: before: hold WNS 0.7 ps TNS 0.0 ps at FF, 25.9 ps at SS, 0 endpoints failing
+   eco: before: slew misses on 31 pins at SS, 13 at TT, 14 at FF
+   eco: before: 11 register clock pins over 55 ps of slew at TT, worst 61.0 ps
+
+Its clock-gate step ran on a routed slice for the first time:
+
+.. code-block:: text
+
+   eco: clock gate u_pending.u_frame_gate.u_icg branch delayed by 1 BUFx4_ASAP7_75t_L, earliest sink at 299.3 ps against the latest at 353.5 ps
+   eco: clock gate u_regs.u_counter_gate.u_icg branch delayed by 2 BUFx4_ASAP7_75t_L, earliest sink at 307.8 ps against the latest at 353.5 ps
+
+So no gated branch starts more than 60 ps before the clock's latest sink on the ECO's own timing. The slice's skew in the project's own check, which needs the final database, was not measured.
+With the slew fixes, three clock leaf drivers resized and the hold repair, the ECO added 43 cells, resized or moved 8 and rerouted 97 nets.
+
+Routing around those edits failed.
+The first attempt stopped on a pin without an access point (``u_decide.vic_entry[160]_reg/D``), and the second held 63 markers from its 49th iteration to its 60th, when the run was stopped: 52 of metal spacing, 7 shorts, 3 end-of-line keep-outs and 1 end-of-line spacing, on M1 to M3.
+Most lay between clock nets and the rails: ``clk_core`` and its delay nets, the tree's root net, the gated frame clock and its new delay buffer's net against VDD or VSS.
+This is the pattern that the top's ECO met in run r12, where four attempts left the same kind of markers, and that the top's flow now avoids by routing the whole top again after its edits.
+Commit 99c8548 does the same for the slice. The whole detailed route then costs about 45 minutes more than routing around the edits.
+
+Checks on the way
+-----------------
+
+``.ci/run`` on a clean clone of commit f50a2fa, with an empty HOME and the sign-off command at version 1.6d, passed in 2,295 s at low priority beside this run.
+The top's mutants gave 27 of 30 and 19 of 20, with survivors 1, 4, 27 and control 90, as in the last CI trial of run r14's record, and its last step, the reset check's bad case, failed as it must.
+
+Not run or not shown
+--------------------
+
+* The slice's ECO with the whole-slice route, its final database, GDS and views, its sign-off and own checks, and its clock skew.
+* The top of this RTL: none of its stages had run.
+* IR drop and its maps, flat timing, the hand-off set, and the ``runs/signoff.csv`` rows of this RTL.
+* The first attempt's markers were not classified one by one, and whether routing around the edits could pass with the clock nets left alone was not tried.
