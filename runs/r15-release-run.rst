@@ -1,8 +1,8 @@
-r15: the release run of the mended RTL, up to the slice's ECO
-=============================================================
+r15: the release run of the mended RTL, up to the slice's final database
+=======================================================================
 
 Run r15 is a ``make signoff RUN=r15`` of the present RTL on fresh clones, with ``build/`` linked to a folder under ``/var/cache`` that was empty at the start, an empty HOME and 12 flow threads.
-It was meant to build and sign off both levels in one go, and it had not finished when this record was written: the slice's ECO stage was running, and the top had not started.
+It was meant to build and sign off both levels in one go, and it had not finished when this record was written: the slice had its final database, GDS and views, and the top's stages were running.
 Neither level of this RTL is signed off, and release 1.1 is not declared.
 
 The run was stopped twice, each time for a flow fault that the run itself showed, and went on from a fresh clone of the commit with the fix, in the same build folder.
@@ -20,10 +20,10 @@ The stage stamps hash the content of each stage's inputs, so each restart ran on
      - synthesis (``make build/pre_slice/1_synth.v``, then ``make signoff``), floorplan, grid, placement, scan, tree and global routing of the slice; stopped 13 minutes into detailed routing, because global routing left -76.5 ps of setup
    * - f1734ba
      - 17:27 to 19:51
-     - the slice's global routing again, with a second repair pass, its detailed routing and its ECO; stopped in the ECO's second routing attempt, which held 63 markers
+     - the slice's global routing again, with a second repair pass, its detailed routing and its ECO; stopped in the ECO's third routing attempt, after the second had ended on 63 markers
    * - 99c8548
      - from 19:52
-     - the slice's ECO again, with a detailed route of the whole slice after the edits
+     - the slice's ECO again, with a detailed route of the whole slice after the edits, its final database, GDS and views, then the top
 
 Slice stages
 ------------
@@ -51,7 +51,7 @@ Slice stages
      - 2,740
    * - ECO
      - 1,190
-     - running
+     - 2,975 with the whole-slice route
 
 Synthesis gave 66,893 cells, 60,179 logic cells without buffers and 6,146 flops.
 Placement met setup by 4.0 ps and hold by 13.8 ps on its estimate, at 56.0% utilisation against the floorplan check's 54% plus or minus 3; the tree stage left 56.9%.
@@ -84,11 +84,6 @@ Detailed routing and ECO
 
 Detailed routing ended with no markers on 502,372 um of wire (run r12: 482,118 um), after 23,495 violations in its first pass.
 
-.. image:: ../doc/images/pre_slice_route_r15.png
-   :width: 480
-
-The picture shows the routed slice before its ECO.
-
 The ECO read the routed and extracted slice as follows:
 
 .. code-block:: text
@@ -105,14 +100,46 @@ Its clock-gate step ran on a routed slice for the first time:
    eco: clock gate u_pending.u_frame_gate.u_icg branch delayed by 1 BUFx4_ASAP7_75t_L, earliest sink at 299.3 ps against the latest at 353.5 ps
    eco: clock gate u_regs.u_counter_gate.u_icg branch delayed by 2 BUFx4_ASAP7_75t_L, earliest sink at 307.8 ps against the latest at 353.5 ps
 
-So no gated branch starts more than 60 ps before the clock's latest sink on the ECO's own timing. The slice's skew in the project's own check, which needs the final database, was not measured.
+So no gated branch starts more than 60 ps before the clock's latest sink on the ECO's own timing.
 With the slew fixes, three clock leaf drivers resized and the hold repair, the ECO added 43 cells, resized or moved 8 and rerouted 97 nets.
 
 Routing around those edits failed.
-The first attempt stopped on a pin without an access point (``u_decide.vic_entry[160]_reg/D``), and the second held 63 markers from its 49th iteration to its 60th, when the run was stopped: 52 of metal spacing, 7 shorts, 3 end-of-line keep-outs and 1 end-of-line spacing, on M1 to M3.
+The first attempt stopped on a pin without an access point (``u_decide.vic_entry[160]_reg/D``), the second held 63 markers from its 49th iteration to its last, and the third, after the wires of the nets that they name were dropped, had just begun when the run was stopped. The 63 were 52 of metal spacing, 7 shorts, 3 end-of-line keep-outs and 1 end-of-line spacing, on M1 to M3.
 Most lay between clock nets and the rails: ``clk_core`` and its delay nets, the tree's root net, the gated frame clock and its new delay buffer's net against VDD or VSS.
 This is the pattern that the top's ECO met in run r12, where four attempts left the same kind of markers, and that the top's flow now avoids by routing the whole top again after its edits.
-Commit 99c8548 does the same for the slice. The whole detailed route then costs about 45 minutes more than routing around the edits.
+Commit 99c8548 does the same for the slice.
+
+With it the ECO dropped the wires of all 67,831 routed signal nets and routed the slice again from its global routes, with no markers after 22,959 violations in the first pass, in 2,936 s for the repair session:
+
+.. code-block:: text
+
+   eco: after: setup WNS 4.6 ps TNS 0.0 ps at SS, 0 endpoints failing
+   eco: after: hold WNS 5.9 ps TNS 0.0 ps at FF, 18.1 ps at SS, 0 endpoints failing
+   eco: after: slew misses on 0 pins at SS, 0 at TT, 0 at FF
+   eco: after: 0 register clock pins over 55 ps of slew at TT, worst 53.5 ps
+   eco: after: 0 router markers, 0 nets without wires
+
+The whole route cost 13.6 ps of setup against the routed slice before the ECO. The worst endpoint, ``u_decide.walk_word[23]_reg/D``, is the only one below 16.7 ps; its path starts at ``u_sequencer.fetch_node[12]_reg``, an SDFHx1 whose QN drives 12 fF at a slew of 194 ps.
+
+Final slice
+-----------
+
+The final stage's timing of the functional mode:
+
+.. code-block:: text
+
+   func slow: setup WNS 4.6 ps TNS 0.0 ps, hold WNS 18.1 ps TNS 0.0 ps
+   func fast: setup WNS 388.2 ps TNS 0.0 ps, hold WNS 5.1 ps TNS 0.0 ps
+
+The final slice has 67,656 cells (60,222 logic cells without buffers, 7,434 buffers, 6,146 flops), 76.9% RVT, 19.6% LVT and 3.5% SLVT.
+Setup is met by 4.6 ps, just short of the ECO's own margin of 5 ps, and hold by 5.1 ps, short of the 8 ps that the ECO keeps because hold inside a block can read 4 to 6 ps worse in flat timing with the top.
+
+The project's clock-skew check on the final slice, run by hand beside the run (``SCOPE=slice``, ``scripts/clock_skew.tcl``), gives 63.7 ps at SS and 55.6 ps at FF against the limit of 80 ps, where the slice of runs r10 and r12 gave 80.8 ps and 72.0 ps. So the clock-gate step mends that miss.
+
+.. image:: ../doc/images/pre_slice_route_r15.png
+   :width: 480
+
+The picture shows the final slice.
 
 Checks on the way
 -----------------
@@ -123,7 +150,7 @@ The top's mutants gave 27 of 30 and 19 of 20, with survivors 1, 4, 27 and contro
 Not run or not shown
 --------------------
 
-* The slice's ECO with the whole-slice route, its final database, GDS and views, its sign-off and own checks, and its clock skew.
-* The top of this RTL: none of its stages had run.
+* The slice's sign-off and its own checks other than the clock skew.
+* The top of this RTL beyond its first stages.
 * IR drop and its maps, flat timing, the hand-off set, and the ``runs/signoff.csv`` rows of this RTL.
 * The first attempt's markers were not classified one by one, and whether routing around the edits could pass with the clock nets left alone was not tried.

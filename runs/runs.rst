@@ -271,10 +271,10 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - :doc:`r14-fault-mends`
    * - r15
      - pre_slice
-     - release run of commits 80fabbf, f1734ba and 99c8548, detailed route done, ECO running
-     - +18.2 routed, before the ECO
+     - release run of commits 80fabbf, f1734ba and 99c8548: final database, GDS and views, before sign-off
+     - +4.6
      - 0.0
-     - 0.7
+     - 5.1
      - 0
      - 0
      - 8,398.6 (at global routing)
