@@ -368,6 +368,26 @@ proc net_pins {net} {
 
 set start [clock seconds]
 
+# Input ports whose net reaches a cell other than a buffer: sign-off wants a buffer at every port that switches,
+# and scan stitching ties a chain's first scan input to its flop after the floorplan has buffered the ports
+proc unbuffered_inputs {} {
+  global block
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
 # Clock pins of a gated branch, through the tree's buffers below the gate
 proc gated_branch_sinks {net} {
   set sinks {}
@@ -441,9 +461,10 @@ set report_lines [timing_summary before]
 lappend report_lines "before: $markers_before router markers"
 set clock_over [clock_slews_over $eco_clock_slew_ps]
 set early_branches [expr {$round == 1 ? [early_gated_branches] : {}}]
+set bare_ports [unbuffered_inputs]
 set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
   + [slew_misses slow] + [slew_misses typical] + [slew_misses fast] + [llength $clock_over]
-  + [llength [electrical_misses]] + [llength $early_branches]}]
+  + [llength [electrical_misses]] + [llength $early_branches] + [llength $bare_ports]}]
 set setup_before [sta::worst_slack -scene slow -max]
 set hold_before [sta::worst_slack -scene fast -min]
 if {!$failing && $setup_before >= $eco_setup_margin_ps && $hold_before >= $eco_hold_margin_ps} {
@@ -672,6 +693,18 @@ foreach item $early_branches {
   }
   puts [format "eco: clock gate %s branch delayed by %d %s, earliest sink at %.1f ps against the latest at %.1f ps" \
     $name $added $eco_gated_buffer $earliest $latest]
+}
+
+# Buffer each input port that reaches other logic, at the port's pin
+foreach bterm $bare_ports {
+  set name [$bterm getName]
+  set net [get_nets [[$bterm getNet] getName]]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell $eco_port_buffer -load_pins $loads -location $location -buffer_name eco_port \
+    -net_name eco_port_net
+  puts "eco: input port $name buffered by a $eco_port_buffer ahead of its [llength $loads] loads"
 }
 
 # Repair setup, with SLVT cells allowed

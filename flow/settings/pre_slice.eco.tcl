@@ -33,3 +33,6 @@ set eco_gated_clock clk_core
 set eco_gated_skew_ps 60
 set eco_gated_buffers 3
 set eco_gated_buffer BUFx4_ASAP7_75t_L
+
+# the buffer at an input port that reaches other logic
+set eco_port_buffer BUFx2_ASAP7_75t_R

@@ -35,3 +35,6 @@ set eco_near_slew_ps 288
 
 # clock gates: the top's trunk balances its gated branches
 set eco_gated_skew_ps ""
+
+# the buffer at an input port that reaches other logic
+set eco_port_buffer BUFx2_ASAP7_75t_R
