@@ -2,7 +2,7 @@ r15: the release run of the mended RTL, up to the slice's final database
 =======================================================================
 
 Run r15 is a ``make signoff RUN=r15`` of the present RTL on fresh clones, with ``build/`` linked to a folder under ``/var/cache`` that was empty at the start, an empty HOME and 12 flow threads.
-It was meant to build and sign off both levels in one go, and it had not finished when this record was written: the slice had its final database, GDS and views, and the top's stages were running.
+It was meant to build and sign off both levels in one go, and it had not finished when this record was written: the slice had its final database, GDS and views and its sign-off was running, and the top was in placement.
 Neither level of this RTL is signed off, and release 1.1 is not declared.
 
 The run was stopped twice, each time for a flow fault that the run itself showed, and went on from a fresh clone of the commit with the fix, in the same build folder.
@@ -141,6 +141,24 @@ The project's clock-skew check on the final slice, run by hand beside the run (`
 
 The picture shows the final slice.
 
+Slice sign-off, in part
+-----------------------
+
+The slice's sign-off had passed 11 checks and failed one when this record was written, with bench, mutants, power, IR drop and the design rules still running:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 237 s
+   PASS  equiv        6 of 6 items passed, 402 s
+   PASS  parasitics   3 of 3 items passed, 500 s
+   FAIL  electrical   18 of 19 items passed, 501 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
+   PASS  slack        54 of 54 items passed, 503 s
+   PASS  corners      14 of 14 items passed, 504 s
+
+Placement, size, structure, grid and design passed too. Scan stitching ties each chain's first flop to its scan input after the floorplan has buffered the ports, and scan inputs 1 to 13 passed only because the hold repair had put a buffer on each.
+Commit 89ae64b therefore buffers, in the ECO's first round, each input port whose net reaches a cell other than a buffer. On the final slice its selection finds ``scan_in[0]`` alone of 200 ports; the step has not yet run in an ECO, so a further ``make signoff`` reruns the slice from its ECO stage on.
+
 Checks on the way
 -----------------
 
@@ -150,7 +168,7 @@ The top's mutants gave 27 of 30 and 19 of 20, with survivors 1, 4, 27 and contro
 Not run or not shown
 --------------------
 
-* The slice's sign-off and its own checks other than the clock skew.
+* The rest of the slice's sign-off and its own checks other than the clock skew; the slice with the port buffer.
 * The top of this RTL beyond its first stages.
 * IR drop and its maps, flat timing, the hand-off set, and the ``runs/signoff.csv`` rows of this RTL.
 * The first attempt's markers were not classified one by one, and whether routing around the edits could pass with the clock nets left alone was not tried.

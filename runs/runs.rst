@@ -271,7 +271,7 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - :doc:`r14-fault-mends`
    * - r15
      - pre_slice
-     - release run of commits 80fabbf, f1734ba and 99c8548: final database, GDS and views, before sign-off
+     - release run of commits 80fabbf, f1734ba and 99c8548: final database, GDS and views; sign-off in part, electrical failed on scan_in[0]
      - +4.6
      - 0.0
      - 5.1
