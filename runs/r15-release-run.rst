@@ -2,7 +2,7 @@ r15: the release run of the mended RTL, up to the slice's final database
 =======================================================================
 
 Run r15 is a ``make signoff RUN=r15`` of the present RTL on fresh clones, with ``build/`` linked to a folder under ``/var/cache`` that was empty at the start, an empty HOME and 12 flow threads.
-It was meant to build and sign off both levels in one go, and it had not finished when this record was written: the slice had its final database, GDS and views and its sign-off was running, and the top was in placement.
+It was meant to build and sign off both levels in one go, and it had not finished when this record was written: the slice had its final database, GDS and views and its sign-off was running, and the top was in global routing.
 Neither level of this RTL is signed off, and release 1.1 is not declared.
 
 The run was stopped twice, each time for a flow fault that the run itself showed, and went on from a fresh clone of the commit with the fix, in the same build folder.
@@ -144,7 +144,7 @@ The picture shows the final slice.
 Slice sign-off, in part
 -----------------------
 
-The slice's sign-off had passed 11 checks and failed one when this record was written, with bench, mutants, power, IR drop and the design rules still running:
+The slice's sign-off had passed 17 checks and failed one when this record was written, with bench, mutants, power, IR drop and the design rules still running:
 
 .. code-block:: text
 
@@ -156,7 +156,7 @@ The slice's sign-off had passed 11 checks and failed one when this record was wr
    PASS  slack        54 of 54 items passed, 503 s
    PASS  corners      14 of 14 items passed, 504 s
 
-Placement, size, structure, grid and design passed too. Scan stitching ties each chain's first flop to its scan input after the floorplan has buffered the ports, and scan inputs 1 to 13 passed only because the hold repair had put a buffer on each.
+Placement, size, structure, grid, design, crossings, coverage, exceptions, constrained, clocks and sdc passed too. Scan stitching ties each chain's first flop to its scan input after the floorplan has buffered the ports, and scan inputs 1 to 13 passed only because the hold repair had put a buffer on each.
 Commit 89ae64b therefore buffers, in the ECO's first round, each input port whose net reaches a cell other than a buffer. On the final slice its selection finds ``scan_in[0]`` alone of 200 ports; the step has not yet run in an ECO, so a further ``make signoff`` reruns the slice from its ECO stage on.
 
 Checks on the way
