@@ -144,7 +144,7 @@ The picture shows the final slice.
 Slice sign-off, in part
 -----------------------
 
-The slice's sign-off had passed 17 checks and failed one when this record was written, with bench, mutants, power, IR drop and the design rules still running:
+The slice's sign-off had passed 16 checks and failed one when this record was written, with bench, mutants, power, IR drop and the design rules still running:
 
 .. code-block:: text
 
