@@ -707,6 +707,46 @@ foreach bterm $bare_ports {
   puts "eco: input port $name buffered by a $eco_port_buffer ahead of its [llength $loads] loads"
 }
 
+# Give a clock net whose registers see too slow an edge at TT and lie far from its driver a leaf buffer at
+# their centre. The tree's H-tree can leave a leaf buffer far from its registers, and no driver size makes that
+# wire fast: in run r15's top, a ring clock leaf stood 125 um from its five registers, at 116.5 ps of slew as a
+# BUFx12 and 218.2 ps after it had been sized up to a BUFx24. The dummy loads stay with the driver.
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name $pin] 1
+}
+set far_nets [dict create]
+foreach item [clock_slews_over $eco_clock_slew_ps] {
+  set net [get_nets -of_objects [lindex $item 0]]
+  dict set far_nets [get_full_name $net] $net
+}
+dict for {name net} $far_nets {
+  set registers {}
+  set driver ""
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } elseif {[dict exists $clock_pins [get_full_name $pin]]} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend registers [list $pin $x $y]
+    }
+  }
+  if {$driver eq "" || ![llength $registers]} {
+    continue
+  }
+  set x [expr {double([tcl::mathop::+ {*}[lmap load $registers {lindex $load 1}]]) / [llength $registers] / $dbu}]
+  set y [expr {double([tcl::mathop::+ {*}[lmap load $registers {lindex $load 2}]]) / [llength $registers] / $dbu}]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  set distance [expr {abs($x - double($driver_x) / $dbu) + abs($y - double($driver_y) / $dbu)}]
+  if {$distance <= $eco_clock_reach_um} {
+    continue
+  }
+  insert_buffer -buffer_cell $eco_clock_leaf_buffer -load_pins [lmap load $registers {lindex $load 0}] \
+    -location [list $x $y] -buffer_name eco_clock -net_name eco_clock_net
+  puts [format "eco: clock net %s gets a %s at the centre of its %d registers, %.1f um from its driver" $name \
+    $eco_clock_leaf_buffer [llength $registers] $distance]
+}
+
 # Repair setup, with SLVT cells allowed
 unset_dont_use *_ASAP7_75t_SL
 set_flow_dont_use
@@ -715,7 +755,7 @@ repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -verbose
 # Upsize the clock buffers whose registers see too slow a clock edge at TT. The tree's repair leaves clock
 # nets alone, so a leaf with an SRAM pin among its loads keeps its slow edge.
 set_dont_use *_ASAP7_75t_SL
-for {set round 0} {$round < [llength $eco_clock_buffers]} {incr round} {
+for {set step 0} {$step < [llength $eco_clock_buffers]} {incr step} {
   set drivers {}
   foreach item [clock_slews_over $eco_clock_slew_ps] {
     set net [[sta::sta_to_db_pin [lindex $item 0]] getNet]
@@ -728,6 +768,7 @@ for {set round 0} {$round < [llength $eco_clock_buffers]} {incr round} {
   if {![llength $drivers]} {
     break
   }
+  set resized 0
   foreach name [lsort -unique $drivers] {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
@@ -738,7 +779,11 @@ for {set round 0} {$round < [llength $eco_clock_buffers]} {incr round} {
     }
     set larger [lindex $eco_clock_buffers [expr {$index + 1}]]
     replace_cell $name $larger
+    incr resized
     puts "eco: clock driver $name resized from $master to $larger"
+  }
+  if {!$resized} {
+    break
   }
 }
 

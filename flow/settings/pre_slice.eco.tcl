@@ -13,6 +13,10 @@ set eco_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BU
 set eco_split_loads 12
 set eco_split_buffer BUFx4_ASAP7_75t_R
 
+# a clock net whose registers' centre lies farther than this from its driver gets a leaf buffer there
+set eco_clock_reach_um 50
+set eco_clock_leaf_buffer BUFx8_ASAP7_75t_L
+
 # the buffer that drives a net whose slew still misses after repair, as the driver's new size or beside it
 set eco_drive_buffer BUFx16f_ASAP7_75t_R
 
