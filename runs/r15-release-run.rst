@@ -1,11 +1,11 @@
-r15: the release run of the mended RTL, up to the slice's final database
-=======================================================================
+r15: the release run of the mended RTL
+======================================
 
 Run r15 is a ``make signoff RUN=r15`` of the present RTL on fresh clones, with ``build/`` linked to a folder under ``/var/cache`` that was empty at the start, an empty HOME and 12 flow threads.
-It was meant to build and sign off both levels in one go, and it had not finished when this record was written: the slice had its final database, GDS and views and its sign-off was running, and the top was in global routing.
-Neither level of this RTL is signed off, and release 1.1 is not declared.
+It was meant to build and sign off both levels in one go, and it had not finished when this record was written.
+The slice of the present RTL is signed off (**SIGNOFF PASS**, 27 checks). The top was in its ECO, so the design is not signed off and release 1.1 is not declared.
 
-The run was stopped twice, each time for a flow fault that the run itself showed, and went on from a fresh clone of the commit with the fix, in the same build folder.
+The run was stopped four times, each time for a flow fault that the run itself showed, and went on from a fresh clone of the commit with the fix, in the same build folder.
 The stage stamps hash the content of each stage's inputs, so each restart ran only the stage whose inputs the fix changed and the stages after it.
 
 .. list-table::
@@ -22,8 +22,14 @@ The stage stamps hash the content of each stage's inputs, so each restart ran on
      - 17:27 to 19:51
      - the slice's global routing again, with a second repair pass, its detailed routing and its ECO; stopped in the ECO's third routing attempt, after the second had ended on 63 markers
    * - 99c8548
-     - from 19:52
-     - the slice's ECO again, with a detailed route of the whole slice after the edits, its final database, GDS and views, then the top
+     - 19:52 to 21:21
+     - the slice's ECO again, with a detailed route of the whole slice after the edits, its final database, GDS and views, and most of its sign-off; the top to its tree; stopped at the end of that session, with the slice's sign-off failed on an unbuffered scan input
+   * - 523231b
+     - 22:45 to 01:12 (next day)
+     - the slice's ECO again, with the scan input buffered, its final database, GDS, views, sign-off and own checks; the top's synthesis, tree, global and detailed routing and first ECO round; stopped in the second round, because the first had left ring clock pins at 218.2 ps of slew
+   * - f5ab935
+     - from 01:18
+     - the slice's ECO again (the ECO script changed, the slice's edits did not), then the top's ECO, final database, views and sign-off
 
 Slice stages
 ------------
@@ -51,7 +57,7 @@ Slice stages
      - 2,740
    * - ECO
      - 1,190
-     - 2,975 with the whole-slice route
+     - 2,975 with the whole-slice route, 2,993 with the port buffer too
 
 Synthesis gave 66,893 cells, 60,179 logic cells without buffers and 6,146 flops.
 Placement met setup by 4.0 ps and hold by 13.8 ps on its estimate, at 56.0% utilisation against the floorplan check's 54% plus or minus 3; the tree stage left 56.9%.
@@ -121,6 +127,22 @@ With it the ECO dropped the wires of all 67,831 routed signal nets and routed th
 
 The whole route cost 13.6 ps of setup against the routed slice before the ECO. The worst endpoint, ``u_decide.walk_word[23]_reg/D``, is the only one below 16.7 ps; its path starts at ``u_sequencer.fetch_node[12]_reg``, an SDFHx1 whose QN drives 12 fF at a slew of 194 ps.
 
+The slice's sign-off then failed electrical/port_buffers on ``scan_in[0]``. Scan stitching ties each chain's first flop to its scan input after the floorplan has buffered the ports, and scan inputs 1 to 13 passed only because the hold repair had put a buffer on each.
+Commit 89ae64b therefore buffers, in the ECO's first round, each input port whose net reaches a cell other than a buffer.
+With it, at commit 523231b, the ECO made the same edits and one more, and its whole-slice route gave 5.2 ps more setup:
+
+.. code-block:: text
+
+   eco: input port scan_in[0] buffered by a BUFx2_ASAP7_75t_R ahead of its 1 loads
+   eco: 44 cells added, 8 resized or moved, 0 swapped in flavour, 0 removed, 99 nets rerouted
+   eco: wires of all 67830 routed signal nets dropped for a full detailed route
+   eco: after: setup WNS 9.8 ps TNS 0.0 ps at SS, 0 endpoints failing
+   eco: after: hold WNS 6.6 ps TNS 0.0 ps at FF, 19.9 ps at SS, 0 endpoints failing
+   eco: after: slew misses on 0 pins at SS, 0 at TT, 0 at FF
+   eco: after: 0 register clock pins over 55 ps of slew at TT, worst 53.4 ps
+
+The worst endpoint is still ``u_decide.walk_word[23]_reg/D`` from ``u_sequencer.fetch_node[12]_reg``, and the next is 18.7 ps.
+
 Final slice
 -----------
 
@@ -128,47 +150,112 @@ The final stage's timing of the functional mode:
 
 .. code-block:: text
 
-   func slow: setup WNS 4.6 ps TNS 0.0 ps, hold WNS 18.1 ps TNS 0.0 ps
-   func fast: setup WNS 388.2 ps TNS 0.0 ps, hold WNS 5.1 ps TNS 0.0 ps
+   func slow: setup WNS 9.8 ps TNS 0.0 ps, hold WNS 19.9 ps TNS 0.0 ps
+   func fast: setup WNS 381.6 ps TNS 0.0 ps, hold WNS 5.6 ps TNS 0.0 ps
 
-The final slice has 67,656 cells (60,222 logic cells without buffers, 7,434 buffers, 6,146 flops), 76.9% RVT, 19.6% LVT and 3.5% SLVT.
-Setup is met by 4.6 ps, just short of the ECO's own margin of 5 ps, and hold by 5.1 ps, short of the 8 ps that the ECO keeps because hold inside a block can read 4 to 6 ps worse in flat timing with the top.
+The final slice has 67,657 cells (60,222 logic cells without buffers, 7,435 buffers, 6,146 flops), 76.9% RVT, 19.6% LVT and 3.5% SLVT.
+Hold at FF is met by 5.6 ps in the flow's own timing and by 6.6 ps in the sign-off command's, short of the 8 ps that the ECO keeps because hold inside a block can read 4 to 6 ps worse in flat timing with the top.
 
-The project's clock-skew check on the final slice, run by hand beside the run (``SCOPE=slice``, ``scripts/clock_skew.tcl``), gives 63.7 ps at SS and 55.6 ps at FF against the limit of 80 ps, where the slice of runs r10 and r12 gave 80.8 ps and 72.0 ps. So the clock-gate step mends that miss.
+The project's clock-skew check on the final slice of commit 99c8548, run by hand (``SCOPE=slice``, ``scripts/clock_skew.tcl``), gave 63.7 ps at SS and 55.6 ps at FF against the limit of 80 ps, where the slice of runs r10 and r12 gave 80.8 ps and 72.0 ps. So the clock-gate step mends that miss. The slice with the port buffer has the same tree and gated-branch buffers, and the sign-off command's clock-skew figure for it is 56.9 ps.
 
 .. image:: ../doc/images/pre_slice_route_r15.png
    :width: 480
 
 The picture shows the final slice.
 
-Slice sign-off, in part
------------------------
+Slice sign-off
+--------------
 
-The slice's sign-off had passed 16 checks and failed one when this record was written, with bench, mutants, power, IR drop and the design rules still running:
+The slice's sign-off of commit 523231b's database gave **SIGNOFF PASS** with 27 checks passed, and its own checks passed:
 
 .. code-block:: text
 
-   PASS  lvs          7 of 7 items passed, 237 s
-   PASS  equiv        6 of 6 items passed, 402 s
-   PASS  parasitics   3 of 3 items passed, 500 s
-   FAIL  electrical   18 of 19 items passed, 501 s
-           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
-   PASS  slack        54 of 54 items passed, 503 s
-   PASS  corners      14 of 14 items passed, 504 s
+   PASS  electrical   19 of 19 items passed, 816 s
+   PASS  slack        54 of 54 items passed, 819 s
+   PASS  bench        14 of 14 items passed, 2041 s
+   PASS  ir           2 of 2 items passed, 2654 s
+   PASS  mutants      2 of 2 items passed, 3019 s
+   SIGNOFF PASS pre_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   check_area_vt: PASS slvt_share: 3.46% of the logic cells, limit 25%
+   RESET X CHECK PASS: no control output unknown from 8 core cycles after reset to cycle 600
 
-Placement, size, structure, grid, design, crossings, coverage, exceptions, constrained, clocks and sdc passed too. Scan stitching ties each chain's first flop to its scan input after the floorplan has buffered the ports, and scan inputs 1 to 13 passed only because the hold repair had put a buffer on each.
-Commit 89ae64b therefore buffers, in the ECO's first round, each input port whose net reaches a cell other than a buffer. On the final slice its selection finds ``scan_in[0]`` alone of 200 ports; the step has not yet run in an ECO, so a further ``make signoff`` reruns the slice from its ECO stage on.
+.. list-table:: Slice figures of the sign-off command
+   :header-rows: 1
+
+   * - Figure
+     - Run r12 (previous RTL)
+     - Run r15
+   * - setup at SS, functional mode
+     - +18.4 ps
+     - +9.8 ps
+   * - hold at FF
+     - +8.0 ps
+     - +6.6 ps
+   * - clock slew at TT
+     - not in the record
+     - 53.4 ps (limit 60)
+   * - port-register skew at TT
+     - not in the record
+     - 20.3 ps (limit 55.6)
+   * - IR drop at the power virus, VDD and VSS
+     - 0.237% and 0.267%
+     - 0.359% and 0.260% (limit 0.6%)
+   * - power in the power virus at SS
+     - not in the record
+     - 45.0 mW, of which the SRAMs take 33.3 mW
+   * - wire
+     - 482,118 um
+     - 501,966 um
+   * - mutants caught
+     - 30 of 30, 18 of 20
+     - 28 of 30 (one more proved equivalent), 18 of 20
+   * - lines and branches covered
+     - not in the record
+     - 97.6% and 96.7%
+
+Chains (14 of 439 flops) and the scan shift simulation passed too.
+The power and the drop are estimates, because the SRAMs' power comes only from their Liberty views and the specification's 1.6 mW a macro.
+The mutants that survived are 0 (``walk_second`` of the decision unit with ``spent_named`` stuck at 1), 30 (a promoted entry's match in the pending-fill table with ``~retire[i]`` stuck at 0), and in control 92 (the node bank of an exposed tail) and 101 (one bound of the sequencer's issue loop).
+
+Top
+---
+
+The slice's new views made the top's synthesis run again, with the same netlist as before (15,297 cells), so its floorplan, grid and placement stood. Its tree ran again, because the slice's clock latency had changed (231.9 ps slow, 153.3 ps fast).
+Global routing read -59.3 ps before its repair and +36.3 ps of setup and +10.3 ps of hold after the second pass, at 82.1% utilisation with the slices, in 541 s.
+Detailed routing ended with no markers on 372,439 um, in 2,131 s.
+
+The ECO's first round found 11 register clock pins of the ring clock over 55 ps of slew, all on two leaf nets of its tree, and could not mend them:
+
+.. code-block:: text
+
+   eco: before: setup WNS 45.9 ps TNS 0.0 ps at SS, 0 endpoints failing
+   eco: before: hold WNS 2.6 ps TNS 0.0 ps at FF, 34.6 ps at SS, 0 endpoints failing
+   eco: before: 11 register clock pins over 55 ps of slew at TT, worst 116.5 ps
+   eco: clock driver clkbuf_4_6_0_clk_ring resized from BUFx16f_ASAP7_75t_L to BUFx24_ASAP7_75t_L
+   eco: clock driver clkbuf_4_6_0_clk_ring (BUFx24_ASAP7_75t_L, PLACED) is fixed or has no larger size in the list
+   eco: after: hold WNS -40.7 ps TNS -96.1 ps at FF, -16.0 ps at SS, 5 endpoints failing
+   eco: after: 11 register clock pins over 55 ps of slew at TT, worst 218.2 ps
+
+The tree's leaf buffers ``clkbuf_4_6_0_clk_ring`` and ``clkbuf_4_7_0_clk_ring`` stood at y = 32.7 um, beside the ring pins, and their five and six registers of the ring node at y = 156 to 164 um, 125.6 and 129.0 um away, at the end of a wire up the centre channel.
+No driver size makes that wire fast, and the five failing hold endpoints were registers on those two nets.
+The round also skipped its whole-level reroute, because the clock sizing loop counted with the variable that holds the ECO round and left it at 5.
+The run was stopped in the second round.
+
+Commit f5ab935 gives the loop its own counter and puts a leaf buffer (BUFx8) at the centre of the registers of any clock net over the slew target whose registers lie more than 50 um from its driver.
+On the routed top, on the placement estimate of the new nets, that left no register clock pin over 55 ps, with 21.3 ps of hold to repair at FF.
+On the routed slice the slow clock leaves lie within 1.1 um of their registers, so the step leaves the slice alone.
 
 Checks on the way
 -----------------
 
 ``.ci/run`` on a clean clone of commit f50a2fa, with an empty HOME and the sign-off command at version 1.6d, passed in 2,295 s at low priority beside this run.
-The top's mutants gave 27 of 30 and 19 of 20, with survivors 1, 4, 27 and control 90, as in the last CI trial of run r14's record, and its last step, the reset check's bad case, failed as it must.
+The top's mutants gave 27 of 30 and 19 of 20, with survivors 1, 4, 27 and control 90, and its last step, the reset check's bad case, failed as it must.
 
 Not run or not shown
 --------------------
 
-* The rest of the slice's sign-off and its own checks other than the clock skew; the slice with the port buffer.
-* The top of this RTL beyond its first stages.
-* IR drop and its maps, flat timing, the hand-off set, and the ``runs/signoff.csv`` rows of this RTL.
-* The first attempt's markers were not classified one by one, and whether routing around the edits could pass with the clock nets left alone was not tried.
+* The top's ECO, final database, views and sign-off with commit f5ab935, and its own checks, flat timing and clock skew through the hierarchy.
+* IR drop of the top, the combined drop and the maps, the hand-off set, and the ``runs/signoff.csv`` rows of this RTL.
+* The clock-skew script was not run on the slice with the port buffer; the sign-off command's skew figure stands in above.
+* The first attempt's markers of the slice ECO at commit f1734ba were not classified one by one, and whether routing around the edits could pass with the clock nets left alone was not tried.
+* The tree stage's placement of the ring clock's leaf buffers was not changed; the ECO mends their nets after routing.
