@@ -156,7 +156,7 @@ The final stage's timing of the functional mode:
 The final slice has 67,657 cells (60,222 logic cells without buffers, 7,435 buffers, 6,146 flops), 76.9% RVT, 19.6% LVT and 3.5% SLVT.
 Hold at FF is met by 5.6 ps in the flow's own timing and by 6.6 ps in the sign-off command's, short of the 8 ps that the ECO keeps because hold inside a block can read 4 to 6 ps worse in flat timing with the top.
 
-The project's clock-skew check on the final slice of commit 99c8548, run by hand (``SCOPE=slice``, ``scripts/clock_skew.tcl``), gave 63.7 ps at SS and 55.6 ps at FF against the limit of 80 ps, where the slice of runs r10 and r12 gave 80.8 ps and 72.0 ps. So the clock-gate step mends that miss. The slice with the port buffer has the same tree and gated-branch buffers, and the sign-off command's clock-skew figure for it is 56.9 ps.
+The project's clock-skew check on the final slice (``SCOPE=slice``, ``scripts/clock_skew.tcl``, run by hand beside the top's ECO) gives 62.6 ps at SS and 56.6 ps at FF against the limit of 80 ps, where the slice of runs r10 and r12 gave 80.8 ps and 72.0 ps. So the clock-gate step mends that miss. The slice of commit 99c8548, before the port buffer, gave 63.7 ps and 55.6 ps.
 
 .. image:: ../doc/images/pre_slice_route_r15.png
    :width: 480
@@ -256,6 +256,5 @@ Not run or not shown
 
 * The top's ECO, final database, views and sign-off with commit f5ab935, and its own checks, flat timing and clock skew through the hierarchy.
 * IR drop of the top, the combined drop and the maps, the hand-off set, and the ``runs/signoff.csv`` rows of this RTL.
-* The clock-skew script was not run on the slice with the port buffer; the sign-off command's skew figure stands in above.
 * The first attempt's markers of the slice ECO at commit f1734ba were not classified one by one, and whether routing around the edits could pass with the clock nets left alone was not tried.
 * The tree stage's placement of the ring clock's leaf buffers was not changed; the ECO mends their nets after routing.

@@ -271,11 +271,21 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - :doc:`r14-fault-mends`
    * - r15
      - pre_slice
-     - release run of commits 80fabbf, f1734ba and 99c8548: final database, GDS and views; sign-off in part, electrical failed on scan_in[0]
-     - +4.6
+     - release run of commits 80fabbf to f5ab935: final database, GDS and views, SIGNOFF PASS
+     - +9.8
      - 0.0
-     - 5.1
+     - 6.6
      - 0
      - 0
      - 8,398.6 (at global routing)
+     - :doc:`r15-release-run`
+   * - r15
+     - pre_top
+     - release run, commit 523231b: detailed routing and the first ECO round; stopped in the second round on ring clock slew
+     - +46.0 after the first ECO round
+     - 0.0
+     - -40.7
+     - 0
+     - 0
+     - 2,924.4 (at global routing, own cells)
      - :doc:`r15-release-run`
