@@ -4400,6 +4400,51 @@ module pre_tb;
     end
     $display("cycle %0d: misses walked T2 as the named list past two pending entries on every slice", cycle);
 
+    // miss with T1 wholly pending
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expected[slice] = models[slice].newer[models[slice].newer[models[slice].tail[T2]]];
+      expect_true(models[slice].count[T1] == 1 && models[slice].pending[models[slice].tail[T1]],
+                  $sformatf("T1 of slice %0d holds one pending entry", slice));
+      last[slice] = fresh_request(slice);
+      send(slice / 4, last[slice]);
+    end
+    wait_answered(WALK_LIMIT);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_true(last[slice].kind == KIND_FULL_MISS && int'(last[slice].frame) == expected[slice] &&
+                  last[slice].depends.size() == 3,
+                  $sformatf("miss on slice %0d finds T1 wholly pending and walks T2", slice));
+      expected[slice] = int'(last[slice].frame);
+    end
+
+    // return that miss's fill alone
+    for (int slice = 0; slice < SLICES; slice++) begin
+      fill_direct.push_back('{frame: last[slice].global_frame(), due: 0});
+    end
+    while (fill_direct.size() > 0 || fill_present_valid[0] || fill_present_valid[1]) begin
+      @(core_tick);
+    end
+    wait_cycles(8);
+
+    // walk T1 past its pending tail
+    // The hits that emptied T1 moved three pending entries to T2, and their fills are still held. A slice that
+    // kept counting them in T1 would find T1 spent here and walk T2 instead.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_true(models[slice].count[T1] == 2 && models[slice].pending[models[slice].tail[T1]] &&
+                  models[slice].pending[held[slice][3].frame] && !models[slice].pending[expected[slice]],
+                  $sformatf("T1 of slice %0d holds a filled entry in front of a pending tail", slice));
+      last[slice] = fresh_request(slice);
+      send(slice / 4, last[slice]);
+    end
+    wait_answered(WALK_LIMIT);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_true(last[slice].kind == KIND_FULL_MISS && int'(last[slice].frame) == expected[slice] &&
+                  last[slice].depends.size() == 1,
+                  $sformatf("miss on slice %0d walks T1 to its one filled entry past entries promoted while pending",
+                            slice));
+    end
+    $display("cycle %0d: misses walked T1 to its one filled entry with promoted entries still pending on every slice",
+             cycle);
+
     // release the held fills
     for (int slice = 0; slice < SLICES; slice++) begin
       return_pending(slice);
