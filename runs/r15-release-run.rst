@@ -217,6 +217,16 @@ Chains (14 of 439 flops) and the scan shift simulation passed too.
 The power and the drop are estimates, because the SRAMs' power comes only from their Liberty views and the specification's 1.6 mW a macro.
 The mutants that survived are 0 (``walk_second`` of the decision unit with ``spent_named`` stuck at 1), 30 (a promoted entry's match in the pending-fill table with ``~retire[i]`` stuck at 0), and in control 92 (the node bank of an exposed tail) and 101 (one bound of the sequencer's issue loop).
 
+Commit 30946f2, after the run's sign-off, extends the pending walk case of ``test=directed``: hits move T1's pending entries to T2 while their fills are held, and the next misses must find T1 spent and then walk T1 past its pending tail.
+With mutant 30 applied (the run's mutated netlist, built with the new bench outside the sign-off command), that run fails on every slice (frame 003 expected, 004 seen), and it passes with no mutant. The sign-off command's mutant check has not been run with this bench.
+The other survivors have no test, for these reasons:
+
+* 101 compares entry 1 of the issue loop with a count above 0 instead of above 1. The sequencer's entry-count proof (``make proof``, which passed on this RTL) shows that an entry waiting for its word lies below the bundle count, so entry 1 in that state already means a count above 1.
+* 0 turns off the walk's step to the other list. That step acts only when the named list is not spent while all its entries are pending, and the spent flags follow counts that match the lists whenever a walk may start. This is reasoned, not proved. A probe copy of the RTL saw the step in none of the eleven bench runs.
+* 92 issues B2's exposed-tail read on every bank. That read follows a B2 ghost drop, and a probe copy of the RTL counted no B2 drop and no such read in the eleven runs, against 2,001 B1 drops and 1,935 B1 tail reads. That a B2 drop cannot arise is argued from the list counts matching the directory's valid ways, which the bench checks but nothing proves.
+
+The top's draw in ``.ci/run`` leaves 1, 4, 27 and control 90 in slice logic. For 1 (the free stack's next node written while a push waits), nothing reads the overwritten value before the push writes the same value. For 27 (a B2 tail's arrival matched on bank 2), bank 2's fetch register never holds a B2 tail in the one cycle that the match is looked at. Both are reasoned, not proved.
+
 Top
 ---
 
