@@ -255,6 +255,23 @@ Commit f5ab935 gives the loop its own counter and puts a leaf buffer (BUFx8) at 
 On the routed top, on the placement estimate of the new nets, that left no register clock pin over 55 ps, with 21.3 ps of hold to repair at FF.
 On the routed slice the slow clock leaves lie within 1.1 um of their registers, so the step leaves the slice alone.
 
+The slice's ECO, run again because its script had changed, wrote a byte-identical database, so the slice's final database, GDS and views and the top's stages before its ECO stood.
+
+The top's first round with commit f5ab935 put the two leaf buffers in, routed the whole top again and took 2,908 s:
+
+.. code-block:: text
+
+   eco: clock net clknet_4_6_0_clk_ring gets a BUFx8_ASAP7_75t_L at the centre of its 5 registers, 125.6 um from its driver
+   eco: clock net clknet_4_7_0_clk_ring gets a BUFx8_ASAP7_75t_L at the centre of its 6 registers, 129.0 um from its driver
+   eco: 65 cells added, 46 resized or moved, 0 swapped in flavour, 0 removed, 222 nets rerouted
+   eco: wires of all 18639 routed signal nets dropped for a full detailed route
+   eco: after: setup WNS 55.5 ps TNS 0.0 ps at SS, 0 endpoints failing
+   eco: after: hold WNS 1.1 ps TNS 0.0 ps at FF, 30.5 ps at SS, 0 endpoints failing
+   eco: after: slew misses on 19 pins at SS, 18 at TT, 18 at FF
+   eco: after: 0 register clock pins over 55 ps of slew at TT, worst 43.0 ps
+
+The later rounds drive the 19 slew pins on the round's own extracted wires.
+
 Checks on the way
 -----------------
 
