@@ -137,5 +137,6 @@ These changes are in the repository after release 1.0 and will be in release 1.1
 * Where global routing reroutes only what the repair changed, the repair runs a second time on the rerouted nets, because the reroute can route a repaired net far longer than the repair estimated (run r15).
 * The slice's ECO routes the whole slice again after its edits, as the top's does, because routing around the clock gates' delay buffers left markers between clock nets and the rails (run r15).
 * The ECO buffers each input port that reaches a cell other than a buffer, such as a chain's first scan input, which the sign-off command's electrical check requires (run r15).
+* The ECO puts a leaf buffer at the centre of the registers of a clock net whose registers see a slow edge more than 50 um from its driver, because the top's tree left two ring clock leaves 125 um from their registers (run r15).
 
 Run r8 signed off its slice and, with the miss goal open, its top. Run r10 signed off the slice of the newer RTL (setup +18.4 ps at SS, hold +8.0 ps at FF, IR drop 0.237% and 0.267%), and the top of that RTL, built from run r12's placement with the new repair, met setup by 40.3 ps once routed, before its ECO.
