@@ -270,7 +270,43 @@ The top's first round with commit f5ab935 put the two leaf buffers in, routed th
    eco: after: slew misses on 19 pins at SS, 18 at TT, 18 at FF
    eco: after: 0 register clock pins over 55 ps of slew at TT, worst 43.0 ps
 
-The later rounds drive the 19 slew pins on the round's own extracted wires.
+The second round (1,976 s) put chains of BUFx16f stages on 18 loads of 17 long nets up the channels between the slice columns, the scan enable among them, and gave 154 drivers near the slew limit their SLVT flavour, which left one pin, ``wire7790/A``, at 342.8 ps against 320. The third (1,571 s) put one more stage on that net, and the fourth found nothing to repair:
+
+.. list-table:: The top's ECO rounds, commit f5ab935
+   :header-rows: 1
+
+   * - After round
+     - Setup at SS
+     - Hold at FF
+     - Slew pins at SS
+     - Worst clock slew at TT
+     - Edits
+   * - 1
+     - +55.5 ps
+     - +1.1 ps
+     - 19
+     - 43.0 ps
+     - 65 cells added, 46 resized or moved, 222 nets rerouted, the whole top routed again
+   * - 2
+     - +54.9 ps
+     - +6.2 ps
+     - 1
+     - 43.1 ps
+     - 52 cells added, 1 resized, 154 flavour swaps, 76 nets rerouted
+   * - 3
+     - +54.9 ps
+     - +6.2 ps
+     - 0
+     - 43.1 ps
+     - 1 cell added, 1 flavour swap, 2 nets rerouted
+   * - 4
+     - no repair
+     -
+     -
+     -
+     -
+
+Every round ended with no router marker and no net without wires.
 
 Checks on the way
 -----------------
