@@ -3,7 +3,7 @@ r15: the release run of the mended RTL
 
 Run r15 is a ``make signoff RUN=r15`` of the present RTL on fresh clones, with ``build/`` linked to a folder under ``/var/cache`` that was empty at the start, an empty HOME and 12 flow threads.
 It was meant to build and sign off both levels in one go, and it had not finished when this record was written.
-The slice of the present RTL is signed off (**SIGNOFF PASS**, 27 checks). The top was in its ECO, so the design is not signed off and release 1.1 is not declared.
+The slice of the present RTL is signed off (**SIGNOFF PASS**, 27 checks). The top had its final database, GDS and views and was in its sign-off, so the design is not signed off and release 1.1 is not declared.
 
 The run was stopped four times, each time for a flow fault that the run itself showed, and went on from a fresh clone of the commit with the fix, in the same build folder.
 The stage stamps hash the content of each stage's inputs, so each restart ran only the stage whose inputs the fix changed and the stages after it.
@@ -29,7 +29,7 @@ The stage stamps hash the content of each stage's inputs, so each restart ran on
      - the slice's ECO again, with the scan input buffered, its final database, GDS, views, sign-off and own checks; the top's synthesis, tree, global and detailed routing and first ECO round; stopped in the second round, because the first had left ring clock pins at 218.2 ps of slew
    * - f5ab935
      - from 01:18
-     - the slice's ECO again (the ECO script changed, the slice's edits did not), then the top's ECO, final database, views and sign-off
+     - the slice's ECO again (the ECO script changed, the slice's edits did not), the slice's sign-off again, then the top's ECO in four rounds, its final database and GDS, and its sign-off and own checks, which were running when this record was written
 
 Slice stages
 ------------
@@ -308,6 +308,21 @@ The second round (1,976 s) put chains of BUFx16f stages on 18 loads of 17 long n
 
 Every round ended with no router marker and no net without wires.
 
+The final top has 17,960 cells of its own (14,179 logic cells without buffers, 3,781 buffers, 2,951 flops), 1.24% SLVT:
+
+.. code-block:: text
+
+   func slow: setup WNS 54.9 ps TNS 0.0 ps, hold WNS 36.3 ps TNS 0.0 ps
+   func fast: setup WNS 281.3 ps TNS 0.0 ps, hold WNS 6.0 ps TNS 0.0 ps
+
+.. image:: ../doc/images/pre_top_route_r15.png
+   :width: 480
+
+The picture shows the final top, with the eight slices beside the spine.
+
+The top's own checks passed where they had finished when this record was written: the chains (120, the top's own 8 from chain 112 on), the shift simulation through all 120 chains, the SLVT share (1.24% against 25%) and the reset check of the final netlist.
+Its sign-off had passed 20 checks in its first 836 seconds (among them equiv, crossings, electrical, slack, corners, clocks, rtl, bench, coverage and routing), with no failure, and gatesim, mutants, power, IR drop, design rules, LVS, levels and record were running, as were flat timing and the clock skew through the hierarchy.
+
 Checks on the way
 -----------------
 
@@ -317,7 +332,7 @@ The top's mutants gave 27 of 30 and 19 of 20, with survivors 1, 4, 27 and contro
 Not run or not shown
 --------------------
 
-* The top's ECO, final database, views and sign-off with commit f5ab935, and its own checks, flat timing and clock skew through the hierarchy.
+* The rest of the top's sign-off with commit f5ab935, and its flat timing and clock skew through the hierarchy; the slice's second sign-off, of the same database, had not finished either.
 * IR drop of the top, the combined drop and the maps, the hand-off set, and the ``runs/signoff.csv`` rows of this RTL.
 * The first attempt's markers of the slice ECO at commit f1734ba were not classified one by one, and whether routing around the edits could pass with the clock nets left alone was not tried.
 * The tree stage's placement of the ring clock's leaf buffers was not changed; the ECO mends their nets after routing.

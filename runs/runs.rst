@@ -289,3 +289,13 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - 0
      - 2,924.4 (at global routing, own cells)
      - :doc:`r15-release-run`
+   * - r15
+     - pre_top
+     - release run, commit f5ab935: ECO in four rounds, final database and GDS; sign-off not finished
+     - +54.9
+     - 0.0
+     - 6.0
+     - 0
+     - 0
+     - 34,417.2 (with filler and decap cells)
+     - :doc:`r15-release-run`
