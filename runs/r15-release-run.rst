@@ -321,7 +321,18 @@ The final top has 17,960 cells of its own (14,179 logic cells without buffers, 3
 The picture shows the final top, with the eight slices beside the spine.
 
 The top's own checks passed where they had finished when this record was written: the chains (120, the top's own 8 from chain 112 on), the shift simulation through all 120 chains, the SLVT share (1.24% against 25%) and the reset check of the final netlist.
-Its sign-off had passed 20 checks in its first 836 seconds (among them equiv, crossings, electrical, slack, corners, clocks, rtl, bench, coverage and routing), with no failure, and gatesim, mutants, power, IR drop, design rules, LVS, levels and record were running, as were flat timing and the clock skew through the hierarchy.
+Its sign-off had passed 22 checks in its first 1,368 seconds (among them equiv, crossings, electrical, slack, corners, clocks, rtl, bench, coverage, routing, LVS and power), with no failure, and gatesim, mutants, IR drop, design rules, levels and record were running.
+Flat timing of both levels' final netlists had given, at SS:
+
+.. code-block:: text
+
+   flat_timing: SS func  setup WNS      9.8 ps  TNS         0.0 ps  worst across slice pins 102.8 ps
+   flat_timing: SS func  hold  WNS     26.9 ps  TNS         0.0 ps  worst across slice pins 82.0 ps
+   flat_timing: SS shift setup WNS    487.5 ps  TNS         0.0 ps  worst across slice pins 6111.8 ps
+   flat_timing: SS shift hold  WNS     26.9 ps  TNS         0.0 ps  worst across slice pins 82.0 ps
+
+The mode bist at SS, the FF corner and the clock skew through the hierarchy were still running.
+The final stage's own report, in the flow's constraints of the top (scan enable free and the shift paths through the slices' scan pins at the shift period), reads -22.86 ps as the worst hold slack, which neither the sign-off's slack check of the three modes nor flat timing at SS shows; its path was not read.
 
 Checks on the way
 -----------------
@@ -332,7 +343,9 @@ The top's mutants gave 27 of 30 and 19 of 20, with survivors 1, 4, 27 and contro
 Not run or not shown
 --------------------
 
-* The rest of the top's sign-off with commit f5ab935, and its flat timing and clock skew through the hierarchy; the slice's second sign-off, of the same database, had not finished either.
+* The rest of the top's sign-off with commit f5ab935, flat timing in the mode bist and at FF, and the clock skew through the hierarchy.
+* The path behind the -22.86 ps of hold in the final stage's report of the top.
+* The sign-off command's mutant check with the bench step of commit 30946f2.
 * IR drop of the top, the combined drop and the maps, the hand-off set, and the ``runs/signoff.csv`` rows of this RTL.
 * The first attempt's markers of the slice ECO at commit f1734ba were not classified one by one, and whether routing around the edits could pass with the clock nets left alone was not tried.
 * The tree stage's placement of the ring clock's leaf buffers was not changed; the ECO mends their nets after routing.
