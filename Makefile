@@ -146,16 +146,23 @@ $(BUILD_ROOT)/$(1)/stamps/gds.sha: $(BUILD_ROOT)/$(1)/final.odb flow/gds.sh $(if
 $(BUILD_ROOT)/$(1)/final.gds: $(BUILD_ROOT)/$(1)/stamps/gds.sha
 	$$(call run_stage,$(1),gds,flow/gds.sh $(1) $(BUILD_ROOT)/$(1) $(GDS_LEFS_$(1)) -- $(GDS_CELLS_$(1)) > $(BUILD_ROOT)/$(1)/logs/gds.log)
 
-$(BUILD_ROOT)/$(1)/reports/final_timing_%.txt: $(BUILD_ROOT)/$(1)/final.odb flow/report_timing.tcl
+# Reports run again when the content of their inputs changes, not their dates
+$(BUILD_ROOT)/$(1)/stamps/final_reports.sha: $(BUILD_ROOT)/$(1)/final.odb flow/report_timing.tcl flow/layout_image.tcl flow/platform.tcl flow/checks.tcl $(wildcard flow/constraints/$(1).*.sdc) FORCE
+	$$(stamp)
+
+$(BUILD_ROOT)/$(1)/stamps/place_reports.sha: $(BUILD_ROOT)/$(1)/4_place.odb flow/report_timing.tcl flow/layout_image.tcl flow/platform.tcl flow/checks.tcl $(wildcard flow/constraints/$(1).*.sdc) FORCE
+	$$(stamp)
+
+$(BUILD_ROOT)/$(1)/reports/final_timing_%.txt: $(BUILD_ROOT)/$(1)/stamps/final_reports.sha
 	$$(call run_stage,$(1),final_timing_$$*,STAGE=final MODE=$$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/final_timing_$$*.log flow/report_timing.tcl)
 
-$(BUILD_ROOT)/$(1)/reports/$(1)_final.png: $(BUILD_ROOT)/$(1)/final.odb flow/layout_image.tcl
+$(BUILD_ROOT)/$(1)/reports/$(1)_final.png: $(BUILD_ROOT)/$(1)/stamps/final_reports.sha
 	$$(call run_stage,$(1),final_image,STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -log $(BUILD_ROOT)/$(1)/logs/final_image.log flow/layout_image.tcl)
 
-$(BUILD_ROOT)/$(1)/reports/place_timing_%.txt: $(BUILD_ROOT)/$(1)/4_place.odb flow/report_timing.tcl
+$(BUILD_ROOT)/$(1)/reports/place_timing_%.txt: $(BUILD_ROOT)/$(1)/stamps/place_reports.sha
 	$$(call run_stage,$(1),timing_$$*,MODE=$$* $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/logs/timing_$$*.log flow/report_timing.tcl)
 
-$(BUILD_ROOT)/$(1)/reports/$(1)_place.png: $(BUILD_ROOT)/$(1)/4_place.odb flow/layout_image.tcl
+$(BUILD_ROOT)/$(1)/reports/$(1)_place.png: $(BUILD_ROOT)/$(1)/stamps/place_reports.sha
 	$$(call run_stage,$(1),image,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -log $(BUILD_ROOT)/$(1)/logs/image.log flow/layout_image.tcl)
 endef
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
@@ -316,8 +323,10 @@ combined-ir-cases:
 
 # Full rebuild to GDS, sign-off of both levels, the own checks, the IR maps and the hand-off set; failures are the
 # next work. The slice's sign-off and checks run beside the top's flow, whose grid they need only for the feed
-# points, and the top's own checks, flat timing and skew beside the top's sign-off.
-.PHONY: signoff signoff-slice signoff-top
+# points, and the top's own checks, flat timing and skew beside the top's sign-off. The top's sign-off starts only
+# once the slice's has ended, because its check of the levels reads the slice's report, which a starting run of the
+# slice empties.
+.PHONY: signoff signoff-slice signoff-top signoff-top-checks
 signoff:
 	$(MAKE) LEVEL=pre_slice final gds
 	$(MAKE) views
@@ -325,8 +334,12 @@ signoff:
 	$(MAKE) power-sources
 	@status=0; \
 	$(MAKE) signoff-slice > $(BUILD_ROOT)/signoff_slice.log 2>&1 & slice=$$!; \
-	$(MAKE) signoff-top || status=1; \
+	$(MAKE) LEVEL=pre_top final gds || status=1; \
+	$(MAKE) signoff-top-checks > $(BUILD_ROOT)/signoff_top_checks.log 2>&1 & checks=$$!; \
 	wait $$slice || { status=1; echo "signoff: the slice's part failed, see $(BUILD_ROOT)/signoff_slice.log"; }; \
+	$(MAKE) signoff-top || status=1; \
+	wait $$checks || { status=1; echo "signoff: the top's own checks failed, see $(BUILD_ROOT)/signoff_top_checks.log"; }; \
+	cat $(BUILD_ROOT)/signoff_top_checks.log; \
 	$(MAKE) -k combined-ir || status=1; \
 	$(MAKE) ir-maps || status=1; \
 	$(MAKE) handoff || status=1; \
@@ -338,14 +351,14 @@ signoff-slice:
 	$(MAKE) -o $(BUILD_ROOT)/pre_slice/final.odb LEVEL=pre_slice check-chains scan-sim area-vt reset-x || status=1; \
 	exit $$status
 
+# The two targets below need the top's final database and GDS, which the target signoff builds first
 signoff-top:
-	$(MAKE) LEVEL=pre_top final gds
+	$(SIGNOFF) run signoff/pre_top.toml --out $(SIGNOFF_OUT)/pre_top -j 10 --record
+
+signoff-top-checks:
 	@status=0; \
-	$(SIGNOFF) run signoff/pre_top.toml --out $(SIGNOFF_OUT)/pre_top -j 10 --record > $(BUILD_ROOT)/signoff_top.log 2>&1 & top=$$!; \
 	$(MAKE) -o $(BUILD_ROOT)/pre_top/final.odb LEVEL=pre_top check-chains scan-sim area-vt reset-x || status=1; \
 	$(MAKE) -k -o $(BUILD_ROOT)/pre_top/final.odb -o $(BUILD_ROOT)/pre_slice/final.odb flat-timing clock-skew || status=1; \
-	wait $$top || status=1; \
-	cat $(BUILD_ROOT)/signoff_top.log; \
 	exit $$status
 
 # Flat timing of the engine, one corner a session, and clock skew at both levels and through the hierarchy

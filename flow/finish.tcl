@@ -17,6 +17,12 @@ write_verilog -include_pwr_gnd $out/final_pg.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
 
+# The timer takes the extracted wires only from the written file, into each corner; without them the report
+# below timed the routed level with wires of no load
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/final.spef
+}
+
 # Check the routed level with extracted parasitics in the flow's constraints
 set ::clock_tree_built 1
 read_sdc flow/constraints/$level.flow.sdc
