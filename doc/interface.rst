@@ -469,7 +469,7 @@ Top registers are answered while slices initialise or run BIST, so you can poll 
    * - 0x0
      - CONFIG
      - rw
-     - Bits 5:0 PEND_LIMIT, reset to ``PENDING_FILLS``. A value of 0 reads and acts as 1, and a value above ``PENDING_FILLS`` reads as written and acts as ``PENDING_FILLS``. Bits 14:6 read 0. Writing 1 to bit 15 (CLEAR) clears the counters 0x8 to 0xF, and bit 15 reads 0.
+     - Bits 5:0 PEND_LIMIT, reset to ``PENDING_FILLS``. A value of 0 reads and acts as 1, and a value above ``PENDING_FILLS`` reads as written and acts as ``PENDING_FILLS``. Bits 14:6 read 0. Writing 1 to bit 15 (CLEAR) clears the counters 0x8 to 0xF, and bit 15 reads 0. Every write sets PEND_LIMIT from its bits 5:0, a write with CLEAR too, so a write that clears the counters carries the limit that should stay (a 0 there sets the limit to 1).
    * - 0x1
      - STATUS
      - ro

@@ -6,9 +6,9 @@ That run rebuilt both levels from synthesis to GDS, signed off each level, ran t
 The design is **not signed off**: the slice gives SIGNOFF PASS, and the top gives SIGNOFF OPEN, because a slice sustains 2.011 cycles a hit and 5.629 cycles a miss against goals of 2.0 and 4.0.
 Use this release to plan the chip's floorplan, grid, clocks and timing around the engine. A later release that meets the goals is planned within the same outlines, budgets and bumps, and with the same pins apart from the scan pins (see Since release 1.0).
 
-Release 1.1 is planned from one ``make signoff`` of the RTL after run r9, and has not been declared.
-Runs r10 and r12 rebuilt and signed off the slice of that RTL (SIGNOFF PASS, byte-identical databases), but in both the top stopped in OpenROAD's global router or was stopped before it (``runs/r10-rebuild.rst``, ``runs/r12-top-repair.rst``). The flow's repair of the top was changed, and the top was then built from run r12's placement, but its ECO failed.
-The ECO now runs in rounds, and a trial of them on run r12's routed top gave a final top with no router marker and no slew pin (``runs/r13-top-eco.rst``). That trial top is not one clean run, and the trial's own checks found the slice's clock skew 0.8 ps over its limit, so no single clean run of one commit holds both levels yet.
+Release 1.1 is planned from one ``make signoff`` of the present RTL, and has not been declared.
+Run r15 built both levels of that RTL into a build folder that was empty at its start and signed off both (SIGNOFF PASS at the slice and at the top), with the project's own checks passing and the hand-off set read back (``runs/r15-release-run.rst``).
+It was restarted five times on the same build folder, four times for flow faults that it showed and once after a stop, so it is not one run of one commit from an empty folder; the stage stamps, which hash each stage's inputs, keep only stages whose inputs the last commit's flow gives too.
 The section Since release 1.0 lists what it changes.
 
 Contents
@@ -138,5 +138,7 @@ These changes are in the repository after release 1.0 and will be in release 1.1
 * The slice's ECO routes the whole slice again after its edits, as the top's does, because routing around the clock gates' delay buffers left markers between clock nets and the rails (run r15).
 * The ECO buffers each input port that reaches a cell other than a buffer, such as a chain's first scan input, which the sign-off command's electrical check requires (run r15).
 * The ECO puts a leaf buffer at the centre of the registers of a clock net whose registers see a slow edge more than 50 um from its driver, because the top's tree left two ring clock leaves 125 um from their registers (run r15).
+* The final stage's own timing report reads the extracted parasitics, which it had left out (run r15).
+* ``make signoff`` starts the top's sign-off once the slice's has ended, because the top's check of the levels and its power read the slice's report (run r15).
 
 Run r8 signed off its slice and, with the miss goal open, its top. Run r10 signed off the slice of the newer RTL (setup +18.4 ps at SS, hold +8.0 ps at FF, IR drop 0.237% and 0.267%), and the top of that RTL, built from run r12's placement with the new repair, met setup by 40.3 ps once routed, before its ECO.

@@ -2,10 +2,9 @@ r15: the release run of the mended RTL
 ======================================
 
 Run r15 is a ``make signoff RUN=r15`` of the present RTL on fresh clones, with ``build/`` linked to a folder under ``/var/cache`` that was empty at the start, an empty HOME and 12 flow threads.
-It was meant to build and sign off both levels in one go, and it had not finished when this record was written.
-The slice of the present RTL is signed off (**SIGNOFF PASS**, 27 checks). The top had its final database, GDS and views and was in its sign-off, so the design is not signed off and release 1.1 is not declared.
+It built both levels, and both are signed off: the slice gives **SIGNOFF PASS** with 27 checks and the top **SIGNOFF PASS** with 28 checks, the top's in a second run of its sign-off command on the same databases. The project's own checks pass at both levels and through the hierarchy, and the hand-off set reads back.
 
-The run was stopped four times, each time for a flow fault that the run itself showed, and went on from a fresh clone of the commit with the fix, in the same build folder.
+The run was stopped four times for a flow fault that the run itself showed, and went on each time from a fresh clone of the commit with the fix, in the same build folder; a fifth stop came during the top's sign-off.
 The stage stamps hash the content of each stage's inputs, so each restart ran only the stage whose inputs the fix changed and the stages after it.
 
 .. list-table::
@@ -28,8 +27,14 @@ The stage stamps hash the content of each stage's inputs, so each restart ran on
      - 22:45 to 01:12 (next day)
      - the slice's ECO again, with the scan input buffered, its final database, GDS, views, sign-off and own checks; the top's synthesis, tree, global and detailed routing and first ECO round; stopped in the second round, because the first had left ring clock pins at 218.2 ps of slew
    * - f5ab935
-     - from 01:18
-     - the slice's ECO again (the ECO script changed, the slice's edits did not), the slice's sign-off again, then the top's ECO in four rounds, its final database and GDS, and its sign-off and own checks, which were running when this record was written
+     - 01:18 to 04:34
+     - the slice's ECO again (the ECO script changed, the slice's edits did not), the slice's sign-off again, then the top's ECO in four rounds, its final database and GDS, and its sign-off and own checks, which were running when the run was stopped
+   * - ceb7846
+     - 05:24 to 06:53
+     - both sign-offs and all own checks again, the combined drop, the IR maps and the hand-off set; the top's sign-off failed for want of memory and of the slice's report
+   * - ceb7846
+     - 06:44 to 08:03
+     - the top's sign-off command again, alone (``signoff run signoff/pre_top.toml --out build/signoff/pre_top -j 10 --record``), then the combined drop, the IR maps and the hand-off set again
 
 Slice stages
 ------------
@@ -218,14 +223,27 @@ The power and the drop are estimates, because the SRAMs' power comes only from t
 The mutants that survived are 0 (``walk_second`` of the decision unit with ``spent_named`` stuck at 1), 30 (a promoted entry's match in the pending-fill table with ``~retire[i]`` stuck at 0), and in control 92 (the node bank of an exposed tail) and 101 (one bound of the sequencer's issue loop).
 
 Commit 30946f2, after the run's sign-off, extends the pending walk case of ``test=directed``: hits move T1's pending entries to T2 while their fills are held, and the next misses must find T1 spent and then walk T1 past its pending tail.
-With mutant 30 applied (the run's mutated netlist, built with the new bench outside the sign-off command), that run fails on every slice (frame 003 expected, 004 seen), and it passes with no mutant. The sign-off command's mutant check has not been run with this bench.
+With mutant 30 applied (the run's mutated netlist, built with the new bench outside the sign-off command), that run fails on every slice (frame 003 expected, 004 seen), and it passes with no mutant.
+The slice's sign-off with that bench, at commit ceb7846 on the same database, gave **SIGNOFF PASS** with 27 checks again, and its mutant check caught 30, with 29 of 30 and 18 of 20:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 1868 s
+   PASS  gatesim      22 of 22 items passed, 3146 s
+   PASS  mutants      2 of 2 items passed, 3394 s
+           note: survivor 0 (all): rtl/pre_slice_decide.sv:418: u_decide.spent_named stuck at 1 in '~spent_named', in the logic of u_decide.walk_second
+           note: survivor 92 (control): rtl/pre_slice_sequencer.sv:689: 'expose_node[x][1:0] == 2'(b)' stuck at 1, in the logic of u_sequencer.issue_expose
+           note: survivor 101 (control): rtl/pre_slice_sequencer.sv:654: bit 0 of a constant inverted in 'j < int'(count)', in the logic of u_sequencer.issue
+   SIGNOFF PASS pre_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its own checks passed again, and its figures in ``runs/signoff.csv`` are this sign-off's.
 The other survivors have no test, for these reasons:
 
 * 101 compares entry 1 of the issue loop with a count above 0 instead of above 1. The sequencer's entry-count proof (``make proof``, which passed on this RTL) shows that an entry waiting for its word lies below the bundle count, so entry 1 in that state already means a count above 1.
 * 0 turns off the walk's step to the other list. That step acts only when the named list is not spent while all its entries are pending, and the spent flags follow counts that match the lists whenever a walk may start. This is reasoned, not proved. A probe copy of the RTL saw the step in none of the eleven bench runs.
 * 92 issues B2's exposed-tail read on every bank. That read follows a B2 ghost drop, and a probe copy of the RTL counted no B2 drop and no such read in the eleven runs, against 2,001 B1 drops and 1,935 B1 tail reads. That a B2 drop cannot arise is argued from the list counts matching the directory's valid ways, which the bench checks but nothing proves.
 
-The top's draw in ``.ci/run`` leaves 1, 4, 27 and control 90 in slice logic. For 1 (the free stack's next node written while a push waits), nothing reads the overwritten value before the push writes the same value. For 27 (a B2 tail's arrival matched on bank 2), bank 2's fetch register never holds a B2 tail in the one cycle that the match is looked at. Both are reasoned, not proved.
+The top's draw, in ``.ci/run`` and in the top's sign-off alike, leaves 1, 4, 27 and control 90 in slice logic. For 1 (the free stack's next node written while a push waits), nothing reads the overwritten value before the push writes the same value. For 27 (a B2 tail's arrival matched on bank 2), bank 2's fetch register never holds a B2 tail in the one cycle that the match is looked at. For 4 (bit 58 of a directory SRAM's write data inverted), bit 58 is bit 26 of way slot 1, above the 22 bits of the way that the slot holds, and no reader decodes it. All three are reasoned, not proved. Control mutant 90 (a bundle entry taking an arriving word again) is reasoned equivalent in run r12's record and was not checked.
 
 Top
 ---
@@ -320,19 +338,110 @@ The final top has 17,960 cells of its own (14,179 logic cells without buffers, 3
 
 The picture shows the final top, with the eight slices beside the spine.
 
-The top's own checks passed where they had finished when this record was written: the chains (120, the top's own 8 from chain 112 on), the shift simulation through all 120 chains, the SLVT share (1.24% against 25%) and the reset check of the final netlist.
-Its sign-off had passed 22 checks in its first 1,368 seconds (among them equiv, crossings, electrical, slack, corners, clocks, rtl, bench, coverage, routing, LVS and power), with no failure, and gatesim, mutants, IR drop, design rules, levels and record were running.
-Flat timing of both levels' final netlists had given, at SS:
+Top sign-off and own checks
+---------------------------
+
+The run went on at commit ceb7846 (only documents and the bench changed after f5ab935), from a fresh clone on the same build folder.
+Every stage stamp held; only the final reports, which then hung on the files' dates, ran again.
+Both sign-offs then started together, and the top's first sign-off ended **SIGNOFF FAIL** with 26 checks passed:
+
+.. code-block:: text
+
+   ERROR routing      5 of 6 items passed, 460 s
+           error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 153 STEP 2428 ;; see .../signoff/pre_top/routing/tile17-1.log
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pre_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL pre_top (not signed off): 26 passed; failed: routing, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The kernel had ended one of the routing check's OpenROAD sessions for want of memory (``Out of memory: Killed process ... (openroad.bin) ... anon-rss:8011412kB``), while the slice's sign-off, the top's own checks and timing sessions of the top's final database, run by hand, ran beside it.
+The levels check and the power check had found no finished slice run: the slice's sign-off, started less than a minute earlier, had emptied ``build/signoff/pre_slice`` and wrote its report 17 minutes before the top's ended. So the top's power counted each slice at 0 mW (7.67 mW in all), and its IR drop (0.413% VDD, 0.428% VSS) left out the slices' current.
+Commit d6f9cfe makes ``make signoff`` start the top's sign-off only once the slice's has ended.
+
+The top's sign-off command was then run again alone, on the same databases and with the slice's report of this run in place, and gave **SIGNOFF PASS**:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 96 s
+   PASS  slack        45 of 45 items passed, 97 s
+   PASS  bench        15 of 15 items passed, 561 s
+   PASS  routing      6 of 6 items passed, 684 s
+   PASS  lvs          7 of 7 items passed, 942 s
+   PASS  power        4 of 4 items passed, 1480 s
+   PASS  gatesim      22 of 22 items passed, 1627 s
+   PASS  ir           2 of 2 items passed, 1815 s
+   PASS  mutants      2 of 2 items passed, 2820 s
+   PASS  drc          3 of 3 items passed, 3790 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS pre_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The power check now counts each slice with the 45.04 mW of its own run, 368.0 mW for the engine.
+The top's figures: setup +53.6 ps at SS in the functional and BIST modes, hold +5.4 ps at FF in shift mode and +6.0 ps in the functional mode, clock slew 43.1 ps at TT, port-register skew 47.2 ps, 17,962 placed cells of its own, lines 97.7% and branches 96.9% covered, and mutants 27 of 30 and 19 of 20, with survivors 1, 4, 27 and control 90 as in ``.ci/run``'s draw.
+The top's own checks passed: the chains (120, the top's own 8 from chain 112 on), the shift simulation through all 120 chains, the SLVT share (1.24% against 25%) and the reset check of both levels' final netlists.
+Flat timing of both levels' final netlists, one corner a session, passed in every mode:
 
 .. code-block:: text
 
    flat_timing: SS func  setup WNS      9.8 ps  TNS         0.0 ps  worst across slice pins 102.8 ps
    flat_timing: SS func  hold  WNS     26.9 ps  TNS         0.0 ps  worst across slice pins 82.0 ps
    flat_timing: SS shift setup WNS    487.5 ps  TNS         0.0 ps  worst across slice pins 6111.8 ps
-   flat_timing: SS shift hold  WNS     26.9 ps  TNS         0.0 ps  worst across slice pins 82.0 ps
+   flat_timing: SS bist  setup WNS      9.8 ps  TNS         0.0 ps  worst across slice pins 102.8 ps
+   flat_timing: FF func  hold  WNS      6.3 ps  TNS         0.0 ps  worst across slice pins 38.3 ps
+   flat_timing: FF shift hold  WNS      5.6 ps  TNS         0.0 ps  worst across slice pins 38.3 ps
+   flat_timing: FF bist  hold  WNS      6.3 ps  TNS         0.0 ps  worst across slice pins 38.3 ps
+   flat_timing: PASS
 
-The mode bist at SS, the FF corner and the clock skew through the hierarchy were still running.
-The final stage's own report, in the flow's constraints of the top (scan enable free and the shift paths through the slices' scan pins at the shift period), reads -22.86 ps as the worst hold slack, which neither the sign-off's slack check of the three modes nor flat timing at SS shows; its path was not read.
+So flat hold at FF (+5.6 ps) comes within 1 ps of the slice's own (+6.6 ps) and the top's (+5.4 ps).
+The clock skew check:
+
+.. code-block:: text
+
+   clock_skew: scope  corner    skew ps    limit      aim  verdict
+   clock_skew: slice  SS           62.6       80       50  PASS
+   clock_skew: top    SS            7.4     none       25  info
+   clock_skew: flat   SS           81.8      100       75  PASS
+   clock_skew: slice  FF           56.6       80       50  PASS
+   clock_skew: top    FF            6.0     none       25  info
+   clock_skew: flat   FF           63.0      100       75  PASS
+
+Through the hierarchy the latest sinks at SS are slice 4's and slice 0's directory SRAM 2 (566.6 ps) and the earliest the top's BIST synchroniser (484.9 ps).
+
+The top's IR drop at the power virus, with each slice's 45.04 mW, is 1.507% on VDD and 1.454% on VSS against 1.8%, worst over slices 3 and 5, and the sum with the slice's worse rail is 1.866% against 2.4% (``scripts/combined_ir.py``):
+
+.. code-block:: text
+
+   rail     slice %     top %     sum %   limit %   x1.25 %   limit %  result
+   VDD        0.359     1.507     1.866      2.40     2.332      3.00  pass
+   VSS        0.359     1.507     1.866      2.40     2.332      3.00  pass
+   combined_ir: PASS
+
+The script takes each level's worst rail for both rails. The worst points (``make ir-maps``):
+
+.. code-block:: text
+
+   level      rail   points  mean mV  worst mV  worst %      x um      y um  instance
+   pre_slice  VDD    154219    0.213     2.260    0.359    94.878   109.350  clkbuf_5_27_0_clk_core_regs
+   pre_slice  VSS    154219    0.213     1.635    0.260    21.654    95.580  clkbuf_leaf_65_clk_core_regs
+   pre_top    VDD    157150    0.979     9.495    1.507   483.408   277.107  u_slice3
+   pre_top    VSS    157150    0.970     9.162    1.454   210.384    94.527  u_slice5
+
+The top's check draws each slice's current at its centre, so its worst points are slice centres; the eastern column (slices 3 and 7) lies farthest from the feed points on VDD.
+No fix was made for them: both levels and their sum are within their limits.
+
+.. image:: ../doc/images/pre_top_VDD_r15.png
+   :width: 480
+
+.. image:: ../doc/images/pre_slice_VDD_r15.png
+   :width: 320
+
+The maps show the drop of the top's and the slice's VDD; ``doc/images/*_VSS_r15.png`` hold the VSS maps.
+
+The hand-off set was built from the final databases and every view read back (``handoff: PASS``); the top's views time the top at SS with +53.3 ps of setup and at FF with +6.0 ps of hold in the functional mode.
+
+The final stage's own report of the top had read -22.86 ps as its worst hold slack.
+That stage extracted the routed wires and wrote them out but never read them into the timer, so it timed the top with wires of no load; a session on the final database that leaves out the SPEF gives the same -22.86 ps, and with the SPEF read into each corner it gives +6.0 ps at FF and +36.3 ps at SS, as the sign-off's slack check has it.
+Commit d6f9cfe reads the SPEF into both corners in the final stage.
+Its final stage, run by hand on this run's ECO databases of both levels, wrote byte-identical final databases, netlists and DEF, and SPEF that differ only in their date line; its report reads +9.84 ps of setup and +6.63 ps of hold for the slice and +53.31 ps and +6.58 ps for the top, in the flow's constraints.
 
 Checks on the way
 -----------------
@@ -343,9 +452,8 @@ The top's mutants gave 27 of 30 and 19 of 20, with survivors 1, 4, 27 and contro
 Not run or not shown
 --------------------
 
-* The rest of the top's sign-off with commit f5ab935, flat timing in the mode bist and at FF, and the clock skew through the hierarchy.
-* The path behind the -22.86 ps of hold in the final stage's report of the top.
-* The sign-off command's mutant check with the bench step of commit 30946f2.
-* IR drop of the top, the combined drop and the maps, the hand-off set, and the ``runs/signoff.csv`` rows of this RTL.
 * The first attempt's markers of the slice ECO at commit f1734ba were not classified one by one, and whether routing around the edits could pass with the clock nets left alone was not tried.
-* The tree stage's placement of the ring clock's leaf buffers was not changed; the ECO mends their nets after routing.
+* The tree stage's placement of the ring clock's leaf buffers was not changed; the ECO mends their nets after routing. No limit covers the ring clock's own skew, and it was not judged.
+* The slice's hold at FF (+6.6 ps) stays short of the 8 ps that the ECO keeps for flat timing; flat timing passed with +5.6 ps.
+* The survivors above have no test; 0, 92, and the top's 1, 4, 27 and 90 are reasoned, not proved.
+* The run is not one run of one commit from an empty folder, so release 1.1 is not declared.

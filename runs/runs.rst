@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the full design.
 Timing is setup at SS and hold at FF in the functional mode, with the specification's uncertainty and 5% derates: at placement with ideal clocks in r1, with the built trees and extracted parasitics from r2 on.
 Overflow is global routing's, and DRC is the detailed router's marker count.
-``runs/signoff.csv`` holds the main figures of each level's last full sign-off run, written by ``signoff run --record`` (runs r10 and r12, whose figures are equal, for the slice, run r8 for the top).
+``runs/signoff.csv`` holds the main figures of each level's last full sign-off run, written by ``signoff run --record`` (run r15 for both levels).
 
 .. list-table::
    :header-rows: 1
@@ -291,8 +291,8 @@ Overflow is global routing's, and DRC is the detailed router's marker count.
      - :doc:`r15-release-run`
    * - r15
      - pre_top
-     - release run, commit f5ab935: ECO in four rounds, final database and GDS; sign-off not finished
-     - +54.9
+     - release run, commit f5ab935: ECO in four rounds, final database and GDS; at commit ceb7846 SIGNOFF PASS (second run of its sign-off command), own checks and flat timing pass
+     - +53.6 (sign-off), +54.9 (ECO)
      - 0.0
      - 6.0
      - 0
