@@ -404,6 +404,7 @@ The clock skew check:
    clock_skew: top    FF            6.0     none       25  info
    clock_skew: flat   FF           63.0      100       75  PASS
 
+The script does not measure the ring clock, which only the top carries. OpenSTA's ``report_clock_skew`` on the final top, in the functional mode with the SPEF, reads 81.4 ps between launching and capturing ring registers at SS (``u_ring_node.forward[3]_reg`` at 238.0 ps against ``u_ring_node.queue_tail_q[3]_reg`` at 156.6 ps) and 53.1 ps at FF, latencies alone, below the 100 ps allowed through the hierarchy; no limit of its own covers the ring clock.
 Through the hierarchy the latest sinks at SS are slice 4's and slice 0's directory SRAM 2 (566.6 ps) and the earliest the top's BIST synchroniser (484.9 ps).
 
 The top's IR drop at the power virus, with each slice's 45.04 mW, is 1.507% on VDD and 1.454% on VSS against 1.8%, worst over slices 3 and 5, and the sum with the slice's worse rail is 1.866% against 2.4% (``scripts/combined_ir.py``):
@@ -447,13 +448,14 @@ Checks on the way
 -----------------
 
 ``.ci/run`` on a clean clone of commit f50a2fa, with an empty HOME and the sign-off command at version 1.6d, passed in 2,295 s at low priority beside this run.
+On a clean clone of commit aeeaf7f, with an empty HOME and the machine otherwise idle, it passed in 1,503 s, with the same top survivors.
 The top's mutants gave 27 of 30 and 19 of 20, with survivors 1, 4, 27 and control 90, and its last step, the reset check's bad case, failed as it must.
 
 Not run or not shown
 --------------------
 
 * The first attempt's markers of the slice ECO at commit f1734ba were not classified one by one, and whether routing around the edits could pass with the clock nets left alone was not tried.
-* The tree stage's placement of the ring clock's leaf buffers was not changed; the ECO mends their nets after routing. No limit covers the ring clock's own skew, and it was not judged.
+* The tree stage's placement of the ring clock's leaf buffers was not changed; the ECO mends their nets after routing.
 * The slice's hold at FF (+6.6 ps) stays short of the 8 ps that the ECO keeps for flat timing; flat timing passed with +5.6 ps.
 * The survivors above have no test; 0, 92, and the top's 1, 4, 27 and 90 are reasoned, not proved.
 * The run is not one run of one commit from an empty folder, so release 1.1 is not declared.
