@@ -243,7 +243,7 @@ The other survivors have no test, for these reasons:
 * 0 turns off the walk's step to the other list. That step acts only when the named list is not spent while all its entries are pending, and the spent flags follow counts that match the lists whenever a walk may start. This is reasoned, not proved. A probe copy of the RTL saw the step in none of the eleven bench runs.
 * 92 issues B2's exposed-tail read on every bank. That read follows a B2 ghost drop, and a probe copy of the RTL counted no B2 drop and no such read in the eleven runs, against 2,001 B1 drops and 1,935 B1 tail reads. That a B2 drop cannot arise is argued from the list counts matching the directory's valid ways, which the bench checks but nothing proves.
 
-The top's draw, in ``.ci/run`` and in the top's sign-off alike, leaves 1, 4, 27 and control 90 in slice logic. For 1 (the free stack's next node written while a push waits), nothing reads the overwritten value before the push writes the same value. For 27 (a B2 tail's arrival matched on bank 2), bank 2's fetch register never holds a B2 tail in the one cycle that the match is looked at. For 4 (bit 58 of a directory SRAM's write data inverted), bit 58 is bit 26 of way slot 1, above the 22 bits of the way that the slot holds, and no reader decodes it. All three are reasoned, not proved. Control mutant 90 (a bundle entry taking an arriving word again) is reasoned equivalent in run r12's record and was not checked.
+The top's draw, in ``.ci/run`` and in the top's sign-off alike, leaves 1, 4, 27 and control 90 in slice logic. For 1 (the free stack's next node written while a push waits), nothing reads the overwritten value before the push writes the same value. For 27 (a B2 tail's arrival matched on bank 2), bank 2's fetch register never holds a B2 tail in the one cycle that the match is looked at. For 4 (bit 58 of a directory SRAM's write data inverted), bit 58 is bit 26 of way slot 1, above the 22 bits of the way that the slot holds: the lookup decodes only bits 21:0 and 53:32, the directory update's capture and write-back carry the bit along, and BIST's March C- writes every word before it reads one. All three are reasoned, not proved. Control mutant 90 (a bundle entry taking an arriving word again) is reasoned equivalent in run r12's record and was not checked.
 
 Top
 ---
